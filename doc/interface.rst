@@ -1,0 +1,629 @@
+Replay engine interface
+=======================
+
+The replay engine plays one 400GbE port's recorded traffic. Software pushes a list of
+extents into the engine, sets the pacing scale and the rate, and enables it. The engine
+reads the stream in 512-byte blocks over its AXI4 read port, puts the blocks back in
+order, splits the capture records out of the byte stream and sends each packet on the
+320-bit MAC client bus at the time that its timestamp gives. This page gives everything
+that is seen at the ports and in the registers. The plan (doc/plan.rst) gives the
+implementation.
+
+The engine has three clock domains. The replay domain runs on the output of the rate
+mux (clk400 or clk200) and contains everything but the registers. The hclk domain holds
+the AHB-Lite slave and its registers. The mux's own flops run on clk400 and clk200.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Values
+     - Meaning
+   * - RING_SLOTS
+     - 32 or 64
+     - Ring slots. A slot holds 32768 / RING_SLOTS bytes, that is 1 or 2 blocks.
+   * - ID_WIDTH
+     - log2(RING_SLOTS)
+     - Width of axi_arid and axi_rid.
+
+The released design uses RING_SLOTS = 64 unless the plan says otherwise.
+
+Ports
+-----
+
+Clocks, resets and test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - clk400
+     - in
+     - 1
+     - 1.25 GHz source of the replay clock at 400G.
+   * - clk200
+     - in
+     - 1
+     - 625 MHz source of the replay clock at 200G.
+   * - hclk
+     - in
+     - 1
+     - 200 MHz AHB clock, asynchronous to clk400 and clk200.
+   * - scan_clk
+     - in
+     - 1
+     - 100 MHz shift clock, used only when test_mode is high.
+   * - rst_n
+     - in
+     - 1
+     - Replay domain and rate mux reset, active low, asserted asynchronously.
+   * - test_mode
+     - in
+     - 1
+     - Selects scan_clk for every clock domain. Held low in functional use.
+   * - scan_en
+     - in
+     - 1
+     - Shift enable of the scan chains. Held low in functional use.
+   * - scan_in
+     - in
+     - 16
+     - Scan chain inputs.
+   * - scan_out
+     - out
+     - 16
+     - Scan chain outputs.
+   * - replay_clk
+     - out
+     - 1
+     - The replay clock as the engine's registers see it (after the rate mux and the
+       test mux). The AXI bridge and the MAC client interface run on this clock.
+
+AXI4 read master (west edge, replay_clk)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - axi_arvalid
+     - out
+     - 1
+     - Read address valid.
+   * - axi_arready
+     - in
+     - 1
+     - Read address ready.
+   * - axi_araddr
+     - out
+     - 40
+     - Byte address of a 512-byte block, bits 8:0 zero.
+   * - axi_arid
+     - out
+     - ID_WIDTH
+     - Ring slot of the read.
+   * - axi_arlen
+     - out
+     - 8
+     - Always 7 while axi_arvalid is high (eight 64-byte beats).
+   * - axi_arcache
+     - out
+     - 4
+     - AXI_ATTR.ARCACHE.
+   * - axi_arprot
+     - out
+     - 3
+     - AXI_ATTR.ARPROT.
+   * - axi_rvalid
+     - in
+     - 1
+     - Read data valid.
+   * - axi_rready
+     - out
+     - 1
+     - Read data ready.
+   * - axi_rdata
+     - in
+     - 512
+     - Read data. Byte i of a beat is bits 8i+7:8i.
+   * - axi_rid
+     - in
+     - ID_WIDTH
+     - Read ID.
+   * - axi_rresp
+     - in
+     - 2
+     - Read response. Any value other than OKAY (0) or EXOKAY (1) marks the block bad.
+   * - axi_rlast
+     - in
+     - 1
+     - Last beat of a burst. The engine counts beats itself and does not use it.
+
+ARSIZE is 6 (64-byte beats) and ARBURST is INCR for every read. They are not ports and
+the bridge must tie them. While axi_arvalid is low, axi_araddr, axi_arid and axi_arlen
+are zero.
+
+MAC client transmit (east edge, replay_clk)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - mac_tx_valid
+     - out
+     - 1
+     - The word on the bus is valid.
+   * - mac_tx_ready
+     - in
+     - 1
+     - The MAC takes the word in this cycle.
+   * - mac_tx_data
+     - out
+     - 320
+     - Two 20-byte segments. Segment s byte j is bits 160s+8j+7:160s+8j.
+   * - mac_tx_seg_valid
+     - out
+     - 2
+     - Segment s carries packet bytes.
+   * - mac_tx_sop
+     - out
+     - 2
+     - Segment s holds the first byte of a packet.
+   * - mac_tx_eop
+     - out
+     - 2
+     - Segment s holds the last byte of a packet.
+   * - mac_tx_empty
+     - out
+     - 10
+     - Bits 5s+4:5s give the unused bytes at the end of segment s (0 to 19) when its
+       eop is set, and are zero otherwise.
+   * - mac_tx_error
+     - out
+     - 2
+     - With eop, the packet ending in segment s is aborted.
+
+AHB-Lite slave and interrupt (north edge, hclk)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ahb_hreset_n
+     - in
+     - 1
+     - Synchronous reset of the hclk domain, active low.
+   * - ahb_hsel
+     - in
+     - 1
+     - Slave select.
+   * - ahb_haddr
+     - in
+     - 12
+     - Byte address.
+   * - ahb_htrans
+     - in
+     - 2
+     - Transfer type. NONSEQ and SEQ start a transfer.
+   * - ahb_hwrite
+     - in
+     - 1
+     - Write.
+   * - ahb_hsize
+     - in
+     - 3
+     - Transfer size. Only word transfers (2) are supported.
+   * - ahb_hwdata
+     - in
+     - 32
+     - Write data, in the data phase.
+   * - ahb_hready
+     - in
+     - 1
+     - The previous transfer on the bus has ended.
+   * - ahb_hreadyout
+     - out
+     - 1
+     - Always high. The slave has no wait states.
+   * - ahb_hrdata
+     - out
+     - 32
+     - Read data, in the data phase.
+   * - ahb_hresp
+     - out
+     - 1
+     - Always OKAY (0).
+   * - irq
+     - out
+     - 1
+     - Level interrupt, high while IRQ_STATUS and IRQ_ENABLE share a set bit.
+
+A transfer is taken when ahb_hsel, ahb_hready and ahb_htrans[1] are high at a rising
+edge of hclk. Byte and halfword transfers are taken as word transfers. Reads of an
+address that is not in the register map return zero, and writes to it are ignored.
+
+Registers
+---------
+
+All registers are 32 bits wide. Unlisted bits read zero and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - INFO
+     - RO
+     - see fields
+     - 7:0 RING_SLOTS, 15:8 version (1)
+   * - 0x004
+     - CTRL
+     - RW
+     - 0
+     - 0 ENABLE, 1 RATE (0 for 400G on clk400, 1 for 200G on clk200), 31 APPLY (write 1
+       to send the settings, reads 0)
+   * - 0x008
+     - STATUS
+     - RO
+     - 0x40 in replay reset
+     - 1:0 STATE (0 idle, 1 running, 2 stopping), 2 ACTIVE_RATE, 3 APPLY_BUSY,
+       4 PUSH_BUSY, 5 RATE_REFUSED, 6 REPLAY_RESET
+   * - 0x00C
+     - PACE_SCALE
+     - RW
+     - 0
+     - 15:0 replay clocks per ns, unsigned with 14 fraction bits. Zero turns pacing off.
+   * - 0x010
+     - PACE_SLACK
+     - RW
+     - 256
+     - 15:0 cycles that a packet may leave late and keep the schedule
+   * - 0x014
+     - MAX_CAPLEN
+     - RW
+     - 9600
+     - 13:0 longest captured length that is accepted
+   * - 0x018
+     - AXI_ATTR
+     - RW
+     - 0x3
+     - 3:0 ARCACHE, 6:4 ARPROT
+   * - 0x020
+     - EXT_LO
+     - RW
+     - 0
+     - 31:0 extent bits 31:0
+   * - 0x024
+     - EXT_HI
+     - RW
+     - 0
+     - 31:0 extent bits 63:32. A write pushes {EXT_HI, EXT_LO} into the extent queue.
+   * - 0x028
+     - EXT_FREE
+     - RO
+     - 256
+     - 8:0 free entries in the extent queue
+   * - 0x030
+     - IRQ_STATUS
+     - W1C
+     - 0
+     - 0 DONE, 1 ERROR, 2 PUSH_LOST
+   * - 0x034
+     - IRQ_ENABLE
+     - RW
+     - 0
+     - 2:0 enables for the IRQ_STATUS bits
+   * - 0x038
+     - ERR_CAUSE
+     - RO
+     - 0
+     - 0 LENGTH, 1 RESPONSE, 2 TRUNCATED
+   * - 0x040
+     - PKT_COUNT
+     - RO
+     - 0
+     - 31:0 packets sent in this replay (aborted ones included)
+   * - 0x044
+     - ZERO_COUNT
+     - RO
+     - 0
+     - 15:0 records with a captured length of zero, skipped in this replay
+   * - 0x048
+     - LATE_COUNT
+     - RO
+     - 0
+     - 15:0 packets that left more than PACE_SLACK cycles after their release time
+
+CTRL, PACE_SCALE, PACE_SLACK, MAX_CAPLEN and AXI_ATTR are held in the hclk domain and have
+no effect until CTRL.APPLY is written. STATUS, EXT_FREE, ERR_CAUSE and the counters are a
+snapshot of the replay domain that is renewed continuously, about every 12 hclk cycles, so
+a value read can be that many cycles old. PKT_COUNT, ZERO_COUNT and LATE_COUNT wrap, and
+are cleared when a replay starts. ERR_CAUSE is also cleared when a replay starts.
+
+Extents
+-------
+
+An extent names a run of consecutive 512-byte blocks in the staging memory. The stream
+is the concatenation of the extents' blocks in the order in which they were pushed,
+starting at byte 0 of the first block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 30:0
+     - BLOCK
+     - Address bits 39:9 of the first block.
+   * - 47:32
+     - COUNT_M1
+     - Number of blocks minus one (1 to 65536 blocks).
+   * - 56:48
+     - LAST_M1
+     - With EOS, the number of stream bytes in the extent's last block minus one.
+   * - 63
+     - EOS
+     - The stream ends in this extent's last block.
+
+Bits 31 and 62:57 are reserved and ignored. Block addresses wrap at 2^40. The stream
+ends at byte LAST_M1 of the last block of the EOS extent. Extents that are pushed behind
+the EOS extent are discarded when the replay stops.
+
+A push is taken in the idle and running states. A push that finds the queue full, or
+that arrives while the engine is stopping, is dropped and sets IRQ_STATUS.PUSH_LOST. A
+write to EXT_HI while STATUS.PUSH_BUSY is high is also dropped and sets PUSH_LOST.
+PUSH_BUSY is high from the write to EXT_HI until the replay domain has taken the entry,
+which is at most 10 hclk cycles when the replay clock runs. The extent queue holds 256
+entries.
+
+Capture records
+---------------
+
+The stream is a sequence of capture records with no padding between them. A record is
+a 16-byte header and then the packet's bytes. Multi-byte fields are little-endian.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+     - Meaning
+   * - 7:0
+     - TIMESTAMP
+     - Capture time in ns.
+   * - 11:8
+     - CAPLEN
+     - Bytes of the packet in the record.
+   * - 15:12
+     - WIRELEN
+     - Length of the packet on the wire when it was captured.
+
+A record may straddle any block, slot or extent boundary.
+
+The walker checks each header in this order:
+
+1. If the header runs past the end of the stream, the replay stops with
+   ERR_CAUSE.TRUNCATED.
+2. If CAPLEN is zero, the record is skipped and ZERO_COUNT is incremented. Its timestamp
+   is not used for pacing.
+3. If CAPLEN is above WIRELEN or above MAX_CAPLEN, the replay stops with
+   ERR_CAUSE.LENGTH.
+4. If the packet runs past the end of the stream, the replay stops with
+   ERR_CAUSE.TRUNCATED.
+
+A stream that ends exactly at the end of a record finishes normally. Bytes of the
+stream's last block after the end byte are never looked at.
+
+The AXI read side
+-----------------
+
+Each ring slot is given to the issuer as a credit. The issuer takes slots in order
+0, 1, ... RING_SLOTS-1, 0, ... and for each slot reads the next 32768 / RING_SLOTS bytes of
+the stream, as one or two 512-byte reads (ARLEN 7) that both carry ARID = slot. When the
+stream ends inside a slot of two blocks, only the first read is made. The issuer never
+has more than RING_SLOTS slots outstanding, and a slot's credit returns when the walker
+has read the slot's last block out of the ring.
+
+Read data may return in any order across IDs and may interleave beats of different IDs.
+Beats of one ID return in the order of the reads, as AXI4 requires. axi_rready is low
+only while an internal write queue is full, and stays high at least 3 cycles in 4 while
+the walker reads at its full rate. A block whose eight beats include one with an error
+response is marked bad.
+
+The MAC client side
+-------------------
+
+A word is transferred in each cycle in which mac_tx_valid and mac_tx_ready are both
+high. While mac_tx_valid is high and mac_tx_ready is low, every mac_tx_ output holds its
+value. While mac_tx_valid is low, every other mac_tx_ output is zero.
+
+Each packet starts at a segment boundary. Segment 0 of a word comes before segment 1 in
+the stream. A word may hold the end of one packet in segment 0 and the start of the
+next in segment 1. A valid word always has seg_valid[0] set, and seg_valid[1] only
+with seg_valid[0]. Bytes after the last byte of a packet in its eop segment are zero, and
+so is the data of a segment whose seg_valid is clear.
+
+mac_tx_valid stays high from a packet's first segment to its last in every cycle in
+which mac_tx_ready is high, so no packet has a gap. To keep that rule, the walker starts a
+packet only when all of its bytes have been released from the ring. A packet is therefore
+never cut short by a late staging read.
+
+A packet is aborted in two cases: a block that holds its bytes is bad, or software
+clears ENABLE while it is being sent. The walker then ends the packet on the next segment
+that it sends, with eop and error set. The data and empty field of that segment are not
+specified. Every aborted packet counts in PKT_COUNT.
+
+Pacing
+------
+
+Pacing is off while PACE_SCALE is zero, and every packet is due as soon as it is ready.
+Otherwise each packet n has a release time R(n) in replay cycles, kept with 14 fraction
+bits. Let T(n) be the cycle in which its first segment is transferred and S the
+PACE_SCALE value divided by 2^14.
+
+* The first packet of a replay is due at once: R(0) = T(0).
+* The delta D(n) is TIMESTAMP(n) minus TIMESTAMP(n-1) over the records that are sent,
+  taken as zero when it is negative and as 2^32 - 1 when it is larger.
+* If T(n-1) is more than PACE_SLACK cycles after the integer part of R(n-1), the
+  packet left late. Then R(n) = T(n-1) + D(n) x S, and LATE_COUNT is incremented.
+  Otherwise R(n) = R(n-1) + D(n) x S.
+* Packet n is not transferred before the cycle given by the integer part of R(n). When
+  its bytes wait in the ring and mac_tx_ready is high, it is transferred in that cycle.
+
+When packet n is not due, a word that holds the end of packet n-1 in segment 0 is sent
+with segment 1 idle, so that the pacing hold never delays the end of a packet. A new
+PACE_SCALE or PACE_SLACK that is applied while running takes effect from the next
+release time computed.
+
+Replay control
+--------------
+
+The replay domain is in one of three states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Meaning
+   * - idle
+     - Nothing is issued or sent. The ring, the credits, the pointers and the walker are
+       clear.
+   * - running
+     - Reads are issued for each free slot, and records are parsed and sent.
+   * - stopping
+     - No read is issued. Outstanding reads are accepted and their data discarded, and
+       an open packet is ended as described above.
+
+A replay starts when an APPLY with ENABLE set reaches the replay domain in the idle state.
+It moves to stopping when the last word of the stream has been transferred (the done
+case), when a header check or a bad block stops it (the error case), or when an APPLY
+with ENABLE clear arrives (the abort case). In the done case IRQ_STATUS.DONE is set, and
+in the error case IRQ_STATUS.ERROR is set with the cause in ERR_CAUSE. The engine returns
+to idle once no read is outstanding and no packet is open, and it then clears the ring,
+the credits, the pointers and the extent queue. The replay domain's own copy of ENABLE is
+cleared when the engine leaves the running state, so a new replay needs a new APPLY.
+
+APPLY and the rate change
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An APPLY moves CTRL.ENABLE, CTRL.RATE, PACE_SCALE, PACE_SLACK, MAX_CAPLEN and AXI_ATTR
+into the replay domain as one set. STATUS.APPLY_BUSY is high until the replay domain has
+taken it, at most 10 hclk cycles when the replay clock runs. An APPLY written while
+APPLY_BUSY is high is ignored.
+
+The replay domain takes a rate change only in the idle state. An APPLY that asks for a
+new rate in any other state leaves the rate as it is, takes the other settings and sets
+STATUS.RATE_REFUSED, which the next APPLY clears. An accepted rate change switches the
+replay clock through the glitch-free mux. The replay clock stops low for at most 4 cycles
+of the old clock and 4 of the new one, and then runs at the new rate, with no pulse
+shorter than 400 ps in between. STATUS.ACTIVE_RATE gives the rate in use. An APPLY with a
+new rate and ENABLE set starts the replay on the new clock.
+
+Interrupts
+~~~~~~~~~~
+
+IRQ_STATUS bits are set by their event and cleared by writing 1. irq is high while
+(IRQ_STATUS & IRQ_ENABLE) is not zero, and follows a change of either within two hclk
+cycles.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Minimum length
+   * - rst_n
+     - The replay domain and the rate mux. The rate returns to 400G.
+     - 40 ns low
+   * - ahb_hreset_n
+     - The hclk domain. The running replay and its settings are unchanged.
+     - 1 hclk cycle, released synchronously to hclk
+
+rst_n clears both mux enables at once, so the replay clock stops low after the pulse in
+flight. While rst_n is low and until the replay domain leaves reset, axi_arvalid,
+axi_rready and mac_tx_valid are held low, so no AXI or MAC transfer is accepted. After
+rst_n rises the clk400 enable rises through the mux handshake, and the replay domain
+leaves reset within 40 ns. The AXI bridge and the MAC interface share rst_n, so no
+transfer spans a replay reset. The 40 ns covers the last clk200 pulse, the mux handshake
+and the hclk domain's view of the reset (three hclk cycles).
+
+ahb_hreset_n is the hclk domain's synchronous reset. An AHB transfer in the first cycle
+after it ends is served as usual. While it is low ahb_hreadyout is high and no transfer
+is taken.
+
+Crossings while one side is in reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - hclk domain in reset
+     - Replay domain in reset
+   * - APPLY
+     - A transfer already seen by the replay domain is taken. One not yet seen may or
+       may not be taken (the order is free). The replay domain never takes a mix of old
+       and new settings.
+     - An APPLY in flight is taken after the reset ends. STATUS.APPLY_BUSY stays high.
+   * - Extent push
+     - As for APPLY.
+     - A push in flight is taken after the reset ends.
+   * - Status snapshot
+     - The registers return to their reset values and the next snapshot refills them.
+     - STATUS.REPLAY_RESET is set, the other snapshot fields keep their last values, and
+       no DONE or ERROR event is raised by the reset.
+
+No AHB transfer waits for the replay domain, in reset or not.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - Walker read and ingest write in one ring bank in the same cycle
+     - The read is served. The write waits in the bank's write queue. axi_rready falls only
+       when a queue is full.
+   * - Extent push and issuer read of the extent queue in the same cycle
+     - The issuer's read is served and the push is written in the next free cycle.
+   * - Credit return and block completion on one slot in the same cycle
+     - Both take effect. A slot's credit returns only after its blocks were read, and a
+       completion can only be for an outstanding read, so they never concern the same
+       lap of a slot.
+   * - APPLY while running
+     - Pacing settings, MAX_CAPLEN and AXI_ATTR take effect at once. A rate change is
+       refused. ENABLE clear aborts the replay.
+   * - Write to EXT_HI while PUSH_BUSY, or a push to a full queue
+     - The push is dropped and PUSH_LOST is set.
+   * - Write to IRQ_STATUS in the cycle of a new event
+     - The event's bit is set, whatever was written to it.
+   * - APPLY and ahb_hreset_n in the same cycle
+     - The APPLY is lost.
