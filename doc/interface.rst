@@ -287,7 +287,7 @@ All registers are 32 bits wide. Unlisted bits read zero and ignore writes.
    * - 0x008
      - STATUS
      - RO
-     - 0x40 in replay reset
+     - 0
      - 1:0 STATE (0 idle, 1 running, 2 stopping), 2 ACTIVE_RATE, 3 APPLY_BUSY,
        4 PUSH_BUSY, 5 RATE_REFUSED, 6 REPLAY_RESET
    * - 0x00C
@@ -427,12 +427,17 @@ The walker checks each header in this order:
 
 1. If the header runs past the end of the stream, the replay stops with
    ERR_CAUSE.TRUNCATED.
-2. If CAPLEN is zero, the record is skipped and ZERO_COUNT is incremented. Its timestamp
+2. If a byte of the header lies in a bad block, the replay stops with
+   ERR_CAUSE.RESPONSE, whatever the header's fields hold.
+3. If CAPLEN is zero, the record is skipped and ZERO_COUNT is incremented. Its timestamp
    is not used for pacing.
-3. If CAPLEN is above WIRELEN or above MAX_CAPLEN, the replay stops with
+4. If CAPLEN is above WIRELEN or above MAX_CAPLEN, the replay stops with
    ERR_CAUSE.LENGTH.
-4. If the packet runs past the end of the stream, the replay stops with
+5. If the packet runs past the end of the stream, the replay stops with
    ERR_CAUSE.TRUNCATED.
+6. If the packet's first byte lies in a bad block, the replay stops with
+   ERR_CAUSE.RESPONSE and nothing of the packet is sent. If a later byte does, the
+   packet is sent up to that point and ended as described under "The MAC client side".
 
 A stream that ends exactly at the end of a record finishes normally. Bytes of the
 stream's last block after the end byte are never looked at.
@@ -460,7 +465,8 @@ A word is transferred in each cycle in which mac_tx_valid and mac_tx_ready are b
 high. While mac_tx_valid is high and mac_tx_ready is low, every mac_tx_ output holds its
 value. While mac_tx_valid is low, every other mac_tx_ output is zero.
 
-Each packet starts at a segment boundary. Segment 0 of a word comes before segment 1 in
+Each packet starts at a segment boundary, and its segments are consecutive, with no idle
+segment between its first and its last. Segment 0 of a word comes before segment 1 in
 the stream. A word may hold the end of one packet in segment 0 and the start of the
 next in segment 1. A valid word always has seg_valid[0] set, and seg_valid[1] only
 with seg_valid[0]. Bytes after the last byte of a packet in its eop segment are zero, and
@@ -473,8 +479,10 @@ never cut short by a late staging read.
 
 A packet is aborted in two cases: a block that holds its bytes is bad, or software
 clears ENABLE while it is being sent. The walker then ends the packet on the next segment
-that it sends, with eop and error set. The data and empty field of that segment are not
-specified. Every aborted packet counts in PKT_COUNT.
+that it sends, with eop and error set. For a bad block this is the segment that would
+hold the first byte of the bad block. The data and empty field of that segment are not
+specified. Every aborted packet counts in PKT_COUNT. Packets that the walker had already
+completed before the stop are sent in full, without pacing.
 
 Pacing
 ------
@@ -488,15 +496,20 @@ PACE_SCALE value divided by 2^14.
 * The delta D(n) is TIMESTAMP(n) minus TIMESTAMP(n-1) over the records that are sent,
   taken as zero when it is negative and as 2^32 - 1 when it is larger.
 * If T(n-1) is more than PACE_SLACK cycles after the integer part of R(n-1), the
-  packet left late. Then R(n) = T(n-1) + D(n) x S, and LATE_COUNT is incremented.
-  Otherwise R(n) = R(n-1) + D(n) x S.
+  packet left late. Then R(n) = T(n-1) + D(n) x S. Otherwise R(n) = R(n-1) + D(n) x S.
+* LATE_COUNT counts every packet that left late in this sense, the last packet of a
+  replay included. It stays zero while pacing is off.
 * Packet n is not transferred before the cycle given by the integer part of R(n). When
-  its bytes wait in the ring and mac_tx_ready is high, it is transferred in that cycle.
+  its bytes wait in the ring and mac_tx_ready is high, it is transferred in that cycle, or
+  up to two cycles later when packet n-1 left fewer than three cycles before it.
 
 When packet n is not due, a word that holds the end of packet n-1 in segment 0 is sent
-with segment 1 idle, so that the pacing hold never delays the end of a packet. A new
-PACE_SCALE or PACE_SLACK that is applied while running takes effect from the next
-release time computed.
+with segment 1 idle, so that the pacing hold never delays the end of a packet.
+
+The walker computes D(n) x S when it parses packet n's header, which can be up to 16
+packets ahead of the port. A new PACE_SCALE that is applied while running therefore
+applies to the packets whose headers are parsed after the APPLY reaches the replay
+domain. A new PACE_SLACK applies from the next departure.
 
 Replay control
 --------------
@@ -530,7 +543,8 @@ APPLY and the rate change
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 An APPLY moves CTRL.ENABLE, CTRL.RATE, PACE_SCALE, PACE_SLACK, MAX_CAPLEN and AXI_ATTR
-into the replay domain as one set. STATUS.APPLY_BUSY is high until the replay domain has
+into the replay domain as one set. It takes the values that the registers hold in the
+cycle of the write to CTRL, with ENABLE and RATE from that write. STATUS.APPLY_BUSY is high until the replay domain has
 taken it, at most 10 hclk cycles when the replay clock runs. An APPLY written while
 APPLY_BUSY is high is ignored.
 
@@ -567,7 +581,10 @@ Resets
 
 rst_n clears both mux enables at once, so the replay clock stops low after the pulse in
 flight. While rst_n is low and until the replay domain leaves reset, axi_arvalid,
-axi_rready and mac_tx_valid are held low, so no AXI or MAC transfer is accepted. After
+axi_rready and mac_tx_valid are held low, so no AXI or MAC transfer is accepted. The
+other AXI and MAC outputs are not specified during that time. An APPLY that is in flight
+when the replay domain leaves reset is taken then, so the rate can change right after
+the reset. After
 rst_n rises the clk400 enable rises through the mux handshake, and the replay domain
 leaves reset within 40 ns. The AXI bridge and the MAC interface share rst_n, so no
 transfer spans a replay reset. The 40 ns covers the last clk200 pulse, the mux handshake
@@ -596,8 +613,9 @@ Crossings while one side is in reset
      - A push in flight is taken after the reset ends.
    * - Status snapshot
      - The registers return to their reset values and the next snapshot refills them.
-     - STATUS.REPLAY_RESET is set, the other snapshot fields keep their last values, and
-       no DONE or ERROR event is raised by the reset.
+     - STATUS.REPLAY_RESET is set and no DONE or ERROR event is raised by the reset. The
+       other snapshot fields keep their last values until the first snapshot after the
+       reset, and APPLY_BUSY and PUSH_BUSY stay high while a transfer waits.
 
 No AHB transfer waits for the replay domain, in reset or not.
 
