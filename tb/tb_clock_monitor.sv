@@ -1,0 +1,50 @@
+// Pulse widths and periods of the forwarded replay clock
+`timescale 1ns / 1ps
+
+module tb_clock_monitor (
+  input logic replay_clk,
+  input logic rst_n
+);
+  import tb_env_pkg::*;
+
+  realtime last_rise = 0;
+  realtime last_fall = 0;
+  bit seen_rise = 0;
+  bit seen_fall = 0;
+  realtime period;
+  realtime stop_limit;
+  bit reset_stop = 0;
+
+  // No edge while rst_n is low: both enables are cleared and the pulse in flight ends
+  always @(posedge replay_clk) begin
+    if (rst_n === 1'b0)
+      fail("replay_clk rose while rst_n was low");
+    if (seen_fall && $realtime - last_fall < 0.399)
+      fail($sformatf("replay_clk low pulse of %0.3f ns", $realtime - last_fall));
+    if (seen_rise && rst_n === 1'b1) begin
+      period = $realtime - last_rise;
+      if (period > (rate_200 ? 1.601 : 0.801) || period < (rate_200 ? 1.599 : 0.799)) begin
+        stop_limit = 4.0 * 0.8 + 4.0 * 1.6;
+        if (!clock_stop_allowed)
+          fail($sformatf("replay_clk period %0.3f ns at %0s", period, rate_200 ? "200G" : "400G"));
+        else if ($realtime - last_fall > stop_limit && !reset_stop)
+          fail($sformatf("replay_clk stopped low for %0.3f ns in a rate change", $realtime - last_fall));
+        else
+          clock_stops++;
+      end
+    end
+    reset_stop = 0;
+    last_rise = $realtime;
+    seen_rise = 1;
+  end
+
+  always @(negedge replay_clk) begin
+    if (seen_rise && $realtime - last_rise < 0.399)
+      fail($sformatf("replay_clk high pulse of %0.3f ns", $realtime - last_rise));
+    last_fall = $realtime;
+    seen_fall = 1;
+  end
+
+  always @(negedge rst_n)
+    reset_stop = 1;
+endmodule

@@ -1,0 +1,1144 @@
+// Test sequences, one task per bench run
+`timescale 1ns / 1ps
+
+package tb_tests_pkg;
+  import replay_model_pkg::*;
+  import tb_env_pkg::*;
+  import tb_stream_pkg::*;
+  import tb_ahb_pkg::*;
+
+  class tests_c;
+    virtual tb_host_if host;
+    ahb_master_c ahb;
+
+    function new(virtual tb_host_if bus);
+      host = bus;
+      ahb = new(bus);
+    endfunction
+
+    // Settings as software sees them
+    int unsigned slots;
+    int run_rate = 0;
+    bit expect_refused = 0;
+    logic [6:0] attr = 7'h03;
+    int unsigned max_caplen = 9600;
+    string test = "workload";
+    int seed = 1;
+
+    // Register access
+    task write(input logic [11:0] address, input logic [31:0] value);
+      ahb.write(address, value);
+      if (address == REG_IRQ_ENABLE) begin
+        irq_enable = value[2:0];
+        irq_grace = 3;
+      end
+      if (address == REG_IRQ_STATUS)
+        irq_grace = 3;
+    endtask
+
+    task check(input logic [11:0] address, input logic [31:0] value,
+     input logic [31:0] mask = 32'hFFFF_FFFF, input string what = "");
+      ahb.read_check(address, value, mask, what);
+    endtask
+
+    task read(input logic [11:0] address, output logic [31:0] value);
+      ahb.read(address, value);
+    endtask
+
+    task hclk_cycles(input int count);
+      ahb.idle(count);
+    endtask
+
+    // STATUS bits that the hclk side owns must clear within 10 hclk cycles
+    task wait_not_busy(input logic [31:0] bit_mask, input string what);
+      logic [31:0] status;
+      for (int i = 0; i < 8; i++) begin
+        read(REG_STATUS, status);
+        if ((status & bit_mask) == 0)
+          return;
+      end
+      fail($sformatf("%s still busy 16 hclk cycles after the write", what));
+    endtask
+
+    task push(input logic [63:0] extent);
+      write(REG_EXT_LO, extent[31:0]);
+      write(REG_EXT_HI, extent[63:32]);
+      wait_not_busy(STATUS_PUSH_BUSY, "PUSH_BUSY");
+    endtask
+
+    task apply(input bit enable, input bit rate, input int unsigned scale = 0,
+               input int unsigned slack = 256);
+      write(REG_PACE_SCALE, scale);
+      write(REG_PACE_SLACK, slack);
+      write(REG_MAX_CAPLEN, max_caplen);
+      write(REG_AXI_ATTR, {25'd0, attr});
+      write(REG_CTRL, CTRL_APPLY | (rate ? CTRL_RATE : 0) | (enable ? CTRL_ENABLE : 0));
+      wait_not_busy(STATUS_APPLY_BUSY, "APPLY_BUSY");
+    endtask
+
+    // Load a stream into the staging memory and the scoreboard
+    task prepare(stream_c stream);
+      staging.clear();
+      stream.load(staging);
+      arm(predict(stream.extents, staging, max_caplen));
+      irq_allowed = 0;
+      attr_allowed = {attr};
+    endtask
+
+    // Start an armed stream: pushes, settings, APPLY
+    task start(stream_c stream, input bit rate, input int unsigned scale = 0,
+               input int unsigned slack = 256, input int early_pushes = -1,
+               input int first_push = 0);
+      int pushed;
+      pushed = early_pushes < 0 ? stream.extents.size() : early_pushes;
+      if (pushed < first_push)
+        pushed = first_push;
+      for (int e = first_push; e < pushed; e++)
+        push(stream.extents[e]);
+      pace_scale = scale;
+      pace_slack = slack;
+      expect_refused = 0;
+      if (rate != rate_200) begin
+        clock_stop_allowed = 1;
+        rate_200 = rate;
+      end
+      apply(1, rate, scale, slack);
+      run_rate = rate;
+      // Extents behind the EOS extent go in only before the start, so none can arrive in idle
+      for (int e = pushed; e < int'(expected.extents_used); e++) begin
+        hclk_cycles(rng.range(1, 200));
+        push(stream.extents[e]);
+      end
+    endtask
+
+    // Watch a replay until it is idle again, checking the status snapshot on the way
+    task finish(input int timeout_us, input bit aborted = 0);
+      logic [31:0] status;
+      logic [31:0] value;
+      int unsigned eops_before;
+      int unsigned stale_eops;
+      realtime started;
+      bit complete;
+      started = $realtime;
+      stale_eops = 0;
+      eops_before = eop_count;
+      forever begin
+        hclk_cycles(30);
+        read(REG_STATUS, status);
+        complete = finished || (expected.packets.size() == 0 && !aborted
+                                && (irq_allowed & expected.irq_bits()) != 0)
+                   || aborted && abort_closed && !in_packet;
+        if (status[6])
+          fail("REPLAY_RESET set in a running replay");
+        if (status[2] != run_rate)
+          fail($sformatf("ACTIVE_RATE %0d while running at rate %0d", status[2], run_rate));
+        if (status[5] != expect_refused)
+          fail($sformatf("RATE_REFUSED %0d, expected %0d", status[5], expect_refused));
+        if (!complete && status[1:0] == 0 && !aborted)
+          fail("STATE idle before the stream ended");
+        if (status[1:0] == 3)
+          fail("STATE 3");
+        if (complete && status[1:0] == 0)
+          break;
+        read(REG_PKT_COUNT, value);
+        if (value < stale_eops || value > sop_count + 16)
+          fail($sformatf("PKT_COUNT %0d outside %0d to %0d while running", value, stale_eops,
+                         sop_count + 16));
+        stale_eops = eops_before;
+        eops_before = eop_count;
+        read(REG_ERR_CAUSE, value);
+        if (value != 0 && value != expected.err_cause)
+          fail($sformatf("ERR_CAUSE %0h while running, stream stops with %0h", value, expected.err_cause));
+        if ($realtime - started > timeout_us * 1000.0) begin
+          fail($sformatf("watchdog: replay not idle after %0d us (packet %0d of %0d, blocks in %0d of %0d)",
+                         timeout_us, packet_index, expected.packets.size(), blocks_returned,
+                         expected.blocks()));
+          $display("BENCH FAIL");
+          $finish;
+        end
+      end
+      ar_open = 0;
+      clock_stop_allowed = 0;
+      hclk_cycles(40);
+    endtask
+
+    // Registers after a replay has stopped
+    task check_stopped(input bit aborted = 0);
+      logic [31:0] value;
+      int unsigned events;
+      check(REG_STATUS, (run_rate ? STATUS_ACTIVE_RATE : 0) | (expect_refused ? STATUS_RATE_REFUSED : 0),
+            32'hFFFF_FFFF, "STATUS in idle");
+      check(REG_EXT_FREE, 256, 32'hFFFF_FFFF, "EXT_FREE in idle");
+      if (aborted) begin
+        check(REG_PKT_COUNT, sop_count, 32'hFFFF_FFFF, "PKT_COUNT after abort");
+        check(REG_ERR_CAUSE, 0, 32'hFFFF_FFFF, "ERR_CAUSE after abort");
+        read(REG_ZERO_COUNT, value);
+        if (value > expected.zero_count
+            || sop_count > 0 && value < expected.zero_before[sop_count - 1])
+          fail($sformatf("ZERO_COUNT %0d after abort", value));
+        events = 0;
+      end else begin
+        check(REG_PKT_COUNT, expected.packets.size(), 32'hFFFF_FFFF, "PKT_COUNT");
+        check(REG_ZERO_COUNT, expected.zero_count, 32'hFFFF_FFFF, "ZERO_COUNT");
+        check(REG_ERR_CAUSE, expected.err_cause, 32'hFFFF_FFFF, "ERR_CAUSE");
+        if (packet_index != expected.packets.size())
+          fail($sformatf("%0d of %0d packets sent", packet_index, expected.packets.size()));
+        events = expected.irq_bits();
+      end
+      read(REG_LATE_COUNT, value);
+      if (pace_scale == 0) begin
+        if (value != 0)
+          fail($sformatf("LATE_COUNT %0d with pacing off", value));
+      end else begin
+        if (value != pacing.late_count && !(pacing.last_late && value == pacing.late_count + 1))
+          fail($sformatf("LATE_COUNT %0d, expected %0d", value, pacing.late_count));
+        if (pacing.last_late)
+          note("last packet left late, LATE_COUNT taken either way");
+      end
+      check(REG_IRQ_STATUS, events, 32'hFFFF_FFFF, "IRQ_STATUS");
+      if (bus_irq !== ((events & irq_enable) != 0))
+        fail($sformatf("irq %0b with IRQ_STATUS %03b and IRQ_ENABLE %03b", bus_irq, events, irq_enable));
+      write(REG_IRQ_STATUS, 32'h7);
+      hclk_cycles(3);
+      if (bus_irq !== 1'b0)
+        fail("irq still high after IRQ_STATUS was cleared");
+      check(REG_IRQ_STATUS, 0, 32'hFFFF_FFFF, "IRQ_STATUS after clear");
+      irq_allowed = 0;
+    endtask
+
+    task replay(stream_c stream, input bit rate = 0, input int unsigned scale = 0,
+                input int unsigned slack = 256, input int timeout_us = 200,
+                input int early_pushes = -1);
+      prepare(stream);
+      start(stream, rate, scale, slack, early_pushes);
+      finish(timeout_us);
+      check_stopped();
+    endtask
+
+    // Stream helpers
+    function stream_c mixed_stream(int records, int unsigned largest, int unsigned max_blocks,
+                                             bit wrap = 0, bit reserved = 0);
+      stream_c stream;
+      stream = new(rng, 64'(rng.next() >> 20));
+      for (int r = 0; r < records; r++) begin
+        int unsigned kind;
+        int unsigned caplen;
+        kind = rng.below(10);
+        case (kind)
+          0: caplen = rng.range(1, 3);
+          1: caplen = 19 + rng.below(3);
+          2: caplen = 39 + rng.below(3);
+          3: caplen = rng.range(1000, largest);
+          4: caplen = stream.caplen_to(BLOCK_BYTES - rng.range(1, 15));
+          default: caplen = rng.range(40, 300);
+        endcase
+        if (caplen > largest)
+          caplen = largest;
+        stream.add_record(caplen, rng.range(0, 100), rng.below(2) * rng.below(1000));
+      end
+      stream.close();
+      stream.lay_out(max_blocks, wrap, reserved, 2);
+      return stream;
+    endfunction
+
+
+    // Power-up and reset values
+    task power_up();
+      clock_stop_allowed = 1;
+      rate_200 = 0;
+      bus_rst_n = 0;
+      ->bus_update;
+      #(real'($urandom_range(40, 90)));
+      ahb.reset_pulse(2);
+      #(real'($urandom_range(0, 20)));
+      bus_rst_n = 1;
+      ->bus_update;
+      wait_replay_out_of_reset();
+      check_reset_values();
+    endtask
+
+    task wait_replay_out_of_reset(input bit settle = 1);
+      logic [31:0] status;
+      for (int i = 0; i < 40; i++) begin
+        read(REG_STATUS, status);
+        if (!status[6])
+          break;
+        if (i == 39)
+          fail("REPLAY_RESET still set 80 hclk cycles after rst_n rose");
+      end
+      hclk_cycles(40);
+      if (settle)
+        clock_stop_allowed = 0;
+    endtask
+
+    task check_reset_values();
+      check(REG_INFO, {16'd0, 8'd1, 8'(slots)}, 32'hFFFF_FFFF, "INFO");
+      check(REG_CTRL, 0, 32'hFFFF_FFFF, "CTRL reset");
+      check(REG_STATUS, 0, 32'hFFFF_FFFF, "STATUS out of reset");
+      check(REG_PACE_SCALE, 0, 32'hFFFF_FFFF, "PACE_SCALE reset");
+      check(REG_PACE_SLACK, RESET_PACE_SLACK, 32'hFFFF_FFFF, "PACE_SLACK reset");
+      check(REG_MAX_CAPLEN, RESET_MAX_CAPLEN, 32'hFFFF_FFFF, "MAX_CAPLEN reset");
+      check(REG_AXI_ATTR, RESET_AXI_ATTR, 32'hFFFF_FFFF, "AXI_ATTR reset");
+      check(REG_EXT_LO, 0, 32'hFFFF_FFFF, "EXT_LO reset");
+      check(REG_EXT_HI, 0, 32'hFFFF_FFFF, "EXT_HI reset");
+      check(REG_EXT_FREE, 256, 32'hFFFF_FFFF, "EXT_FREE reset");
+      check(REG_IRQ_STATUS, 0, 32'hFFFF_FFFF, "IRQ_STATUS reset");
+      check(REG_IRQ_ENABLE, 0, 32'hFFFF_FFFF, "IRQ_ENABLE reset");
+      check(REG_ERR_CAUSE, 0, 32'hFFFF_FFFF, "ERR_CAUSE reset");
+      check(REG_PKT_COUNT, 0, 32'hFFFF_FFFF, "PKT_COUNT reset");
+      check(REG_ZERO_COUNT, 0, 32'hFFFF_FFFF, "ZERO_COUNT reset");
+      check(REG_LATE_COUNT, 0, 32'hFFFF_FFFF, "LATE_COUNT reset");
+      irq_enable = 0;
+      attr = 7'h03;
+      max_caplen = 9600;
+      write(REG_IRQ_ENABLE, 32'h7);
+    endtask
+
+    task staging_defaults();
+      latency_min_ns = 540;
+      latency_max_ns = 600;
+      interleave_pct = 30;
+      exokay_pct = 0;
+      rvalid_gap_pct = 0;
+      arready_pct = 100;
+      serial_return = 0;
+      ready_pct = 100;
+      ready_held_low = 0;
+      latency_mode = 0;
+    endtask
+
+    task staging_random();
+      latency_min_ns = 20;
+      latency_max_ns = 900;
+      interleave_pct = 50;
+      exokay_pct = 20;
+      rvalid_gap_pct = 10;
+      arready_pct = 70;
+      ready_pct = 70;
+    endtask
+
+    function stream_c small_stream(int records = 6);
+      stream_c stream;
+      stream = new(rng, 64'(rng.next() >> 24));
+      for (int r = 0; r < records; r++)
+        stream.add_record(rng.range(1, 200), rng.range(1, 50));
+      stream.close();
+      stream.lay_out(2);
+      return stream;
+    endfunction
+
+    // Sustained 64-byte packets at 400G: throughput and activity for power
+    task test_workload();
+      stream_c stream;
+      staging_defaults();
+      stream = new(rng, 5000);
+      for (int r = 0; r < 7500; r++)
+        stream.add_record(64, 1);
+      stream.close();
+      stream.lay_out(300);
+      window_cycles = 12000;
+      replay(stream, 0, 0, 256, 100);
+      if (!have_first_word || last_eop_cycle < first_word_cycle + window_cycles)
+        fail("workload stream ended inside the measuring window");
+      $display("FIGURE words_per_kcycle %0.1f", real'(window_words) * 1000.0 / real'(window_cycles));
+    endtask
+
+    // Blocks returned one at a time, each starting with a record that ends inside it
+    task test_latency();
+      stream_c stream;
+      staging_defaults();
+      latency_min_ns = 60;
+      latency_max_ns = 60;
+      serial_return = 1;
+      latency_mode = 1;
+      latency_worst = -1;
+      latency_blocks = 0;
+      stream = new(rng, 100);
+      for (int b = 0; b < 150; b++) begin
+        int unsigned records;
+        int unsigned left;
+        records = rng.range(1, 3);
+        left = BLOCK_BYTES;
+        for (int r = 0; r < records; r++) begin
+          int unsigned caplen;
+          if (r == records - 1)
+            caplen = left - HEADER_BYTES;
+          else
+            caplen = rng.range(1, left - HEADER_BYTES * (records - r) - 1);
+          stream.add_record(caplen, 1);
+          left -= HEADER_BYTES + caplen;
+        end
+      end
+      stream.close();
+      stream.lay_out(40);
+      replay(stream, 0, 0, 256, 200);
+      if (latency_blocks < 100)
+        fail($sformatf("latency measured on %0d blocks only", latency_blocks));
+      $display("bench: latency measured over %0d blocks", latency_blocks);
+      $display("FIGURE latency_cycles %0d", latency_worst);
+      serial_return = 0;
+      latency_mode = 0;
+    endtask
+
+    // Reads back out of order and interleaved, mixed sizes, random ready
+    task test_reorder();
+      stream_c stream;
+
+      // Mixed sizes up to MAX_CAPLEN, scattered extents pushed while running, one across 2^40
+      staging_defaults();
+      staging_random();
+      stream = mixed_stream(300, 9600, 24, 1, 1);
+      replay(stream, 0, 0, 256, 300, 2);
+
+      // A packet is sent whole when its later blocks return late but within 600 ns
+      staging_defaults();
+      latency_min_ns = 560;
+      latency_max_ns = 600;
+      stream = new(rng, 10);
+      stream.add_record(9000, 1);
+      for (int r = 0; r < 40; r++)
+        stream.add_record(rng.range(60, 1500), 1);
+      stream.close();
+      stream.lay_out(8);
+      prepare(stream);
+      block_extra_ns[0] = -500;
+      block_extra_ns[1] = -300;
+      start(stream, 0);
+      finish(100);
+      check_stopped();
+
+      // Headers across every offset of a block and slot boundary, short packets
+      staging_defaults();
+      latency_min_ns = 20;
+      latency_max_ns = 400;
+      interleave_pct = 70;
+      ready_pct = 50;
+      stream = new(rng, 77);
+      for (int j = 1; j < HEADER_BYTES; j++) begin
+        stream.add_record(stream.caplen_to(BLOCK_BYTES - j), rng.range(0, 3));
+        for (int r = 0; r < 3; r++)
+          stream.add_record(rng.range(1, 41), 0);
+      end
+      stream.close();
+      stream.lay_out(3);
+      replay(stream, 0, 0, 256, 200);
+
+      // Staging reads far later than 600 ns: packets wait, whole
+      staging_defaults();
+      latency_min_ns = 100;
+      latency_max_ns = 700;
+      ready_pct = 90;
+      stream = mixed_stream(80, 3000, 6);
+      prepare(stream);
+      for (int b = 0; b < stream.blocks(); b++)
+        if (rng.chance(8))
+          block_extra_ns[b] = rng.range(1500, 3000);
+      start(stream, 0);
+      finish(200);
+      check_stopped();
+    endtask
+
+    // Pacing
+    task test_pacing();
+      stream_c stream;
+      int unsigned scale;
+      int unsigned hold_packet;
+
+      // Small and large deltas, decreasing and equal timestamps, a zero-length record
+      staging_defaults();
+      latency_min_ns = 100;
+      latency_max_ns = 500;
+      stream = new(rng, 64'h1_0000_0000);
+      for (int r = 0; r < 50; r++) begin
+        int unsigned kind;
+        kind = rng.below(10);
+        if (kind < 4)
+          stream.add_record(rng.range(1, 300), rng.range(0, 40));
+        else if (kind < 6)
+          stream.add_record(rng.range(1, 300), rng.range(200, 2000));
+        else if (kind < 8) begin
+          stream.timestamp -= rng.range(1, 5000);
+          stream.add_record(rng.range(1, 300), 0);
+        end else if (kind == 8)
+          stream.add_record(rng.range(1, 300), 0);
+        else begin
+          stream.add_record_at(stream.timestamp + 3000, 0, 60);
+          stream.add_record(rng.range(1, 300), 700);
+        end
+      end
+      stream.close();
+      stream.lay_out(4);
+      replay(stream, 0, 20480, 256, 200);
+
+      // Long MAC back-pressure, then the departure becomes the base
+      staging_defaults();
+      latency_min_ns = 100;
+      latency_max_ns = 300;
+      stream = new(rng, 20);
+      for (int r = 0; r < 30; r++)
+        stream.add_record(rng.range(60, 200), 1000);
+      stream.close();
+      stream.lay_out(4);
+      prepare(stream);
+      start(stream, 0, 20480, 256);
+      wait (sop_count >= 5);
+      ready_held_low = 1;
+      #10_000;
+      ready_held_low = 0;
+      finish(200);
+      if (pacing.late_count == 0)
+        fail("back-pressure left no packet late");
+      check_stopped();
+
+      // Scale and slack change while running, while the next header is held back
+      staging_defaults();
+      latency_min_ns = 100;
+      latency_max_ns = 300;
+      stream = new(rng, 500);
+      for (int r = 0; r < 30; r++)
+        stream.add_record(r == 11 ? stream.caplen_to(0) : rng.range(500, 600), 2000);
+      stream.close();
+      stream.lay_out(4);
+      prepare(stream);
+      hold_packet = 12;
+      if (expected.packets[hold_packet - 1].last_block >= expected.packets[hold_packet].first_block)
+        fail("pacing stream: held packet shares a block with the one before");
+      hold_block = expected.packets[hold_packet].first_block;
+      start(stream, 0, 12000, 300);
+      wait (eop_count >= hold_packet);
+      #200;
+      scale = 30000;
+      write(REG_PACE_SCALE, scale);
+      write(REG_PACE_SLACK, 40);
+      write(REG_CTRL, CTRL_APPLY | CTRL_ENABLE);
+      wait_not_busy(STATUS_APPLY_BUSY, "APPLY_BUSY");
+      pace_scale = scale;
+      pace_slack = 40;
+      next_release = pacing.next_release(expected.packets[hold_packet].timestamp, pace_scale,
+                                         pace_slack, next_late);
+      hold_block = -1;
+      finish(200);
+      check_stopped();
+    endtask
+
+    // Deltas above 2^32 - 1 ns are taken as 2^32 - 1, here at the smallest scale
+    task test_pacing_long();
+      stream_c stream;
+      staging_defaults();
+      stream = new(rng, 20);
+      stream.add_record(100, 1);
+      stream.add_record(100, 64'h1_0000_0000 + 5);
+      stream.add_record(100, 3);
+      stream.close();
+      stream.lay_out(1);
+      replay(stream, 0, 1, 256, 400);
+    endtask
+
+    // Error stops, each followed by a stream that must replay whole
+    task test_errors();
+      stream_c stream;
+      int block;
+
+      staging_defaults();
+      latency_min_ns = 50;
+      latency_max_ns = 400;
+      ready_pct = 80;
+
+      // Bad block under a header
+      stream = new(rng, 10);
+      for (int b = 0; b < 6; b++) begin
+        stream.add_record(200, 1);
+        stream.add_record(BLOCK_BYTES - 2 * HEADER_BYTES - 200, 1);
+      end
+      stream.add_record(100, 1);
+      stream.close();
+      stream.lay_out(3);
+      stream.mark_bad(3, rng.below(8));
+      replay(stream);
+      replay(small_stream());
+
+      // Bad block inside a packet
+      stream = new(rng, 10);
+      stream.add_record(300, 1);
+      stream.add_record(1500, 1);
+      stream.add_record(100, 1);
+      stream.close();
+      stream.lay_out(2);
+      stream.mark_bad(2, rng.below(8));
+      replay(stream);
+
+      // Zero captured lengths: first, repeated, last, with pacing on
+      stream = new(rng, 1000);
+      stream.add_record(0, 5);
+      for (int r = 0; r < 12; r++) begin
+        stream.add_record(rng.range(20, 200), 300);
+        if (rng.chance(50)) begin
+          stream.add_record_at(stream.timestamp + 100000, 0, 64);
+          stream.add_record_at(stream.timestamp - 100000, 0, 0);
+        end
+      end
+      stream.add_record(0, 1);
+      stream.close();
+      stream.lay_out(2);
+      replay(stream, 0, 20480);
+
+      // Only zero-length records
+      stream = new(rng, 10);
+      for (int r = 0; r < 40; r++)
+        stream.add_record(0, 1);
+      stream.close();
+      stream.lay_out(1);
+      replay(stream);
+
+      // CAPLEN above WIRELEN, first and later in the stream
+      stream = new(rng, 10);
+      stream.add_record_at(100, 64, 63);
+      stream.add_record(100, 1);
+      stream.close();
+      stream.lay_out(1);
+      replay(stream);
+      stream = new(rng, 10);
+      for (int r = 0; r < 8; r++)
+        stream.add_record(rng.range(1, 300), 1);
+      stream.add_record_at(stream.timestamp, 200, 199);
+      stream.add_record(30, 1);
+      stream.close();
+      stream.lay_out(2);
+      replay(stream);
+
+      // CAPLEN above MAX_CAPLEN; MAX_CAPLEN itself is accepted
+      max_caplen = 1500;
+      stream = new(rng, 10);
+      stream.add_record(1500, 1);
+      stream.add_record(1, 1);
+      stream.add_record(1501, 1);
+      stream.add_record(30, 1);
+      stream.close();
+      stream.lay_out(2);
+      replay(stream);
+      max_caplen = 9600;
+      replay(small_stream());
+
+      // Truncated header, then truncated packet
+      stream = new(rng, 10);
+      for (int r = 0; r < 5; r++)
+        stream.add_record(rng.range(1, 300), 1);
+      stream.add_header(stream.timestamp + 1, 50, 50);
+      repeat (6) void'(stream.bytes.pop_back());
+      stream.close();
+      stream.lay_out(2);
+      replay(stream);
+      stream = new(rng, 10);
+      for (int r = 0; r < 5; r++)
+        stream.add_record(rng.range(1, 300), 1);
+      stream.add_record(300, 1);
+      repeat (200) void'(stream.bytes.pop_back());
+      stream.close();
+      stream.lay_out(2);
+      replay(stream);
+
+      // Software abort in the middle of a long packet
+      ready_pct = 40;
+      stream = new(rng, 10);
+      for (int r = 0; r < 12; r++)
+        stream.add_record(9600, 1);
+      stream.close();
+      stream.lay_out(8);
+      prepare(stream);
+      start(stream, 0);
+      wait (sop_count >= 3 && in_packet && segment_index > 20);
+      abort_open = 1;
+      write(REG_CTRL, CTRL_APPLY);
+      wait_not_busy(STATUS_APPLY_BUSY, "APPLY_BUSY");
+      abort_closed_cycle = cycle + 64;
+      abort_closed = 1;
+      finish(200, 1);
+      if (aborted_count != 1)
+        fail("the packet open at the abort was not ended with error");
+      check_stopped(1);
+
+      // A stream ending mid-block after all of that
+      ready_pct = 80;
+      replay(mixed_stream(60, 2000, 4));
+    endtask
+
+    // Rates: change in idle, refusal while running, traffic and hclk reset at 200G
+    task change_rate(input bit rate);
+      clock_stop_allowed = 1;
+      rate_200 = rate;
+      expect_refused = 0;
+      apply(0, rate);
+      run_rate = rate;
+      #200;
+      check(REG_STATUS, rate ? STATUS_ACTIVE_RATE : 0, 32'hFFFF_FFFF, "STATUS after a rate change");
+      clock_stop_allowed = 0;
+      #50;
+    endtask
+
+    task hclk_reset_in_traffic(input int offset);
+      logic [6:0] new_attr;
+      new_attr = 7'(rng.next());
+      write(REG_PACE_SCALE, pace_scale);
+      write(REG_PACE_SLACK, pace_slack);
+      write(REG_MAX_CAPLEN, max_caplen);
+      write(REG_AXI_ATTR, {25'd0, new_attr});
+      attr_allowed.push_back(new_attr);
+      write(REG_CTRL, CTRL_APPLY | CTRL_ENABLE | (run_rate ? CTRL_RATE : 0));
+      hclk_cycles(offset);
+      ahb.reset_then_write(1, REG_PACE_SLACK, 32'h0000_1234, 32'h0000_FFFF);
+      irq_enable = 0;
+      check(REG_CTRL, 0, 32'hFFFF_FFFF, "CTRL after ahb_hreset_n");
+      check(REG_PACE_SCALE, 0, 32'hFFFF_FFFF, "PACE_SCALE after ahb_hreset_n");
+      check(REG_AXI_ATTR, RESET_AXI_ATTR, 32'hFFFF_FFFF, "AXI_ATTR after ahb_hreset_n");
+      check(REG_IRQ_ENABLE, 0, 32'hFFFF_FFFF, "IRQ_ENABLE after ahb_hreset_n");
+      hclk_cycles(40);
+      check(REG_STATUS, 32'h1 | (run_rate ? STATUS_ACTIVE_RATE : 0), 32'hFFFF_FFFF,
+            "STATUS of a running replay after ahb_hreset_n");
+      write(REG_IRQ_ENABLE, 32'h7);
+    endtask
+
+    task test_rates();
+      stream_c stream;
+      staging_defaults();
+      latency_min_ns = 100;
+      latency_max_ns = 600;
+
+      // Into 200G in idle, traffic with random ready
+      change_rate(1);
+      ready_pct = 60;
+      replay(mixed_stream(60, 3000, 4), 1);
+
+      // hclk reset at 200G in mid-traffic, across an APPLY, with an access in the first cycle after
+      ready_pct = 100;
+      stream = new(rng, 10);
+      for (int r = 0; r < 90; r++)
+        stream.add_record(rng.range(40, 400), 150);
+      stream.close();
+      stream.lay_out(4);
+      prepare(stream);
+      start(stream, 1, 8000, 256);
+      for (int k = 0; k < 8; k++) begin
+        wait (sop_count >= 8 * k + 4);
+        hclk_reset_in_traffic(k);
+      end
+      finish(300);
+      check_stopped();
+
+      // A rate change refused while running
+      stream = mixed_stream(40, 3000, 4);
+      prepare(stream);
+      start(stream, 1);
+      wait (sop_count >= 4);
+      expect_refused = 1;
+      write(REG_CTRL, CTRL_APPLY | CTRL_ENABLE);
+      wait_not_busy(STATUS_APPLY_BUSY, "APPLY_BUSY");
+      finish(200);
+      check_stopped();
+
+      // Back to 400G in idle, then straight into 200G with the APPLY that starts the replay
+      change_rate(0);
+      replay(mixed_stream(30, 2000, 4), 0);
+      replay(mixed_stream(30, 2000, 4), 1);
+      change_rate(0);
+    endtask
+
+    // Replay reset at its minimum length, optionally with an hclk reset inside it
+    task replay_reset(input real length_ns, input bit with_hclk_reset = 0,
+                      input bit expect_idle = 1);
+      logic [31:0] status;
+      clock_stop_allowed = 1;
+      disarm();
+      bus_rst_n = 0;
+      ->bus_update;
+      fork
+        begin
+          #(length_ns);
+          bus_rst_n = 1;
+          ->bus_update;
+        end
+        begin
+          hclk_cycles(4);
+          read(REG_STATUS, status);
+          if (!status[6])
+            fail("REPLAY_RESET not set while rst_n is low");
+          if (with_hclk_reset) begin
+            ahb.reset_then_write(1, REG_IRQ_ENABLE, 32'h7, 32'hFFFF_FFFF);
+            irq_enable = 3'h7;
+          end
+        end
+      join
+      rate_200 = 0;
+      run_rate = 0;
+      expect_refused = 0;
+      write(REG_PACE_SLACK, 32'h777);
+      check(REG_PACE_SLACK, 32'h777, 32'hFFFF_FFFF, "PACE_SLACK written in the first cycle after rst_n");
+      write(REG_PACE_SLACK, 256);
+      wait_replay_out_of_reset(expect_idle);
+      if (expect_idle) begin
+        check(REG_STATUS, 0, 32'hFFFF_FFFF, "STATUS after rst_n");
+        check(REG_EXT_FREE, 256, 32'hFFFF_FFFF, "EXT_FREE after rst_n");
+      end
+      check(REG_IRQ_STATUS, 0, 32'hFFFF_FFFF, "IRQ_STATUS after rst_n");
+      check(REG_PKT_COUNT, 0, 32'hFFFF_FFFF, "PKT_COUNT after rst_n");
+    endtask
+
+    task test_resets();
+      stream_c stream;
+      logic [31:0] value;
+      staging_defaults();
+      latency_min_ns = 100;
+      latency_max_ns = 600;
+      ready_pct = 80;
+
+      // rst_n alone at 400G and at 200G in mid-traffic
+      for (int rate = 0; rate < 2; rate++) begin
+        if (rate)
+          change_rate(1);
+        stream = mixed_stream(200, 3000, 4);
+        prepare(stream);
+        start(stream, rate);
+        wait (sop_count >= 10);
+        #(real'(rng.range(0, 1000)) / 100.0);
+        replay_reset(40.0);
+        replay(small_stream());
+      end
+
+      // ahb_hreset_n alone at 400G in mid-traffic
+      stream = mixed_stream(100, 3000, 4);
+      prepare(stream);
+      start(stream, 0);
+      wait (sop_count >= 10);
+      hclk_reset_in_traffic(3);
+      finish(200);
+      check_stopped();
+
+      // Both together, each at its minimum length
+      stream = mixed_stream(100, 3000, 4);
+      prepare(stream);
+      start(stream, 0);
+      wait (sop_count >= 10);
+      replay_reset(40.0, 1);
+      replay(small_stream());
+
+      // rst_n across an APPLY that starts a replay, one position per replay clock cycle
+      latency_min_ns = 30;
+      latency_max_ns = 60;
+      for (int step = 0; step < 60; step++) begin
+        logic [31:0] status;
+        stream = small_stream(3);
+        attr = 7'(rng.next());
+        write(REG_AXI_ATTR, {25'd0, attr});
+        write(REG_CTRL, CTRL_APPLY | CTRL_ENABLE);
+        #(real'(step) * 0.8 + real'(rng.below(800)) / 1000.0);
+        replay_reset(40.0, 0, 0);
+        hclk_cycles(20);
+        read(REG_STATUS, status);
+        prepare(stream);
+        ar_open = 1;
+        if (status[1:0] == 1) begin
+          foreach (stream.extents[e])
+            push(stream.extents[e]);
+          run_rate = 0;
+          finish(50);
+        end else begin
+          attr = 7'h03;
+          prepare(stream);
+          start(stream, 0);
+          finish(50);
+        end
+        check_stopped();
+      end
+
+      // rst_n across an extent push
+      for (int step = 0; step < 40; step++) begin
+        stream = small_stream(3);
+        attr = 7'h03;
+        write(REG_AXI_ATTR, {25'd0, attr});
+        write(REG_EXT_LO, stream.extents[0][31:0]);
+        write(REG_EXT_HI, stream.extents[0][63:32]);
+        #(real'(step) * 1.3 + real'(rng.below(800)) / 1000.0);
+        replay_reset(40.0, 0, 0);
+        hclk_cycles(20);
+        read(REG_EXT_FREE, value);
+        if (value != 255 && value != 256)
+          fail($sformatf("EXT_FREE %0d after a push cut by rst_n", value));
+        prepare(stream);
+        start(stream, 0, 0, 256, -1, value == 255 ? 1 : 0);
+        finish(50);
+        check_stopped();
+      end
+
+      // ahb_hreset_n across an extent push: the push is taken or not, never twice
+      stream = mixed_stream(30, 1500, 1);
+      prepare(stream);
+      for (int e = 0; e < stream.extents.size(); e++) begin
+        int unsigned free_before;
+        read(REG_EXT_FREE, value);
+        free_before = value;
+        write(REG_EXT_LO, stream.extents[e][31:0]);
+        write(REG_EXT_HI, stream.extents[e][63:32]);
+        hclk_cycles(e % 12);
+        ahb.reset_pulse(1);
+        irq_enable = 0;
+        write(REG_IRQ_ENABLE, 32'h7);
+        hclk_cycles(40);
+        read(REG_EXT_FREE, value);
+        if (value == free_before)
+          push(stream.extents[e]);
+        else if (value != free_before - 1)
+          fail($sformatf("EXT_FREE went from %0d to %0d over one push", free_before, value));
+        hclk_cycles(40);
+      end
+      start(stream, 0, 0, 256, -1, stream.extents.size());
+      finish(100);
+      check_stopped();
+
+      // ahb_hreset_n across an APPLY that starts a replay
+      for (int step = 0; step < 12; step++) begin
+        logic [31:0] status;
+        stream = small_stream(3);
+        prepare(stream);
+        foreach (stream.extents[e])
+          push(stream.extents[e]);
+        attr = 7'(rng.next());
+        attr_allowed = {attr};
+        write(REG_AXI_ATTR, {25'd0, attr});
+        write(REG_CTRL, CTRL_APPLY | CTRL_ENABLE);
+        hclk_cycles(step);
+        ahb.reset_pulse(1);
+        irq_enable = 0;
+        write(REG_IRQ_ENABLE, 32'h7);
+        hclk_cycles(60);
+        read(REG_STATUS, status);
+        if (status[1:0] == 0 && sop_count == 0) begin
+          write(REG_AXI_ATTR, {25'd0, attr});
+          write(REG_CTRL, CTRL_APPLY | CTRL_ENABLE);
+          wait_not_busy(STATUS_APPLY_BUSY, "APPLY_BUSY");
+        end
+        finish(50);
+        check_stopped();
+      end
+      attr = 7'h03;
+
+      // rst_n in the middle of a rate change; an APPLY still in flight is taken afterwards
+      for (int step = 0; step < 8; step++) begin
+        logic [31:0] status;
+        clock_stop_allowed = 1;
+        write(REG_CTRL, CTRL_APPLY | CTRL_RATE);
+        #(real'(step) * 1.7 + 2.0);
+        replay_reset(40.0, 0, 0);
+        clock_stop_allowed = 1;
+        hclk_cycles(20);
+        read(REG_STATUS, status);
+        if (status != 0 && status != STATUS_ACTIVE_RATE)
+          fail($sformatf("STATUS 0x%08h after rst_n in a rate change", status));
+        rate_200 = status[2];
+        run_rate = status[2];
+        hclk_cycles(20);
+        clock_stop_allowed = 0;
+        replay(small_stream(), status[2]);
+        if (status[2])
+          change_rate(0);
+      end
+    endtask
+
+    // From a random start state, both resets, then traffic
+    task test_random_start();
+      staging_defaults();
+      staging_random();
+      replay(mixed_stream(40, 2000, 4));
+      replay_reset(40.0, 1);
+      replay(mixed_stream(40, 2000, 4));
+    endtask
+
+    // Register map, transfers that must not be taken, interrupts and the extent queue
+    task test_registers();
+      stream_c stream;
+      logic [31:0] value;
+      logic [11:0] addresses [$];
+      logic [31:0] values [$];
+      staging_defaults();
+      latency_min_ns = 30;
+      latency_max_ns = 200;
+
+      // Read and write masks
+      write(REG_PACE_SCALE, 32'hFFFF_FFFF);
+      check(REG_PACE_SCALE, 32'h0000_FFFF);
+      write(REG_PACE_SLACK, 32'hFFFF_FFFF);
+      check(REG_PACE_SLACK, 32'h0000_FFFF);
+      write(REG_MAX_CAPLEN, 32'hFFFF_FFFF);
+      check(REG_MAX_CAPLEN, 32'h0000_3FFF);
+      write(REG_AXI_ATTR, 32'hFFFF_FFFF);
+      check(REG_AXI_ATTR, 32'h0000_007F);
+      write(REG_IRQ_ENABLE, 32'hFFFF_FFF8);
+      irq_enable = 0;
+      check(REG_IRQ_ENABLE, 32'h0);
+      write(REG_CTRL, 32'h7FFF_FFFF);
+      check(REG_CTRL, 32'h3);
+      write(REG_CTRL, 32'h0);
+      write(REG_EXT_LO, 32'hA5A5_5A5A);
+      check(REG_EXT_LO, 32'hA5A5_5A5A);
+      write(REG_PACE_SCALE, 32'h1357_2468);
+      check(REG_PACE_SCALE, 32'h2468);
+      write(REG_PACE_SLACK, 32'h0);
+      check(REG_PACE_SLACK, 32'h0);
+
+      // Read-only registers ignore writes
+      write(REG_INFO, 32'hFFFF_FFFF);
+      write(REG_STATUS, 32'hFFFF_FFFF);
+      write(REG_EXT_FREE, 32'h0);
+      write(REG_ERR_CAUSE, 32'hFFFF_FFFF);
+      write(REG_PKT_COUNT, 32'hFFFF_FFFF);
+      write(REG_ZERO_COUNT, 32'hFFFF_FFFF);
+      write(REG_LATE_COUNT, 32'hFFFF_FFFF);
+      hclk_cycles(20);
+      check(REG_INFO, {16'd0, 8'd1, 8'(slots)}, 32'hFFFF_FFFF, "INFO after a write");
+      check(REG_STATUS, 0, 32'hFFFF_FFFF, "STATUS after a write");
+      check(REG_EXT_FREE, 256, 32'hFFFF_FFFF, "EXT_FREE after a write");
+      check(REG_ERR_CAUSE, 0);
+      check(REG_PKT_COUNT, 0);
+      check(REG_ZERO_COUNT, 0);
+      check(REG_LATE_COUNT, 0);
+
+      // Unmapped addresses
+      addresses = {12'h01C, 12'h02C, 12'h03C, 12'h04C, 12'h050, 12'h100, 12'h804, 12'hFFC};
+      foreach (addresses[i]) begin
+        write(addresses[i], 32'hFFFF_FFFF);
+        check(addresses[i], 0, 32'hFFFF_FFFF, "unmapped");
+      end
+      check(REG_PACE_SCALE, 32'h2468, 32'hFFFF_FFFF, "after writes to unmapped addresses");
+
+      // Transfers that are not taken: IDLE, BUSY, not selected, hready low
+      for (int kind = 0; kind < 4; kind++) begin
+        ahb.write_not_taken(REG_PACE_SCALE, 32'h0000_0BAD, kind);
+        check(REG_PACE_SCALE, 32'h2468, 32'hFFFF_FFFF, $sformatf("after transfer kind %0d", kind));
+      end
+
+      // Byte and halfword transfers act as word transfers
+      ahb.write(REG_PACE_SCALE, 32'h0000_4321, 3'd0);
+      check(REG_PACE_SCALE, 32'h4321, 32'hFFFF_FFFF, "after a byte write");
+      ahb.write(REG_PACE_SLACK, 32'h0000_8765, 3'd1);
+      check(REG_PACE_SLACK, 32'h8765, 32'hFFFF_FFFF, "after a halfword write");
+      write(REG_PACE_SCALE, 0);
+      write(REG_PACE_SLACK, 256);
+      write(REG_MAX_CAPLEN, 9600);
+      write(REG_AXI_ATTR, 3);
+
+      // Extent queue count, and a push dropped while PUSH_BUSY
+      stream = small_stream(5);
+      prepare(stream);
+      irq_allowed = IRQ_PUSH_LOST;
+      write(REG_IRQ_ENABLE, 32'h4);
+      addresses = {REG_EXT_LO, REG_EXT_HI, REG_EXT_HI};
+      values = {stream.extents[0][31:0], stream.extents[0][63:32], stream.extents[0][63:32]};
+      ahb.write_burst(addresses, values);
+      hclk_cycles(40);
+      check(REG_EXT_FREE, 255, 32'hFFFF_FFFF, "EXT_FREE after one push and one while busy");
+      check(REG_IRQ_STATUS, IRQ_PUSH_LOST, 32'hFFFF_FFFF, "IRQ_STATUS after a push while busy");
+      if (bus_irq !== 1'b1)
+        fail("irq low with PUSH_LOST enabled");
+      write(REG_IRQ_ENABLE, 32'h3);
+      hclk_cycles(2);
+      if (bus_irq !== 1'b0)
+        fail("irq high two cycles after its enable was cleared");
+      write(REG_IRQ_ENABLE, 32'h4);
+      hclk_cycles(2);
+      if (bus_irq !== 1'b1)
+        fail("irq low two cycles after its enable was set");
+      write(REG_IRQ_STATUS, 32'h3);
+      hclk_cycles(2);
+      check(REG_IRQ_STATUS, IRQ_PUSH_LOST, 32'hFFFF_FFFF, "IRQ_STATUS after clearing other bits");
+      write(REG_IRQ_STATUS, 32'h4);
+      hclk_cycles(2);
+      if (bus_irq !== 1'b0)
+        fail("irq high two cycles after IRQ_STATUS was cleared");
+      irq_allowed = 0;
+      write(REG_IRQ_ENABLE, 32'h7);
+      for (int e = 1; e < stream.extents.size(); e++)
+        push(stream.extents[e]);
+      hclk_cycles(40);
+      check(REG_EXT_FREE, 256 - stream.extents.size(), 32'hFFFF_FFFF, "EXT_FREE after pushes");
+
+      // An APPLY while APPLY_BUSY is ignored
+      attr = 7'h2A;
+      attr_allowed = {attr};
+      addresses = {REG_AXI_ATTR, REG_CTRL, REG_AXI_ATTR, REG_CTRL};
+      values = {32'h2A, CTRL_APPLY | CTRL_ENABLE, 32'h55, CTRL_APPLY | CTRL_ENABLE};
+      ahb.write_burst(addresses, values);
+      check(REG_STATUS, STATUS_APPLY_BUSY, STATUS_APPLY_BUSY, "APPLY_BUSY just after an APPLY");
+      run_rate = 0;
+      expect_refused = 0;
+      finish(50);
+      check_stopped();
+      attr = 7'h03;
+
+      // A full queue: 256 one-block extents, the 257th lost
+      stream = new(rng, 10);
+      for (int r = 0; r < 256; r++)
+        stream.add_record(BLOCK_BYTES - HEADER_BYTES, 1);
+      stream.close();
+      stream.lay_out(1);
+      prepare(stream);
+      foreach (stream.extents[e])
+        push(stream.extents[e]);
+      hclk_cycles(40);
+      check(REG_EXT_FREE, 0, 32'hFFFF_FFFF, "EXT_FREE with a full queue");
+      irq_allowed = IRQ_PUSH_LOST;
+      push(extent_word(64'h1234, 1, 0, 1));
+      hclk_cycles(40);
+      check(REG_IRQ_STATUS, IRQ_PUSH_LOST, 32'hFFFF_FFFF, "IRQ_STATUS after a push to a full queue");
+      check(REG_EXT_FREE, 0, 32'hFFFF_FFFF, "EXT_FREE after a push to a full queue");
+      write(REG_IRQ_STATUS, IRQ_PUSH_LOST);
+      irq_allowed = 0;
+      start(stream, 0, 0, 256, -1, stream.extents.size());
+      finish(100);
+      check_stopped();
+
+      // A push while stopping is lost
+      stream = new(rng, 10);
+      for (int r = 0; r < 6; r++)
+        stream.add_record(9600, 1);
+      stream.close();
+      stream.lay_out(20);
+      ready_pct = 20;
+      prepare(stream);
+      start(stream, 0);
+      wait (sop_count >= 1 && segment_index > 10);
+      ready_held_low = 1;
+      abort_open = 1;
+      write(REG_CTRL, CTRL_APPLY);
+      wait_not_busy(STATUS_APPLY_BUSY, "APPLY_BUSY");
+      abort_closed_cycle = cycle + 64;
+      abort_closed = 1;
+      check(REG_STATUS, 32'h2, STATUS_STATE, "STATE while stopping");
+      irq_allowed = IRQ_PUSH_LOST;
+      write(REG_EXT_LO, 32'h0);
+      write(REG_EXT_HI, 32'h8000_0000);
+      hclk_cycles(20);
+      check(REG_IRQ_STATUS, IRQ_PUSH_LOST, IRQ_PUSH_LOST, "PUSH_LOST after a push while stopping");
+      write(REG_IRQ_STATUS, IRQ_PUSH_LOST);
+      irq_allowed = 0;
+      ready_held_low = 0;
+      finish(200, 1);
+      check_stopped(1);
+      ready_pct = 100;
+    endtask
+
+    task run_test();
+      power_up();
+      case (test)
+        "workload": test_workload();
+        "latency": test_latency();
+        "reorder": test_reorder();
+        "pacing": test_pacing();
+        "pacing_long": test_pacing_long();
+        "errors": test_errors();
+        "rates": test_rates();
+        "resets": test_resets();
+        "random_start": test_random_start();
+        "registers": test_registers();
+        default: fail($sformatf("unknown test %0s", test));
+      endcase
+    endtask
+  endclass
+endpackage
