@@ -453,7 +453,9 @@ has more than RING_SLOTS slots outstanding, and a slot's credit returns when the
 has read the slot's last block out of the ring.
 
 Read data may return in any order across IDs and may interleave beats of different IDs.
-Beats of one ID return in the order of the reads, as AXI4 requires. axi_rready is low
+Beats of one ID return in the order of the reads, as AXI4 requires. A beat whose ID has
+no outstanding read is taken and dropped. In the stopping state every outstanding read is
+still taken to its last beat, and its data is dropped. axi_rready is low
 only while an internal write queue is full, and stays high at least 3 cycles in 4 while
 the walker reads at its full rate. A block whose eight beats include one with an error
 response is marked bad.

@@ -49,6 +49,108 @@ Units
      - rate_mux, reset_sync, clock_gate, clock_mux, clock_or, sync_cell
      - all
 
+How a replay runs
+-----------------
+
+Software pushes extents and writes CTRL with ENABLE set and then APPLY. The settings
+cross into the replay domain as one set, and the run state machine in replay_ctrl
+moves to running.
+
+The issuer holds one credit for each ring slot. For each credit it reads the next
+slot's worth of the stream as one or two 512-byte AXI reads, all tagged with the slot
+number as ARID. Slots are allocated strictly in sequence, so slot order is stream order.
+Beats of one ID come back in order, which is why two reads of one slot can share an ID.
+
+Ingest registers each R beat at the west edge and counts beats per ID over the whole
+slot. Beat k of slot s is global beat g = s x beats_per_slot + k, and goes to bank g[0],
+row g[8:1]. When all eight beats of a 512-byte block are safely in the macros, ingest
+sends a completion for that block, marked bad if any of its beats had an error response.
+
+The slot tracker keeps one complete bit per block. Its release loop tests the bit at
+the release pointer, clears it and advances the pointer in one cycle, so a block that
+completes in order is released on the next cycle. When the walker has read both blocks
+of a two-block slot (or the one block of a one-block slot) out of the ring, the slot's
+credit goes back to the issuer.
+
+The walker reads released blocks beat by beat into a byte window, alternating banks. It
+parses each 16-byte header, checks it, and passes the packet's bytes to the aligner,
+which places them on two 20-byte segments so that each packet starts on a segment
+boundary. A packet starts only once its last byte has been released. The pacer holds a
+packet's first segment until its release time, and the MAC output stage presents the
+words on the port.
+
+Packet start rule
+~~~~~~~~~~~~~~~~~
+
+The architecture first sent packets cut-through and ended a packet with an error when the
+ring ran dry inside it. That loses packets at the start of a replay even when every
+staging read returns within 600 ns: with an empty ring, a 1500-byte packet whose first
+block returns after 200 ns and whose second block returns after 500 ns would start at
+once and run dry after 496 bytes. We therefore start a packet only when all of its bytes
+have been released. The ring holds 32 KB and MAX_CAPLEN is at most 16383, so the packet's
+last block is always within the prefetch window and the rule cannot deadlock. An underrun
+inside a packet cannot occur, so the engine has no underrun counter. The rule costs no
+throughput once the ring runs ahead of the walker, and it leaves the latency of the
+latency table unchanged for a packet that ends in the block that releases it.
+
+Latency
+-------
+
+Cycle 0 is the cycle in which the last beat of the block at the release pointer is taken
+at the west port. The first byte of that block must be valid at the east port by cycle 14
+when there is no bank conflict, MAC back-pressure or pacing hold. A step's cycle is the
+cycle in which its register holds the value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycle
+   * - R input register
+     - 1
+   * - Write register beside the lane's macros, completion registered
+     - 2
+   * - Macro write, block-complete bit set, release loop tests it
+     - 3
+   * - Release pointer advanced, read address formed
+     - 4
+   * - Read address registered at the macros
+     - 5
+   * - Macro read (data 218 ps after the edge)
+     - 6
+   * - Lane read register
+     - 7
+   * - Walker window register
+     - 8
+   * - Segment offset select
+     - 9
+   * - Aligner, two stages
+     - 10 to 11
+   * - Pacer gate and segment phase
+     - 12
+   * - Output register, first byte at the port
+     - 13
+
+That leaves one cycle. A stage added later is paid for here. The testbench measures the
+figure (latency_cycles) over blocks that start with a record header and arrive while the
+walker waits.
+
+Throughput
+----------
+
+The engine sends one 40-byte word a cycle. A 64-byte packet fills four segments (20, 20,
+20 and 4 bytes), so it takes two words, and its 80-byte record is consumed in two cycles.
+That is 625 Mpps at 1.25 GHz against the 595 Mpps of 400GbE with 20 bytes of preamble and
+gap. The walker then consumes 40 bytes of records a cycle, so a 512-byte slot lasts 12.8
+cycles and a slot must return to the issuer within 64 x 12.8 = 819 cycles, or 655 ns, of
+its issue. At 600 ns of staging latency the round trip is about 624 ns (latency, eight
+beats, release, 12.8 cycles of consumption and the credit return), and about 641 ns with
+32 slots, so both sizes hold line rate with little to spare. The banks give two accesses a
+cycle against 1.25 needed on average (one write and 0.625 reads of 64 bytes).
+
+The locked throughput goal asks for 1000 words per 1000 cycles in the workload run, so
+there must be no bubble at all in steady state with 64-byte packets.
+
 Unit interfaces
 ---------------
 
@@ -148,3 +250,192 @@ the engine returns to idle; it resets pointers, maps, credits and queues as ``rs
 Ring addressing: global beat g = slot x beats_per_slot + beat within the slot, 0 to 511.
 Bank = g[0], row = g[8:1]. Ring block b holds beats 8b to 8b+7, so rows 4b to 4b+3 of
 both banks, and slot s holds blocks s x (64 / RING_SLOTS) onward.
+
+Slot protocol
+-------------
+
+The slot protocol was model-checked in Murphi before the issuer, ingest and slot tracker
+were written (model/murphi, run by ``make model`` outside CI). The models settled these
+rules, which the RTL follows.
+
+* A block completes when its ID's beat count, kept over the whole slot, passes the
+  block's last beat. RLAST is not used. A two-block slot completes block by block and
+  holds its credit until both blocks have been read.
+* The two bank write queues drain independently, so beat 7 of a block can reach its
+  macro before beat 6. Each bank therefore reports its own half of a block, and the
+  release loop tests both halves.
+* A completion is registered when its beat wins the write register. A write held back by
+  a walker read holds its completion with it.
+* blk_read is given with the read request of a block's last beat, and the credit returns
+  in the next cycle. The read reaches the macro two edges later, and a new write to the
+  slot needs at least five, so the slot is free in time. A credit returned at release
+  would let the issuer overwrite a slot that a stalled walker has not read.
+* A beat on an ID with no outstanding read is dropped. Ingest keeps an issued bit per
+  block for this.
+* While stopping, the issuer makes no new read and the walker stops, but ingest, the ring
+  and the tracker run on, so outstanding beats are counted and written. reads_idle is
+  high when no AR is pending and no block is issued.
+* The clear on the return to idle empties the R register, the write queues, the
+  completion registers, the bitmap, the beat counters, the pointers and the credits.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Setup / hold uncertainty
+     - Drives
+   * - clk400
+     - clk400
+     - 0.8 ns
+     - 25 / 8 ps
+     - replay domain in 400G
+   * - clk200
+     - clk200
+     - 1.6 ns
+     - 50 / 8 ps
+     - replay domain in 200G
+   * - hclk
+     - hclk
+     - 5.0 ns
+     - 150 / 8 ps
+     - registers, hclk side of the crossings
+   * - scan_clk
+     - scan_clk
+     - 10 ns
+     - 150 / 8 ps
+     - every scanned flop in shift
+
+The replay clock is the output of a glitch-free mux (rate_mux). The rate request is a
+replay-domain register. It is synchronized into each source domain, and each side's
+enable is gated by the other side's synchronized enable, so the output stops low between
+the last full pulse of one clock and the first full pulse of the other. Each source is
+gated by a clock gate cell, whose latch lets the enable change only while that clock is
+low, and the two gated clocks are ORed. A test clock mux after the OR selects scan_clk
+when test_mode is high, and a second one does the same for hclk. The replay_clk output is
+taken after the test mux, so the AXI bridge and the MAC interface run on exactly the
+clock of the engine's port registers at either rate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks timed
+     - Held by case analysis
+   * - func400 (main)
+     - clk400 through the mux, clk200 on the mux's own flops, hclk
+     - mux enables for 400G, test_mode 0, scan_en 0
+   * - func200
+     - clk200 through the mux, clk400 on the mux's own flops, hclk
+     - mux enables for 200G, test_mode 0, scan_en 0
+   * - shift
+     - scan_clk, and the source clocks on the mux's own flops
+     - test_mode 1, scan_en 1
+
+Insertion budget
+~~~~~~~~~~~~~~~~
+
+The replay clock must reach every replay flop and macro clock pin 380 ps after the clk400
+or clk200 port, with at most 80 ps of skew, in both rates at the slow corner. At the slow
+corner an RVT front end (clock gate, OR and test mux) costs about 140 ps and an RVT tree
+about 385 ps, which is 145 ps over. We budget the front end at 90 ps, the tree at 260 ps
+and keep 30 ps of margin. The mux cells and the tree's buffers are SLVT, the tree's wires
+run on M5 and M6, and the mux sits at the core centre, near the centroid of the sinks.
+Flops stay RVT or LVT. The tree is built once, from the test mux output, and serves both
+rates, so all three modes are signed off on one routed database.
+
+Sign-off also holds the registers of every port path within 5% of the period or 30 ps of
+the mean arrival. The AXI registers at the west edge and the MAC registers at the east
+edge are about 200 um apart, so the tree balances the port registers against each other.
+
+Resets
+------
+
+rst_n resets the replay domain and the rate mux. It clears both mux enables
+asynchronously and sets neither, so each clock gate finishes the pulse in flight and the
+output stays low. The rate request is reset asynchronously to 400G, so after rst_n is
+released the clk400 enable rises through the normal handshake. The replay domain's reset
+synchronizer is asserted with rst_n and releases four replay clock edges after the clock
+restarts, so every replay flop takes its synchronous reset on a running clock. Until that
+release axi_arvalid, axi_rready and mac_tx_valid are forced low by the synchronizer's
+output.
+
+The minimum length of rst_n is 40 ns. The mux needs the last clk200 pulse to finish
+(1.6 ns) and its enable synchronizers to clear, which the asynchronous reset does at
+once. The hclk side must see the replay domain in reset through a two-flop synchronizer,
+which takes at most three hclk cycles (15 ns). 40 ns covers both with room.
+
+ahb_hreset_n is the AHB fabric's reset, released synchronously to hclk as AMBA requires.
+It is the synchronous reset of the hclk domain with no synchronizer, so an AHB transfer in
+the first cycle after it meets logic that is out of reset. Functional flops use
+synchronous reset because ASAP7 has no scan flop with an asynchronous reset.
+
+Crossings
+---------
+
+Every crossing between hclk and the replay domain is a four-phase request and acknowledge
+handshake through two-flop synchronizers, with the data held stable in a register on the
+sending side while the request is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Direction
+     - Data
+   * - APPLY
+     - hclk to replay
+     - ENABLE, RATE, PACE_SCALE, PACE_SLACK, MAX_CAPLEN, AXI_ATTR; the acknowledge
+       returns RATE_REFUSED
+   * - Extent push
+     - hclk to replay
+     - 64-bit extent; the acknowledge returns taken or dropped
+   * - Status snapshot
+     - replay to hclk, requested by hclk
+     - state, active rate, EXT_FREE, ERR_CAUSE, the counters and the DONE and ERROR event
+       counts
+   * - Replay reset
+     - replay to hclk
+     - the reset synchronizer's output, for STATUS.REPLAY_RESET
+
+The hclk-side holding registers of APPLY and push are not reset. An hclk reset in the
+middle of a transfer then drops the request without changing the data that the replay
+side may be capturing, and a new request waits until the acknowledge has fallen. Events
+cross as wrapping counts in the snapshot rather than as toggles, and the hclk side
+ignores them while it sees the replay domain in reset, so a replay reset raises no
+interrupt.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Size (um, LEF)
+     - Pins
+   * - Ring, bank b lane l
+     - fakeram_256x128
+     - 8
+     - 16.72 x 84.0
+     - left edge, M4
+   * - Extent queue
+     - fakeram_256x64
+     - 1
+     - 16.72 x 42.0
+     - left edge, M4
+
+Together they cover 11,938 um2. Each ring bank is four macros side by side, 512 bits wide
+and 256 rows deep, and the two banks give 32 KB. The macros are single-ported, so each
+bank takes one access a cycle. A walker read wins over an ingest write in its bank, and
+each bank has a short write queue, so ingest holds axi_rready low only when that queue is
+full. The read data of lane l from both banks goes through a bank multiplexer beside the
+pair and into a lane read register, so the 218 ps access, the bank select and the wire fit
+in one 800 ps cycle. The views are typical only, so sign-off derates them by 10% and every
+figure that rests on them is an estimate.
