@@ -456,8 +456,10 @@ Read data may return in any order across IDs and may interleave beats of differe
 Beats of one ID return in the order of the reads, as AXI4 requires. A beat whose ID has
 no outstanding read is taken and dropped. In the stopping state every outstanding read is
 still taken to its last beat, and its data is dropped. axi_rready is low
-only while an internal write queue is full, and stays high at least 3 cycles in 4 while
-the walker reads at its full rate. A block whose eight beats include one with an error
+only while a bank's write queue is full. While the walker reads at its full rate it
+reads the two banks alternately, so each bank can take a write at least every other
+cycle. Beats that alternate banks, as the beats of one ID do, are then never held back,
+but a run of interleaved beats that all fall in one bank is throttled to that rate. A block whose eight beats include one with an error
 response is marked bad.
 
 The MAC client side
