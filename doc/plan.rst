@@ -200,18 +200,19 @@ the engine returns to idle; it resets pointers, maps, credits and queues as ``rs
      - No read is outstanding and no read address is pending.
    * - issue_valid, issue_block[5:0], issue_last
      - issuer
-     - slot_tracker
+     - slot_tracker, ingest
      - A read of ring block issue_block was accepted on the AR channel. issue_last marks
        the stream's last block.
    * - eos_last_m1[8:0]
      - issuer
      - walker
      - LAST_M1 of the EOS extent, valid from the issue of the stream's last block.
-   * - complete_valid, complete_block[5:0], complete_bad
+   * - complete_valid[1:0], complete_block[1:0][5:0], complete_bad
      - ingest
-     - slot_tracker
-     - All eight beats of a block are written, so a read issued in the next cycle or later
-       sees them.
+     - slot_tracker, issuer
+     - Bank b has written its last beat of a block (beat 6 in bank 0, beat 7 in bank 1), so
+       a read issued in the next cycle or later sees them. complete_bad comes with bank 1's
+       half and covers the whole block.
    * - rel_valid, rel_bad, rel_last
      - slot_tracker
      - walker
