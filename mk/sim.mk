@@ -4,22 +4,15 @@ SIM_DIR := $(BUILD)/sim
 SIM_JOBS ?= 4
 CLK400_NS := 0.8
 
-BENCH_FILES := \
-  model/replay_model_pkg.sv \
-  tb/tb_env_pkg.sv \
-  tb/tb_stream_pkg.sv \
-  tb/tb_host_if.sv \
-  tb/tb_ahb_pkg.sv \
-  tb/tb_tests_pkg.sv \
-  tb/tb_axi_slave.sv \
-  tb/tb_mac_sink.sv \
-  tb/tb_clock_monitor.sv \
-  tb/tb_top.sv
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
-# Behavioural macros for our own runs, and the kit's models of the cells behind the clock wrappers
+# Behavioural macros for our own runs, and the kit's models of the cells behind the clock wrappers.
+# The platform's dff.v comes first and wins over the kit's flop models, whose zero-delay
+# primitives let Verilator pass data through both stages of a synchronizer on one edge.
 SIM_MODELS := model/fakeram_256x128.v model/fakeram_256x64.v
 KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SIM_CELLS := \
+  $(KIT_CELLS)/dff.v \
   $(KIT_CELLS)/asap7sc7p5t_AO_RVT_TT_201020.v \
   $(KIT_CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
   $(KIT_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
@@ -27,56 +20,48 @@ SIM_CELLS := \
 
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-# The runs of the sign-off bench, words of one run joined by commas; design.json lists the same
-BENCH_RUNS := \
-  +test=workload \
+# The runs of the sign-off bench, from design.json, with the words of one run joined by commas
+BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(",".join(run.split()) for run in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+# Latency, reorder and slot runs repeated at 64 slots
+BENCH_RUNS_64 := \
   +test=latency \
   +test=reorder,+seed=1 \
   +test=reorder,+seed=2 \
-  +test=pacing,+seed=3 \
-  +test=errors,+seed=4 \
-  +test=rates,+seed=5 \
-  +test=resets,+seed=6 \
-  +test=random_start,+seed=7,+verilator+rand+reset+2,+verilator+seed+7 \
-  +test=registers,+seed=8
+  +test=reorder,+seed=9 \
+  +test=slots,+seed=9
 
-# Reorder and latency runs repeated at 32 slots
-BENCH_RUNS_32 := \
-  +test=latency \
-  +test=reorder,+seed=1 \
-  +test=reorder,+seed=2 \
-  +test=reorder,+seed=9
-
-VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_top \
+VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP --top-module tb_top \
+  --x-initial unique --x-assign unique \
   --build-jobs $(SIM_JOBS)
 
-.PHONY: sim sim32
+.PHONY: sim sim64
 
-$(SIM_DIR)/v64/Vtb_top: $(BENCH_FILES) $(SIM_MODELS) design.json $(RTL_FILES)
+$(SIM_DIR)/vdefault/Vtb_top: $(BENCH_FILES) $(SIM_MODELS) design.json $(RTL_FILES)
 	mkdir -p $(@D)
 	verilator $(VERILATOR_FLAGS) -Mdir $(@D) $(BENCH_FILES) $(RTL_FILES) $(SIM_MODELS) $(SIM_CELLS) \
 	  > $(@D)/build.log 2>&1 || (tail -30 $(@D)/build.log; exit 1)
 
-$(SIM_DIR)/v32/Vtb_top: $(BENCH_FILES) $(SIM_MODELS) design.json $(RTL_FILES)
+$(SIM_DIR)/v64/Vtb_top: $(BENCH_FILES) $(SIM_MODELS) design.json $(RTL_FILES)
 	mkdir -p $(@D)
-	verilator $(VERILATOR_FLAGS) -DREPLAY_RING_SLOTS=32 -Mdir $(@D) $(BENCH_FILES) $(RTL_FILES) \
+	verilator $(VERILATOR_FLAGS) -DREPLAY_RING_SLOTS=64 -Mdir $(@D) $(BENCH_FILES) $(RTL_FILES) \
 	  $(SIM_MODELS) $(SIM_CELLS) > $(@D)/build.log 2>&1 || (tail -30 $(@D)/build.log; exit 1)
 
 # Each run passes when its last line is BENCH PASS and it printed no failure
-sim: $(SIM_DIR)/v64/Vtb_top
+sim: $(SIM_DIR)/vdefault/Vtb_top
 	printf '%s\n' $(BENCH_RUNS) | xargs -P $(SIM_JOBS) -I{} sh -c \
+	  'log=$(SIM_DIR)/vdefault/$$(echo {} | tr "+=," "_-_").log; \
+	   $< $$(echo {} | tr "," " ") +period_ns=$(CLK400_NS) > $$log 2>&1; \
+	   if grep -v "^- " $$log | tail -1 | grep -qx "BENCH PASS" && ! grep -q "BENCH FAIL\|%Error" $$log; \
+	   then echo "pass {}"; else echo "FAIL {} ($$log)"; fi' | tee $(SIM_DIR)/vdefault/summary.txt
+	grep -h "^FIGURE" $(SIM_DIR)/vdefault/*.log || true
+	! grep -q "^FAIL" $(SIM_DIR)/vdefault/summary.txt
+
+sim64: $(SIM_DIR)/v64/Vtb_top
+	printf '%s\n' $(BENCH_RUNS_64) | xargs -P $(SIM_JOBS) -I{} sh -c \
 	  'log=$(SIM_DIR)/v64/$$(echo {} | tr "+=," "_-_").log; \
 	   $< $$(echo {} | tr "," " ") +period_ns=$(CLK400_NS) > $$log 2>&1; \
 	   if grep -v "^- " $$log | tail -1 | grep -qx "BENCH PASS" && ! grep -q "BENCH FAIL\|%Error" $$log; \
 	   then echo "pass {}"; else echo "FAIL {} ($$log)"; fi' | tee $(SIM_DIR)/v64/summary.txt
 	grep -h "^FIGURE" $(SIM_DIR)/v64/*.log || true
 	! grep -q "^FAIL" $(SIM_DIR)/v64/summary.txt
-
-sim32: $(SIM_DIR)/v32/Vtb_top
-	printf '%s\n' $(BENCH_RUNS_32) | xargs -P $(SIM_JOBS) -I{} sh -c \
-	  'log=$(SIM_DIR)/v32/$$(echo {} | tr "+=," "_-_").log; \
-	   $< $$(echo {} | tr "," " ") +period_ns=$(CLK400_NS) > $$log 2>&1; \
-	   if grep -v "^- " $$log | tail -1 | grep -qx "BENCH PASS" && ! grep -q "BENCH FAIL\|%Error" $$log; \
-	   then echo "pass {}"; else echo "FAIL {} ($$log)"; fi' | tee $(SIM_DIR)/v32/summary.txt
-	grep -h "^FIGURE" $(SIM_DIR)/v32/*.log || true
-	! grep -q "^FAIL" $(SIM_DIR)/v32/summary.txt

@@ -1,6 +1,6 @@
 // Self-checking top-level testbench of the replay engine
 `ifndef REPLAY_RING_SLOTS
-`define REPLAY_RING_SLOTS 64
+`define REPLAY_RING_SLOTS 32
 `endif
 
 `timescale 1ns / 1ps
@@ -88,6 +88,18 @@ module tb_top;
 
   always @(posedge replay_clk)
     cycle++;
+
+  always @(posedge host.rst_n) begin
+    rst_rise_time = $realtime;
+    if (reset_seen)
+      power_up_reset = 0;
+  end
+
+  // Outputs mean nothing before the first replay reset
+  always @(negedge host.rst_n) begin
+    rst_fall_time = $realtime;
+    reset_seen = 1;
+  end
 
   replay_engine dut (
     .clk400           (clk400),
@@ -217,7 +229,7 @@ module tb_top;
 
   // Run
   initial begin
-    host.rst_n = 0;
+    host.rst_n = 1;
     host.hreset_n = 0;
     host.hsel = 0;
     host.haddr = '0;

@@ -2,13 +2,13 @@
 `timescale 1ns / 1ps
 
 module tb_xprop;
-  localparam int ID_WIDTH = $clog2(`ifdef REPLAY_RING_SLOTS `REPLAY_RING_SLOTS `else 64 `endif);
+  localparam int ID_WIDTH = $clog2(`ifdef REPLAY_RING_SLOTS `REPLAY_RING_SLOTS `else 32 `endif);
 
   logic clk400 = 0;
   logic clk200 = 0;
   logic hclk = 0;
   logic scan_clk = 0;
-  logic rst_n = 0;
+  logic rst_n = 1;
   logic ahb_hreset_n = 0;
   logic ahb_hsel = 0;
   logic [11:0] ahb_haddr = '0;
@@ -119,7 +119,9 @@ module tb_xprop;
 
   // Resets, idle, a rate change each way and a replay start that finds no extent
   initial begin
-    #60;
+    #0.1;
+    rst_n = 0;
+    #59.9;
     @(negedge hclk);
     ahb_hreset_n = 1;
     rst_n = 1;
