@@ -29,8 +29,6 @@ module extent_queue (
   logic [63:0] pend_data;
   logic        port_ce;
   logic        port_we;
-  logic        macro_ce;
-  logic        macro_we;
   logic [7:0]  port_addr;
   logic [63:0] port_wdata;
   logic [1:0]  read_pipe;
@@ -108,14 +106,11 @@ module extent_queue (
     end
   end
 
-  // Enables held low in reset, as in the ring lanes
-  assign macro_ce = port_ce && !rst;
-  assign macro_we = port_we && !rst;
-
   extent_ram u_ram (
     .clk   (clk),
-    .ce    (macro_ce),
-    .we    (macro_we),
+    .rst   (rst),
+    .ce    (port_ce),
+    .we    (port_we),
     .addr  (port_addr),
     .wdata (port_wdata),
     .rdata (rd_data)

@@ -2,10 +2,12 @@
 // Words from the walker wait in a small queue. A word whose second segment starts a
 // packet that is not yet due leaves with that segment idle, and the held segment then
 // leads the next word, so the stream runs one segment out of phase until a word with an
-// idle second segment brings it back. Release times come from the timestamp deltas,
-// which are scaled ahead of time, and from the departures that the MAC stage reports.
+// idle second segment brings it back. Each timestamp delta is scaled as its header
+// passes the checks, and release times come from those and from the departures that the
+// MAC stage reports.
 module pacer #(
-  parameter int QUEUE_BITS = 3
+  parameter int QUEUE_DEPTH = 5,
+  parameter int DELTA_DEPTH = 9
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -43,9 +45,9 @@ module pacer #(
 );
 
   localparam int SEG = 169;
-  localparam int CREDITS    = 1 << QUEUE_BITS;
-  localparam int DEPTH_BITS = QUEUE_BITS;
-  localparam int COUNT_BITS = QUEUE_BITS + 1;
+  localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
+  localparam int BODY_DEPTH = DELTA_DEPTH - 1;
+  localparam int BODY_BITS  = $clog2(BODY_DEPTH);
 
   // Segment layout: data 159:0, valid 160, sop 161, eop 162, empty 167:163, error 168
   function automatic logic [SEG-1:0] pack_seg(input logic [159:0] data, input logic valid,
@@ -55,14 +57,17 @@ module pacer #(
   endfunction
 
   // Word queue
-  logic [2*SEG-1:0]    queue [CREDITS];
-  logic [DEPTH_BITS:0] queue_count;
-  logic [DEPTH_BITS-1:0] queue_rd;
-  logic [DEPTH_BITS-1:0] queue_wr;
-  logic [2*SEG-1:0]    in_word;
-  logic                in_valid;
-  logic                consume;
-  logic                queue_empty;
+  // It holds as many words as the walker has credits. The arriving word is written
+  // whether or not the gate takes it at once, so that the wide write enable does not wait
+  // for the gate. Only the pointers follow the gate.
+  logic [2*SEG-1:0]      queue [QUEUE_DEPTH];
+  logic [QUEUE_BITS:0]   queue_count;
+  logic [QUEUE_BITS-1:0] queue_rd;
+  logic [QUEUE_BITS-1:0] queue_wr;
+  logic [2*SEG-1:0]      in_word;
+  logic                  in_valid;
+  logic                  consume;
+  logic                  queue_empty;
 
   assign queue_empty = (queue_count == '0);
 
@@ -78,6 +83,10 @@ module pacer #(
   assign pop  = consume && !queue_empty;
   assign push = word_valid && !(consume && queue_empty);
 
+  function automatic logic [QUEUE_BITS-1:0] queue_next(input logic [QUEUE_BITS-1:0] index);
+    queue_next = (index == QUEUE_BITS'(QUEUE_DEPTH - 1)) ? '0 : index + 1'b1;
+  endfunction
+
   always_ff @(posedge clk) begin
     if (rst || clear) begin
       queue_count <= '0;
@@ -85,19 +94,19 @@ module pacer #(
       queue_wr    <= '0;
       word_taken  <= 1'b0;
     end else begin
-      queue_count <= queue_count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+      queue_count <= queue_count + (QUEUE_BITS + 1)'(push) - (QUEUE_BITS + 1)'(pop);
       if (push) begin
-        queue_wr <= queue_wr + 1'b1;
+        queue_wr <= queue_next(queue_wr);
       end
       if (pop) begin
-        queue_rd <= queue_rd + 1'b1;
+        queue_rd <= queue_next(queue_rd);
       end
       word_taken <= consume;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (word_valid) begin
       queue[queue_wr] <= arriving;
     end
   end
@@ -108,18 +117,21 @@ module pacer #(
   assign in_seg1 = in_word[2*SEG-1:SEG];
 
   // Clocks
-  // clock_sent runs one behind the cycle count and clock_gate two ahead, because a
-  // transfer is reported one cycle after it happens and a word passed by the gate
-  // reaches the port two cycles later.
+  // clock_now is the cycle count. clock_sent runs one behind it and clock_gate two ahead,
+  // because a transfer is reported one cycle after it happens and a word passed by the
+  // gate reaches the port two cycles later.
   logic [47:0] clock_sent;
+  logic [47:0] clock_now;
   logic [47:0] clock_gate;
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
       clock_sent <= '1;
+      clock_now  <= '0;
       clock_gate <= 48'd2;
     end else begin
       clock_sent <= clock_sent + 48'd1;
+      clock_now  <= clock_now + 48'd1;
       clock_gate <= clock_gate + 48'd1;
     end
   end
@@ -137,110 +149,87 @@ module pacer #(
     slack_2 <= {1'b0, pace_slack} + 17'd2;
   end
 
-  // Timestamp queue
-  // Sixteen entries cover every packet between the header checks and the gate: three
-  // checked records, the packet being cut, three aligner stages, eight queued words and
-  // the held segment, less the four held by the scaling stages and their queue.
-  logic [63:0] ts_queue [16];
-  logic [4:0]  ts_count;
-  logic [3:0]  ts_rd;
-  logic [3:0]  ts_wr;
-  logic        ts_pop;
-
-  always_ff @(posedge clk) begin
-    if (rst || clear) begin
-      ts_count <= '0;
-      ts_rd    <= '0;
-      ts_wr    <= '0;
-    end else begin
-      ts_count <= ts_count + {4'd0, ts_push} - {4'd0, ts_pop};
-      if (ts_push) begin
-        ts_wr <= ts_wr + 4'd1;
-      end
-      if (ts_pop) begin
-        ts_rd <= ts_rd + 4'd1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ts_push) begin
-      ts_queue[ts_wr] <= ts_value;
-    end
-  end
-
-  // Scaled delta, four stages
-  logic        d0_valid;
-  logic [63:0] d0_ts;
-  logic        d1_valid;
-  logic [31:0] d1_delta;
-  logic        d2_valid;
-  logic [35:0] d2_part [4];
-  logic        d3_valid;
-  logic [47:0] d3_scaled;
+  // Scaled delta, two stages behind the header check
+  // The delta is taken against the last timestamp that was passed on. The product is
+  // built from four four-bit slices of the scale, which are summed on the way into the
+  // delta queue.
+  logic        delta_valid;
+  logic [31:0] delta;
   logic [63:0] ts_last;
-  logic [2:0]  ds_count;
-  logic [47:0] ds_queue [4];
-  logic [1:0]  ds_rd;
-  logic [1:0]  ds_wr;
-  logic        ds_pop;
-  logic        ds_push;
-  logic [3:0]  ds_owed;
-  logic [2:0]  ds_flight;
-
-  assign ds_flight = {2'd0, d0_valid} + {2'd0, d1_valid} + {2'd0, d2_valid} + {2'd0, d3_valid};
-  assign ts_pop = (ts_count != 5'd0) && ({1'b0, ds_count} + {1'b0, ds_flight} < 4'd4);
+  logic        part_valid;
+  logic [35:0] part [4];
+  logic [47:0] scaled;
+  logic [1:0]  ts_count;
 
   logic [64:0] ts_diff;
-  assign ts_diff = {1'b0, d0_ts} - {1'b0, ts_last};
+  assign ts_diff = {1'b0, ts_value} - {1'b0, ts_last};
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
-      d0_valid <= 1'b0;
-      d1_valid <= 1'b0;
-      d2_valid <= 1'b0;
-      d3_valid <= 1'b0;
-      ts_last  <= '0;
+      delta_valid <= 1'b0;
+      part_valid  <= 1'b0;
+      ts_last     <= '0;
     end else begin
-      d0_valid <= ts_pop;
-      d1_valid <= d0_valid;
-      d2_valid <= d1_valid;
-      d3_valid <= d2_valid;
-      if (d0_valid) begin
-        ts_last <= d0_ts;
+      delta_valid <= ts_push;
+      part_valid  <= delta_valid;
+      if (ts_push) begin
+        ts_last <= ts_value;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    d0_ts <= ts_queue[ts_rd];
     if (ts_diff[64]) begin
-      d1_delta <= 32'd0;
+      delta <= 32'd0;
     end else if (ts_diff[63:32] != 32'd0) begin
-      d1_delta <= 32'hffff_ffff;
+      delta <= 32'hffff_ffff;
     end else begin
-      d1_delta <= ts_diff[31:0];
+      delta <= ts_diff[31:0];
     end
     for (int k = 0; k < 4; k++) begin
-      d2_part[k] <= d1_delta * scale_q[k * 4 +: 4];
+      part[k] <= delta * scale_q[k * 4 +: 4];
     end
-    d3_scaled <= {12'd0, d2_part[0]} + {8'd0, d2_part[1], 4'd0} + {4'd0, d2_part[2], 8'd0} + {d2_part[3], 12'd0};
   end
 
-  // A gate that finds no scaled delta waiting takes the one leaving the last stage, or
-  // else leaves a debt paid by dropping the next result, so each packet keeps its own.
-  logic gate_fire;
-  logic abort_now;
-  logic ds_head_valid;
-  logic ds_short;
-  logic ds_direct;
+  assign scaled = {12'd0, part[0]} + {8'd0, part[1], 4'd0} + {4'd0, part[2], 8'd0} + {part[3], 12'd0};
+
+  // Timestamps taken and not yet scaled, for the bound on the delta queue
+  assign ts_count = {1'b0, delta_valid} + {1'b0, part_valid};
+
+  // Delta queue
+  // The head sits in its own register, so the release sums start from a flop. A gate that
+  // finds no delta waiting drops the one leaving the last stage, or else leaves a debt
+  // paid by dropping the next one, so each packet keeps its own.
+  logic [47:0]          ds_head;
+  logic [47:0]          ds_body [BODY_DEPTH];
+  logic [3:0]           ds_count;
+  logic [BODY_BITS-1:0] ds_rd;
+  logic [BODY_BITS-1:0] ds_wr;
+  logic [3:0]           ds_owed;
+  logic                 ds_head_valid;
+  logic                 ds_body_empty;
+  logic                 ds_pop;
+  logic                 ds_push;
+  logic                 ds_short;
+  logic                 ds_direct;
+  logic                 ds_to_head;
+  logic                 ds_from_body;
+  logic                 gate_fire;
+  logic                 abort_now;
+
+  function automatic logic [BODY_BITS-1:0] body_next(input logic [BODY_BITS-1:0] index);
+    body_next = (index == BODY_BITS'(BODY_DEPTH - 1)) ? '0 : index + 1'b1;
+  endfunction
 
   assign abort_now     = abort && stopping;
-  assign ds_head_valid = (ds_count != 3'd0);
+  assign ds_head_valid = (ds_count != 4'd0);
+  assign ds_body_empty = (ds_count[3:1] == 3'd0);
   assign ds_pop        = gate_fire && ds_head_valid;
   assign ds_short      = gate_fire && !ds_head_valid;
-  assign ds_direct     = ds_short && d3_valid && (ds_owed == 4'd0);
-  assign ds_push       = d3_valid && (ds_owed == 4'd0) && !ds_direct;
+  assign ds_direct     = ds_short && part_valid && (ds_owed == 4'd0);
+  assign ds_push       = part_valid && (ds_owed == 4'd0) && !ds_direct;
+  assign ds_to_head    = ds_push && ds_body_empty && (!ds_head_valid || ds_pop);
+  assign ds_from_body  = ds_pop && !ds_body_empty;
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
@@ -249,20 +238,25 @@ module pacer #(
       ds_wr    <= '0;
       ds_owed  <= '0;
     end else begin
-      ds_count <= ds_count + {2'd0, ds_push} - {2'd0, ds_pop};
-      if (ds_push) begin
-        ds_wr <= ds_wr + 2'd1;
+      ds_count <= ds_count + {3'd0, ds_push} - {3'd0, ds_pop};
+      if (ds_push && !ds_to_head) begin
+        ds_wr <= body_next(ds_wr);
       end
-      if (ds_pop) begin
-        ds_rd <= ds_rd + 2'd1;
+      if (ds_from_body) begin
+        ds_rd <= body_next(ds_rd);
       end
-      ds_owed <= ds_owed + {3'd0, ds_short && !ds_direct} - {3'd0, d3_valid && (ds_owed != 4'd0)};
+      ds_owed <= ds_owed + {3'd0, ds_short && !ds_direct} - {3'd0, part_valid && (ds_owed != 4'd0)};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ds_push) begin
-      ds_queue[ds_wr] <= d3_scaled;
+    if (ds_to_head) begin
+      ds_head <= scaled;
+    end else if (ds_from_body) begin
+      ds_head <= ds_body[ds_rd];
+    end
+    if (ds_push && !ds_to_head) begin
+      ds_body[ds_wr] <= scaled;
     end
   end
 
@@ -273,11 +267,11 @@ module pacer #(
   // earlier: a zero delta, whose release time is the base of the packet before and so
   // never later than its own departure, and the cycle in which that departure is
   // reported, where both candidate release times are ready in parallel.
-  logic [47:0] ds_head;
   logic        ds_zero;
   logic [61:0] release_last;
   logic [61:0] release_next;
   logic        release_ready;
+  logic        release_due;
   logic [61:0] late_next;
   logic        late_ready;
   logic [47:0] step_deadline;
@@ -287,35 +281,37 @@ module pacer #(
   logic        due_late;
   logic        gate_due;
 
-  assign ds_head    = ds_queue[ds_rd];
+  // Both due tests are settled a cycle ahead. release_ready and late_ready mean that the
+  // operands did not change since then, and a late base is the departure reported three
+  // cycles behind clock_gate, so that case is due when the delta is at most three cycles.
+  logic [61:0] release_sum;
+  assign release_sum = release_last + {14'd0, ds_head};
   assign ds_zero    = (ds_head == 48'd0);
   assign self_base  = first || pacing_off || abort_now;
-  assign due_on     = release_ready && (release_next[61:14] <= clock_gate);
-  assign due_late   = late_ready && (late_next[61:14] <= clock_gate);
+  assign due_on     = release_ready && release_due;
+  assign due_late   = late_ready && (ds_head[47:14] <= 34'd3);
 
-  // Packets passed by the gate and not yet sent
+  // Packets passed by the gate and not yet sent, oldest in entry 0
   logic        pend_self     [4];
   logic        pend_inherit  [4];
   logic [61:0] pend_release  [4];
   logic [47:0] pend_deadline [4];
   logic [2:0]  pend_count;
-  logic [1:0]  pend_rd;
-  logic [1:0]  pend_wr;
-  logic [1:0]  pend_second;
-  logic [1:0]  pend_newest;
+  logic [2:0]  pend_slot;
   logic        fired_normal;
   logic        late;
   logic        step;
   logic [61:0] base_now;
   logic        direct;
   logic        resolve;
+  logic [61:0] fire_release;
+  logic [47:0] normal_deadline;
 
-  assign pend_second = pend_rd + 2'd1;
-  assign late        = sop_sent && !pend_self[pend_rd] && (clock_sent >= pend_deadline[pend_rd]);
-  assign step        = pend_self[pend_rd] || late;
-  assign base_now    = step ? {clock_sent, 14'd0} : pend_release[pend_rd];
-  assign direct      = sop_sent && (pend_count == 3'd1) && (step ? late_ready : release_ready);
-  assign resolve     = sop_sent && (pend_count >= 3'd2) && pend_inherit[pend_second];
+  assign late     = sop_sent && !pend_self[0] && (clock_sent >= pend_deadline[0]);
+  assign step     = pend_self[0] || late;
+  assign base_now = step ? {clock_sent, 14'd0} : pend_release[0];
+  assign direct   = sop_sent && (pend_count == 3'd1) && (step ? late_ready : release_ready);
+  assign resolve  = sop_sent && (pend_count >= 3'd2) && pend_inherit[1];
 
   always_comb begin
     if (self_base) begin
@@ -331,58 +327,71 @@ module pacer #(
     end
   end
 
+  always_comb begin
+    if (self_base) begin
+      fire_release = {clock_gate, 14'd0};
+    end else if (direct && step) begin
+      fire_release = late_next;
+    end else begin
+      fire_release = release_next;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst || clear) begin
       pend_count   <= '0;
-      pend_rd      <= '0;
-      pend_wr      <= '0;
       fired_normal <= 1'b0;
       late_pkt     <= 1'b0;
       first        <= 1'b1;
     end else begin
       pend_count <= pend_count + {2'd0, gate_fire} - {2'd0, sop_sent};
       if (gate_fire) begin
-        pend_wr <= pend_wr + 2'd1;
-        first   <= 1'b0;
-      end
-      if (sop_sent) begin
-        pend_rd <= pend_rd + 2'd1;
+        first <= 1'b0;
       end
       fired_normal <= gate_fire && !self_base && ((pend_count == 3'd0) || direct);
       late_pkt     <= late;
     end
   end
 
+  // Entry updates
+  // A departure moves every entry down by one. A packet passed in the same cycle goes
+  // after the last entry that stays. The packet passed one cycle before with a known base
+  // is the newest entry, and its release time still sits in release_last, so its deadline
+  // is formed from there.
+  assign pend_slot       = pend_count - {2'd0, sop_sent};
+  assign normal_deadline = release_last[61:14] + {31'd0, slack_1};
+
   always_ff @(posedge clk) begin
-    if (gate_fire) begin
-      pend_newest <= pend_wr;
-      pend_self[pend_wr] <= self_base;
-      pend_inherit[pend_wr] <= !self_base && (pend_count != 3'd0) && !direct;
-      if (self_base) begin
-        pend_release[pend_wr] <= {clock_gate, 14'd0};
-        release_last          <= {clock_gate, 14'd0};
-      end else if (direct && step) begin
-        pend_release[pend_wr] <= late_next;
-        release_last          <= late_next;
-      end else begin
-        pend_release[pend_wr] <= release_next;
-        release_last          <= release_next;
+    for (int i = 0; i < 4; i++) begin
+      if (gate_fire && (pend_slot == 3'(i))) begin
+        pend_self[i]    <= self_base;
+        pend_inherit[i] <= !self_base && (pend_count != 3'd0) && !direct;
+        pend_release[i] <= fire_release;
+      end else if (sop_sent && (i < 3)) begin
+        pend_self[i]     <= pend_self[(i + 1) % 4];
+        pend_inherit[i]  <= pend_inherit[(i + 1) % 4];
+        pend_release[i]  <= pend_release[(i + 1) % 4];
+        pend_deadline[i] <= pend_deadline[(i + 1) % 4];
+        if (resolve && (i == 0)) begin
+          pend_inherit[i]  <= 1'b0;
+          pend_release[i]  <= base_now;
+          pend_deadline[i] <= step ? step_deadline : pend_deadline[0];
+        end
       end
+      if (fired_normal && (pend_slot == 3'(i + 1))) begin
+        pend_deadline[i] <= normal_deadline;
+      end
+    end
+
+    if (gate_fire) begin
+      release_last <= fire_release;
     end else if (sop_sent && ((pend_count == 3'd1) || (resolve && (pend_count == 3'd2)))) begin
       release_last <= base_now;
     end
 
-    if (resolve) begin
-      pend_inherit[pend_second]  <= 1'b0;
-      pend_release[pend_second]  <= base_now;
-      pend_deadline[pend_second] <= step ? step_deadline : pend_deadline[pend_rd];
-    end
-    if (fired_normal) begin
-      pend_deadline[pend_newest] <= pend_release[pend_newest][61:14] + {31'd0, slack_1};
-    end
-
-    release_next  <= release_last + {14'd0, ds_head};
-    late_next     <= {clock_sent + 48'd1, 14'd0} + {14'd0, ds_head};
+    release_next  <= release_sum;
+    release_due   <= (release_sum[61:14] <= clock_gate + 48'd1);
+    late_next     <= {clock_now, 14'd0} + {14'd0, ds_head};
     step_deadline <= clock_sent + {31'd0, slack_2};
   end
 
@@ -520,5 +529,21 @@ module pacer #(
 
   assign pace_done = walk_done && queue_empty && !phase && !pace_valid;
   assign pace_busy = walk_busy || !queue_empty || phase || pace_valid;
+
+  // The walker's credits bound the words in flight, and the records between the header
+  // checks and the gate bound the deltas.
+  a_word_room: assert property (@(posedge clk) disable iff (rst)
+    !(word_valid && (queue_count == (QUEUE_BITS + 1)'(QUEUE_DEPTH))));
+
+  a_delta_room: assert property (@(posedge clk) disable iff (rst)
+    !(ds_push && (ds_count == 4'(DELTA_DEPTH))));
+
+  a_delta_bound: assert property (@(posedge clk) disable iff (rst)
+    ({1'b0, ds_count} + {3'd0, ts_count} <= 5'(DELTA_DEPTH) + {1'b0, ds_owed}));
+
+  // A packet reaches the port at least two cycles after its gate, so the newest entry
+  // never leaves in the cycle that sets its deadline.
+  a_newest_stays: assert property (@(posedge clk) disable iff (rst)
+    !(fired_normal && sop_sent && (pend_count == 3'd1)));
 
 endmodule

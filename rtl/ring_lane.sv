@@ -24,8 +24,6 @@ module ring_lane #(
 
   logic [1:0]   port_ce;
   logic [1:0]   port_we;
-  logic [1:0]   macro_ce;
-  logic [1:0]   macro_we;
   logic [7:0]   port_addr [2];
   logic [127:0] wr_word [2];
   logic [127:0] queue_word [2][WAIT_ENTRIES];
@@ -76,16 +74,12 @@ module ring_lane #(
     end
   end
 
-  // The enables are held low in reset, because the port registers take their reset only
-  // at the first clock edge and a macro must never see an unknown enable.
-  assign macro_ce = port_ce & {2{!rst}};
-  assign macro_we = port_we & {2{!rst}};
-
   // Macros
   ring_ram u_ram_bank0 (
     .clk   (clk),
-    .ce    (macro_ce[0]),
-    .we    (macro_we[0]),
+    .rst   (rst),
+    .ce    (port_ce[0]),
+    .we    (port_we[0]),
     .addr  (port_addr[0]),
     .wdata (wr_word[0]),
     .rdata (bank_rdata[0])
@@ -93,8 +87,9 @@ module ring_lane #(
 
   ring_ram u_ram_bank1 (
     .clk   (clk),
-    .ce    (macro_ce[1]),
-    .we    (macro_we[1]),
+    .rst   (rst),
+    .ce    (port_ce[1]),
+    .we    (port_we[1]),
     .addr  (port_addr[1]),
     .wdata (wr_word[1]),
     .rdata (bank_rdata[1])

@@ -1,7 +1,7 @@
 // Walker: reads released blocks, walks the capture records and aligns packets.
 module walker #(
   parameter int QUEUE_DEPTH = 6,
-  parameter int CREDITS     = 8
+  parameter int CREDITS     = 5
 ) (
   input  logic         clk,
   input  logic         rst,

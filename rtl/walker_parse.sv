@@ -60,6 +60,8 @@ module walker_parse (
   logic [1:0]   parse_state;
   logic [16:0]  hdr_pos;
   logic [15:0]  hdr_off;
+  logic [15:0]  hdr_next;
+  logic [15:0]  hdr_coarse;
 
   logic         p1_valid;
   logic         p1_fresh;
@@ -86,9 +88,17 @@ module walker_parse (
   logic [255:0]  coarse;
   logic [127:0]  header;
 
+  // The 16-byte grid position is also kept one-hot, so that the wide select is a plain
+  // AND-OR steered straight from flops.
   assign window = {640'd0, win2, win1, win0};
-  assign coarse = window[hdr_off[7:4] * 128 +: 256];
   assign header = coarse[hdr_off[3:0] * 8 +: 128];
+
+  always_comb begin
+    coarse = '0;
+    for (int p = 0; p < 16; p++) begin
+      coarse = coarse | (window[p * 128 +: 256] & {256{hdr_coarse[p]}});
+    end
+  end
 
   // Copy conditions
   logic [16:0] eos_gap;
@@ -182,11 +192,22 @@ module walker_parse (
   assign ts_value  = p1_ts;
 
   // Loop state
+  always_comb begin
+    if (check_fresh && !out_err) begin
+      hdr_next = hdr_off + 16'd16 + {2'd0, cap} - (win_shift ? 16'd64 : 16'd0);
+    end else if (win_shift) begin
+      hdr_next = hdr_off - 16'd64;
+    end else begin
+      hdr_next = hdr_off;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst || clear) begin
       parse_state <= SEEK;
       hdr_pos     <= '0;
       hdr_off     <= '0;
+      hdr_coarse  <= 16'd1;
     end else begin
       if (halt) begin
         parse_state <= STOP;
@@ -198,10 +219,9 @@ module walker_parse (
 
       if (check_fresh && !out_err) begin
         hdr_pos <= p1_pos + 17'd16 + {3'd0, cap};
-        hdr_off <= hdr_off + 16'd16 + {2'd0, cap} - (win_shift ? 16'd64 : 16'd0);
-      end else if (win_shift) begin
-        hdr_off <= hdr_off - 16'd64;
       end
+      hdr_off    <= hdr_next;
+      hdr_coarse <= 16'd1 << hdr_next[7:4];
     end
   end
 
@@ -221,8 +241,10 @@ module walker_parse (
     end
   end
 
+  // The header fields follow the copy position while the register is empty, so that
+  // their wide load enable does not wait for the copy conditions.
   always_ff @(posedge clk) begin
-    if (fire) begin
+    if (!p1_valid) begin
       p1_ts      <= header[63:0];
       p1_caplen  <= header[95:64];
       p1_wirelen <= header[127:96];
@@ -266,9 +288,11 @@ module walker_parse (
     end
   end
 
+  // The slot after the queue's last entry is free, so the checked record is written there
+  // in every cycle, and only the count waits for the outcome of the checks.
   always_ff @(posedge clk) begin
     for (int i = 0; i < 3; i++) begin
-      if (to_queue && (push_slot == 2'(i))) begin
+      if (push_slot == 2'(i)) begin
         queue_err[i]   <= out_err;
         queue_cause[i] <= out_cause;
         queue_start[i] <= p1_start - (win_shift ? 9'd64 : 9'd0);
@@ -310,5 +334,8 @@ module walker_parse (
   assign permit_rest = !queue_keep && ((parse_state != SEEK) || (hdr_off >= 16'd64));
 
   assign parse_done = (parse_state == DONE) && !p1_valid && !head_valid;
+
+  a_coarse_grid: assert property (@(posedge clk) disable iff (rst)
+    hdr_coarse == (16'd1 << hdr_off[7:4]));
 
 endmodule

@@ -6,7 +6,7 @@
 // dropped in the aligner if the checks then fail. The planner also decides when the
 // window drops its oldest beat, and it reports errors in stream order.
 module walker_plan #(
-  parameter int CREDITS = 8
+  parameter int CREDITS = 5
 ) (
   input  logic        clk,
   input  logic        rst,

@@ -383,8 +383,8 @@ module tb_back;
 
   always @(posedge clk) begin
     if (!rst) begin
-      if (ts_push && u_pacer.ts_count == 16) fail("timestamp queue overflow");
-      if (word_valid && !u_pacer.consume && u_pacer.queue_count == 8) fail("word queue overflow");
+      if (u_pacer.ds_push && u_pacer.ds_count == 4'(u_pacer.DELTA_DEPTH)) fail("delta queue overflow");
+      if (word_valid && !u_pacer.consume && u_pacer.queue_count == u_pacer.QUEUE_DEPTH) fail("word queue overflow");
       if (zero_skip) zero_seen++;
       if (pkt_sent) pkt_sent_seen++;
       if (late_pkt) late_seen++;
