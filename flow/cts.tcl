@@ -1,0 +1,119 @@
+# Clock tree trial from the test mux outputs
+
+source [file join [file dirname [info script]] common.tcl]
+open_stage 8_resize 1
+set block [ord::get_db_block]
+read_modes $modes
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# Clock wires go on M5 and M6, so the estimate takes M5's resistance, not the platform's
+# average for clock wires, which is nearly three times as high.
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
+# Roots: the nets that the test muxes drive, found from the registers they clock
+set roots {}
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    lassign [clock_root [[iterm_of $inst CLK] getNet]] driver net
+    if {$driver eq "" || [$block findInst $driver] eq "NULL"} { fail "[$inst getName] has no clock driver inside the block" }
+    dict set roots [$net getName] $driver
+}
+dict for {net driver} $roots { puts "clock root $net, driven by $driver" }
+
+# The front end from the clock ports to each root (clock gates, OR and test mux) takes
+# SLVT cells, which keeps it within its share of the insertion delay. Only cells with an
+# input that comes from a clock port count, so the gates' enable logic and the test mux
+# select stay as they are.
+set db [ord::get_db]
+proc clock_front {net} {
+    foreach port [$net getBTerms] {
+        if {[$port getName] in $::clock_ports} { return 1 }
+    }
+    set driver [driver_of $net]
+    if {$driver eq "" || [dict exists $::front [$driver getName]]} { return [expr {$driver ne ""}] }
+    if {[regexp {^(DFF|SDF|DHL|DLL|TIE)} [[$driver getMaster] getName]]} { return 0 }
+    set reached 0
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [clock_front [$iterm getNet]]} { set reached 1 }
+    }
+    if {$reached} { dict set ::front [$driver getName] $driver }
+    return $reached
+}
+set front {}
+dict for {net driver} $roots { clock_front [$block findNet $net] }
+dict for {name inst} $front {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem]} continue
+    set faster [$db findMaster ${stem}SL]
+    if {$faster eq "NULL" || ![$inst swapMaster $faster]} { fail "cannot swap $name to ${stem}SL" }
+    puts "front end $name: $master to ${stem}SL"
+}
+
+# The macros' clock pins leave the tree while it is built, so the builder does not give
+# them a tree of their own that runs early. Each one then joins the nearest leaf net of
+# the register tree that comes from its former net.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [iterm_of $inst clk]
+    dict set macro_clocks [$inst getName] [[$pin getNet] getName]
+    $pin disconnect
+}
+
+clock_tree_synthesis -clk_nets [dict keys $roots] -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -max_skew $skew_budget
+
+# Leaf nets of the register tree, each with the net that it comes from
+proc source_net {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [driver_of $net]
+        if {$driver eq "" || ![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} { return $net }
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} { set net [$iterm getNet] }
+        }
+    }
+    return $net
+}
+set leaves {}
+foreach net [$block getNets] {
+    set driver [driver_of $net]
+    if {$driver eq "" || [lsearch -exact $clock_buffers [[$driver getMaster] getName]] < 0} continue
+    set registers 0
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} { incr registers }
+    }
+    if {!$registers} continue
+    lappend leaves [list $net [[source_net $net] getName] {*}[$driver getLocation]]
+}
+
+# Each macro clock pin joins the nearest leaf from its former net
+dict for {name former} $macro_clocks {
+    set inst [$block findInst $name]
+    set box [[iterm_of $inst clk] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    foreach leaf $leaves {
+        lassign $leaf net origin lx ly
+        if {$origin ne $former} continue
+        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {$best eq "" || $distance < $best_distance} { set best $net; set best_distance $distance }
+    }
+    if {$best eq ""} { fail "no leaf of the tree from $former for $name" }
+    [iterm_of $inst clk] connect $best
+    puts [format "%s clock joins %s, %.1f um away" $name [$best getName] [micron $best_distance]]
+}
+
+detailed_placement
+check_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency
+
+# New cells join the supplies
+global_connect
+foreach problem [supply_problems 1] { fail $problem }
+
+save_stage 9_cts 1

@@ -1,0 +1,114 @@
+# Layout settings of replay_engine, by stage of the flow
+
+# Design and inputs
+set design replay_engine
+set flow_root [file normalize [file join [file dirname [info script]] ..]]
+set platform [file join [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}] platforms asap7]
+set netlist [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "$flow_root/build/synth/replay_engine.v"}]
+set results [expr {[info exists ::env(FLOW_RESULTS)] ? $::env(FLOW_RESULTS) : "$flow_root/build/flow"}]
+set modes {func400 func200 shift}
+set timed_modes {func400 func200}
+set sdc_dir [expr {[info exists ::env(FLOW_SDC_DIR)] ? $::env(FLOW_SDC_DIR) : "$flow_root/constraints"}]
+set sdc_pattern "$sdc_dir/replay_engine_%s.sdc"
+
+# Libraries, slow corner
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap vt {R L SL} { string cat $platform/lef/asap7sc7p5t_28_ ${vt} _1x_220121a.lef }]
+set ring_master fakeram_256x128
+set queue_master fakeram_256x64
+set macro_lefs [lmap m [list $ring_master $queue_master] { string cat $platform/lef/ $m .lef }]
+set liberty_files {}
+foreach vt {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+        lappend liberty_files {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib.gz]
+    }
+    lappend liberty_files $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+foreach m [list $ring_master $queue_master] { lappend liberty_files $platform/lib/NLDM/$m.lib }
+set rc_script $platform/setRC.tcl
+set rc_rules $platform/rcx_patterns.rules
+
+# Cells that repairs must not add. Small-drive cells congest the pins, DFFHQx4 has no
+# scan twin, and scan flops and clock gates come only from the netlist and the scan swap.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# Floorplan
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set target_utilization 0.56
+set aspect_ratio 1.3
+set cell_growth 0.15
+set placed_band 0.06
+set core_margin 2.16
+
+# Macros
+set ring_channel 14.04
+set ring_orient_bank0 MY
+set ring_orient_bank1 R0
+set queue_orient R0
+set queue_west_offset 32.4
+set macro_halo {1.08 1.08}
+
+# Pins
+set west_ports {axi_*}
+set east_ports {mac_*}
+set centre_ports {clk400 clk200 scan_clk hclk replay_clk rst_n test_mode scan_en}
+set centre_span 24.0
+set register_ports {ahb_* irq}
+set register_span 64.0
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+set pin_corner_keepout 4.32
+
+# Routing layers
+set signal_layers {M2 M7}
+set clock_layers {M5 M6}
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Power grid, straps as width, spacing, pitch and offset in um. The M7 pairs take 11
+# signal tracks a strap, 6.8% of M7.
+set rail_width 0.018
+set m5_strap {0.12 0.072 5.4 0.300}
+set m6_strap {0.288 0.096 5.4 0.513}
+set m7_strap {0.544 0.608 21.6 2.0}
+set m8_strap {1.6 1.6 21.6 4.0}
+set m9_strap {1.6 1.6 21.6 4.0}
+set ring_macro_strap {0.12 0.072 2.88 0.6}
+set cut_pitch_m6_m7 {0.078 0.078}
+set cut_pitch_m7_m8 {0.078 0.078}
+set cut_pitch_m8_m9 {0.114 0.114}
+
+# The platform's RC script gives M8 and M9 no resistance, which stops the drop analysis
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+set supply_voltage 0.63
+set macro_power {fakeram_256x128 8e-3 fakeram_256x64 3e-3}
+set estimate_activity 0.2
+
+# Scan
+set scan_chains 16
+set scan_flop_map {
+    DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3
+    DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3
+}
+set scan_out_buffer BUFx2_ASAP7_75t_R
+
+# Placement
+set place_density 0.70
+set place_seed 1
+set scan_enable_fanout 24
+
+# Clock tree
+set clock_ports {clk400 clk200 hclk scan_clk}
+set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_wire_layer M5
+set insertion_budget 380
+set front_budget 90
+set tree_budget 260
+set skew_budget 80
+set port_skew_budget 40
