@@ -1,0 +1,55 @@
+# Unit benches, the mux simulation and what CI runs
+
+.PHONY: unit unit-front unit-back mux mux-bad test ci ci-function ci-flow early
+
+unit: unit-front unit-back
+
+unit-front:
+	$(MAKE) -C tests/unit/front all BUILD_DIR=$(abspath $(BUILD))/unit_front THREADS=4
+
+unit-back:
+	BUILD_DIR=$(BUILD)/unit_back tests/unit/back/run.sh "1 2"
+
+# Twenty switches each way and resets at random phases, over five seeds
+mux:
+	MUX_BUILD=$(BUILD)/mux tests/mux/run.sh 1 2 3 4 5
+
+# The same bench must fail on a mux whose enables are not interlocked
+mux-bad:
+	@if MUX_BUILD=$(BUILD)/mux_bad MUX_DEFINES=+define+MUX_FAULT=1 tests/mux/run.sh 1 > $(BUILD)/mux_bad.log 2>&1; then \
+	  echo "the mux simulation passed a mux with a runt pulse"; exit 1; fi
+	@echo "the mux simulation fails the faulty mux"
+
+# Sign-off's function checks on the sources: lock, design, bench and mutants
+SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function
+
+# Early sign-off of the placed layout's constraints and taps
+early: $(BUILD)/flow/8_resize.odb
+	signoff run $(SIGNOFF_CONFIG) -j 4 --early $(BUILD)/flow/8_resize.def --out $(BUILD)/signoff/early
+
+# Netlist of the placed and stitched layout
+$(BUILD)/flow/8_resize.v: $(BUILD)/flow/8_resize.odb scripts/write_netlist.tcl
+	LAYOUT_DEF=$(BUILD)/flow/8_resize.def LAYOUT_NETLIST=$@ \
+	  openroad -threads 4 -no_init -exit scripts/write_netlist.tcl > $(BUILD)/flow/logs/write_netlist.log 2>&1 \
+	  || { tail -20 $(BUILD)/flow/logs/write_netlist.log; exit 1; }
+
+# Equivalence of the placed netlist, scan chains and all, with the RTL
+eqcheck-placed: $(BUILD)/flow/8_resize.v
+	$(MAKE) eqcheck EQCHECK_NETLIST=$(BUILD)/flow/8_resize.v EQCHECK_SCAN=1 EQCHECK_DIR=$(BUILD)/eqcheck_placed
+
+# The flow through global placement with its checks, the equivalence of its netlist and
+# the early sign-off of its constraints
+ci-flow:
+	$(MAKE) synth
+	$(MAKE) pnr-ci
+	$(MAKE) eqcheck-placed
+	$(MAKE) early
+
+test: sim sim64 xprop unit mux mux-bad
+
+# Everything CI runs. The function checks and the flow share the machine.
+ci:
+	$(MAKE) test
+	$(MAKE) -j 2 ci-function ci-flow
