@@ -23,8 +23,9 @@ RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 # The runs of the sign-off bench, from design.json, with the words of one run joined by commas
 BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(",".join(run.split()) for run in json.load(open("design.json"))["bench"]["plusargs"]))')
 
-# Latency, reorder and slot runs repeated at 64 slots
+# Workload, latency, reorder and slot runs repeated at 64 slots
 BENCH_RUNS_64 := \
+  +test=workload \
   +test=latency \
   +test=reorder,+seed=1 \
   +test=reorder,+seed=2 \

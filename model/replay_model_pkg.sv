@@ -315,6 +315,13 @@ package replay_model_pkg;
         break;
       end
 
+      // A packet whose first byte is in a bad block is not sent at all
+      if (memory.is_bad(result.block_address[(offset + HEADER_BYTES) / BLOCK_BYTES])) begin
+        result.err_cause = CAUSE_RESPONSE;
+        result.stop_offset = offset + HEADER_BYTES;
+        break;
+      end
+
       // Packet
       packet = new();
       packet.index = result.packets.size();
@@ -327,10 +334,9 @@ package replay_model_pkg;
       packet.bad = range_bad(result, memory, packet.data_offset, packet.data_offset + caplen - 1);
       packet.abort_segment = 0;
       if (packet.bad)
-        for (longint unsigned block = packet.data_offset / BLOCK_BYTES; ; block++)
+        for (longint unsigned block = packet.data_offset / BLOCK_BYTES + 1; ; block++)
           if (memory.is_bad(result.block_address[block])) begin
-            if (block * BLOCK_BYTES > packet.data_offset)
-              packet.abort_segment = int'((block * BLOCK_BYTES - packet.data_offset) / SEGMENT_BYTES);
+            packet.abort_segment = int'((block * BLOCK_BYTES - packet.data_offset) / SEGMENT_BYTES);
             break;
           end
       packet.data = new[caplen];

@@ -72,18 +72,49 @@ package tb_ahb_pkg;
                        what, value, expected_value, mask));
     endtask
 
-    // Back-to-back writes, one address phase per cycle
-    task write_burst(logic [11:0] addresses [$], logic [31:0] values [$]);
+    // Back-to-back writes, one address phase per cycle, with gaps[i] idle cycles before write i
+    task write_burst(logic [11:0] addresses [$], logic [31:0] values [$], int gaps [$] = {});
+      bit pending;
+      logic [31:0] pending_value;
+      pending = 0;
       @(negedge host.hclk);
       foreach (addresses[i]) begin
-        address_phase(addresses[i], 1, 3'd2);
-        if (i > 0)
-          bus_hwdata = values[i - 1];
+        for (int g = 0; g < (i < gaps.size() ? gaps[i] : 0); g++) begin
+          bus_idle();
+          if (pending)
+            bus_hwdata = pending_value;
+          pending = 0;
           ->bus_update;
+          @(negedge host.hclk);
+        end
+        address_phase(addresses[i], 1, 3'd2);
+        if (pending)
+          bus_hwdata = pending_value;
+        ->bus_update;
+        pending = 1;
+        pending_value = values[i];
         @(negedge host.hclk);
       end
       bus_idle();
-      bus_hwdata = values[values.size() - 1];
+      bus_hwdata = pending_value;
+      ->bus_update;
+    endtask
+
+    // A write whose data phase meets ahb_hreset_n low (phase 1), or whose address phase
+    // does (phase 0); either way the transfer is lost
+    task write_into_reset(logic [11:0] address, logic [31:0] value, int phase);
+      @(negedge host.hclk);
+      address_phase(address, 1, 3'd2);
+      if (phase == 0)
+        bus_hreset_n = 0;
+      ->bus_update;
+      @(negedge host.hclk);
+      bus_idle();
+      bus_hwdata = value;
+      bus_hreset_n = phase == 0;
+      ->bus_update;
+      @(negedge host.hclk);
+      bus_hreset_n = 1;
       ->bus_update;
     endtask
 

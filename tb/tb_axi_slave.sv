@@ -40,10 +40,13 @@ module tb_axi_slave #(
   logic [ID_WIDTH-1:0] previous_arid = '0;
   logic [7:0] previous_arlen = '0;
   logic [6:0] previous_attr = '0;
-  logic [3:0] rready_history = 4'hF;
+  real backlog [2] = '{0.0, 0.0};
+  int unsigned backlog_age = 1000;
   int unsigned samples_since_reset = 0;
   int unsigned response_count = 0;
   bit beat_done = 0;
+  bit stray_on_bus = 0;
+  int stray_id = -1;
 
   initial begin
     arready = 0;
@@ -57,6 +60,7 @@ module tb_axi_slave #(
   // The bridge shares rst_n, so every read in flight is forgotten
   always @(negedge rst_n) begin
     reads.delete();
+    reads_in_flight = 0;
     current = -1;
     arready = 0;
     rvalid = 0;
@@ -65,6 +69,10 @@ module tb_axi_slave #(
     previous_arready = 0;
     samples_since_reset = 0;
     beat_done = 0;
+    stray_on_bus = 0;
+    stray_id = -1;
+    backlog = '{0.0, 0.0};
+    backlog_age = 1000;
   end
 
   function automatic bit oldest_of_id(int index);
@@ -133,10 +141,25 @@ module tb_axi_slave #(
                + (block_extra_ns.exists(block) ? real'(block_extra_ns[block]) : 0.0);
     reads.push_back(read);
     ar_count++;
+    reads_in_flight = reads.size();
+  endfunction
+
+  function automatic bit id_outstanding(int unsigned id);
+    foreach (reads[i])
+      if (reads[i].id == id)
+        return 1;
+    return 0;
   endfunction
 
   function automatic void beat_taken();
+    int unsigned id;
+    if (stray_on_bus) begin
+      stray_on_bus = 0;
+      stray_taken++;
+      return;
+    end
     reads[current].beat++;
+    id = reads[current].id;
     if (reads[current].beat == 8) begin
       if (reads[current].counted && armed) begin
         block_taken_cycle[reads[current].block] = cycle;
@@ -147,6 +170,11 @@ module tb_axi_slave #(
       end
       reads.delete(current);
       current = -1;
+      reads_in_flight = reads.size();
+
+      // A stray beat on the ID whose last beat just went in
+      if (stray_id < 0 && !id_outstanding(id) && rng.chance(stray_after_last_pct))
+        stray_id = int'(id);
     end
   endfunction
 
@@ -154,12 +182,44 @@ module tb_axi_slave #(
     int choice [$];
     read_t read;
     int error_beat;
+    int unsigned lowest;
+
+    // Beat on an ID with no outstanding read, which the engine must take and drop
+    if (stray_id < 0 && stray_requests > 0 && reads.size() == 0)
+      stray_id = int'(stray_requests - 1);
+    if (stray_id >= 0 && !id_outstanding(stray_id)) begin
+      if (stray_requests > 0)
+        stray_requests--;
+      stray_on_bus = 1;
+      rvalid = 1;
+      rid = ID_WIDTH'(stray_id);
+      rdata = {8{rng.next()}};
+      rlast = rng.chance(50);
+      rresp = 2'b00;
+      stray_id = -1;
+      return;
+    end
+    stray_id = -1;
+
     if (current >= 0 && !rng.chance(interleave_pct))
       choice.push_back(current);
     else
       for (int i = 0; i < reads.size(); i++)
         if (eligible(i))
           choice.push_back(i);
+
+    // Lowest beat first, so that runs of beats land in one bank
+    if (lowest_beat_first && choice.size() > 1) begin
+      lowest = 8;
+      foreach (choice[i])
+        if (reads[choice[i]].beat < lowest)
+          lowest = reads[choice[i]].beat;
+      for (int i = choice.size() - 1; i >= 0; i--)
+        if (reads[choice[i]].beat != lowest)
+          choice.delete(i);
+    end
+    if (r_pause_period != 0 && cycle % r_pause_period < r_pause_cycles)
+      choice.delete();
     if (choice.size() == 0 || (rvalid_gap_pct != 0 && rng.chance(rvalid_gap_pct))) begin
       rvalid = 0;
       rlast = 0;
@@ -185,18 +245,18 @@ module tb_axi_slave #(
   endfunction
 
   always @(negedge replay_clk) begin
-    if (rst_n !== 1'b1) begin
+    if (rst_n !== 1'b1 || !reset_seen) begin
       arready = 0;
       rvalid = 0;
     end else begin
       samples_since_reset++;
 
       // Address channel form
-      if (!arvalid) begin
+      if (!arvalid && replay_settled()) begin
         if (araddr != 0 || arid != 0 || arlen != 0)
           fail($sformatf("AR fields not zero while arvalid is low (addr 0x%010h id %0d len %0d)",
                          araddr, arid, arlen));
-      end else begin
+      end else if (arvalid) begin
         if (arlen != 8'd7)
           fail($sformatf("ARLEN %0d", arlen));
         if (araddr[8:0] != 0)
@@ -218,17 +278,30 @@ module tb_axi_slave #(
       previous_arlen = arlen;
       previous_attr = {arprot, arcache};
 
-      // rready is low only while a write queue is full
-      rready_history = {rready_history[2:0], rready};
-      if (samples_since_reset > 64 && $countones(rready_history) < 3)
-        fail($sformatf("axi_rready low in %0d of the last 4 cycles", 4 - $countones(rready_history)));
+      // rready may fall only when a bank's queue can be full. Each bank takes a write at least
+      // every other cycle, so the bound on its backlog drains by half a write a cycle. A bound
+      // of one write in the last four samples allows rready low, which covers the R register
+      // and the registered rready.
+      for (int bank = 0; bank < 2; bank++)
+        backlog[bank] = backlog[bank] > 0.5 ? backlog[bank] - 0.5 : 0.0;
+      if (backlog[0] >= 1.0 || backlog[1] >= 1.0)
+        backlog_age = 0;
+      else if (backlog_age < 1000)
+        backlog_age++;
+      if (samples_since_reset > 64 && !rready && backlog_age > 4)
+        fail("axi_rready low while the beats taken alternated banks");
+      if (!rready)
+        rready_low_cycles++;
 
       // Read data channel: a beat stays on the bus until it is taken
       if (!rvalid || beat_done)
         present();
       beat_done = rvalid && rready;
-      if (beat_done)
+      if (beat_done) begin
+        if (!stray_on_bus)
+          backlog[reads[current].beat % 2] += 1.0;
         beat_taken();
+      end
     end
   end
 endmodule

@@ -17,7 +17,12 @@ module tb_clock_monitor (
 
   // No edge while rst_n is low: both enables are cleared and the pulse in flight ends
   always @(posedge replay_clk) begin
-    if (rst_n === 1'b0)
+    if (!reset_seen)
+      seen_fall = 0;
+    // From a random start a mux enable whose reset flop already reads low sees no reset edge
+    // and is cleared only by its first clock edge, so the power-up reset may pass one pulse
+    // of each source
+    if (rst_n === 1'b0 && !(power_up_reset && $realtime - rst_fall_time < 4.0))
       fail("replay_clk rose while rst_n was low");
     if (seen_fall && $realtime - last_fall < 0.399)
       fail($sformatf("replay_clk low pulse of %0.3f ns", $realtime - last_fall));
@@ -33,12 +38,15 @@ module tb_clock_monitor (
           clock_stops++;
       end
     end
-    reset_stop = 0;
+    if (rst_n === 1'b1)
+      reset_stop = 0;
     last_rise = $realtime;
     seen_rise = 1;
   end
 
   always @(negedge replay_clk) begin
+    if (!reset_seen)
+      seen_rise = 0;
     if (seen_rise && $realtime - last_rise < 0.399)
       fail($sformatf("replay_clk high pulse of %0.3f ns", $realtime - last_rise));
     last_fall = $realtime;

@@ -20,7 +20,7 @@ package tb_env_pkg;
   endfunction
 
   // Host signals: the classes drive and read these, tb_top connects them to the engine
-  logic bus_rst_n = 0;
+  logic bus_rst_n = 1;
   logic bus_hreset_n = 0;
   logic bus_hsel = 0;
   logic [11:0] bus_haddr = '0;
@@ -32,6 +32,17 @@ package tb_env_pkg;
   logic [31:0] bus_hrdata;
   logic bus_irq;
   event bus_update;
+
+  // The AXI and MAC fields other than the valids and rready are unspecified until the replay
+  // domain leaves reset, which is within 40 ns of rst_n rising
+  realtime rst_rise_time = 0;
+  realtime rst_fall_time = 0;
+  bit reset_seen = 0;
+  bit power_up_reset = 1;
+
+  function automatic bit replay_settled();
+    return bus_rst_n === 1'b1 && $realtime - rst_rise_time >= 40.0;
+  endfunction
 
   // Replay clock cycles, counted at each rising edge of replay_clk
   longint unsigned cycle = 0;
@@ -53,12 +64,20 @@ package tb_env_pkg;
   int interleave_pct = 30;
   int exokay_pct = 0;
   int rvalid_gap_pct = 0;
+  int unsigned r_pause_period = 0;
+  int unsigned r_pause_cycles = 0;
   int arready_pct = 100;
   bit serial_return = 0;
   int serial_gap_cycles = 40;
   int block_extra_ns [int];
   int hold_block = -1;
+  bit lowest_beat_first = 0;
+  int stray_after_last_pct = 0;
+  int unsigned stray_requests = 0;
+  int unsigned stray_taken = 0;
   int unsigned ar_count = 0;
+  int unsigned reads_in_flight = 0;
+  int unsigned rready_low_cycles = 0;
   int unsigned blocks_returned = 0;
   longint unsigned block_taken_cycle [int];
   longint unsigned block_issue_cycle [int];
@@ -85,6 +104,9 @@ package tb_env_pkg;
   bit have_first_word = 0;
   longint unsigned window_cycles = 0;
   longint unsigned window_words = 0;
+  bit window_open = 0;
+  longint unsigned window_start_cycle = 0;
+  longint unsigned startup_words = 0;
 
   // Software abort: no packet may start after abort_closed
   bit abort_open = 0;
@@ -135,6 +157,9 @@ package tb_env_pkg;
     abort_closed = 0;
     next_ready = 0;
     have_first_word = 0;
+    window_open = 0;
+    window_words = 0;
+    startup_words = 0;
     words = 0;
     pacing.start();
   endfunction

@@ -20,6 +20,8 @@ module tb_mac_sink (
   logic [336:0] previous_word = '0;
   bit previous_valid = 0;
   bit previous_ready = 0;
+  longint unsigned ready_low_total = 0;
+  longint unsigned low_total_at [4096];
 
   initial ready = 0;
 
@@ -48,6 +50,8 @@ module tb_mac_sink (
     longint unsigned due;
     bit waiting;
     longint unsigned arrival;
+    longint unsigned free_from;
+    longint unsigned lows;
     arrival = 0;
     for (int b = 0; b <= packet.last_block; b++)
       if (!block_taken_cycle.exists(b))
@@ -66,7 +70,7 @@ module tb_mac_sink (
       if (pace_scale != 0 && ready_low_cycle < arrival && cycle > arrival + 30)
         fail($sformatf("first packet of the replay held %0d cycles after its data arrived",
                        cycle - arrival));
-    end else if (pace_scale != 0 && !(!expected.done && (irq_allowed & IRQ_ERROR) != 0)) begin
+    end else if (pace_scale != 0 && !abort_open && !(!expected.done && (irq_allowed & IRQ_ERROR) != 0)) begin
       if (!next_ready)
         fail("release time not computed");
       due = next_release >> 14;
@@ -82,6 +86,21 @@ module tb_mac_sink (
         if (cycle != due)
           fail($sformatf("packet %0d waited in the ring but left in cycle %0d, release cycle %0d",
                          packet.index, cycle, due));
+      end
+
+      // Nor may it wait long past the release time once its bytes are in and the packet
+      // before it has gone. The margin of 16 cycles covers the record loop and the port
+      // pipeline, and every cycle of mac_tx_ready low since then adds one.
+      free_from = due;
+      if (last_eop_cycle + 1 > free_from)
+        free_from = last_eop_cycle + 1;
+      if (arrival + 40 > free_from)
+        free_from = arrival + 40;
+      if (cycle > free_from && cycle - free_from < 4000) begin
+        lows = ready_low_total - low_total_at[(free_from - 1) % 4096];
+        if (cycle > free_from + lows + 16)
+          fail($sformatf("packet %0d left in cycle %0d, %0d cycles after its release cycle %0d with the port free",
+                         packet.index, cycle, cycle - free_from, due));
       end
     end
     pacing.departed(cycle, next_release, packet.timestamp, next_late, pace_slack);
@@ -162,12 +181,12 @@ module tb_mac_sink (
   endfunction
 
   always @(negedge replay_clk) begin
-    if (rst_n === 1'b1) begin
+    if (rst_n === 1'b1 && reset_seen) begin
       word = {valid, seg_valid, sop, eop, empty, error, data};
 
       // Form of the word
       if (!valid) begin
-        if (word[335:0] != 0)
+        if (word[335:0] != 0 && replay_settled())
           fail("mac_tx_ outputs not zero while mac_tx_valid is low");
       end else begin
         check_form();
@@ -178,10 +197,19 @@ module tb_mac_sink (
 
       // Ready driven now meets the word sampled now at the next rising edge
       ready = !ready_held_low && rng.chance(ready_pct);
-      if (!ready)
+      if (!ready) begin
         ready_low_cycle = cycle;
+        ready_low_total++;
+      end
+      low_total_at[cycle % 4096] = ready_low_total;
       if (in_packet && ready && !valid)
         fail($sformatf("gap inside packet %0d", packet_index));
+
+      // Throughput window, opened once all 64 blocks of the ring's first lap are in
+      if (have_first_word && !window_open && blocks_returned >= 64) begin
+        window_open = 1;
+        window_start_cycle = cycle;
+      end
 
       // Transfer
       if (valid && ready) begin
@@ -189,9 +217,10 @@ module tb_mac_sink (
         if (!have_first_word) begin
           have_first_word = 1;
           first_word_cycle = cycle;
-          window_words = 0;
         end
-        if (cycle < first_word_cycle + window_cycles)
+        if (!window_open)
+          startup_words++;
+        else if (cycle < window_start_cycle + window_cycles)
           window_words++;
         take_segment(0);
         if (seg_valid[1])

@@ -60,6 +60,17 @@ package tb_tests_pkg;
       fail($sformatf("%s still busy 16 hclk cycles after the write", what));
     endtask
 
+    // The snapshot can be about 12 hclk cycles old, so poll for a state change
+    task wait_state(input int unsigned state, input string what);
+      logic [31:0] status;
+      for (int i = 0; i < 16; i++) begin
+        read(REG_STATUS, status);
+        if (status[1:0] == state)
+          return;
+      end
+      fail($sformatf("%s: STATE %0d, expected %0d within 32 hclk cycles", what, status[1:0], state));
+    endtask
+
     task push(input logic [63:0] extent);
       write(REG_EXT_LO, extent[31:0]);
       write(REG_EXT_HI, extent[63:32]);
@@ -190,10 +201,8 @@ package tb_tests_pkg;
         if (value != 0)
           fail($sformatf("LATE_COUNT %0d with pacing off", value));
       end else begin
-        if (value != pacing.late_count && !(pacing.last_late && value == pacing.late_count + 1))
-          fail($sformatf("LATE_COUNT %0d, expected %0d", value, pacing.late_count));
-        if (pacing.last_late)
-          note("last packet left late, LATE_COUNT taken either way");
+        if (value != pacing.late_count + pacing.last_late)
+          fail($sformatf("LATE_COUNT %0d, expected %0d", value, pacing.late_count + pacing.last_late));
       end
       check(REG_IRQ_STATUS, events, 32'hFFFF_FFFF, "IRQ_STATUS");
       if (bus_irq !== ((events & irq_enable) != 0))
@@ -246,6 +255,10 @@ package tb_tests_pkg;
     task power_up();
       clock_stop_allowed = 1;
       rate_200 = 0;
+
+      // Start high and fall before the first clock edge, or the engine's asynchronous resets
+      // see no edge in a two-state simulator
+      #0.1;
       bus_rst_n = 0;
       ->bus_update;
       #(real'($urandom_range(40, 90)));
@@ -305,6 +318,11 @@ package tb_tests_pkg;
       ready_pct = 100;
       ready_held_low = 0;
       latency_mode = 0;
+      lowest_beat_first = 0;
+      stray_after_last_pct = 0;
+      hold_block = -1;
+      r_pause_period = 0;
+      r_pause_cycles = 0;
     endtask
 
     task staging_random();
@@ -331,6 +349,8 @@ package tb_tests_pkg;
     task test_workload();
       stream_c stream;
       staging_defaults();
+      latency_min_ns = 590;
+      latency_max_ns = 600;
       stream = new(rng, 5000);
       for (int r = 0; r < 7500; r++)
         stream.add_record(64, 1);
@@ -338,8 +358,10 @@ package tb_tests_pkg;
       stream.lay_out(300);
       window_cycles = 12000;
       replay(stream, 0, 0, 256, 100);
-      if (!have_first_word || last_eop_cycle < first_word_cycle + window_cycles)
+      if (!window_open || last_eop_cycle < window_start_cycle + window_cycles)
         fail("workload stream ended inside the measuring window");
+      $display("bench: %0d words in the %0d cycles from the first word to the window", startup_words,
+               window_start_cycle - first_word_cycle);
       $display("FIGURE words_per_kcycle %0.1f", real'(window_words) * 1000.0 / real'(window_cycles));
     endtask
 
@@ -443,6 +465,8 @@ package tb_tests_pkg;
       stream_c stream;
       int unsigned scale;
       int unsigned hold_packet;
+      int unsigned exact_before;
+      int unsigned slack;
 
       // Small and large deltas, decreasing and equal timestamps, a zero-length record
       staging_defaults();
@@ -485,9 +509,13 @@ package tb_tests_pkg;
       ready_held_low = 1;
       #10_000;
       ready_held_low = 0;
+      wait (sop_count >= 12);
+      ready_held_low = 1;
+      #5_000;
+      ready_held_low = 0;
       finish(200);
-      if (pacing.late_count == 0)
-        fail("back-pressure left no packet late");
+      if (pacing.late_count + pacing.last_late < 2)
+        fail($sformatf("two stalls left %0d packets late", pacing.late_count + pacing.last_late));
       check_stopped();
 
       // Scale and slack change while running, while the next header is held back
@@ -519,6 +547,84 @@ package tb_tests_pkg;
       hold_block = -1;
       finish(200);
       check_stopped();
+
+      // mac_tx_ready held low at each release time, so that packets leave just under, at
+      // and just over PACE_SLACK late, or far later
+      staging_defaults();
+      latency_min_ns = 100;
+      latency_max_ns = 300;
+      slack = rng.range(20, 200);
+      stream = new(rng, 50);
+      for (int r = 0; r < 40; r++)
+        stream.add_record(rng.range(40, 120), 1000);
+      stream.close();
+      stream.lay_out(4);
+      prepare(stream);
+      start(stream, 0, 20480, slack);
+      for (int n = 1; n < 40; n++) begin
+        longint unsigned due;
+        int unsigned stall;
+        wait (sop_count >= n && next_ready);
+        due = next_release >> 14;
+        stall = rng.chance(60) ? slack + rng.range(0, 8) - 4 : rng.range(0, 700);
+        wait (cycle + 3 >= due);
+        ready_held_low = 1;
+        wait (cycle + 3 >= due + stall);
+        ready_held_low = 0;
+      end
+      finish(200);
+      check_stopped();
+
+      // Short packets close together with random ready and a small slack, so that several
+      // packets wait between the pacing gate and the port, some of them late
+      staging_defaults();
+      latency_min_ns = 50;
+      latency_max_ns = 200;
+      ready_pct = 60;
+      stream = new(rng, 70);
+      for (int r = 0; r < 400; r++)
+        stream.add_record(rng.chance(80) ? rng.range(1, 20) : rng.range(21, 60),
+                          rng.chance(60) ? 0 : rng.range(1, 4));
+      stream.close();
+      stream.lay_out(4);
+      replay(stream, 0, 20480, rng.range(0, 3), 200);
+
+      // Abort while packet 8 is held for 20 ms: whatever the walker has completed goes out
+      // whole and unpaced, so the engine is idle long before the release time
+      staging_defaults();
+      latency_min_ns = 100;
+      latency_max_ns = 300;
+      stream = new(rng, 100);
+      for (int r = 0; r < 40; r++)
+        stream.add_record(rng.range(40, 60), r == 8 ? 64'd20_000_000 : 500);
+      stream.close();
+      stream.lay_out(4);
+      prepare(stream);
+      start(stream, 0, 20480, 256);
+      wait (eop_count >= 8);
+      #300;
+      if (sop_count != 8)
+        fail($sformatf("abort in a hold: %0d packets started, packet 8 should be held", sop_count));
+      abort_open = 1;
+      write(REG_CTRL, CTRL_APPLY);
+      wait_not_busy(STATUS_APPLY_BUSY, "APPLY_BUSY");
+      abort_closed_cycle = cycle + 200;
+      abort_closed = 1;
+      finish(20, 1);
+      check_stopped(1);
+
+      // A delta of 2^40 ns counts as 2^32 - 1, which is 262,144 cycles at PACE_SCALE 1
+      staging_defaults();
+      stream = new(rng, 20);
+      stream.add_record(100, 1);
+      stream.add_record(100, 64'h100_0000_0000);
+      stream.add_record(100, 3);
+      stream.close();
+      stream.lay_out(1);
+      exact_before = exact_checks;
+      replay(stream, 0, 1, 256, 400);
+      if (exact_checks == exact_before)
+        fail("clamped delta: departures not checked to the cycle");
     endtask
 
     // Deltas above 2^32 - 1 ns are taken as 2^32 - 1, here at the smallest scale
@@ -538,6 +644,7 @@ package tb_tests_pkg;
     task test_errors();
       stream_c stream;
       int block;
+      int unsigned header_at;
 
       staging_defaults();
       latency_min_ns = 50;
@@ -636,6 +743,60 @@ package tb_tests_pkg;
       stream.close();
       stream.lay_out(2);
       replay(stream);
+
+      // Header checks in their order: a truncated header in a bad block is TRUNCATED
+      stream = new(rng, 10);
+      stream.add_record(stream.caplen_to(0), 1);
+      stream.add_header(stream.timestamp + 1, 50, 50);
+      repeat (6) void'(stream.bytes.pop_back());
+      stream.close();
+      stream.lay_out(2);
+      stream.mark_bad(stream.blocks() - 1, rng.below(8));
+      replay(stream);
+
+      // A header that reaches into a bad block is a response error, zero CAPLEN or not
+      stream = new(rng, 10);
+      stream.add_record(100, 1);
+      stream.add_record(stream.caplen_to(BLOCK_BYTES - 8), 1);
+      header_at = stream.bytes.size();
+      stream.add_record(0, 1);
+      stream.add_record(50, 1);
+      stream.close();
+      stream.lay_out(2);
+      stream.mark_bad((header_at + HEADER_BYTES - 1) / BLOCK_BYTES, rng.below(8));
+      replay(stream);
+
+      // CAPLEN above WIRELEN in a packet that also runs past the end is LENGTH
+      stream = new(rng, 10);
+      stream.add_record(200, 1);
+      stream.add_record_at(stream.timestamp + 1, 400, 300);
+      repeat (300) void'(stream.bytes.pop_back());
+      stream.close();
+      stream.lay_out(2);
+      replay(stream);
+
+      // A packet that runs past the end and into a bad block is TRUNCATED
+      stream = new(rng, 10);
+      stream.add_record(100, 1);
+      stream.add_record(900, 1);
+      repeat (300) void'(stream.bytes.pop_back());
+      stream.close();
+      stream.lay_out(2);
+      stream.mark_bad(1, rng.below(8));
+      replay(stream);
+
+      // A packet whose first byte is in a bad block is not sent at all
+      stream = new(rng, 10);
+      stream.add_record(100, 1);
+      stream.add_record(stream.caplen_to(BLOCK_BYTES - HEADER_BYTES), 1);
+      header_at = stream.bytes.size();
+      stream.add_record(300, 1);
+      stream.add_record(40, 1);
+      stream.close();
+      stream.lay_out(2);
+      stream.mark_bad((header_at + HEADER_BYTES) / BLOCK_BYTES, rng.below(8));
+      replay(stream);
+      replay(small_stream());
 
       // Software abort in the middle of a long packet
       ready_pct = 40;
@@ -954,6 +1115,8 @@ package tb_tests_pkg;
     // Register map, transfers that must not be taken, interrupts and the extent queue
     task test_registers();
       stream_c stream;
+      int unsigned kept;
+      int unsigned cleared;
       logic [31:0] value;
       logic [11:0] addresses [$];
       logic [31:0] values [$];
@@ -1072,6 +1235,41 @@ package tb_tests_pkg;
       check_stopped();
       attr = 7'h03;
 
+      // APPLY takes the settings held in the cycle of the CTRL write, not one written after
+      stream = small_stream(4);
+      prepare(stream);
+      foreach (stream.extents[e])
+        push(stream.extents[e]);
+      attr = 7'h35;
+      attr_allowed = {attr};
+      addresses = {REG_AXI_ATTR, REG_CTRL, REG_AXI_ATTR};
+      values = {32'h35, CTRL_APPLY | CTRL_ENABLE, 32'h4A};
+      ahb.write_burst(addresses, values);
+      wait_not_busy(STATUS_APPLY_BUSY, "APPLY_BUSY");
+      finish(50);
+      check_stopped();
+      attr = 7'h03;
+      write(REG_AXI_ATTR, 32'h3);
+
+      // An APPLY that meets ahb_hreset_n in its address or its data phase is lost
+      for (int phase = 0; phase < 2; phase++) begin
+        stream = small_stream(3);
+        prepare(stream);
+        ar_open = 0;
+        foreach (stream.extents[e])
+          push(stream.extents[e]);
+        ahb.write_into_reset(REG_CTRL, CTRL_APPLY | CTRL_ENABLE, phase);
+        irq_enable = 0;
+        hclk_cycles(40);
+        check(REG_STATUS, 0, 32'hFFFF_FFFF, "STATUS after an APPLY lost to ahb_hreset_n");
+        check(REG_EXT_FREE, 256 - stream.extents.size(), 32'hFFFF_FFFF, "EXT_FREE after an APPLY lost to ahb_hreset_n");
+        write(REG_IRQ_ENABLE, 32'h7);
+        ar_open = 1;
+        start(stream, 0, 0, 256, -1, stream.extents.size());
+        finish(50);
+        check_stopped();
+      end
+
       // A full queue: 256 one-block extents, the 257th lost
       stream = new(rng, 10);
       for (int r = 0; r < 256; r++)
@@ -1089,6 +1287,41 @@ package tb_tests_pkg;
       check(REG_IRQ_STATUS, IRQ_PUSH_LOST, 32'hFFFF_FFFF, "IRQ_STATUS after a push to a full queue");
       check(REG_EXT_FREE, 0, 32'hFFFF_FFFF, "EXT_FREE after a push to a full queue");
       write(REG_IRQ_STATUS, IRQ_PUSH_LOST);
+
+      // A write to IRQ_STATUS in the cycle of a new event leaves its bit set, so irq rises in
+      // every trial. The clearing write is swept from before to after the lost push's event.
+      write(REG_IRQ_ENABLE, IRQ_PUSH_LOST);
+      kept = 0;
+      cleared = 0;
+      for (int gap = 0; gap < 16; gap++) begin
+        bit seen;
+        addresses = {REG_EXT_LO, REG_EXT_HI, REG_IRQ_STATUS};
+        values = {32'h0, 32'h8000_0000, IRQ_PUSH_LOST};
+        seen = 0;
+        irq_grace = gap + 30;
+        fork
+          ahb.write_burst(addresses, values, '{0, 0, gap});
+          for (int c = 0; c < gap + 24; c++) begin
+            @(negedge host.hclk);
+            if (bus_irq === 1'b1)
+              seen = 1;
+          end
+        join
+        read(REG_IRQ_STATUS, value);
+        if (!seen)
+          fail($sformatf("PUSH_LOST cleared in the cycle of its event (clearing write %0d cycles after the push)", gap));
+        if (value[2] !== bus_irq)
+          fail($sformatf("irq %0b with IRQ_STATUS 0x%0h", bus_irq, value));
+        if (value[2])
+          kept++;
+        else
+          cleared++;
+        write(REG_IRQ_STATUS, IRQ_PUSH_LOST);
+        hclk_cycles(4);
+      end
+      if (kept == 0 || cleared == 0)
+        fail($sformatf("IRQ_STATUS sweep did not span the event (%0d kept, %0d cleared)", kept, cleared));
+      write(REG_IRQ_ENABLE, 32'h7);
       irq_allowed = 0;
       start(stream, 0, 0, 256, -1, stream.extents.size());
       finish(100);
@@ -1110,7 +1343,7 @@ package tb_tests_pkg;
       wait_not_busy(STATUS_APPLY_BUSY, "APPLY_BUSY");
       abort_closed_cycle = cycle + 64;
       abort_closed = 1;
-      check(REG_STATUS, 32'h2, STATUS_STATE, "STATE while stopping");
+      wait_state(2, "STATE while stopping");
       irq_allowed = IRQ_PUSH_LOST;
       write(REG_EXT_LO, 32'h0);
       write(REG_EXT_HI, 32'h8000_0000);
@@ -1122,6 +1355,146 @@ package tb_tests_pkg;
       finish(200, 1);
       check_stopped(1);
       ready_pct = 100;
+    endtask
+
+    // Slot protocol cases found by the Murphi models
+    task test_slots();
+      stream_c stream;
+      int unsigned issued;
+      int unsigned strays;
+      int unsigned throttled;
+
+      // MAC stalled until the ring is full: from then on no read may be issued
+      staging_defaults();
+      latency_min_ns = 100;
+      latency_max_ns = 300;
+      stream = new(rng, 10);
+      for (int r = 0; r < 1500; r++)
+        stream.add_record(rng.range(60, 200), 1);
+      stream.close();
+      stream.lay_out(40);
+      prepare(stream);
+      start(stream, 0);
+      wait (sop_count >= 20);
+      ready_held_low = 1;
+      #2000;
+      issued = ar_count;
+      #3000;
+      if (ar_count != issued)
+        fail($sformatf("%0d reads issued while the MAC was stalled and the ring full", ar_count - issued));
+      ready_held_low = 0;
+      finish(200);
+      check_stopped();
+
+      // Block 1 held back while the next slot returns (slot 0's second read at 32 slots)
+      staging_defaults();
+      latency_min_ns = 100;
+      latency_max_ns = 150;
+      stream = new(rng, 10);
+      for (int r = 0; r < 60; r++)
+        stream.add_record(rng.range(40, 400), 1);
+      stream.close();
+      stream.lay_out(8);
+      prepare(stream);
+      block_extra_ns[1] = 600;
+      start(stream, 0);
+      finish(100);
+      check_stopped();
+
+      // Every beat from another ID than the one before, with the walker at full rate
+      staging_defaults();
+      latency_min_ns = 590;
+      latency_max_ns = 600;
+      interleave_pct = 100;
+      stream = new(rng, 10);
+      for (int r = 0; r < 1500; r++)
+        stream.add_record(64, 1);
+      stream.close();
+      stream.lay_out(50);
+      replay(stream, 0, 0, 256, 100);
+
+      // Lowest beat first, so that long runs of beats land in one bank while the walker reads
+      staging_defaults();
+      latency_min_ns = 100;
+      latency_max_ns = 600;
+      interleave_pct = 100;
+      lowest_beat_first = 1;
+      r_pause_period = 300;
+      r_pause_cycles = 120;
+      stream = new(rng, 10);
+      for (int r = 0; r < 1500; r++)
+        stream.add_record(64, 1);
+      stream.close();
+      stream.lay_out(50);
+      throttled = rready_low_cycles;
+      replay(stream, 0, 0, 256, 100);
+      $display("bench: axi_rready low in %0d cycles with the lowest beat first", rready_low_cycles - throttled);
+      if (rready_low_cycles == throttled)
+        fail("lowest beat first never filled a bank's write queue");
+
+      // Abort with reads outstanding on several IDs, then a replay that must carry its own data
+      staging_defaults();
+      latency_min_ns = 300;
+      latency_max_ns = 900;
+      interleave_pct = 60;
+      stream = mixed_stream(200, 1500, 8);
+      prepare(stream);
+      start(stream, 0);
+      wait (sop_count >= 1);
+      if (reads_in_flight < 8)
+        fail($sformatf("abort with reads outstanding: only %0d in flight", reads_in_flight));
+      abort_open = 1;
+      write(REG_CTRL, CTRL_APPLY);
+      wait_not_busy(STATUS_APPLY_BUSY, "APPLY_BUSY");
+      abort_closed_cycle = cycle + 64;
+      abort_closed = 1;
+      finish(100, 1);
+      check_stopped(1);
+      replay(mixed_stream(100, 1500, 8));
+
+      // A stream that ends in the first block of a slot, a stray beat on every ID in idle,
+      // and a replay from slot 0 that must carry its own data
+      staging_defaults();
+      stream = new(rng, 10);
+      for (int r = 0; r < 5; r++)
+        stream.add_record(200, 1);
+      stream.close();
+      stream.lay_out(1);
+      replay(stream);
+      strays = stray_taken;
+      stray_requests = ring_slots;
+      hclk_cycles(60);
+      if (stray_taken != strays + ring_slots)
+        fail($sformatf("%0d of %0d stray beats taken in idle", stray_taken - strays, ring_slots));
+      stray_requests = 0;
+      replay(mixed_stream(60, 1500, 4));
+
+      // Stray beats after the last beat of a slot while running
+      latency_min_ns = 100;
+      latency_max_ns = 600;
+      stray_after_last_pct = 30;
+      strays = stray_taken;
+      replay(mixed_stream(100, 1500, 4));
+      stray_after_last_pct = 0;
+      if (stray_taken == strays)
+        fail("no stray beat was sent during the replay");
+
+      // The last record alone in the last block, which returns after all else has gone out
+      staging_defaults();
+      latency_min_ns = 100;
+      latency_max_ns = 200;
+      stream = new(rng, 10);
+      for (int r = 0; r < 12; r++)
+        stream.add_record(rng.range(40, 300), 1);
+      stream.add_record(stream.caplen_to(0), 1);
+      stream.add_record(rng.range(1, 30), 1);
+      stream.close();
+      stream.lay_out(2);
+      prepare(stream);
+      block_extra_ns[stream.blocks() - 1] = 2000;
+      start(stream, 0);
+      finish(100);
+      check_stopped();
     endtask
 
     task run_test();
@@ -1137,6 +1510,7 @@ package tb_tests_pkg;
         "resets": test_resets();
         "random_start": test_random_start();
         "registers": test_registers();
+        "slots": test_slots();
         default: fail($sformatf("unknown test %0s", test));
       endcase
     endtask
