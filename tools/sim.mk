@@ -2,15 +2,18 @@
 
 POPPY_DIR := $(BUILD)/sim/poppy
 
+# Poppy keeps the kit's own flop models, which it simulates edge by edge, so dff.v stays out
+POPPY_CELLS := $(filter-out %/dff.v,$(SIM_CELLS))
+
 .PHONY: sim-poppy xprop
 
 $(POPPY_DIR)/files.f: $(BENCH_FILES) $(SIM_MODELS) design.json
 	mkdir -p $(@D)
-	printf '%s\n' $(BENCH_FILES) $(RTL_FILES) $(SIM_MODELS) $(SIM_CELLS) > $@
+	printf '%s\n' $(BENCH_FILES) $(RTL_FILES) $(SIM_MODELS) $(POPPY_CELLS) > $@
 
 $(POPPY_DIR)/xprop.f: tb/tb_xprop.sv $(SIM_MODELS) design.json
 	mkdir -p $(@D)
-	printf '%s\n' tb/tb_xprop.sv $(RTL_FILES) $(SIM_MODELS) $(SIM_CELLS) > $@
+	printf '%s\n' tb/tb_xprop.sv $(RTL_FILES) $(SIM_MODELS) $(POPPY_CELLS) > $@
 
 # The same runs as make sim, one thread each
 sim-poppy: $(POPPY_DIR)/files.f
