@@ -563,7 +563,9 @@ new rate and ENABLE set starts the replay on the new clock.
 Interrupts
 ~~~~~~~~~~
 
-IRQ_STATUS bits are set by their event and cleared by writing 1. irq is high while
+IRQ_STATUS bits are set by their event and cleared by writing 1. A DONE or ERROR event
+that happens while ahb_hreset_n is asserted is not lost: its bit is set by the first
+status snapshot after the reset ends. irq is high while
 (IRQ_STATUS & IRQ_ENABLE) is not zero, and follows a change of either within two hclk
 cycles.
 
