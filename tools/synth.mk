@@ -22,7 +22,7 @@ SYNTH_LIBS := $(foreach vt,RVT LVT SLVT, \
 
 SYNTH_RTL := $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 
-.PHONY: synth eqcheck
+.PHONY: synth eqcheck equivalence equivalence-layout
 
 synth: $(SYNTH_DIR)/replay_engine.v
 
@@ -73,3 +73,27 @@ eqcheck: $(EQCHECK_NETLIST)
 empty :=
 space := $(empty) $(empty)
 comma := ,
+
+# Generic names for the checks that the Makefile composes
+equivalence: eqcheck
+
+# The layout's netlist against the synthesized one, scan outputs taken off both and scan_en
+# held low. With the synthesized netlist proved equal to the RTL, this proves the layout's.
+LAYOUT_NETLIST ?= $(BUILD)/flow/8_resize.v
+LAYOUT_EQ_DIR ?= $(BUILD)/eqcheck_layout
+equivalence-layout: $(LAYOUT_NETLIST) $(SYNTH_DIR)/replay_engine.v
+	rm -rf $(LAYOUT_EQ_DIR)
+	mkdir -p $(LAYOUT_EQ_DIR)/in
+	python3 tools/eqcheck/drop_port.py scan_out $(SYNTH_DIR)/replay_engine.v $(LAYOUT_EQ_DIR)/in/synth.v
+	python3 tools/eqcheck/drop_port.py scan_out $(LAYOUT_NETLIST) $(LAYOUT_EQ_DIR)/in/layout.v
+	gatesyn ref --top replay_engine $(addprefix --lib ,$(SYNTH_LIBS)) -D REPLAY_RING_SLOTS=$(SYNTH_SLOTS) \
+		--findings $(LAYOUT_EQ_DIR)/ref.findings -o $(LAYOUT_EQ_DIR)/ref.v $(SYNTH_RTL) \
+		> $(LAYOUT_EQ_DIR)/ref.log 2>&1 || { tail -30 $(LAYOUT_EQ_DIR)/ref.log; exit 1; }
+	cp $(LAYOUT_EQ_DIR)/ref.v.boxes $(LAYOUT_EQ_DIR)/in/boxes.v
+	sed -e "s|'in/ref.v', 'in/ref.v.boxes'|'in/synth.v', 'in/boxes.v'|" -e "s|'in/net.v', 'in/ref.v.boxes'|'in/layout.v', 'in/boxes.v'|" \
+		-e "/^hints:/d" -e "s|^mode: .*|mode: settled|" -e "s|@GOLDEN_X@|dont_care|" \
+		-e "s|@LIBS@|$(subst $(space),$(comma)$(space),$(foreach lib,$(SYNTH_LIBS),'$(lib)'))|" \
+		-e "s|@CONSTANTS@|constants: {scan_en: 0}|" -e "s|@THREADS@|$(SYNTH_THREADS)|" -e "s|@WALL@|1800|" \
+		tools/eqcheck/replay_engine.yaml.in > $(LAYOUT_EQ_DIR)/job.yaml
+	cd $$(realpath $(LAYOUT_EQ_DIR)) && { eqcheck --config job.yaml > run.log 2>&1 && status=0 || status=$$?; } \
+		&& tail -2 run.log && echo "eqcheck exit $$status" && exit $$status
