@@ -1,6 +1,6 @@
 # Unit benches, the mux simulation and what CI runs
 
-.PHONY: unit unit-front unit-back mux mux-bad test ci ci-function ci-flow early
+.PHONY: unit unit-front unit-back mux mux-bad test ci ci-function ci-flow early equivalence-placed
 
 unit: unit-front unit-back
 
@@ -35,16 +35,18 @@ $(BUILD)/flow/8_resize.v: $(BUILD)/flow/8_resize.odb scripts/write_netlist.tcl
 	  openroad -threads 4 -no_init -exit scripts/write_netlist.tcl > $(BUILD)/flow/logs/write_netlist.log 2>&1 \
 	  || { tail -20 $(BUILD)/flow/logs/write_netlist.log; exit 1; }
 
-# Equivalence of the placed netlist, scan chains and all, with the RTL
-eqcheck-placed: $(BUILD)/flow/8_resize.v
-	$(MAKE) eqcheck EQCHECK_NETLIST=$(BUILD)/flow/8_resize.v EQCHECK_SCAN=1 EQCHECK_DIR=$(BUILD)/eqcheck_placed
+# Equivalence of the placed netlist with the RTL, in two proofs: the synthesized netlist
+# against the RTL, and the placed and stitched netlist against the synthesized one
+equivalence-placed: $(BUILD)/flow/8_resize.v
+	$(MAKE) equivalence
+	$(MAKE) equivalence-layout LAYOUT_NETLIST=$(BUILD)/flow/8_resize.v
 
 # The flow through global placement with its checks, the equivalence of its netlist and
 # the early sign-off of its constraints
 ci-flow:
 	$(MAKE) synth
 	$(MAKE) pnr-ci
-	$(MAKE) eqcheck-placed
+	$(MAKE) equivalence-placed
 	$(MAKE) early
 
 test: sim sim64 xprop unit mux mux-bad
