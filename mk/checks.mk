@@ -46,6 +46,7 @@ equivalence-placed: $(BUILD)/flow/8_resize.v
 ci-flow:
 	$(MAKE) synth
 	$(MAKE) pnr-ci
+	$(MAKE) place-report
 	$(MAKE) equivalence-placed
 	$(MAKE) early
 
