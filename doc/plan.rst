@@ -440,3 +440,134 @@ full. The read data of lane l from both banks goes through a bank multiplexer be
 pair and into a lane read register, so the 218 ps access, the bank select and the wire fit
 in one 800 ps cycle. The views are typical only, so sign-off derates them by 10% and every
 figure that rests on them is an estimate.
+
+Test
+----
+
+Every functional flop is a scan flop except those in the table. Synthesis maps flops to
+DFFHQN cells, and the layout flow swaps each of them for the SDFH scan flop after the
+floorplan and stitches sixteen chains by location after the first global placement. In
+shift, test_mode and scan_en are held high and scan_clk clocks every scanned flop through
+the test muxes. No chain ends on a synchronizer's first stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flops
+     - Why they are not scanned
+   * - u_rate_mux: release400[1:0], release200[1:0], enable400, enable200
+     - They run on clk400 and clk200 with rst_n as asynchronous reset, and must keep
+       the mux glitch-free in every mode.
+   * - u_rate_mux.u_sync_{rate400,enable200,rate200,enable400}.u_stage1 and u_stage2
+     - The mux's own synchronizers, on the source clocks.
+   * - u_reset_sync: hold[3:0] and port_hold[3:0]
+     - Asynchronously asserted reset synchronizers; ASAP7 has no scan flop with an
+       asynchronous reset.
+   * - u_replay_ctrl: rate_200g, apply_ack, push_ack, snap_ack
+     - Asynchronous reset, so that the rate returns to 400G and no acknowledge survives
+       while rst_n stops the replay clock.
+   * - u_ctrl_fsm.u_sync_{apply_ack,push_ack,snap_ack,replay_rst}.u_stage1 and
+       u_replay_ctrl.u_sync_{apply_req,push_req,snap_req}.u_stage1
+     - First stages of the crossing synchronizers.
+
+Verification
+------------
+
+The self-checking testbench (tb/) was written from this specification and
+doc/interface.rst. It compares every word at the MAC port against the reference model
+(model/replay_model_pkg.sv), checks the AXI protocol and every register read, and checks
+the outputs that the specification defines while valid is low. Its runs, and which
+review finding each covers, are listed in tb/README.rst. The sign-off command runs the
+bench in Verilator and uses it for mutants and coverage. Our own targets also run it at
+64 slots (``make sim64``), in Poppy in four states (``make sim-poppy``), and run the
+four-state check that no control output is unknown after reset (``make xprop``).
+
+Unit benches cover the front half (tests/unit/front) and the back half (tests/unit/back)
+at a finer grain, and the rate mux has its own simulation (tests/mux). The protocol
+models are in model/murphi.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Own check
+     - What it measures
+     - Target
+   * - Mux simulation (``make mux``)
+     - Every high and low pulse at the mux output and at replay_clk, over twenty rate
+       switches in each direction and resets at random phases, five seeds
+     - no pulse under 400 ps
+   * - Floorplan check (``make floorplan-check``)
+     - Utilization, macro orientation and keep-outs, pin sides, routing layers and scan
+       chains, on the placed layout and the flow's settings
+     - 56% utilization and the floorplan rules of this page
+
+Floorplan
+---------
+
+The core is sized so that standard cells and macros fill 56% of it after routing, fill
+excluded, at 1.3:1, wider west to east. The synthesized netlist at 32 slots has 9,433 um2
+of cells. The scan swap adds 1,148 um2, and we allow 15% for the tree, repair and hold
+buffers, which gives 12,169 um2 of cells. With the 11,938 um2 of macros that is 24,107
+um2, and at 56% a core of 43,048 um2. The flow rounds this to rows and sites:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - Core
+     - 236.79 x 181.44 um (42,963 um2)
+   * - Die
+     - 241.11 x 185.76 um (44,789 um2), with a 2.16 um margin for the pins
+   * - Ring channel
+     - 14.04 um between lane l of bank 0 and lane l of bank 1
+   * - Macro halo
+     - 1.08 um on every side
+
+The eight ring macros stand in one row along the south edge, flush with the core edge, as
+four mirrored pairs. Bank 0's macro of each lane is mirrored (MY) so that its pins face
+those of bank 1's (R0) across the channel, which holds the lane's write register, bank
+multiplexer and read register. The pairs are spaced evenly along the edge. The extent
+queue macro is placed flush with the north edge in the north-west, near the issuer and
+the AHB crossing that writes it.
+
+The logic band above the macros runs west to east in the order of the data. The AXI pins
+are on the west edge above the macro row and the MAC pins on the east edge, so ingest and
+the output stage sit at their own edges. The AHB pins and irq lie within 32 um of the
+north edge's centre, next to the registers, and the clocks, resets, test pins and
+replay_clk within 12 um of it, above the rate mux and the test mux at the core centre.
+replay_clk then leaves half-way between the bridge and the MAC. Signals route on M1 to M7.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width, pitch (um)
+   * - M1, M2
+     - rails along the rows
+     - 0.018
+   * - M5
+     - vertical straps, and a denser macro grid over the ring
+     - 0.12 at 5.4; 0.12 at 2.88 over the ring
+   * - M6
+     - horizontal straps
+     - 0.288 at 5.4
+   * - M7
+     - sparse vertical straps, so that M8 reaches M6; they take 6.8% of the M7 tracks
+     - 0.544 at 21.6
+   * - M8
+     - horizontal straps
+     - 1.6 at 21.6
+   * - M9
+     - vertical straps, the block's supply pins
+     - 1.6 at 21.6
+
+The vias between M6 and M7 and between M7 and M8 are cut at a pitch of 0.078 um and those
+between M8 and M9 at 0.114 um, because the default via arrays break the DRC deck's
+spacing. IR drop must stay within 3% on each rail with 8 mW in each ring macro and 3 mW in
+the extent queue. The flow's estimate after the tree trial was 1.8%. Sign-off's ir check
+gives the figure that counts.
