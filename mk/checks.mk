@@ -56,3 +56,12 @@ test: sim sim64 xprop unit mux mux-bad
 ci:
 	$(MAKE) test
 	$(MAKE) -j 2 ci-function ci-flow
+
+# The whole flow from a clean checkout to GDS, the project's own checks, then sign-off
+SIGNOFF_CORES ?= 8
+.PHONY: signoff
+signoff:
+	$(MAKE) signoff-flow
+	$(MAKE) own-checks
+	$(MAKE) mux
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/full
