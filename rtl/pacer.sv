@@ -156,35 +156,54 @@ module pacer #(
   logic        delta_valid;
   logic [31:0] delta;
   logic [63:0] ts_last;
+  logic [32:0] ts_last_high_next;
   logic        part_valid;
   logic [35:0] part [4];
   logic [47:0] scaled;
   logic [1:0]  ts_count;
 
-  logic [64:0] ts_diff;
-  assign ts_diff = {1'b0, ts_value} - {1'b0, ts_last};
-
   always_ff @(posedge clk) begin
     if (rst || clear) begin
-      delta_valid <= 1'b0;
-      part_valid  <= 1'b0;
-      ts_last     <= '0;
+      delta_valid       <= 1'b0;
+      part_valid        <= 1'b0;
+      ts_last           <= '0;
+      ts_last_high_next <= 33'd1;
     end else begin
       delta_valid <= ts_push;
       part_valid  <= delta_valid;
       if (ts_push) begin
-        ts_last <= ts_value;
+        ts_last           <= ts_value;
+        ts_last_high_next <= {1'b0, ts_value[63:32]} + 33'd1;
       end
     end
   end
 
+  // Saturation
+  // The timestamp arrives from the far side of the walker, so we avoid a 64-bit
+  // subtraction. The high halves are compared while the low halves are subtracted, and the
+  // low borrow only picks between outcomes already known. ts_last_high_next (the last high
+  // half plus one) covers a borrow that brings a high difference of one down to zero.
+  logic [32:0] low_diff;
+  logic        high_less;
+  logic        high_equal;
+  logic        high_next;
+  logic        delta_negative;
+  logic        delta_over;
+
+  assign low_diff       = {1'b0, ts_value[31:0]} - {1'b0, ts_last[31:0]};
+  assign high_less      = (ts_value[63:32] < ts_last[63:32]);
+  assign high_equal     = (ts_value[63:32] == ts_last[63:32]);
+  assign high_next      = ({1'b0, ts_value[63:32]} == ts_last_high_next);
+  assign delta_negative = high_less || (high_equal && low_diff[32]);
+  assign delta_over     = !high_less && !high_equal && !(high_next && low_diff[32]);
+
   always_ff @(posedge clk) begin
-    if (ts_diff[64]) begin
+    if (delta_negative) begin
       delta <= 32'd0;
-    end else if (ts_diff[63:32] != 32'd0) begin
+    end else if (delta_over) begin
       delta <= 32'hffff_ffff;
     end else begin
-      delta <= ts_diff[31:0];
+      delta <= low_diff[31:0];
     end
     for (int k = 0; k < 4; k++) begin
       part[k] <= delta * scale_q[k * 4 +: 4];
@@ -303,15 +322,23 @@ module pacer #(
   logic        step;
   logic [61:0] base_now;
   logic        direct;
+  logic        handover;
   logic        resolve;
   logic [61:0] fire_release;
   logic [47:0] normal_deadline;
 
-  assign late     = sop_sent && !pend_self[0] && (clock_sent >= pend_deadline[0]);
+  logic        deadline_passed;
+
+  assign late     = sop_sent && !pend_self[0] && deadline_passed;
   assign step     = pend_self[0] || late;
   assign base_now = step ? {clock_sent, 14'd0} : pend_release[0];
   assign direct   = sop_sent && (pend_count == 3'd1) && (step ? late_ready : release_ready);
   assign resolve  = sop_sent && (pend_count >= 3'd2) && pend_inherit[1];
+
+  // A zero delta gated in the cycle that reports the departure of the only packet ahead
+  // takes that departure's base at once. It has no predecessor left to resolve it later,
+  // and release_next may still hold the sum of the head before it was loaded.
+  assign handover = sop_sent && (pend_count == 3'd1) && !direct;
 
   always_comb begin
     if (self_base) begin
@@ -332,6 +359,8 @@ module pacer #(
       fire_release = {clock_gate, 14'd0};
     end else if (direct && step) begin
       fire_release = late_next;
+    end else if (handover) begin
+      fire_release = base_now;
     end else begin
       fire_release = release_next;
     end
@@ -365,8 +394,11 @@ module pacer #(
     for (int i = 0; i < 4; i++) begin
       if (gate_fire && (pend_slot == 3'(i))) begin
         pend_self[i]    <= self_base;
-        pend_inherit[i] <= !self_base && (pend_count != 3'd0) && !direct;
+        pend_inherit[i] <= !self_base && (pend_count != 3'd0) && !direct && !handover;
         pend_release[i] <= fire_release;
+        if (!self_base && handover) begin
+          pend_deadline[i] <= step ? step_deadline : pend_deadline[0];
+        end
       end else if (sop_sent && (i < 3)) begin
         pend_self[i]     <= pend_self[(i + 1) % 4];
         pend_inherit[i]  <= pend_inherit[(i + 1) % 4];
@@ -382,7 +414,27 @@ module pacer #(
         pend_deadline[i] <= normal_deadline;
       end
     end
+  end
 
+  // Deadline test of entry 0, a cycle ahead
+  // clock_now is the next cycle's clock_sent, so entry 0's next deadline is compared with
+  // it now and the departure meets a flop instead of a 48-bit compare. Only a resolve gives
+  // entry 0 a new deadline that can be needed in the next cycle. Every other new deadline
+  // there belongs to a self-based packet or to one gated too recently to leave, so the test
+  // catches up from passed_own in time.
+  logic passed_own;
+  logic passed_step;
+  logic takes_step;
+
+  assign passed_own  = (clock_now >= pend_deadline[0]);
+  assign passed_step = (clock_now >= step_deadline);
+  assign takes_step  = step && resolve;
+
+  always_ff @(posedge clk) begin
+    deadline_passed <= takes_step ? passed_step : passed_own;
+  end
+
+  always_ff @(posedge clk) begin
     if (gate_fire) begin
       release_last <= fire_release;
     end else if (sop_sent && ((pend_count == 3'd1) || (resolve && (pend_count == 3'd2)))) begin
@@ -545,5 +597,33 @@ module pacer #(
   // never leaves in the cycle that sets its deadline.
   a_newest_stays: assert property (@(posedge clk) disable iff (rst)
     !(fired_normal && sop_sent && (pend_count == 3'd1)));
+
+  a_high_next: assert property (@(posedge clk) disable iff (rst)
+    (ts_last_high_next == {1'b0, ts_last[63:32]} + 33'd1));
+
+  // The oldest packet passed by the gate always has its own release time.
+  logic        oldest_inherits;
+  logic        oldest_self;
+  logic [47:0] oldest_deadline;
+  assign oldest_inherits = pend_inherit[0];
+  assign oldest_self     = pend_self[0];
+  assign oldest_deadline = pend_deadline[0];
+
+  a_oldest_resolved: assert property (@(posedge clk) disable iff (rst)
+    !((pend_count != 3'd0) && oldest_inherits));
+
+  a_deadline_ahead: assert property (@(posedge clk) disable iff (rst)
+    !sop_sent || oldest_self || (deadline_passed == (clock_sent >= oldest_deadline)));
+
+  // Behind the oldest entry every packet is self-based or still inherits its base.
+  logic [2:0] later_plain;
+  always_comb begin
+    for (int i = 1; i < 4; i++) begin
+      later_plain[i - 1] = (3'(i) < pend_count) && !pend_self[i] && !pend_inherit[i];
+    end
+  end
+
+  a_later_inherit: assert property (@(posedge clk) disable iff (rst)
+    (later_plain == 3'b000));
 
 endmodule

@@ -551,6 +551,12 @@ module tb_back;
         max_delta = 400;
         records = 200;
       end
+      "pacezero": begin
+        pace_scale = 16'($urandom_range(4096, 65535));
+        pace_slack = 16'($urandom_range(0, 8));
+        max_delta = 1;
+        records = 200;
+      end
       "paceslow": begin
         pace_scale = 16'd16384;
         pace_slack = 16'd256;
@@ -734,7 +740,7 @@ module tb_back;
       if (late_model != late_seen) begin
         fail("late_pkt count differs from the reference");
       end
-      if (test_name == "paceexact" && exact_misses != 0) begin
+      if ((test_name == "paceexact" || test_name == "pacezero") && exact_misses != 0) begin
         fail("packets whose data waited left after their release time");
       end
     end
