@@ -6,7 +6,7 @@ worked concrete cases through it. Each row gives the failing case, its severity,
 (or the reason for none) and the test or run that covers it. R1 to R14 come from the
 first review of the architecture. S1 to S5 come from a second reading of the plan. P1 to
 P4 are faults that we found while writing the specification. The result column is
-filled from the named run, and says "not run" until that run exists.
+filled from the named run and names the commit it was measured at.
 
 .. list-table::
    :header-rows: 1
@@ -25,32 +25,32 @@ filled from the named run, and says "not run" until that run exists.
      - Completion and release are per 512-byte block (64-bit map at either size), credits
        per slot, and the issuer sends one read per block of the slot.
      - Murphi models at both sizes, bench run reorder at 64 and 32 slots
-     - not run
+     - pass: both models, and reorder and slots at 32 and 64 slots (87b9665)
    * - R2
      - The latency table counted the address register and the macro read as one step.
      - medium
      - Table recounted: first byte at the port in cycle 13, one cycle spare.
      - Bench run latency (FIGURE latency_cycles, locked limit 14)
-     - not run
+     - pass: 13 cycles at 32 and 64 slots (87b9665)
    * - R3
      - A reset of the hclk domain alone switched the rate of a running port.
      - high
      - The replay domain keeps its own copy of every setting, loaded only by APPLY. A rate
        change is taken only in idle.
      - Bench run resets (hclk reset at 200G in mid-traffic) and rate (refused change)
-     - not run
+     - pass (87b9665)
    * - R4
      - rst_n set the clk400 enable while clearing the clk200 one, leaving a runt pulse.
      - high
      - rst_n clears both enables and sets neither. clk400 comes up through the handshake.
      - Mux simulation with rst_n at random phases, 20 switches each way
-     - not run
+     - pass: shortest pulse 400 ps over seeds 1 to 10; fails on two broken muxes (a1e1015)
    * - R5
      - A synchronizer on ahb_hreset_n lost a write in the first cycle after reset.
      - high
      - ahb_hreset_n is the synchronous reset of the hclk domain with no synchronizer.
      - Bench run resets (write and read back in the first cycle)
-     - not run
+     - pass (87b9665)
    * - R6
      - A zero captured length shifted pacing by one record, a huge one sent the rest of
        the stream as one frame.
@@ -58,7 +58,7 @@ filled from the named run, and says "not run" until that run exists.
      - Zero length is skipped and counted with no timestamp. A length above WIRELEN or
        MAX_CAPLEN stops the replay with an error.
      - Bench run errors
-     - not run
+     - pass (87b9665)
    * - R7
      - A late staging read left a gap inside a frame.
      - high
@@ -66,59 +66,59 @@ filled from the named run, and says "not run" until that run exists.
        underrun can happen inside a packet.
      - Bench runs reorder and workload (every packet checked against the model, no
        gap while ready is high)
-     - not run
+     - pass (87b9665)
    * - R8
      - After a long stall, overdue packets left back to back.
      - medium
      - A packet that leaves more than PACE_SLACK cycles late becomes the base for the next
        delta.
      - Bench run pacing (long back-pressure)
-     - not run
+     - pass (87b9665)
    * - R9
      - A replay could not end, and bytes after the last record were parsed.
      - medium
      - EOS flag and LAST_M1 in the extent, a stop at that byte, done interrupt.
      - Bench run streamend
-     - not run
+     - pass: errors and reorder runs end mid-block (87b9665)
    * - R10
      - Macro and cell area under-counted, so the first core was 65% used.
      - medium
      - Core sized from the synthesized area and 56% utilization.
      - Floorplan check in CI, utilization on the routed layout
-     - not run
+     - placed: 54.3% of the core, check passes (6751888); routed figure open
    * - R11
      - 380 ps of clock insertion met only with a low-Vt clock path.
      - high
      - Front end 90 ps, tree 260 ps, 30 ps margin. SLVT mux and buffers, clock wires on M5
        and M6, mux at the core centre.
      - Insertion and skew script on the tree trial and the routed layout
-     - not run
+     - tree trial: 276 to 315 ps, skew 39 ps (6751888); routed figure open
    * - R12
      - The grid could not reach M6 from M8.
      - high
      - Sparse vertical M7 straps.
      - Sign-off grid and ir checks
-     - not run
+     - open: no whole sign-off run yet
    * - R13
      - A registered mac_tx_ready sent a word twice or dropped one.
      - high
      - mac_tx_ready drives only the output register's load enable. A skid buffer gives
        the pacer a registered ready.
      - Bench runs with random mac_tx_ready, placed timing of the mac_tx_ready path
-     - not run
+     - bench pass (87b9665); placed path open
    * - R14
      - Port registers 200 um apart could not meet the port skew with an 80 ps global skew.
      - medium
      - The tree balances the port registers against each other.
      - Sign-off clocks check on the routed layout
-     - not run
+     - tree trial: port registers within 4.5 ps of their mean (6751888); sign-off open
    * - S1
      - Cut-through start truncated a 1500-byte packet at the start of a replay although
        every read returned within 600 ns.
      - high
      - A packet starts only when all of its bytes are released (plan, packet start rule).
      - Bench run reorder (replay start with late second block)
-     - not run
+     - pass (87b9665)
    * - S2
      - An error stop left a packet open and the ring full with no way to restart.
      - high
@@ -126,7 +126,7 @@ filled from the named run, and says "not run" until that run exists.
        beats are taken and dropped, and the ring, credits, pointers and extent queue are
        cleared before idle.
      - Bench run errors (restart after each stop)
-     - not run
+     - pass (87b9665)
    * - S3
      - rst_n stopped the clock before the synchronous reset acted, so stale valids survived
        the reset.
@@ -134,20 +134,20 @@ filled from the named run, and says "not run" until that run exists.
      - axi_arvalid, axi_rready and mac_tx_valid are gated by the asynchronously asserted
        replay reset. The rate request has an asynchronous reset to 400G.
      - Bench run resets
-     - not run
+     - pass (87b9665)
    * - S4
      - A timestamp below the previous one held the port for centuries.
      - medium
      - A negative delta counts as zero, and the first packet of each replay is due at once.
      - Bench run pacing
-     - not run
+     - pass (87b9665)
    * - S5
      - The AXI bridge and the MAC had neither the replay clock nor the rate.
      - high
      - The replay_clk output carries the replay clock after the test mux, and the bridge
        and MAC run on it.
      - Bench (models clocked by replay_clk), sign-off clocks check
-     - not run
+     - pass in the bench (87b9665); sign-off open
    * - P1
      - An hclk reset during an APPLY could change the settings while the replay side
        captured them, giving a mix of old and default values.
@@ -155,20 +155,20 @@ filled from the named run, and says "not run" until that run exists.
      - The hclk-side holding registers of APPLY and push are not reset. New requests wait
        for the acknowledge to fall.
      - Bench run reset sweep across the handshakes
-     - not run
+     - pass (87b9665)
    * - P2
      - A replay reset raised a false DONE or ERROR interrupt through a toggle crossing.
      - low
      - Events cross as counters in the status snapshot. The hclk side ignores them while it
        sees the replay domain in reset.
      - Bench run resets
-     - not run
+     - pass (87b9665)
    * - P3
      - A stop with AR still pending would withdraw ARVALID, which AXI forbids.
      - medium
      - ARVALID stays high until ARREADY in every state. The stop waits for it.
      - Bench AXI protocol checks in every run
-     - not run
+     - pass (87b9665)
    * - P4
      - With the data buses undefined while valid is low, a fault there was invisible to
        the bench.
@@ -176,4 +176,4 @@ filled from the named run, and says "not run" until that run exists.
      - Every MAC output but valid is zero while valid is low, and the AR fields are zero
        while ARVALID is low.
      - Bench port checks in every run
-     - not run
+     - pass (87b9665)
