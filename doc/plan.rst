@@ -501,6 +501,117 @@ models are in model/murphi.
        chains, on the placed layout and the flow's settings
      - 56% utilization and the floorplan rules of this page
 
+Layout checks of our own
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off does not measure utilization, the SLVT share or the replay clock's insertion
+delay, and it does not shift the scan chains, so we check these ourselves.
+``make own-checks`` runs every check on one layout, given as ``OWN_DEF``. It takes the
+routed layout (build/flow/final.def) when it exists and the clock tree trial
+(build/flow/9_cts.def) before that. Every check prints its figures and ends with a PASS
+or FAIL line, and a missing file, a missing section or a line that cannot be read is a
+FAIL. ``make own-bad`` shows each check failing on a bad input.
+
+**Utilization** (scripts/check_utilization.tcl). openroad reads the DEF, and the check
+divides the LEF area of the standard cells and the macros by the core, which is the
+bounding box of the rows. Fill, decap and tap cells (LEF classes CORE SPACER and CORE
+WELLTAP) are left out. The check fails above 57% and below 53%. The floorplan sizes the
+core for 56% after routing, so a layout above 57% has a core smaller than planned, and
+the 1 point covers the rounding of the die to whole rows and sites and the few cells
+that the last repairs add. Below the target the layout only costs area, but four engines
+share a die, so a layout more than 3 points under the target (about 5% more core than
+needed) calls for a smaller floorplan. The 3 points also leave room for the cells that
+hold repair and routing still add to a layout before routing. For example the clock tree
+trial measured 54.13% and the routed layout of the same run 54.98%.
+
+**SLVT share** (scripts/check_slvt.tcl). Every standard cell instance counts except the
+fill, decap and tap cells, which have SLVT variants of their own (the routed layout holds
+8,388 SLVT fillers). The macros do not count. A cell is SLVT when its master ends in
+``_ASAP7_75t_SL``, and a master of no known family fails the check. The limit is 28%.
+
+**Clock insertion and skew** (scripts/check_clock_tree.tcl, run by
+scripts/check_clock_tree.sh). Four openroad runs time func400 and func200 at the SS and
+FF corners, with the flow's libraries for each corner and the fakeram Liberty at both.
+Each run reads the mode's constraints from the project root with ``::clock_tree_built``
+set, and propagates every clock. A routed layout is extracted once with the platform's
+rcx_patterns.rules, and every run reads that SPEF. A layout without signal wires is
+estimated with ``estimate_parasitics -placement``, with the platform's RC and the clock
+wires on M5. The sinks are found in the netlist: the check walks back from the nine macro
+clock pins through buffers to the cell that drives them all (the test mux), and then
+forward through every buffer and inverter to the register and macro clock pins. A load
+of the tree that is neither fails the check, and so does a count other than eight
+fakeram_256x128 and one fakeram_256x64. At each sink the check takes the late arrival of
+the rising edge of clk400 or clk200, measured from the port with the constraints' 5%
+derate, and finds the insertion (the latest arrival) and the skew (the latest minus the
+earliest). It fails over 380 ps of insertion or 80 ps of skew in any run. It also reports
+the arrival at the replay_clk port against the mean of all sinks, and the spread of the
+registers on AXI and MAC port paths, without a limit, because sign-off's clocks check
+holds the port registers.
+
+**Clock-path slew**. The constraints set no ``set_max_transition -clock_path``, so the
+requirement asks for no slew check on the clock paths and none is written.
+``make own-clock-slew`` fails if the constraints come to set one.
+
+**Scan shift** (tests/scan). openroad writes the netlist of the layout, and Icarus shifts
+a walking one, a walking zero, an alternating burst and a pseudo-random burst through
+all sixteen chains with the kit's cell models. A chain fails when the walking one comes
+out after a number of cycles that differs from the stitch report, or when any bit
+differs from the bit that went in that many cycles earlier, inverted once for each flop.
+tests/scan/README.rst gives the details.
+
+The figures below were measured on one flow run of the RTL of commit f32f383, on its
+clock tree trial and on its routed layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Clock tree trial
+     - Routed layout
+     - Limit
+   * - Utilization
+     - 54.13%
+     - 54.98%
+     - 53% to 57%
+   * - SLVT share
+     - 9.08% (6,130 of 67,477)
+     - 3.67% (2,656 of 72,396)
+     - 28%
+   * - Insertion, func400 SS / FF
+     - 320.4 / 223.9 ps
+     - 276.1 / 184.2 ps
+     - 380 ps
+   * - Insertion, func200 SS / FF
+     - 320.3 / 223.7 ps
+     - 275.7 / 183.8 ps
+     - 380 ps
+   * - Skew, func400 SS / FF
+     - 42.4 / 44.9 ps
+     - 25.1 / 23.0 ps
+     - 80 ps
+   * - Skew, func200 SS / FF
+     - 42.4 / 44.9 ps
+     - 25.1 / 23.0 ps
+     - 80 ps
+   * - replay_clk port against the sinks' mean, SS / FF
+     - +71.0 / +41.5 ps
+     - +64.0 / +37.4 ps
+     - reported
+   * - Port registers, farthest from the sinks' mean, SS / FF
+     - 13.6 / 15.0 ps
+     - 6.7 / 7.1 ps
+     - reported
+   * - Scan chains passed
+     - 16 of 16
+     - 16 of 16
+     - 16
+
+The figures come from ``make own-checks`` on the clock tree trial and the routed layout
+of one flow run. The latest sink is the extent queue macro in every run. Its clock pin
+joins a leaf of the tree about 28 um away, so it arrives 10 to 30 ps after the registers.
+The macros' clock pin loads come from their typical-only views, so the macro arrivals are
+estimates.
+
 Floorplan
 ---------
 

@@ -1,0 +1,110 @@
+# Our own checks of the targets that sign-off does not measure, on one layout, and each
+# check seen to fail on a bad input
+
+OWN_DIR := $(BUILD)/own
+OWN_DEF ?= $(if $(wildcard $(BUILD)/flow/final.def),$(BUILD)/flow/final.def,$(BUILD)/flow/9_cts.def)
+OWN_STITCH ?= $(BUILD)/flow/logs/scan_stitch.log
+OWN_SDC ?= $(wildcard constraints/*.sdc)
+OWN_OPENROAD := openroad -threads 1 -no_init -exit
+OWN_NOISE := ^\[(INFO|WARNING) |^OpenROAD |^Features included|^This program is licensed|^Components of this program
+
+.PHONY: own-checks own-bad own-utilization own-slvt own-clock own-clock-slew own-scan \
+	own-utilization-bad own-slvt-bad own-clock-bad own-clock-slew-bad own-scan-bad
+
+own-checks: own-utilization own-slvt own-clock own-clock-slew own-scan
+own-bad: own-utilization-bad own-slvt-bad own-clock-bad own-clock-slew-bad own-scan-bad
+
+# check name, layout, log: runs an openroad check, prints its figures and fails without
+# a PASS line
+define OWN_CHECK
+@mkdir -p $(dir $(3))
+@status=0; LAYOUT_DEF=$(2) $(OWN_OPENROAD) scripts/check_$(1).tcl > $(3) 2>&1 || status=$$?; \
+  grep -vE '$(OWN_NOISE)' $(3) || true; \
+  [ $$status -eq 0 ] && grep -q '^PASS $(1):' $(3)
+endef
+
+# check name, layout, log: the check must fail, and say so with a FAIL line
+define OWN_MUST_FAIL
+@mkdir -p $(dir $(3))
+@if LAYOUT_DEF=$(2) $(OWN_OPENROAD) scripts/check_$(1).tcl > $(3) 2>&1; then \
+  echo "$(1) passed $(2)"; exit 1; fi
+@grep -E '^FAIL $(1):' $(3) || { echo "$(1) failed on $(2) without a FAIL line"; exit 1; }
+endef
+
+own-utilization:
+	$(call OWN_CHECK,utilization,$(OWN_DEF),$(OWN_DIR)/utilization.log)
+
+own-slvt:
+	$(call OWN_CHECK,slvt,$(OWN_DEF),$(OWN_DIR)/slvt.log)
+
+own-clock:
+	scripts/check_clock_tree.sh $(OWN_DEF) $(OWN_DIR)/clock
+
+own-scan:
+	tests/scan/run.sh $(OWN_DEF) $(OWN_STITCH) $(OWN_DIR)/scan
+
+# No check of clock-path slew is written, because the constraints set no limit on it.
+# This target fails once they do, so that the check gets written.
+own-clock-slew:
+	@[ -n "$(OWN_SDC)" ] || { echo "FAIL clock-slew: no constraints found"; exit 1; }
+	@if sed -e ':a' -e '/\\$$/N; s/\\\n//; ta' $(OWN_SDC) | grep -E '^[^#]*set_max_transition[^#]*-clock_path'; then \
+	  echo "FAIL clock-slew: the constraints limit clock-path slew, and no check measures it"; exit 1; fi
+	@echo "PASS clock-slew: no set_max_transition -clock_path in $(OWN_SDC)"
+
+# Bad inputs. The planted layouts are 80% and 29% full and three quarters SLVT; the
+# copies in build/ lose their COMPONENTS section or one component line.
+$(OWN_DIR)/cases/no_components.def: tests/cases/own_overfull.def
+	@mkdir -p $(@D)
+	sed '/^COMPONENTS/,/^END COMPONENTS/d' $< > $@
+
+$(OWN_DIR)/cases/short.def: tests/cases/own_overfull.def
+	@mkdir -p $(@D)
+	sed '/- inv_3 /d' $< > $@
+
+OWN_BROKEN := $(OWN_DIR)/cases/no_components.def $(OWN_DIR)/cases/short.def
+
+own-utilization-bad: $(OWN_BROKEN)
+	$(call OWN_MUST_FAIL,utilization,tests/cases/own_overfull.def,$(OWN_DIR)/bad/utilization_overfull.log)
+	$(call OWN_MUST_FAIL,utilization,tests/cases/own_sparse.def,$(OWN_DIR)/bad/utilization_sparse.log)
+	$(call OWN_MUST_FAIL,utilization,$(OWN_DIR)/cases/no_components.def,$(OWN_DIR)/bad/utilization_no_components.log)
+	$(call OWN_MUST_FAIL,utilization,$(OWN_DIR)/cases/short.def,$(OWN_DIR)/bad/utilization_short.log)
+	$(call OWN_MUST_FAIL,utilization,$(OWN_DIR)/cases/missing.def,$(OWN_DIR)/bad/utilization_missing.log)
+
+own-slvt-bad: $(OWN_BROKEN)
+	$(call OWN_MUST_FAIL,slvt,tests/cases/own_overfull.def,$(OWN_DIR)/bad/slvt_overfull.log)
+	$(call OWN_MUST_FAIL,slvt,$(OWN_DIR)/cases/no_components.def,$(OWN_DIR)/bad/slvt_no_components.log)
+	$(call OWN_MUST_FAIL,slvt,$(OWN_DIR)/cases/short.def,$(OWN_DIR)/bad/slvt_short.log)
+	$(call OWN_MUST_FAIL,slvt,$(OWN_DIR)/cases/missing.def,$(OWN_DIR)/bad/slvt_missing.log)
+
+# The clock check on the real layout with its limits set below the figures, with a limit
+# that would loosen the specification's, and on a missing layout
+own-clock-bad:
+	@mkdir -p $(OWN_DIR)/bad
+	@if CLOCK_RUNS=func400:ss CLOCK_INSERTION_PS=100 CLOCK_SKEW_PS=5 scripts/check_clock_tree.sh $(OWN_DEF) \
+	    $(OWN_DIR)/bad/clock_tight > $(OWN_DIR)/bad/clock_tight.log 2>&1; then \
+	  echo "the clock check passed limits below its figures"; exit 1; fi
+	@grep -E '^FAIL clock func400 ss: insertion [0-9.]+ ps \(limit 100\), skew [0-9.]+ ps \(limit 5\)' $(OWN_DIR)/bad/clock_tight.log \
+	  || { echo "no FAIL line with the figures"; exit 1; }
+	@if CLOCK_RUNS=func400:ss CLOCK_INSERTION_PS=500 scripts/check_clock_tree.sh $(OWN_DEF) \
+	    $(OWN_DIR)/bad/clock_loose > $(OWN_DIR)/bad/clock_loose.log 2>&1; then \
+	  echo "the clock check took a looser limit"; exit 1; fi
+	@grep -E '^FAIL clock .*would loosen' $(OWN_DIR)/bad/clock_loose.log || { echo "no FAIL line for the loose limit"; exit 1; }
+	@if scripts/check_clock_tree.sh $(OWN_DIR)/cases/missing.def $(OWN_DIR)/bad/clock_missing \
+	    > $(OWN_DIR)/bad/clock_missing.log 2>&1; then echo "the clock check passed a missing layout"; exit 1; fi
+	@grep -E '^FAIL clock' $(OWN_DIR)/bad/clock_missing.log
+
+own-clock-slew-bad:
+	@if $(MAKE) --no-print-directory own-clock-slew OWN_SDC=tests/cases/own_clock_slew.sdc > $(OWN_DIR)/clock_slew_bad.log 2>&1; then \
+	  echo "the clock-slew guard passed constraints that limit clock-path slew"; exit 1; fi
+	@grep '^FAIL clock-slew' $(OWN_DIR)/clock_slew_bad.log
+
+# Chain 3 loses a flop from its middle and chain 9 gets an undriven scan input, so both
+# must fail and the other fourteen pass
+own-scan-bad:
+	@mkdir -p $(OWN_DIR)/bad
+	@if SCAN_BREAK="3:skip 9:open" tests/scan/run.sh $(OWN_DEF) $(OWN_STITCH) $(OWN_DIR)/bad/scan \
+	    > $(OWN_DIR)/bad/scan.log 2>&1; then echo "the scan simulation passed broken chains"; exit 1; fi
+	@grep -E '^chain +(3|9):.*FAIL$$|^SCAN FAIL|^FAIL scan' $(OWN_DIR)/bad/scan.log
+	@[ "$$(grep -cE '^chain +[0-9]+:.*FAIL$$' $(OWN_DIR)/bad/scan.log)" -eq 2 ] && \
+	  grep -qE '^chain +3:.*FAIL$$' $(OWN_DIR)/bad/scan.log && grep -qE '^chain +9:.*FAIL$$' $(OWN_DIR)/bad/scan.log \
+	  || { echo "the broken chains were not the ones that failed"; exit 1; }
