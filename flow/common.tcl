@@ -7,16 +7,23 @@ proc fail {message} {
     exit 1
 }
 
-proc load_libraries {} {
+# The fast libraries are read before any scene is defined, since the timer asks a
+# corner of every library read later
+proc load_libraries {{fast 0}} {
     foreach file $::liberty_files { read_liberty $file }
+    if {$fast} {
+        foreach file $::liberty_files_fast {
+            if {$file ni $::liberty_files} { read_liberty $file }
+        }
+    }
 }
 
 # Every stage starts from the database of the one before it
-proc open_stage {previous {timing 0}} {
+proc open_stage {previous {timing 0} {fast 0}} {
     file mkdir $::results
     read_db $::results/$previous.odb
     if {$timing} {
-        load_libraries
+        load_libraries $fast
         source $::rc_script
         set_extraction_rules_file $::rc_rules
         set_dont_use $::dont_use
@@ -30,12 +37,17 @@ proc save_stage {name {def 0}} {
 }
 
 # Reads each mode's constraints into a mode and a slow-corner scene of its own, and
-# returns how many commands of each matched nothing
-proc read_modes {modes} {
+# returns how many commands of each matched nothing. Behind the tree the port budgets
+# ask the timer for the clock's mean arrival while the file is read, so the mode and its
+# scene must exist and be current by then. Otherwise func200's budgets are taken from
+# the mode before, where clk200 reaches only the rate mux's own flops.
+proc read_modes {modes {corner ss}} {
     set misses {}
     foreach mode $modes {
         set file [format $::sdc_pattern $mode]
         if {![file readable $file]} { fail "no constraints for mode $mode ($file)" }
+        set_mode $mode
+        define_scene ${corner}_$mode -mode $mode -liberty $::liberty_files
         with_output_to_variable text { read_sdc -mode $mode $file }
         puts $text
         set count 0
@@ -43,7 +55,6 @@ proc read_modes {modes} {
             if {[regexp {not found|does nothing|matches nothing|STA-0366|STA-0349|STA-0471} $line]} { incr count }
         }
         dict set misses $mode $count
-        define_scene ss_$mode -mode $mode -liberty $::liberty_files
     }
     set_mode [lindex $modes 0]
     return $misses

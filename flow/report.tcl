@@ -2,22 +2,27 @@
 #   FLOW_STAGE (such as 8_resize) and FLOW_MODE (such as func200) in the environment
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] scenes.tcl]
 set stage $::env(FLOW_STAGE)
 set mode $::env(FLOW_MODE)
-set tree [expr {[string match *cts* $stage]}]
+regexp {^(\d+)_} $stage -> number
+set tree [expr {$number >= 9}]
+set routed [expr {$number >= 15}]
 open_stage $stage 1
 set block [ord::get_db_block]
 
 if {$tree} { set ::clock_tree_built 1 }
 set misses [dict get [read_modes $mode] $mode]
-if {$tree} {
-    foreach clock [all_clocks] {
-        if {![$clock is_virtual]} { set_propagated_clock $clock }
-    }
-}
+if {$tree} { propagate_clocks $mode }
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-if {$tree} { set_wire_rc -clock -layer $clock_wire_layer }
-estimate_parasitics -placement
+
+# The final stage is timed on its extracted parasitics, the others on estimates
+if {$routed} {
+    read_spef $results/final.spef
+} else {
+    if {$tree} { set_wire_rc -clock -layer $clock_wire_layer }
+    estimate_parasitics -placement
+}
 
 file mkdir $results/reports
 set prefix $results/reports/$stage.$mode
@@ -62,7 +67,7 @@ set core_area [expr {($right - $left) * ($top - $bottom)}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 
 # Congestion, from a trial route of a copy, once a stage
-if {$mode eq [lindex $timed_modes 0]} {
+if {$mode eq [lindex $timed_modes 0] && !$routed} {
     with_output_to_variable route_text {
         set routable [check_routability -allow_congestion -report_file $prefix.congestion.rpt]
     }

@@ -9,6 +9,17 @@ estimate_parasitics -placement
 # Every switching port gets a buffer. scan_en and test_mode are held by case analysis
 # in the functional modes, so -case_ports is needed for their trees.
 buffer_ports -inputs -outputs
+
+# buffer_ports leaves the clock ports alone. Those that meet more than one cell get a
+# buffer too, which the tree stage then swaps to SLVT with the rest of the front end.
+foreach port $clock_ports {
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    if {[llength [$net getITerms]] > 1} {
+        insert_buffer -buffer_cell $clock_port_buffer -net [$net getName] \
+            -buffer_name ${port}_buffer -net_name ${port}_buffered
+        puts "clock port $port buffered"
+    }
+}
 repair_design -case_ports
 detailed_placement
 check_placement -verbose

@@ -25,6 +25,16 @@ foreach vt {RVT LVT SLVT} {
     lappend liberty_files $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
 foreach m [list $ring_master $queue_master] { lappend liberty_files $platform/lib/NLDM/$m.lib }
+
+# Libraries, fast corner. The macros have one typical view, which serves both corners.
+set liberty_files_fast {}
+foreach vt {RVT LVT SLVT} {
+    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+        lappend liberty_files_fast $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_FF_nldm_$date.lib.gz
+    }
+    lappend liberty_files_fast $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
+}
+foreach m [list $ring_master $queue_master] { lappend liberty_files_fast $platform/lib/NLDM/$m.lib }
 set rc_script $platform/setRC.tcl
 set rc_rules $platform/rcx_patterns.rules
 
@@ -101,6 +111,7 @@ set scan_out_buffer BUFx2_ASAP7_75t_R
 set place_density 0.70
 set place_seed 1
 set scan_enable_fanout 24
+set clock_port_buffer BUFx4_ASAP7_75t_R
 
 # Clock tree
 set clock_ports {clk400 clk200 hclk scan_clk}
@@ -112,3 +123,22 @@ set front_budget 90
 set tree_budget 260
 set skew_budget 80
 set port_skew_budget 40
+
+# Repair after the tree. Hold is repaired at both corners with a margin, because the
+# sign-off extraction reads hold a few ps worse than the placement estimate, and the
+# fakeram inputs ask about 50 ps of hold at every corner.
+set setup_margin 5
+set hold_margin 10
+
+# Routing
+set route_layer_adjustment 0.25
+
+# Fill, keeping the taps
+# Every threshold voltage has fillers of its own implant, and a gap takes those of its
+# neighbours, so all three sets are offered.
+set filler_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set physical_masters {TAPCELL* FILLER* DECAP*}
+
+# Stream out
+set gds_files [lmap vt {R L SL} { string cat $platform/gds/asap7sc7p5t_28_ ${vt} _220121a.gds }]
+set klayout_tech $platform/KLayout/asap7.lyt

@@ -1,0 +1,75 @@
+Layout runs
+===========
+
+Every layout run that decided something, with the netlist it started from. Slacks are
+in ps, setup at the slow corner (func400 / func200) and hold as the worst of every mode
+and corner that the run timed. Area is the cell area without taps and fill, and
+utilization counts cells, taps and macros over the core. Each run has a record beside
+this page.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (record)
+     - RTL and netlist
+     - Stage reached
+     - WNS
+     - TNS func400
+     - Hold
+     - Overflow
+     - DRC
+     - Area, utilization
+   * - Ring row arrangements, 18 draws (Ring row and port placement)
+     - before 371cb31, 69,630 and 59,961 cells
+     - placement
+     - func400 -83.7 to +28.0
+     - -1,430.4 to 0
+     - not timed
+     - trial route 2 to 6% of the die over capacity
+     - not run
+     - not recorded
+   * - Clock tree trial, placement (Placement and clock tree trial)
+     - 371cb31, 60,665 cells
+     - placement
+     - -117.8 / +459.1
+     - -3,583.8
+     - not timed (ideal clocks)
+     - trial route 3% of the die over 100%
+     - not run
+     - 11,396 um2, 54.3%
+   * - Clock tree trial, tree (Placement and clock tree trial)
+     - 371cb31, 60,665 cells
+     - clock tree
+     - -128.5 / +379.8
+     - -5,587.0
+     - -54.1
+     - trial route 3% of the die over 100%
+     - not run
+     - 11,503 um2, 54.6%
+   * - Routed trial A (First routed layouts)
+     - 371cb31 and the pacer handover fix, netlist sha256 ace390cb, 58,820 cells
+     - GDS
+     - +13.0 / +376.9
+     - 0
+     - +9.3
+     - 7 gcell edges
+     - router 0
+     - 11,915.6 um2, 55.57% (at global route)
+   * - Routed layout B (First routed layouts, First whole sign-off)
+     - f32f383, netlist sha256 6755d858, 59,023 cells
+     - GDS, whole sign-off
+     - +19.5 / +380.7 (sign-off +29.4 / +380.7)
+     - 0
+     - +5.5 (sign-off +9.3)
+     - 74 gcell edges
+     - router 0, deck 0 beyond the stock classes
+     - 11,941.4 um2, 55.54%
+   * - Routed layout C, clock ports buffered (First routed layouts)
+     - f32f383, netlist sha256 6755d858, 59,023 cells
+     - GDS, whole sign-off running
+     - +20.5 / +369.0
+     - 0
+     - +10.5
+     - 53 gcell edges
+     - router 0
+     - 12,002.2 um2, 55.68%
