@@ -20,8 +20,8 @@ mux-bad:
 	  echo "the mux simulation passed a mux with a runt pulse"; exit 1; fi
 	@echo "the mux simulation fails the faulty mux"
 
-# Sign-off's function checks on the sources: lock, design, bench and mutants
-SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+# Sign-off's function checks on the sources: lock, design, bench, mutants and coverage
+SIGNOFF_FUNCTION ?= lock,design,bench,mutants,coverage
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function
 
