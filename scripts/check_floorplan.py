@@ -291,6 +291,21 @@ def main():
     def is_buffer(inst):
         return re.match(r"(BUF|HB|INV|CKINV)", components[inst][0]) is not None
 
+    def on_source_clock(net, depth=0):
+        """The net carries clk400 or clk200 straight from its port, through buffers at most"""
+        if net is None or depth > 8:
+            return False
+        for inst, pin in nets.get(net, []):
+            if inst == "PIN" and pin in ("clk400", "clk200"):
+                return True
+            if inst != "PIN" and is_buffer(inst):
+                master_pins = lefs[components[inst][0]]["pins"]
+                outputs = [p for p, d in master_pins.items() if d == "OUTPUT"]
+                inputs = [p for p, d in master_pins.items() if d == "INPUT"]
+                if pin in outputs and inputs and on_source_clock(pin_net.get((inst, inputs[0])), depth + 1):
+                    return True
+        return False
+
     def next_stage(net, seen):
         """Scan flop SI reached from a net through buffers and inverters, and the scan_out port reached"""
         found, port, queue = [], None, [net]
@@ -352,8 +367,7 @@ def main():
         bad_members = [plain(f) for f in members if f in first_stages]
         unscanned = [plain(n) for n, (m, *_r) in components.items()
                      if re.match(r"DFF[HL]Q", m) and n not in first_stages
-                     and not any(port in ("clk400", "clk200") for port in
-                                 [c[1] for c in nets.get(pin_net.get((n, "CLK"), ""), []) if c[0] == "PIN"])]
+                     and not on_source_clock(pin_net.get((n, "CLK")))]
         lengths = sorted(chains.values())
         report.check("chains", not problems and not left_out and not bad_members and not unscanned,
                      f"{len(chains)} chains of {lengths[0] if lengths else 0} to {lengths[-1] if lengths else 0} flops, "
