@@ -682,3 +682,11 @@ between M8 and M9 at 0.114 um, because the default via arrays break the DRC deck
 spacing. IR drop must stay within 3% on each rail with 8 mW in each ring macro and 3 mW in
 the extent queue. The flow's estimate after the tree trial was 1.8%. Sign-off's ir check
 gives the figure that counts.
+
+Status
+------
+
+The RTL is frozen at commit f32f383. Its routed layout has a die of 241.27 x 185.76 um
+(44,819 um2) and a core of 236.95 x 181.44 um, and the whole sign-off run on it ends
+SIGNOFF OPEN with two items pending (runs/signoff_second.rst). After the freeze an RTL
+change needs a reason from a report, a review or a failing test, named in its commit.

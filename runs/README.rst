@@ -64,12 +64,12 @@ this page.
      - 74 gcell edges
      - router 0, deck 0 beyond the stock classes
      - 11,941.4 um2, 55.54%
-   * - Routed layout C, clock ports buffered (First routed layouts)
+   * - Routed layout C, clock ports buffered (First routed layouts, Second whole sign-off)
      - f32f383, netlist sha256 6755d858, 59,023 cells
-     - GDS, whole sign-off running
-     - +20.5 / +369.0
+     - GDS, whole sign-off (open on two items)
+     - +20.5 / +369.0 (sign-off +30.1 / +369.8)
      - 0
-     - +10.5
+     - +10.5 (sign-off +10.2)
      - 53 gcell edges
-     - router 0
+     - router 0, deck 0 beyond the stock classes
      - 12,002.2 um2, 55.68%
