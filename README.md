@@ -30,6 +30,7 @@ test.
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | 87b9665, sign-off mutants |
 | Coverage, lines and branches | 90% | passes | f32f383, sign-off coverage |
 | Cells | about 50,000 (limit 150,000) | 59,014 synthesized, 72,931 placed | f32f383, sign-off |
+| Placed WNS, func400 / func200, SS | within about 40 ps of 0.8 ns | +5.8 / +426.1 ps, TNS 0 | ee98138 (RTL f32f383), CI place report |
 | Setup slack, func400 SS / TT / FF | at least 0 | +30.1 / +126.9 / +174.1 ps | f32f383, layout C, sign-off |
 | Setup slack, func200 SS | at least 0 | +369.8 ps | f32f383, layout C, sign-off |
 | Setup slack, shift SS | at least 0 | +580.6 ps | f32f383, layout C, sign-off |
