@@ -616,10 +616,13 @@ Floorplan
 ---------
 
 The core is sized so that standard cells and macros fill 56% of it after routing, fill
-excluded, at 1.3:1, wider west to east. The synthesized netlist at 32 slots has 9,433 um2
-of cells. The scan swap adds 1,148 um2, and we allow 15% for the tree, repair and hold
-buffers, which gives 12,169 um2 of cells. With the 11,938 um2 of macros that is 24,107
-um2, and at 56% a core of 43,048 um2. The flow rounds this to rows and sites:
+excluded, at 1.3:1, wider west to east. The frozen netlist (f32f383) has 9,495 um2 of
+cells. The scan swap adds 1,151 um2, and we allow 15% for the tree, repair and hold
+buffers, which gives 12,243 um2 of cells. With the 11,938 um2 of macros that is 24,181
+um2, and at 56% a core of 43,181 um2, or 236.93 x 182.26 um at 1.3:1. Rounded to whole
+sites and to a multiple of eight rows, that gives the outline below, which is fixed in the
+floorplan settings from the freeze on. The floorplan stage still prints the derivation
+for each netlist beside the fixed figures, so a drift shows without moving the outline.
 
 .. list-table::
    :header-rows: 1
@@ -627,9 +630,9 @@ um2, and at 56% a core of 43,048 um2. The flow rounds this to rows and sites:
    * - Item
      - Size
    * - Core
-     - 236.79 x 181.44 um (42,963 um2)
+     - 236.95 x 181.44 um (42,992 um2), 672 rows of 4,388 sites
    * - Die
-     - 241.11 x 185.76 um (44,789 um2), with a 2.16 um margin for the pins
+     - 241.27 x 185.76 um (44,819 um2), with a 2.16 um margin for the pins
    * - Ring channel
      - 14.04 um between lane l of bank 0 and lane l of bank 1
    * - Macro halo

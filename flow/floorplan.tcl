@@ -1,4 +1,4 @@
-# Die, core and rows sized from the synthesized netlist
+# Die, core and rows
 
 source [file join [file dirname [info script]] common.tcl]
 file mkdir $results
@@ -27,31 +27,25 @@ foreach entry [lindex [scan_swap_plan] 0] {
     set scan_area [expr {$scan_area + [master_area $scan] - [master_area [$inst getMaster]]}]
 }
 
-# Core for the target utilization after routing
+# Core that the target utilization after routing asks for
 set final_cells [expr {($cell_area + $scan_area) * (1.0 + $cell_growth)}]
-set core_area [expr {($final_cells + $macro_area) / $target_utilization}]
-set core_width [expr {sqrt($core_area * $aspect_ratio)}]
-set core_height [expr {$core_width / $aspect_ratio}]
+set derived_area [expr {($final_cells + $macro_area) / $target_utilization}]
+set derived_width [expr {sqrt($derived_area * $aspect_ratio)}]
+puts [format "netlist cells %.1f um2, scan growth %.1f um2, macros %.1f um2" $cell_area $scan_area $macro_area]
+puts [format "derived core %.3f x %.3f um (%.0f um2)" $derived_width [expr {$derived_width / $aspect_ratio}] $derived_area]
 
-# The ring row must fit between the core's side edges
+# The frozen outline, which the ring row must fit
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
 set ram_width [micron [[[ord::get_db] findMaster $ring_master] getWidth]]
 set ring_width [expr {[lindex $macro_halo 0] * 2 + 4 * (2 * $ram_width + $ring_channel)}]
-if {$core_width < $ring_width} {
-    puts "core widened from [format %.2f $core_width] to the ring row's [format %.2f $ring_width] um"
-    set core_width $ring_width
-    set core_height [expr {$core_width / $aspect_ratio}]
-}
+if {$core_width < $ring_width} { fail [format "core %.2f um is narrower than the ring row's %.2f um" $core_width $ring_width] }
+puts [format "core %.3f x %.3f um (%d rows of %d sites), die %.3f x %.3f um, planned utilization after routing %.1f%%" \
+    $core_width $core_height $core_rows $core_sites \
+    [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}] \
+    [expr {100.0 * ($final_cells + $macro_area) / ($core_width * $core_height)}]]
 
-# Rows in multiples of eight put the core's top edge on the M4 track grid, so the extent
-# queue's pins stay on track when the macro is flush with that edge.
-set rows [expr {8 * round($core_height / $row_height / 8)}]
-set sites [expr {round($core_width / $site_width)}]
-puts [format "netlist cells %.1f um2, scan growth %.1f um2, macros %.1f um2" $cell_area $scan_area $macro_area]
-puts [format "core %.3f x %.3f um (%d rows of %d sites), planned utilization after routing %.1f%%" \
-    [expr {$sites * $site_width}] [expr {$rows * $row_height}] $rows $sites \
-    [expr {100.0 * ($final_cells + $macro_area) / ($sites * $site_width * $rows * $row_height)}]]
-
-initialize_floorplan -site $site -rows $rows -sites $sites -core_space $core_margin
+initialize_floorplan -site $site -rows $core_rows -sites $core_sites -core_space $core_margin
 source $platform/openRoad/make_tracks.tcl
 
 save_stage 1_floorplan

@@ -52,6 +52,11 @@ set cell_growth 0.15
 set placed_band 0.06
 set core_margin 2.16
 
+# Outline fixed at RTL freeze, so that a new netlist or an ECO cannot move it. The
+# derivation from the frozen netlist is printed beside it at every floorplan.
+set core_rows 672
+set core_sites 4388
+
 # Macros
 set ring_channel 14.04
 set ring_orient_bank0 MY

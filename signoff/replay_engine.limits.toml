@@ -85,3 +85,8 @@ min = 1000
 [[goal]]
 figure = "bench_latency_cycles"
 max = 14
+
+# Outline fixed at RTL freeze: die 241.27 x 185.76 um, sized for 56% utilization at 1.3:1
+[[goal]]
+figure = "die_area_um2"
+max = 44820
