@@ -69,10 +69,21 @@ set_output_delay {*}$ahb_edge -max 2000 $ahb_outputs
 set_output_delay {*}$ahb_edge -min 0 $ahb_outputs
 
 # Scan ports
-# Only the chains' first and last flops meet them. They keep the budget of any other port.
-set scan_inputs [get_ports scan_in*]
-set scan_outputs [get_ports scan_out*]
+# Only the chains' first and last flops meet them, so each pair takes the budget of its
+# chain's clock. The layout stitches the hclk chain to pair 4 and the replay chains to the
+# others.
+set hclk_scan_pair 4
+set replay_scan_pairs [lsearch -all -inline -not -exact {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} $hclk_scan_pair]
+set scan_inputs [get_ports [lmap index $replay_scan_pairs { string cat "scan_in\[" $index "\]" }]]
+set scan_outputs [get_ports [lmap index $replay_scan_pairs { string cat "scan_out\[" $index "\]" }]]
 set_input_delay {*}$replay_edge -max [expr {0.50 * $replay_period}] $scan_inputs
 set_input_delay {*}$replay_edge -min 0 $scan_inputs
 set_output_delay {*}$replay_edge -max [expr {0.50 * $replay_period}] $scan_outputs
 set_output_delay {*}$replay_edge -min 0 $scan_outputs
+
+set hclk_scan_input [get_ports "scan_in\[$hclk_scan_pair\]"]
+set hclk_scan_output [get_ports "scan_out\[$hclk_scan_pair\]"]
+set_input_delay {*}$ahb_edge -max 2000 $hclk_scan_input
+set_input_delay {*}$ahb_edge -min 0 $hclk_scan_input
+set_output_delay {*}$ahb_edge -max 2000 $hclk_scan_output
+set_output_delay {*}$ahb_edge -min 0 $hclk_scan_output

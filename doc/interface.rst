@@ -75,7 +75,8 @@ Clocks, resets and test
    * - scan_in
      - in
      - 16
-     - Scan chain inputs.
+     - Scan chain inputs. Chain 4 holds the hclk domain's flops, and the other chains the
+       replay domain's.
    * - scan_out
      - out
      - 16

@@ -53,6 +53,10 @@ while {$given > $scan_chains} {
     dict set remainders $best 2.0
 }
 
+proc is_sync_stage {inst} {
+    regexp {\.u_stage\d+$} [$inst getName]
+}
+
 # Each domain is cut into vertical stripes of equal flop count. A chain runs down the
 # west half of its stripe and back up the east half, so both of its ends lie at the
 # north edge, where its ports are.
@@ -67,12 +71,26 @@ dict for {key flops} $domains {
         set down [lsort -command {apply {{a b} { expr {[centre_y $b] - [centre_y $a]}}}} [lrange $stripe 0 $half-1]]
         set up [lsort -command {apply {{a b} { expr {[centre_y $a] - [centre_y $b]}}}} [lrange $stripe $half end]]
         set order [concat $down $up]
+
+        # The last flop drives a port that is timed in its own domain, so it must not be
+        # a synchronizer stage, whose output the timer would see crossing to the port.
+        set last [lindex $order end]
+        if {[is_sync_stage $last]} {
+            set keep [lsearch -not -all -inline -exact $order $last]
+            for {set i [expr {[llength $keep] - 1}]} {$i >= 0} {incr i -1} {
+                if {![is_sync_stage [lindex $keep $i]]} break
+            }
+            if {$i < 0} { fail "chain of $key holds only synchronizer stages" }
+            set order [concat [lreplace $keep $i $i] [list $last [lindex $keep $i]]]
+        }
         set mean [expr {[tcl::mathop::+ {*}[lmap f $order { centre_x $f }]] / double([llength $order])}]
-        lappend chains [list $mean $order]
+        lappend chains [list $mean $order $key]
     }
 }
 
-# Chains take the scan port pairs from west to east, as the ports were laid out
+# A domain with fixed port pairs takes those, because the constraints time each pair in
+# its chain's clock domain. The other chains take the remaining pairs from west to east,
+# as the ports were laid out.
 set pairs [lsort -real -index 0 [lmap i [lsort -integer [lmap t [$block getBTerms] {
     expr {[regexp {^scan_in\[(\d+)\]$} [$t getName] -> i] ? $i : [continue]}
 }]] {
@@ -81,6 +99,30 @@ set pairs [lsort -real -index 0 [lmap i [lsort -integer [lmap t [$block getBTerm
 }]]
 if {[llength $pairs] != $scan_chains} { fail "found [llength $pairs] scan_in ports for $scan_chains chains" }
 set chains [lsort -real -index 0 $chains]
+set fixed_chains {}
+set free_chains {}
+foreach chain $chains {
+    set root [lindex [lindex $chain 2] 0]
+    if {[dict exists $scan_fixed_pairs $root]} { dict lappend fixed_chains $root $chain } else { lappend free_chains $chain }
+}
+set taken {}
+set free_pairs {}
+set ordered_chains {}
+set ordered_pairs {}
+dict for {root wanted} $scan_fixed_pairs {
+    set found [expr {[dict exists $fixed_chains $root] ? [dict get $fixed_chains $root] : {}}]
+    if {[llength $found] != [llength $wanted]} { fail "domain $root has [llength $found] chains for the fixed pairs $wanted" }
+    foreach chain $found index $wanted {
+        lappend ordered_chains $chain
+        lappend ordered_pairs [list 0 $index]
+        lappend taken $index
+    }
+}
+foreach pair $pairs {
+    if {[lindex $pair 1] ni $taken} { lappend free_pairs $pair }
+}
+set chains [concat $ordered_chains $free_chains]
+set pairs [concat $ordered_pairs $free_pairs]
 
 set buffer_master [[ord::get_db] findMaster $scan_out_buffer]
 foreach chain $chains pair $pairs {
@@ -123,7 +165,7 @@ foreach chain $chains pair $pairs {
         $buffer setLocation {*}[$last getLocation]
         $buffer setPlacementStatus PLACED
     }
-    puts "chain $index: [llength $order] flops from x [format %.1f [micron [centre_x [lindex $order 0]]]] um"
+    puts "chain $index: [llength $order] flops of [lindex $chain 2] from x [format %.1f [micron [centre_x [lindex $order 0]]]] um, last [[lindex $order end] getName]"
 }
 
 # Tie cells whose outputs now drive nothing
@@ -176,6 +218,16 @@ for {set index 0} {$index < $scan_chains} {incr index} {
 if {[dict size $seen] != $flop_count} { fail "chains hold [dict size $seen] of $flop_count scan flops" }
 foreach stage [sync_first_stages] {
     if {[dict exists $seen $stage]} { fail "synchronizer first stage [$stage getName] is in a chain" }
+}
+dict for {root wanted} $scan_fixed_pairs {
+    foreach index $wanted {
+        set net [[$block findBTerm "scan_out\[$index\]"] getNet]
+        set buffer [driver_of $net]
+        set last [driver_of [[iterm_of $buffer A] getNet]]
+        if {$last eq "" || [lindex [clock_root [[iterm_of $last CLK] getNet]] 0] ne $root} {
+            fail "scan_out\[$index\] is not driven by a flop of $root"
+        }
+    }
 }
 
 save_stage 7_scan_stitch 1

@@ -112,6 +112,10 @@ set scan_flop_map {
 }
 set scan_out_buffer BUFx2_ASAP7_75t_R
 
+# The hclk chain keeps one port pair near the registers, which the functional
+# constraints time against hclk
+set scan_fixed_pairs {u_hclk_test_mux.u_mux 4}
+
 # Placement
 set place_density 0.70
 set place_seed 1
