@@ -543,10 +543,17 @@ of the tree that is neither fails the check, and so does a count other than eigh
 fakeram_256x128 and one fakeram_256x64. At each sink the check takes the late arrival of
 the rising edge of clk400 or clk200, measured from the port with the constraints' 5%
 derate, and finds the insertion (the latest arrival) and the skew (the latest minus the
-earliest). It fails over 380 ps of insertion or 80 ps of skew in any run. It also reports
-the arrival at the replay_clk port against the mean of all sinks, and the spread of the
-registers on AXI and MAC port paths, without a limit, because sign-off's clocks check
-holds the port registers.
+earliest). It fails over 380 ps of insertion or 80 ps of skew in any run. It also fails
+when the arrival at the replay_clk port lies more than 30 ps from the mean arrival at the
+registers on AXI and MAC port paths, the tolerance that sign-off applies between port
+registers, because the bridge and the MAC launch and capture on that edge. The spread of
+those registers is reported without a limit, since sign-off's clocks check holds it.
+
+The tree builder hangs replay_clk's buffer on a leaf as if it were a register, and the
+two buffers in front of the port then make replay_clk late by their delay (64 ps at SS on
+the first routed layout). After the tree is built, the flow moves that buffer's input to
+the tree net at which the port's edge comes nearest the port registers' mean, trying the
+eight nets that the estimate ranks best.
 
 **Clock-path slew**. The constraints set no ``set_max_transition -clock_path``, so the
 requirement asks for no slew check on the clock paths and none is written.

@@ -109,6 +109,61 @@ detailed_placement
 check_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# The builder hangs replay_clk's buffer on a leaf like a register, and the two buffers to
+# the port then make replay_clk late by their delay. The AXI bridge and the MAC launch and
+# capture on replay_clk, so its buffer moves to the tree net at which the port's edge
+# comes nearest the mean arrival at the AXI and MAC port registers.
+proc rise_arrival {object} { get_property $object arrival_max_rise }
+set port_registers {}
+foreach port [get_ports {axi_* mac_*}] {
+    if {[get_property $port direction] eq "input"} {
+        set cells [get_fanout -from $port -endpoints_only -only_cells]
+    } else {
+        set cells [get_fanin -to $port -startpoints_only -only_cells]
+    }
+    foreach cell $cells {
+        set pin [get_pins -quiet [get_full_name $cell]/CLK]
+        if {[llength $pin]} { dict set port_registers [get_full_name $cell] [rise_arrival $pin] }
+    }
+}
+if {![dict size $port_registers]} { fail "no register on an AXI or MAC port path" }
+set target [expr {[tcl::mathop::+ {*}[dict values $port_registers]] / [dict size $port_registers]}]
+
+set tap_buffer [$block findInst $replay_clk_buffer]
+if {$tap_buffer eq "NULL"} { fail "no $replay_clk_buffer" }
+set tap_pin [iterm_of $tap_buffer A]
+set tap_net [$tap_pin getNet]
+set port [get_ports replay_clk]
+set path_delay [expr {[rise_arrival $port] - [rise_arrival [get_pins $replay_clk_buffer/A]]}]
+puts [format "replay_clk %.1f ps, port registers' mean %.1f ps, %.1f ps from its buffer's input" \
+    [rise_arrival $port] $target $path_delay]
+
+set tree_source [source_net $tap_net]
+set candidates {}
+foreach net [$block getNets] {
+    set driver [driver_of $net]
+    if {$driver eq "" || [lsearch -exact $clock_buffers [[$driver getMaster] getName]] < 0} continue
+    if {[source_net $net] ne $tree_source} continue
+    set output [get_pins [$driver getName]/Y]
+    lappend candidates [list $net [expr {abs([rise_arrival $output] + $path_delay - $target)}]]
+}
+set best [list $tap_net [expr {abs([rise_arrival $port] - $target)}]]
+foreach candidate [lrange [lsort -real -index 1 $candidates] 0 7] {
+    set net [lindex $candidate 0]
+    $tap_pin disconnect
+    $tap_pin connect $net
+    estimate_parasitics -placement
+    set error [expr {abs([rise_arrival $port] - $target)}]
+    puts [format "replay_clk from %s: %.1f ps from the mean" [$net getName] $error]
+    if {$error < [lindex $best 1]} { set best [list $net $error] }
+}
+$tap_pin disconnect
+$tap_pin connect [lindex $best 0]
+estimate_parasitics -placement
+puts [format "FLOW-TREE replay_clk taps %s, %.1f ps, %+.1f ps from the port registers' mean" \
+    [[lindex $best 0] getName] [rise_arrival $port] [expr {[rise_arrival $port] - $target}]]
+
 report_clock_skew
 report_clock_latency
 

@@ -126,6 +126,7 @@ set clock_port_buffer BUFx4_ASAP7_75t_R
 set clock_ports {clk400 clk200 hclk scan_clk}
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
+set replay_clk_buffer u_replay_clk_buf.u_buf
 set clock_wire_layer M5
 set insertion_budget 380
 set front_budget 90

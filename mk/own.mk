@@ -85,6 +85,11 @@ own-clock-bad:
 	  echo "the clock check passed limits below its figures"; exit 1; fi
 	@grep -E '^FAIL clock func400 ss: insertion [0-9.]+ ps \(limit 100\), skew [0-9.]+ ps \(limit 5\)' $(OWN_DIR)/bad/clock_tight.log \
 	  || { echo "no FAIL line with the figures"; exit 1; }
+	@if CLOCK_RUNS=func400:ff CLOCK_PORT_PS=0.05 scripts/check_clock_tree.sh $(OWN_DEF) \
+	    $(OWN_DIR)/bad/clock_port > $(OWN_DIR)/bad/clock_port.log 2>&1; then \
+	  echo "the clock check passed a replay_clk offset limit below its figure"; exit 1; fi
+	@grep -E '^FAIL clock func400 ff: .*replay_clk [-+][0-9.]+ ps \(limit 0\)' $(OWN_DIR)/bad/clock_port.log \
+	  || { echo "no FAIL line with the replay_clk figure"; exit 1; }
 	@if CLOCK_RUNS=func400:ss CLOCK_INSERTION_PS=500 scripts/check_clock_tree.sh $(OWN_DEF) \
 	    $(OWN_DIR)/bad/clock_loose > $(OWN_DIR)/bad/clock_loose.log 2>&1; then \
 	  echo "the clock check took a looser limit"; exit 1; fi

@@ -1,7 +1,8 @@
 # Replay clock insertion and skew of a layout with its tree, in one mode at one corner
 #   LAYOUT_DEF, CLOCK_MODE (func400 or func200), CLOCK_CORNER (ss or ff) and, for a routed
 #   layout, CLOCK_SPEF in the environment. CLOCK_STEP=extract writes CLOCK_SPEF instead.
-#   CLOCK_INSERTION_PS and CLOCK_SKEW_PS can tighten the limits, never loosen them.
+#   CLOCK_INSERTION_PS, CLOCK_SKEW_PS and CLOCK_PORT_PS can tighten the limits, never
+#   loosen them.
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
@@ -17,7 +18,11 @@ proc fail {message} {
 # The specification's limits in ps
 set insertion_limit 380.0
 set skew_limit 80.0
-foreach {name variable} {CLOCK_INSERTION_PS insertion_limit CLOCK_SKEW_PS skew_limit} {
+
+# The AXI bridge and the MAC launch and capture on replay_clk, so it must leave within the
+# tolerance that sign-off applies between port registers of the AXI and MAC registers' mean
+set port_limit 30.0
+foreach {name variable} {CLOCK_INSERTION_PS insertion_limit CLOCK_SKEW_PS skew_limit CLOCK_PORT_PS port_limit} {
     if {![info exists ::env($name)]} continue
     if {![string is double -strict $::env($name)] || $::env($name) > [set $variable]} {
         fail "$name=$::env($name) would loosen the limit of [set $variable] ps"
@@ -223,9 +228,12 @@ puts [format "mean              %.1f ps" $mean]
 puts [format "macros            %.1f to %.1f ps" [tcl::mathfunc::min {*}$macro_times] [tcl::mathfunc::max {*}$macro_times]]
 puts [format "port registers    %d, %.1f to %.1f ps, mean %.1f ps, at most %.1f ps from the mean of all sinks" \
     [llength $port_times] [tcl::mathfunc::min {*}$port_times] [tcl::mathfunc::max {*}$port_times] $port_mean $port_off]
-puts [format "replay_clk port   %.1f ps, %+.1f ps from the mean of all sinks" $port_time [expr {$port_time - $mean}]]
+set port_offset [expr {$port_time - $port_mean}]
+puts [format "replay_clk port   %.1f ps, %+.1f ps from the port registers' mean, %+.1f ps from the mean of all sinks" \
+    $port_time $port_offset [expr {$port_time - $mean}]]
 
 set skew [expr {$max - $min}]
-set figures [format "insertion %.1f ps (limit %.0f), skew %.1f ps (limit %.0f)" $max $insertion_limit $skew $skew_limit]
-if {$max > $insertion_limit || $skew > $skew_limit} { fail $figures }
+set figures [format "insertion %.1f ps (limit %.0f), skew %.1f ps (limit %.0f), replay_clk %+.1f ps (limit %.0f)" \
+    $max $insertion_limit $skew $skew_limit $port_offset $port_limit]
+if {$max > $insertion_limit || $skew > $skew_limit || abs($port_offset) > $port_limit} { fail $figures }
 puts "PASS clock $mode $corner: $figures"
