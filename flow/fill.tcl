@@ -1,7 +1,7 @@
 # Filler cells in every gap of the rows, around the taps
 
 source [file join [file dirname [info script]] common.tcl]
-open_stage 13_antenna
+open_stage 14_eco
 
 filler_placement $filler_masters
 check_placement -verbose
@@ -9,4 +9,4 @@ check_placement -verbose
 global_connect
 foreach problem [supply_problems 1] { fail $problem }
 
-save_stage 14_fill
+save_stage 15_fill

@@ -2,14 +2,14 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] scenes.tcl]
-open_stage 14_fill 1 1
+open_stage 15_fill 1 1
 set block [ord::get_db_block]
 
 # The DEF and database go out before extraction, which drops the router's patches
 write_db $results/final.odb
 write_def $results/final.def
-file delete -force $results/15_final.odb
-file link -hard $results/15_final.odb $results/final.odb
+file delete -force $results/16_final.odb
+file link -hard $results/16_final.odb $results/final.odb
 set physical [lsort -unique [lmap inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![llength [lmap p $physical_masters { expr {[string match $p $master] ? 1 : [continue]} }]]} continue

@@ -7,7 +7,7 @@ set stage $::env(FLOW_STAGE)
 set mode $::env(FLOW_MODE)
 regexp {^(\d+)_} $stage -> number
 set tree [expr {$number >= 9}]
-set routed [expr {$number >= 15}]
+set routed [expr {$number >= 12}]
 open_stage $stage 1
 set block [ord::get_db_block]
 

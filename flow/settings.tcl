@@ -152,3 +152,10 @@ set physical_masters {TAPCELL* FILLER* DECAP*}
 # Stream out
 set gds_files [lmap vt {R L SL} { string cat $platform/gds/asap7sc7p5t_28_ ${vt} _220121a.gds }]
 set klayout_tech $platform/KLayout/asap7.lyt
+
+# ECO
+# On the same routed layout this stage reads setup about 10 ps worse than sign-off, and
+# hold up to 1.7 ps better (an AHB input at the slow corner), so hold is repaired to 2 ps
+# and setup to zero.
+set eco_setup_margin 0
+set eco_hold_margin 2

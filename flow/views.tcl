@@ -7,7 +7,7 @@ set view $::env(FLOW_VIEW)
 set file $::env(FLOW_VIEW_FILE)
 
 if {$view eq "lef"} {
-    open_stage 15_final
+    open_stage 16_final
     write_abstract_lef -bloat_occupied_layers $file
     puts "FLOW-VIEW $file"
     exit 0
@@ -18,7 +18,7 @@ if {$view eq "lef"} {
 set mode $::env(FLOW_MODE)
 set corner $::env(FLOW_CORNER)
 if {$corner eq "ff"} { set liberty_files $liberty_files_fast }
-open_stage 15_final 1
+open_stage 16_final 1
 set ::clock_tree_built 1
 read_modes $mode $corner
 read_spef $results/final.spef
