@@ -20,6 +20,7 @@ PNR_INPUTS_cts := $(PNR_SDC)
 PNR_INPUTS_repair := $(PNR_SDC) flow/scenes.tcl
 PNR_INPUTS_groute := $(PNR_SDC) flow/scenes.tcl
 PNR_INPUTS_route := $(PNR_SDC) flow/scenes.tcl
+PNR_INPUTS_eco := $(PNR_SDC) flow/scenes.tcl
 PNR_INPUTS_final := $(PNR_SDC) flow/scenes.tcl
 
 # stage name, its number, the stage before it
@@ -54,8 +55,9 @@ PNR_NUMBER_repair := 10
 PNR_NUMBER_groute := 11
 PNR_NUMBER_route := 12
 PNR_NUMBER_antenna := 13
-PNR_NUMBER_fill := 14
-PNR_NUMBER_final := 15
+PNR_NUMBER_eco := 14
+PNR_NUMBER_fill := 15
+PNR_NUMBER_final := 16
 $(eval $(call PNR_STAGE,floorplan,1,))
 $(eval $(call PNR_STAGE,macros,2,floorplan))
 $(eval $(call PNR_STAGE,pins,3,macros))
@@ -69,8 +71,9 @@ $(eval $(call PNR_STAGE,repair,10,cts))
 $(eval $(call PNR_STAGE,groute,11,repair))
 $(eval $(call PNR_STAGE,route,12,groute))
 $(eval $(call PNR_STAGE,antenna,13,route))
-$(eval $(call PNR_STAGE,fill,14,antenna))
-$(eval $(call PNR_STAGE,final,15,fill))
+$(eval $(call PNR_STAGE,eco,14,antenna))
+$(eval $(call PNR_STAGE,fill,15,eco))
+$(eval $(call PNR_STAGE,final,16,fill))
 
 # Timing, area and clock figures of a stage in each timed mode
 PNR_MODES := func400 func200
@@ -81,16 +84,16 @@ $(PNR_DIR)/reports/$(1).$(2).summary: $(PNR_DIR)/$(1).odb flow/report.tcl flow/s
 	  { grep -E 'FLOW-|Error' $(PNR_DIR)/logs/report.$(1).$(2).log; exit 1; }
 	@grep -E 'FLOW-(RESULT|TREE|BUDGET)' $(PNR_DIR)/logs/report.$(1).$(2).log
 endef
-$(foreach mode,$(PNR_MODES),$(foreach stage,8_resize 9_cts 15_final,$(eval $(call PNR_REPORT,$(stage),$(mode)))))
+$(foreach mode,$(PNR_MODES),$(foreach stage,8_resize 9_cts 16_final,$(eval $(call PNR_REPORT,$(stage),$(mode)))))
 
 place-report: $(foreach mode,$(PNR_MODES),$(PNR_DIR)/reports/8_resize.$(mode).summary)
 cts-report: $(foreach mode,$(PNR_MODES),$(PNR_DIR)/reports/9_cts.$(mode).summary)
-final-report: $(foreach mode,$(PNR_MODES),$(PNR_DIR)/reports/15_final.$(mode).summary)
+final-report: $(foreach mode,$(PNR_MODES),$(PNR_DIR)/reports/16_final.$(mode).summary)
 
 # GDS of the final layout, merged by KLayout from the DEF and the kit's cell layouts
 PNR_PYTHON ?= $(or $(PYTHON_EXE),python3)
 gds: $(PNR_DIR)/final.gds
-$(PNR_DIR)/final.gds: $(PNR_DIR)/15_final.odb flow/stream_gds.py
+$(PNR_DIR)/final.gds: $(PNR_DIR)/16_final.odb flow/stream_gds.py
 	$(PNR_PYTHON) flow/stream_gds.py --def $(PNR_DIR)/final.def --streams $(PNR_DIR)/final.streams \
 	  --top replay_engine --out $@.new > $(PNR_DIR)/logs/stream_gds.log 2>&1 || { cat $(PNR_DIR)/logs/stream_gds.log; exit 1; }
 	mv $@.new $@
@@ -113,10 +116,10 @@ handoff: $(HANDOFF_VIEWS)
 $(HANDOFF_DIR)/replay_engine.gds: $(PNR_DIR)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
-$(HANDOFF_DIR)/replay_engine.v: $(PNR_DIR)/15_final.odb
+$(HANDOFF_DIR)/replay_engine.v: $(PNR_DIR)/16_final.odb
 	@mkdir -p $(@D)
 	cp $(PNR_DIR)/final.v $@
-$(HANDOFF_DIR)/replay_engine_%.spef: $(PNR_DIR)/15_final.odb
+$(HANDOFF_DIR)/replay_engine_%.spef: $(PNR_DIR)/16_final.odb
 	@mkdir -p $(@D)
 	cp $(PNR_DIR)/final.spef $@
 $(HANDOFF_DIR)/sdc/%.sdc: constraints/%.sdc
@@ -127,13 +130,13 @@ $(HANDOFF_DIR)/unloaded/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(HANDOFF_DIR)/replay_engine.lef: $(PNR_DIR)/15_final.odb flow/views.tcl
+$(HANDOFF_DIR)/replay_engine.lef: $(PNR_DIR)/16_final.odb flow/views.tcl
 	@mkdir -p $(@D)
 	FLOW_VIEW=lef FLOW_VIEW_FILE=$(abspath $@) $(PNR_RUN) flow/views.tcl > $(PNR_DIR)/logs/view.lef.log 2>&1 \
 	  || { grep -E 'FLOW-|Error' $(PNR_DIR)/logs/view.lef.log; exit 1; }
 
 define HANDOFF_LIB
-$(HANDOFF_DIR)/replay_engine_$(1)_$(2).lib: $(PNR_DIR)/15_final.odb flow/views.tcl $(foreach sdc,$(PNR_SDC),$(HANDOFF_DIR)/unloaded/$(notdir $(sdc)))
+$(HANDOFF_DIR)/replay_engine_$(1)_$(2).lib: $(PNR_DIR)/16_final.odb flow/views.tcl $(foreach sdc,$(PNR_SDC),$(HANDOFF_DIR)/unloaded/$(notdir $(sdc)))
 	FLOW_VIEW=liberty FLOW_MODE=$(1) FLOW_CORNER=$(2) FLOW_VIEW_FILE=$$(abspath $$@) FLOW_SDC_DIR=$$(abspath $(HANDOFF_DIR)/unloaded) \
 	  $(PNR_RUN) flow/views.tcl > $(PNR_DIR)/logs/view.$(1).$(2).log 2>&1 || { grep -E 'FLOW-|Error' $(PNR_DIR)/logs/view.$(1).$(2).log; exit 1; }
 endef
@@ -161,7 +164,7 @@ $(PNR_DIR)/layout.png: $(PNR_DIR)/8_resize.odb scripts/layout_image.tcl
 
 # Picture of the routed layout, for the README
 final-image: $(PNR_DIR)/final.png
-$(PNR_DIR)/final.png: $(PNR_DIR)/15_final.odb scripts/layout_image.tcl
+$(PNR_DIR)/final.png: $(PNR_DIR)/16_final.odb scripts/layout_image.tcl
 	LAYOUT_DEF=$(PNR_DIR)/final.def LAYOUT_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -threads $(PNR_THREADS) -no_init -exit scripts/layout_image.tcl > $(PNR_DIR)/logs/final_image.log 2>&1
 
