@@ -586,14 +586,23 @@ Resets
      - The hclk domain. The running replay and its settings are unchanged.
      - 1 hclk cycle, released synchronously to hclk
 
-rst_n clears both mux enables at once, so the replay clock stops low after the pulse in
-flight. While rst_n is low and until the replay domain leaves reset, axi_arvalid,
-axi_rready and mac_tx_valid are held low, so no AXI or MAC transfer is accepted. The
-other AXI and MAC outputs are not specified during that time. An APPLY that is in flight
-when the replay domain leaves reset is taken then, so the rate can change right after
-the reset. After
-rst_n rises the clk400 enable rises through the mux handshake, and the replay domain
-leaves reset within 40 ns. The AXI bridge and the MAC interface share rst_n, so no
+rst_n clears both mux enables asynchronously, and each clock gate finishes the pulse in
+flight. A clk400 or clk200 rising edge that reaches its gate before the cleared enable
+does, up to about 0.28 ns after rst_n falls at the slow corner, still passes as one full
+pulse. replay_clk can therefore rise once, within about 0.6 ns of the fall of rst_n, and
+then stays low until the replay domain leaves reset. In a simulation without cell delays
+that pulse starts in the same time step as the fall of rst_n, and no other rise is
+allowed. An edge that meets the falling enable inside the gate latch's setup and hold
+window can leave a shorter pulse in the same 0.6 ns. The same fall of rst_n asserts every
+replay reset asynchronously, so whatever such a pulse clocks is cleared or written again
+before the replay domain leaves reset.
+
+While rst_n is low and until the replay domain leaves reset, axi_arvalid, axi_rready
+and mac_tx_valid are held low, so no AXI or MAC transfer is accepted. The other AXI and
+MAC outputs are not specified during that time. An APPLY that is in flight when the
+replay domain leaves reset is taken then, so the rate can change right after the reset.
+After rst_n rises the clk400 enable rises through the mux handshake, and the replay
+domain leaves reset within 40 ns. The AXI bridge and the MAC interface share rst_n, so no
 transfer spans a replay reset. The 40 ns covers the last clk200 pulse, the mux handshake
 and the hclk domain's view of the reset (three hclk cycles).
 
