@@ -95,7 +95,8 @@
       "+test=resets +seed=6",
       "+test=random_start +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=registers +seed=8",
-      "+test=slots +seed=9"
+      "+test=slots +seed=9",
+      "+test=slack +seed=11"
     ]
   },
   "spec": "doc/plan.rst",

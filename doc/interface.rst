@@ -514,7 +514,12 @@ with segment 1 idle, so that the pacing hold never delays the end of a packet.
 The walker computes D(n) x S when it parses packet n's header, which can be up to 16
 packets ahead of the port. A new PACE_SCALE that is applied while running therefore
 applies to the packets whose headers are parsed after the APPLY reaches the replay
-domain. A new PACE_SLACK applies from the next departure.
+domain. A packet passes the pacing gate, and has its deadline for LATE_COUNT fixed, when
+it is due and its first word moves towards the port. A new PACE_SLACK applies to the
+packets that pass the gate after the APPLY reaches the replay domain. At most three
+packets can be past the gate and not yet transferred at that time, and they keep the
+slack in force when they passed it, so from the fourth packet transferred after the APPLY
+on, every packet is judged with the new slack.
 
 Replay control
 --------------
@@ -539,7 +544,11 @@ A replay starts when an APPLY with ENABLE set reaches the replay domain in the i
 It moves to stopping when the last word of the stream has been transferred (the done
 case), when a header check or a bad block stops it (the error case), or when an APPLY
 with ENABLE clear arrives (the abort case). In the done case IRQ_STATUS.DONE is set, and
-in the error case IRQ_STATUS.ERROR is set with the cause in ERR_CAUSE. The engine returns
+in the error case IRQ_STATUS.ERROR is set with the cause in ERR_CAUSE. When the stream's
+last record holds a packet, the done case begins in the third replay clock cycle after the
+one in which the last word is transferred, the cycle in which LATE_COUNT counts a late
+packet whose first segment is in that word, and DONE reaches STATUS and IRQ_STATUS with the
+first status snapshot taken from that cycle on. The engine returns
 to idle once no read is outstanding and no packet is open, and it then clears the ring,
 the credits, the pointers and the extent queue. The replay domain's own copy of ENABLE is
 cleared when the engine leaves the running state, so a new replay needs a new APPLY.
@@ -653,8 +662,8 @@ Where requests meet
        completion can only be for an outstanding read, so they never concern the same
        lap of a slot.
    * - APPLY while running
-     - Pacing settings, MAX_CAPLEN and AXI_ATTR take effect at once. A rate change is
-       refused. ENABLE clear aborts the replay.
+     - MAX_CAPLEN and AXI_ATTR take effect at once, and the pacing settings as the
+       Pacing section gives. A rate change is refused. ENABLE clear aborts the replay.
    * - Write to EXT_HI while PUSH_BUSY, or a push to a full queue
      - The push is dropped and PUSH_LOST is set.
    * - Write to IRQ_STATUS in the cycle of a new event

@@ -100,6 +100,20 @@ package tb_ahb_pkg;
       ->bus_update;
     endtask
 
+    // Back-to-back reads, one address phase per cycle
+    task read_burst(logic [11:0] addresses [$], output logic [31:0] values [$]);
+      values = {};
+      @(negedge host.hclk);
+      foreach (addresses[i]) begin
+        address_phase(addresses[i], 0, 3'd2);
+        if (i > 0)
+          values.push_back(bus_hrdata);
+        @(negedge host.hclk);
+      end
+      bus_idle();
+      values.push_back(bus_hrdata);
+    endtask
+
     // A write whose data phase meets ahb_hreset_n low (phase 1), or whose address phase
     // does (phase 0); either way the transfer is lost
     task write_into_reset(logic [11:0] address, logic [31:0] value, int phase);
@@ -145,6 +159,32 @@ package tb_ahb_pkg;
       ->bus_update;
       bus_idle();
       repeat (cycles) @(negedge host.hclk);
+      bus_hreset_n = 1;
+      ->bus_update;
+    endtask
+
+    // A read whose data phase is the last cycle before ahb_hreset_n, so the value read is the
+    // register's last before the reset
+    task read_then_reset(logic [11:0] address, output logic [31:0] value);
+      @(negedge host.hclk);
+      address_phase(address, 0, 3'd2);
+      @(negedge host.hclk);
+      bus_idle();
+      bus_hreset_n = 0;
+      ->bus_update;
+      value = bus_hrdata;
+    endtask
+
+    // Reset held for as long as the caller needs
+    task reset_assert();
+      @(negedge host.hclk);
+      bus_hreset_n = 0;
+      bus_idle();
+      ->bus_update;
+    endtask
+
+    task reset_release();
+      @(negedge host.hclk);
       bus_hreset_n = 1;
       ->bus_update;
     endtask

@@ -20,6 +20,9 @@ package tb_tests_pkg;
     int unsigned slots;
     int run_rate = 0;
     bit expect_refused = 0;
+    int unsigned done_judged;
+    int unsigned done_edges;
+    int unsigned done_pending_resets;
     logic [6:0] attr = 7'h03;
     int unsigned max_caplen = 9600;
     string test = "workload";
@@ -174,7 +177,7 @@ package tb_tests_pkg;
     endtask
 
     // Registers after a replay has stopped
-    task check_stopped(input bit aborted = 0);
+    task check_stopped(input bit aborted = 0, input bit events_cleared = 0);
       logic [31:0] value;
       int unsigned events;
       check(REG_STATUS, (run_rate ? STATUS_ACTIVE_RATE : 0) | (expect_refused ? STATUS_RATE_REFUSED : 0),
@@ -194,7 +197,7 @@ package tb_tests_pkg;
         check(REG_ERR_CAUSE, expected.err_cause, 32'hFFFF_FFFF, "ERR_CAUSE");
         if (packet_index != expected.packets.size())
           fail($sformatf("%0d of %0d packets sent", packet_index, expected.packets.size()));
-        events = expected.irq_bits();
+        events = events_cleared ? 0 : expected.irq_bits();
       end
       read(REG_LATE_COUNT, value);
       if (pace_scale == 0) begin
@@ -625,6 +628,240 @@ package tb_tests_pkg;
       replay(stream, 0, 1, 256, 400);
       if (exact_checks == exact_before)
         fail("clamped delta: departures not checked to the cycle");
+    endtask
+
+    // Pacing model across a PACE_SLACK change
+    // Up to three packets can be past the pacing gate when the APPLY arrives, and they keep
+    // the old slack. We keep one copy of the pacing model for each switch point k of 0 to 3,
+    // in which the first k packets transferred after the APPLY are judged with the old
+    // slack, and the sink follows the copy with the earliest release time. A copy is dropped
+    // once the packet is overdue for it, or when the packet leaves at another copy's release
+    // time. A departure that two copies could explain fails as undecided.
+    pacing_c switch_model [4];
+    longint unsigned switch_release [4];
+    bit switch_late [4];
+    bit switch_alive [4];
+    bit switch_watch = 0;
+
+    function void copy_pacing(pacing_c target, pacing_c source);
+      target.sent = source.sent;
+      target.release_time = source.release_time;
+      target.last_departure = source.last_departure;
+      target.last_timestamp = source.last_timestamp;
+      target.late_count = source.late_count;
+      target.last_late = source.last_late;
+    endfunction
+
+    function int switch_leader();
+      int leader;
+      leader = -1;
+      for (int k = 0; k < 4; k++)
+        if (switch_alive[k] && (leader < 0 || switch_release[k] >> 14 < switch_release[leader] >> 14))
+          leader = k;
+      return leader;
+    endfunction
+
+    function void follow_switch(int k);
+      copy_pacing(pacing, switch_model[k]);
+      next_release = switch_release[k];
+      next_late = switch_late[k];
+    endfunction
+
+    function string switch_points();
+      string points;
+      points = "";
+      for (int k = 0; k < 4; k++)
+        if (switch_alive[k])
+          points = {points, $sformatf(" %0d", k)};
+      return points;
+    endfunction
+
+    // First cycle from which packet n may leave at the sink's margin, or 0 while its
+    // predecessor or its blocks are still on the way
+    function longint unsigned free_cycle(int unsigned n, longint unsigned due);
+      longint unsigned free_from;
+      free_from = due;
+      if (eop_count < n)
+        return 0;
+      if (last_eop_cycle + 1 > free_from)
+        free_from = last_eop_cycle + 1;
+      for (int b = 0; b <= expected.packets[n].last_block; b++) begin
+        if (!block_taken_cycle.exists(b))
+          return 0;
+        if (block_taken_cycle[b] + 40 > free_from)
+          free_from = block_taken_cycle[b] + 40;
+      end
+      return free_from;
+    endfunction
+
+    // Wait until packet n leaves, or until it is overdue for the release cycle due. Every
+    // cycle of mac_tx_ready low from the release cycle on adds one, as in the sink.
+    task wait_departure(input int unsigned n, input longint unsigned due, output bit overdue);
+      longint unsigned seen;
+      longint unsigned free_from;
+      int unsigned lows;
+      lows = 0;
+      overdue = 0;
+      forever begin
+        seen = cycle;
+        wait (sop_count > n || !switch_watch || cycle != seen);
+        if (sop_count > n || !switch_watch)
+          return;
+        if (ready_low_cycle == seen && seen >= due)
+          lows++;
+        free_from = free_cycle(n, due);
+        if (free_from != 0 && cycle > free_from + lows + 16) begin
+          overdue = 1;
+          return;
+        end
+      end
+    endtask
+
+    task watch_slack(input int unsigned first, input int unsigned old_slack,
+                     input int unsigned new_slack);
+      for (int k = 0; k < 4; k++) begin
+        if (switch_model[k] == null)
+          switch_model[k] = new();
+        copy_pacing(switch_model[k], pacing);
+        switch_release[k] = next_release;
+        switch_late[k] = next_late;
+        switch_alive[k] = 1;
+      end
+
+      for (int unsigned n = first; n < expected.packets.size(); n++) begin
+        int leader;
+        longint unsigned due;
+        longint unsigned departure;
+        bit later;
+        bit overdue;
+
+        // Earliest release time first, the next one once the packet is overdue for it
+        forever begin
+          leader = switch_leader();
+          follow_switch(leader);
+          due = switch_release[leader] >> 14;
+          later = 0;
+          for (int k = 0; k < 4; k++)
+            if (switch_alive[k] && switch_release[k] >> 14 > due)
+              later = 1;
+          if (!later) begin
+            wait (sop_count > n || !switch_watch);
+            break;
+          end
+          wait_departure(n, due, overdue);
+          if (!overdue)
+            break;
+          for (int k = 0; k < 4; k++)
+            if (switch_alive[k] && switch_release[k] >> 14 == due)
+              switch_alive[k] = 0;
+        end
+        if (!switch_watch)
+          return;
+
+        // The sink has judged the departure against the leader's release time
+        departure = pacing.last_departure;
+        for (int k = 0; k < 4; k++) begin
+          if (switch_alive[k] && switch_release[k] >> 14 != due) begin
+            if (switch_release[k] >> 14 <= departure)
+              fail($sformatf("slack change: packet %0d left in cycle %0d, after the release cycles %0d and %0d of two switch points",
+                             n, departure, due, switch_release[k] >> 14));
+            switch_alive[k] = 0;
+          end
+        end
+
+        // Each copy judges packet n with its own slack
+        for (int k = 0; k < 4; k++) begin
+          int unsigned slack;
+          if (!switch_alive[k])
+            continue;
+          slack = n - first < k ? old_slack : new_slack;
+          switch_model[k].departed(departure, switch_release[k], expected.packets[n].timestamp,
+                                   switch_late[k], slack);
+          if (n + 1 < expected.packets.size())
+            switch_release[k] = switch_model[k].next_release(expected.packets[n + 1].timestamp,
+                                                             pace_scale, slack, switch_late[k]);
+        end
+      end
+      follow_switch(switch_leader());
+    endtask
+
+    // PACE_SLACK changed from 600 to 40 and from 40 to 600 while packet 6 waits for the MAC,
+    // which takes it 300 cycles late. mac_tx_ready stays low from before the write to CTRL
+    // until APPLY_BUSY reads clear, so no packet is transferred while the APPLY is on its way
+    // and the switch point counts from packet 6. In the first two replays the APPLY arrives
+    // before packet 6 passes the pacing gate, in the last two after it. The fourth packet
+    // after the APPLY is also taken 300 cycles late, and every switch point must judge it
+    // with the new slack.
+    task test_slack();
+      for (int variant = 0; variant < 4; variant++) begin
+        stream_c stream;
+        longint unsigned due;
+        longint unsigned late_by;
+        int unsigned old_slack;
+        int unsigned new_slack;
+        int unsigned first;
+        staging_defaults();
+        latency_min_ns = 100;
+        latency_max_ns = 300;
+        old_slack = variant % 2 ? 40 : 600;
+        new_slack = variant % 2 ? 600 : 40;
+        stream = new(rng, 60);
+        for (int r = 0; r < 12; r++)
+          stream.add_record(rng.range(40, 120), 1000);
+        stream.close();
+        stream.lay_out(4);
+        prepare(stream);
+        start(stream, 0, 20480, old_slack);
+        wait (sop_count >= 6 && next_ready);
+        due = next_release >> 14;
+        wait (cycle + (variant < 2 ? 200 : 3) >= due);
+        ready_held_low = 1;
+        write(REG_PACE_SLACK, new_slack);
+        first = sop_count;
+        write(REG_CTRL, CTRL_APPLY | CTRL_ENABLE);
+        wait_not_busy(STATUS_APPLY_BUSY, "APPLY_BUSY");
+        if (sop_count != first)
+          fail("slack change: a packet was transferred while the APPLY was on its way");
+        pace_slack = new_slack;
+        if (cycle + 3 >= due + 300)
+          fail($sformatf("slack change: APPLY ended %0d cycles after the release cycle", cycle - due));
+
+        switch_watch = 1;
+        fork
+          watch_slack(first, old_slack, new_slack);
+          begin
+            wait (cycle + 3 >= due + 300);
+            ready_held_low = 0;
+
+            // Fourth packet after the APPLY, late by more than the lower slack and no more
+            // than the higher one
+            wait (sop_count >= first + 3 && next_ready);
+            wait (cycle > pacing.last_departure);
+            due = next_release >> 14;
+            wait (cycle + 3 >= due);
+            ready_held_low = 1;
+            wait (cycle + 3 >= due + 300);
+            ready_held_low = 0;
+            wait (sop_count > first + 3);
+            late_by = pacing.last_departure - due;
+            if (late_by <= (old_slack < new_slack ? old_slack : new_slack)
+                || late_by > (old_slack > new_slack ? old_slack : new_slack))
+              fail($sformatf("slack change: packet %0d left %0d cycles late, not between the two slacks",
+                             first + 3, late_by));
+
+            finish(200);
+            switch_watch = 0;
+          end
+        join
+
+        // Copies that are left must agree on LATE_COUNT
+        for (int k = 0; k < 4; k++)
+          if (switch_alive[k]
+              && switch_model[k].late_count + switch_model[k].last_late != pacing.late_count + pacing.last_late)
+            fail($sformatf("slack change: switch points%s kept with different LATE_COUNT", switch_points()));
+        $display("bench: slack %0d to %0d, switch points kept:%s", old_slack, new_slack, switch_points());
+        check_stopped();
+      end
     endtask
 
     // Deltas above 2^32 - 1 ns are taken as 2^32 - 1, here at the smallest scale
@@ -1355,6 +1592,9 @@ package tb_tests_pkg;
       finish(200, 1);
       check_stopped(1);
       ready_pct = 100;
+
+      // End of a replay as the registers show it
+      test_events();
     endtask
 
     // Slot protocol cases found by the Murphi models
@@ -1497,6 +1737,222 @@ package tb_tests_pkg;
       check_stopped();
     endtask
 
+    // A stream of short packets with zero deltas at a slack of 0, so that every packet
+    // after the first leaves late and the last one is alone in the last word. PKT_COUNT then
+    // takes its final value in the second cycle after that word's transfer, and LATE_COUNT
+    // and DONE theirs in the third. Every snapshot polled is held to that, and the MAC's
+    // random ready moves the end across the snapshot's period from trial to trial.
+    task done_cycle(input int trials);
+      stream_c stream;
+      logic [11:0] addresses [$];
+      logic [31:0] values [$];
+      logic [31:0] samples [$];
+      int unsigned late_final;
+      int unsigned packets;
+      done_edges = 0;
+      done_judged = 0;
+      addresses = {REG_PKT_COUNT, REG_LATE_COUNT, REG_IRQ_STATUS, REG_LATE_COUNT};
+      for (int trial = 0; trial < trials; trial++) begin
+        stream = new(rng, 100);
+        for (int r = 0; r < 2 + trial % 3; r++)
+          stream.add_record(rng.range(1, SEGMENT_BYTES), 0);
+        stream.close();
+        stream.lay_out(1);
+        ready_pct = rng.range(40, 100);
+        prepare(stream);
+        start(stream, 1, 16384, 0);
+        samples = {};
+        for (int poll = 0; poll < 100; poll++) begin
+          ahb.read_burst(addresses, values);
+          samples = {samples, values};
+          if (values[2][0])
+            break;
+        end
+        finish(20);
+        late_final = pacing.late_count + pacing.last_late;
+        packets = expected.packets.size();
+        if (pacing.last_late && packets == packet_index) begin
+          bit fresh;
+          done_judged = done_judged + 1;
+          fresh = 0;
+
+          // Snapshots left over from the trial before are skipped, up to the first one that
+          // shows another LATE_COUNT than this trial's final one
+          for (int i = 0; i + 3 < samples.size(); i += 4) begin
+            if (samples[i + 1] != late_final)
+              fresh = 1;
+            if (fresh && samples[i + 1] == late_final && !samples[i + 2][0])
+              fail($sformatf("trial %0d: snapshot with the last packet in LATE_COUNT (%0d) and no DONE",
+                             trial, late_final));
+            if (samples[i + 2][0] && samples[i + 3] != late_final)
+              fail($sformatf("trial %0d: DONE in a snapshot with LATE_COUNT %0d, last packet makes it %0d",
+                             trial, samples[i + 3], late_final));
+            if (samples[i] == packets && samples[i + 1] == late_final - 1 && !samples[i + 2][0])
+              done_edges = done_edges + 1;
+          end
+        end
+        check_stopped();
+      end
+      report_done_cycle(trials);
+    endtask
+
+    // Kept apart from the task above, which read its counters as zero here in Verilator
+    function void report_done_cycle(input int trials);
+      $display("bench: DONE cycle judged in %0d of %0d trials, %0d snapshots taken in the cycle before DONE",
+               done_judged, trials, done_edges);
+      if (done_judged < trials / 2 || done_edges == 0)
+        fail($sformatf("DONE cycle: %0d trials judged, %0d snapshots in the cycle before DONE",
+                       done_judged, done_edges));
+    endfunction
+
+    // Twelve packets and a last block that is held back, so that the stream ends, with DONE
+    // or with a LENGTH error, only once the caller lets that block return
+    function stream_c ending_stream(input bit error_end);
+      stream_c stream;
+      stream = new(rng, 100);
+      for (int r = 0; r < 11; r++)
+        stream.add_record(rng.range(40, 300), 1);
+      stream.add_record(stream.caplen_to(0), 1);
+      if (error_end)
+        stream.add_record_at(stream.timestamp + 1, 200, 100);
+      else
+        stream.add_record(rng.range(1, 200), 1);
+      stream.close();
+      stream.lay_out(2);
+      return stream;
+    endfunction
+
+    // An event that is not yet in IRQ_STATUS when ahb_hreset_n falls is set by the first
+    // snapshot after the reset, the one that refills PKT_COUNT. With a negative offset the
+    // reset falls in mid-traffic and the stream ends while it is low. Otherwise it falls that
+    // many hclk cycles after the last word, right after a read of IRQ_STATUS, and the event
+    // may already be set (then the reset clears it) or still be on its way.
+    task end_in_hclk_reset(input bit error_end, input int offset);
+      stream_c stream;
+      logic [11:0] addresses [$];
+      logic [31:0] values [$];
+      logic [31:0] prior_status;
+      int unsigned expect_bits;
+      bit loaded;
+      stream = offset < 0 ? ending_stream(error_end) : small_stream(4);
+      prepare(stream);
+      if (offset < 0)
+        hold_block = stream.blocks() - 1;
+      start(stream, 0);
+      if (offset < 0) begin
+        wait (sop_count >= 4);
+        ahb.reset_assert();
+        hold_block = -1;
+        wait (error_end ? (irq_allowed & IRQ_ERROR) != 0 : finished);
+        prior_status = 0;
+      end else begin
+        wait (finished);
+        hclk_cycles(offset);
+        ahb.read_then_reset(REG_IRQ_STATUS, prior_status);
+      end
+      #300;
+      irq_enable = 0;
+      ahb.reset_release();
+      expect_bits = prior_status != 0 ? 0 : expected.irq_bits();
+      addresses = {REG_PKT_COUNT, REG_IRQ_STATUS};
+      loaded = 0;
+      for (int poll = 0; poll < 20 && !loaded; poll++) begin
+        ahb.read_burst(addresses, values);
+        if (values[0] != 0) begin
+          loaded = 1;
+          if (values[1] != expect_bits)
+            fail($sformatf("IRQ_STATUS 0x%0h in the first snapshot after ahb_hreset_n, expected 0x%0h (0x%0h read just before the reset)",
+                           values[1], expect_bits, prior_status));
+        end
+      end
+      if (!loaded)
+        fail("no status snapshot within 60 hclk cycles after ahb_hreset_n");
+      if (prior_status == 0)
+        done_pending_resets++;
+      write(REG_IRQ_ENABLE, 32'h7);
+      finish(50);
+      check_stopped(0, prior_status != 0);
+    endtask
+
+    function void report_pending_resets();
+      $display("bench: DONE still on its way at %0d of 64 hclk resets after the last word",
+               done_pending_resets);
+      if (done_pending_resets == 0 || done_pending_resets == 64)
+        fail("hclk reset sweep did not span the DONE event");
+    endfunction
+
+    // A write to IRQ_STATUS in every hclk cycle across a DONE or ERROR event. The event's
+    // bit must still be set in its own cycle, so irq pulses once, and a later write clears it.
+    task clear_across_event(input bit error_end);
+      stream_c stream;
+      logic [11:0] addresses [$];
+      logic [31:0] values [$];
+      logic [31:0] status;
+      int unsigned bit_mask;
+      int unsigned pulses;
+      string event_name;
+      event_name = error_end ? "ERROR" : "DONE";
+      stream = ending_stream(error_end);
+      prepare(stream);
+      bit_mask = expected.irq_bits();
+      hold_block = stream.blocks() - 1;
+      start(stream, 0);
+      write(REG_IRQ_ENABLE, bit_mask);
+      wait (sop_count >= 11);
+      addresses = {};
+      values = {};
+      for (int c = 0; c < 120; c++) begin
+        addresses.push_back(REG_IRQ_STATUS);
+        values.push_back(bit_mask);
+      end
+      pulses = 0;
+      fork
+        ahb.write_burst(addresses, values);
+        begin
+          hclk_cycles(4);
+          hold_block = -1;
+        end
+        for (int c = 0; c < 124; c++) begin
+          @(negedge host.hclk);
+          if (bus_irq === 1'b1)
+            pulses++;
+        end
+      join
+      read(REG_STATUS, status);
+      if (status[1:0] == 1)
+        fail("clearing writes ended before the replay did");
+      if (pulses == 0)
+        fail($sformatf("%s cleared by a write to IRQ_STATUS in the cycle of its event", event_name));
+      else if (pulses > 1)
+        fail($sformatf("irq high in %0d cycles while every cycle cleared IRQ_STATUS", pulses));
+      check(REG_IRQ_STATUS, 0, 32'hFFFF_FFFF, "IRQ_STATUS after the clearing writes");
+      write(REG_IRQ_ENABLE, 32'h7);
+      finish(50);
+      check_stopped(0, 1);
+    endtask
+
+    // DONE cycle, events around ahb_hreset_n and clearing writes at events
+    task test_events();
+      staging_defaults();
+      latency_min_ns = 30;
+      latency_max_ns = 80;
+      change_rate(1);
+      done_cycle(120);
+      change_rate(0);
+      ready_pct = 100;
+      for (int error_end = 0; error_end < 2; error_end++) begin
+        end_in_hclk_reset(error_end, -1);
+        clear_across_event(error_end);
+      end
+
+      // ahb_hreset_n swept across the end of a replay, mostly in the first hclk cycles
+      // after the last word, where the snapshot that carries DONE can be on its way
+      done_pending_resets = 0;
+      for (int trial = 0; trial < 64; trial++)
+        end_in_hclk_reset(0, trial < 48 ? trial % 4 : trial - 48);
+      report_pending_resets();
+    endtask
+
     task run_test();
       power_up();
       case (test)
@@ -1511,6 +1967,7 @@ package tb_tests_pkg;
         "random_start": test_random_start();
         "registers": test_registers();
         "slots": test_slots();
+        "slack": test_slack();
         default: fail($sformatf("unknown test %0s", test));
       endcase
     endtask
