@@ -60,6 +60,25 @@ proc read_modes {modes {corner ss}} {
     return $misses
 }
 
+# The modes hold scan_en constant, so the timer gives its tree no slew. It switches
+# between shift and capture, though, and sign-off judges its slew, so design repair and
+# the count of limit misses run with it free, and the modes then get it back.
+proc free_scan_enable {modes} {
+    foreach mode $modes {
+        set_mode $mode
+        unset_case_analysis [get_ports scan_en]
+    }
+    set_mode [lindex $modes 0]
+}
+
+proc hold_scan_enable {modes} {
+    foreach mode $modes {
+        set_mode $mode
+        set_case_analysis [dict get $::scan_enable_held $mode] [get_ports scan_en]
+    }
+    set_mode [lindex $modes 0]
+}
+
 proc micron {dbu} { expr {$dbu / double([[ord::get_db_block] getDefUnits])} }
 
 proc master_area {master} {

@@ -59,7 +59,10 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] $route_layer_adjustment
 read_spef $results/13_antenna.spef
 report_scenes 14_eco_before $modes
-puts "FLOW-ECO before [worst_slacks $modes] [limit_misses]"
+free_scan_enable $modes
+set misses_before [limit_misses]
+hold_scan_enable $modes
+puts "FLOW-ECO before [worst_slacks $modes] $misses_before"
 
 set places_before [cell_places $block]
 set pins_before [net_pins $block]
@@ -69,7 +72,9 @@ set pins_before [net_pins $block]
 # already meet the hold margin get no padding, so that a layout with nothing to repair
 # comes out as it went in.
 global_route -start_incremental
+free_scan_enable $modes
 repair_design
+hold_scan_enable $modes
 repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_placing_again -skip_last_gasp
 repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -skip_cell_moves -skip_placing_again
 
@@ -168,6 +173,9 @@ if {[llength $added] + [llength $resized] + $removed == 0} {
 }
 
 report_scenes 14_eco $modes
-puts "FLOW-ECO after [worst_slacks $modes] [limit_misses]"
+free_scan_enable $modes
+set misses_after [limit_misses]
+hold_scan_enable $modes
+puts "FLOW-ECO after [worst_slacks $modes] $misses_after"
 
 save_stage 14_eco

@@ -18,7 +18,9 @@ report_scenes 11_groute_first $modes
 
 # Repair on the routes, which are then updated where cells changed
 global_route -start_incremental
+free_scan_enable $modes
 repair_design
+hold_scan_enable $modes
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -15,7 +15,9 @@ estimate_parasitics -placement
 report_scenes 9_cts $modes
 
 # Setup first, then hold with a margin at both corners
+free_scan_enable $modes
 repair_design
+hold_scan_enable $modes
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -116,6 +116,9 @@ set scan_out_buffer BUFx2_ASAP7_75t_R
 # constraints time against hclk
 set scan_fixed_pairs {u_hclk_test_mux.u_mux 4}
 
+# scan_en as each mode's constraints hold it
+set scan_enable_held {func400 0 func200 0 shift 1}
+
 # Placement
 set place_density 0.70
 set place_seed 1
