@@ -57,11 +57,13 @@ ci:
 	$(MAKE) test
 	$(MAKE) -j 2 ci-function ci-flow
 
-# The whole flow from a clean checkout to GDS, the project's own checks, then sign-off
+# The whole flow from a clean checkout to GDS, the project's own checks, then sign-off.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_CORES ?= 8
+SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff:
 	$(MAKE) signoff-flow
 	$(MAKE) own-checks
 	$(MAKE) mux
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/full
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/full $(SIGNOFF_ARGS)
