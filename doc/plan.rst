@@ -321,6 +321,15 @@ when test_mode is high, and a second one does the same for hclk. The replay_clk 
 taken after the test mux, so the AXI bridge and the MAC interface run on exactly the
 clock of the engine's port registers at either rate.
 
+rst_n clears both enables asynchronously, so the replay clock stops without waiting for a
+source edge. A source edge that reaches its gate before the cleared enable still passes
+as one full pulse, and one that meets the enable inside the gate latch's setup and hold
+window can leave a shorter pulse. Both come within 0.6 ns of the fall of rst_n at SS (215
+to 269 ps from rst_n to the enables, 315 ps from a gate to the replay_clk port on layout
+C), and the same fall asserts every replay reset, so such a pulse reaches no state that
+outlives the reset. A synchronous clear would keep the clock running into the reset, so
+we keep the asynchronous one. The latch window is not timed, since rst_n has no clock.
+
 .. list-table::
    :header-rows: 1
 
@@ -448,7 +457,10 @@ Every functional flop is a scan flop except those in the table. Synthesis maps f
 DFFHQN cells, and the layout flow swaps each of them for the SDFH scan flop after the
 floorplan and stitches sixteen chains by location after the first global placement. In
 shift, test_mode and scan_en are held high and scan_clk clocks every scanned flop through
-the test muxes. No chain ends on a synchronizer's first stage.
+the test muxes. The hclk domain's 348 flops form chain 4, on the port pair that the
+functional constraints time against hclk, and the replay domain's flops the other
+fifteen. No chain ends on a synchronizer stage, because the port behind it would then be
+timed from a flop whose input crosses domains.
 
 .. list-table::
    :header-rows: 1
