@@ -81,9 +81,10 @@ set_input_delay {*}$replay_edge -min 0 $scan_inputs
 set_output_delay {*}$replay_edge -max [expr {0.50 * $replay_period}] $scan_outputs
 set_output_delay {*}$replay_edge -min 0 $scan_outputs
 
+# Pair 4 takes half the hclk period, as any other port, not the AHB budget
 set hclk_scan_input [get_ports "scan_in\[$hclk_scan_pair\]"]
 set hclk_scan_output [get_ports "scan_out\[$hclk_scan_pair\]"]
-set_input_delay {*}$ahb_edge -max 2000 $hclk_scan_input
+set_input_delay {*}$ahb_edge -max 2500 $hclk_scan_input
 set_input_delay {*}$ahb_edge -min 0 $hclk_scan_input
-set_output_delay {*}$ahb_edge -max 2000 $hclk_scan_output
+set_output_delay {*}$ahb_edge -max 2500 $hclk_scan_output
 set_output_delay {*}$ahb_edge -min 0 $hclk_scan_output
