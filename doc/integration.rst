@@ -11,8 +11,11 @@ Connect clk400 and clk200 to the port PLL's two outputs, hclk to the AHB fabric 
 scan_clk to the tester's shift clock. The engine selects the replay clock itself, so the
 AXI bridge and the MAC client interface must run on the engine's replay_clk output. It
 carries the replay clock as the engine's port registers see it, at either rate, and the
-port budgets below count from that edge. A bridge or MAC on its own copy of clk400 would
-count a beat twice at 200G.
+port budgets below count from that edge. Its rising edge leaves within 30 ps of the mean
+clock arrival at the AXI and MAC port registers, at SS and FF in both rates. On layout E
+(commit e844e59, third whole sign-off) it leaves 1.2 ps before that mean at SS and 4.4 ps
+before it at FF, in both rates, by the own clock check. A bridge or MAC on its own copy of
+clk400 would count a beat twice at 200G.
 
 rst_n resets the replay domain and the rate mux. Share it with the AXI bridge and the MAC
 client interface, and hold it low for at least 40 ns. ahb_hreset_n is the fabric's reset,
@@ -41,7 +44,8 @@ Ports
      - 2.0 ns in and out of the 5 ns hclk period
    * - Clocks, resets, test, scan
      - north
-     - scan ports 3.0 ns in shift
+     - scan ports 3.0 ns in shift. In functional use scan_in[4] and scan_out[4] (the hclk
+       chain) take half the hclk period and the other pairs half the replay period.
 
 Every input is timed as driven by a BUFx4_ASAP7_75t_R and every output with a 5 fF load.
 Tie the bridge's ARSIZE to 6 (64-byte beats) and ARBURST to INCR, which are not ports.

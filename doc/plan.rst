@@ -578,58 +578,45 @@ out after a number of cycles that differs from the stitch report, or when any bi
 differs from the bit that went in that many cycles earlier, inverted once for each flop.
 tests/scan/README.rst gives the details.
 
-The figures below were measured on one flow run of the RTL of commit f32f383, on its
-clock tree trial and on its routed layout.
+The figures below come from ``make own-checks`` in the third whole sign-off (a fresh
+clone of commit e844e59, layout E of the frozen RTL).
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Clock tree trial
-     - Routed layout
+     - Layout E
      - Limit
    * - Utilization
-     - 54.13%
-     - 54.98%
+     - 55.00%
      - 53% to 57%
    * - SLVT share
-     - 9.08% (6,130 of 67,477)
-     - 3.67% (2,656 of 72,396)
+     - 3.76% of 72,508 cells
      - 28%
    * - Insertion, func400 SS / FF
-     - 320.4 / 223.9 ps
-     - 276.1 / 184.2 ps
+     - 295.9 / 196.8 ps
      - 380 ps
    * - Insertion, func200 SS / FF
-     - 320.3 / 223.7 ps
-     - 275.7 / 183.8 ps
+     - 295.4 / 196.3 ps
      - 380 ps
-   * - Skew, func400 SS / FF
-     - 42.4 / 44.9 ps
-     - 25.1 / 23.0 ps
+   * - Skew, SS / FF, both rates
+     - 28.3 / 26.0 ps
      - 80 ps
-   * - Skew, func200 SS / FF
-     - 42.4 / 44.9 ps
-     - 25.1 / 23.0 ps
-     - 80 ps
-   * - replay_clk port against the sinks' mean, SS / FF
-     - +71.0 / +41.5 ps
-     - +64.0 / +37.4 ps
-     - reported
+   * - replay_clk against the port registers' mean, SS / FF, both rates
+     - -1.2 / -4.4 ps
+     - 30 ps
    * - Port registers, farthest from the sinks' mean, SS / FF
-     - 13.6 / 15.0 ps
-     - 6.7 / 7.1 ps
+     - 9.2 / 7.3 ps
      - reported
    * - Scan chains passed
      - 16 of 16
-     - 16 of 16
      - 16
 
-The figures come from ``make own-checks`` on the clock tree trial and the routed layout
-of one flow run. The latest sink is the extent queue macro in every run. Its clock pin
-joins a leaf of the tree about 28 um away, so it arrives 10 to 30 ps after the registers.
-The macros' clock pin loads come from their typical-only views, so the macro arrivals are
-estimates.
+On layout C, before the tap was moved, the same check gave replay_clk +61.4 ps (SS) and
++34.4 ps (FF) after the port registers' mean in func400, and fails there. The latest sink
+is the extent queue macro in every run. Its clock pin joins a leaf of the tree some way
+off, so it arrives about 20 ps after the registers' mean. The macros' clock pin loads come
+from their typical-only views, so the macro arrivals are estimates.
 
 Floorplan
 ---------
@@ -708,7 +695,7 @@ gives the figure that counts.
 Status
 ------
 
-The RTL is frozen at commit f32f383. Its routed layout has a die of 241.27 x 185.76 um
-(44,819 um2) and a core of 236.95 x 181.44 um, and the whole sign-off run on it ends
-SIGNOFF OPEN with two items pending (runs/signoff_second.rst). After the freeze an RTL
-change needs a reason from a report, a review or a failing test, named in its commit.
+The RTL is frozen at commit f32f383. Layout E, built from it by the flow of commit
+e844e59 with the outline above, passes the whole sign-off (SIGNOFF PASS, run record Third whole
+sign-off) from one ``make signoff`` on a fresh clone, with the own checks passing. After the freeze an
+RTL change needs a reason from a report, a review or a failing test, named in its commit.

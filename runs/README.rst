@@ -73,3 +73,21 @@ this page.
      - 53 gcell edges
      - router 0, deck 0 beyond the stock classes
      - 12,002.2 um2, 55.68%
+   * - Trial layout D, replay_clk tap and hclk scan pair (Third whole sign-off, rehearsal)
+     - f32f383, netlist sha256 6755d858, 59,014 cells
+     - GDS, whole sign-off (fail: electrical, sdc)
+     - +11.7 / +368.6 (sign-off +17.6 / +376.2)
+     - 0
+     - +9.3 (sign-off +8.9)
+     - 33 gcell edges
+     - router 0, deck 0 beyond the stock classes
+     - 11,706 um2, 55.0%
+   * - Layout E, fresh clone of e844e59 (Third whole sign-off, ECO stage on layout C)
+     - f32f383, netlist sha256 6755d858, 59,014 cells
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +11.5 / +368.6 (sign-off +17.6 / +376.2)
+     - 0
+     - +9.2 (sign-off +8.9)
+     - 33 gcell edges
+     - router 0, deck 0 beyond the stock classes
+     - 11,705.8 um2, 55.00%

@@ -17,47 +17,55 @@ The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/i
 
 ## Status
 
-**Not signed off.** The whole sign-off run on the routed layout of the RTL of commit
-f32f383 (layout C, run record runs/signoff_second.rst) ends SIGNOFF OPEN: 26 checks pass
-and two items stay open in signoff/pending. The RTL is frozen at f32f383, with the die
-and core below; a later RTL change needs a reason from a report, a review or a failing
-test.
+**Signed off.** One `make signoff SIGNOFF_ARGS=--record` on a fresh clone of commit
+e844e59, with an empty build folder, synthesized the frozen RTL (f32f383), built layout E
+and ended SIGNOFF PASS (28 checks passed, five not applicable, signoff/pending empty), with
+the project's own checks and the mux simulation passing before it. Its record is
+Third whole sign-off in [runs/](runs/), and its figures are in runs/signoff.csv.
+The RTL is frozen at f32f383 and the outline is fixed in the floorplan settings; a later
+RTL change needs a reason from a report, a review or a failing test.
 
-| Target | Specification | Measured | Commit, run |
+Every figure below comes from that run (commit e844e59, layout E) unless it names another.
+
+| Target | Specification | Measured | Source |
 |---|---|---|---|
-| Throughput, 64-byte packets | 1000 words per 1000 cycles | 1000 | f32f383, sign-off bench |
-| Latency, last beat west to first byte east | at most 14 cycles | 13 | f32f383, sign-off bench |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | 87b9665, sign-off mutants |
-| Coverage, lines and branches | 90% | passes | f32f383, sign-off coverage |
-| Cells | about 50,000 (limit 150,000) | 59,014 synthesized, 72,931 placed | f32f383, sign-off |
-| Placed WNS, func400 / func200, SS | within about 40 ps of 0.8 ns | +5.8 / +426.1 ps, TNS 0 | ee98138 (RTL f32f383), CI place report |
-| Setup slack, func400 SS / TT / FF | at least 0 | +30.1 / +126.9 / +174.1 ps | f32f383, layout C, sign-off |
-| Setup slack, func200 SS | at least 0 | +369.8 ps | f32f383, layout C, sign-off |
-| Setup slack, shift SS | at least 0 | +580.6 ps | f32f383, layout C, sign-off |
-| Hold slack, worst mode and corner | at least 0 | +10.2 ps (FF) | f32f383, layout C, sign-off |
-| Clock insertion, SS | 380 ps | 258.0 ps func400, 257.2 ps func200 | f32f383, layout C, sign-off |
-| Clock skew, SS (own check, routed) | 80 ps | 25.1 ps | f32f383, routed layout, own check |
-| Port registers about their mean | 30 ps (sign-off) | within 11 ps | f32f383, layout C, sign-off |
-| Clock pin slew, TT | 60 ps | 50.0 ps | f32f383, layout C, sign-off |
-| Utilization after routing | 56% | 55.68% | f32f383, layout C, sign-off |
-| SLVT share | at most 28% | 3.67% | f32f383, routed layout, own check |
-| Static IR drop | 3% per rail | 1.80% | f32f383, layout C, sign-off |
-| Router violations, DRC, LVS | none | 0, 0 beyond stock classes, 0 | f32f383, layout C, sign-off |
-| Mux pulses, 20 switches each way | none under 400 ps | shortest 400 ps | a1e1015, mux simulation |
-| Scan shift, 16 chains | every chain flushes | 16 of 16 | f32f383, routed layout, own check |
-| Die, core | 1.3:1 | 241.27 x 185.76 um (44,819 um2), core 236.95 x 181.44 um | f32f383, layout C |
+| Throughput, 64-byte packets | 1000 words per 1000 cycles | 1000 | sign-off bench |
+| Latency, last beat west to first byte east | at most 14 cycles | 13 | sign-off bench |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off mutants |
+| Coverage, lines and branches | 90% | 98.8%, 98.8% | sign-off coverage |
+| Cells | about 50,000 (limit 100,000) | 59,014 synthesized, 72,508 placed | sign-off size, placement |
+| Setup slack, func400 SS / TT / FF | at least 0 | +17.6 / +134.0 / +180.3 ps | sign-off slack |
+| Setup slack, func200 SS | at least 0 | +376.2 ps | sign-off slack |
+| Setup slack, shift SS | at least 0 | +580.4 ps | sign-off slack |
+| Hold slack, worst mode and corner | at least 0 | +8.9 ps (FF) | sign-off slack |
+| Clock insertion, SS | 380 ps | 295.9 ps func400, 295.4 ps func200 | own clock check |
+| Clock skew, SS / FF | 80 ps | 28.3 / 26.0 ps | own clock check |
+| Port registers about their mean, SS | 40 ps (clk400), 80 ps (clk200) | 11.7 ps | sign-off clocks |
+| replay_clk against the port registers' mean | 30 ps | -1.2 ps SS, -4.4 ps FF, both rates | own clock check |
+| Clock pin slew, TT | 60 ps | 50.3 ps | sign-off clocks |
+| Utilization after routing | 56% | 55.00% | own utilization check |
+| SLVT share | at most 28% | 3.76% | own SLVT check |
+| Static IR drop | 3% per rail | 1.83% | sign-off ir |
+| Power on the workload, TT | reported | 153.5 mW | sign-off power |
+| Router violations, DRC, LVS | none | 0, 0 beyond stock classes, 0 | sign-off routing, drc, lvs |
+| Mux pulses, 20 switches each way | none under 400 ps | shortest 400 ps | mux simulation |
+| Scan shift, 16 chains | every chain flushes | 16 of 16 | own scan simulation |
+| Die, core | at most 44,820 um2, 1.3:1 | 241.27 x 185.76 um (44,819 um2), core 236.95 x 181.44 um | sign-off goals, placement |
 
-Open items:
+Known limits of these figures:
 
-- gatesim: the synthesized netlist fails the resets run from one random start (replay_clk
-  rose while rst_n was low); the final netlist passes every run. Not yet diagnosed.
-- crossings: the hclk scan chain ends at a scan output that the functional constraints
-  time against the replay clock, so the timer sees an hclk to replay path there. The chain
-  needs a fixed port pair timed against hclk.
-- The replay_clk output leaves 64 ps after the registers' mean clock arrival (own clock
-  check), which the AXI bridge and the MAC must allow for until the tree taps it earlier.
 - Figures that rest on the fakeram views are estimates, because the views are typical
-  only.
+  only (derated 10%), and the macros' power is the specification's stated figure.
+- The DRC deck ran on 95 of the die's 475 windows, as sign-off draws them.
+- The scan shift simulation runs in Icarus, not the team's simulator, and checks
+  connection and polarity, not timing.
+- Three mutants survive, with their reasons in the testbench notes (Mutants). The
+  pacer's entry 3 is never loaded, because at most three packets wait between the
+  pacing gate and the port. That bound was seen by a probe, not proved.
+- A source edge that meets a mux enable inside the gate latch's setup and hold window
+  while rst_n falls can leave a short pulse on replay_clk within 0.6 ns of the fall. The
+  specification allows it, because the same fall resets every replay flop (plan,
+  Clocking).
 
 ## Building
 
