@@ -8,7 +8,7 @@ PNR_THREADS ?= $(THREADS)
 PNR_DIR := $(BUILD)/flow
 PNR_NETLIST ?= $(BUILD)/synth/replay_engine.v
 PNR_SDC := $(wildcard constraints/*.sdc)
-PNR_COMMON := flow/settings.tcl flow/common.tcl
+PNR_COMMON := flow/settings.tcl flow/common.tcl tools/pnr_hooks.tcl
 PNR_RUN = FLOW_NETLIST=$(abspath $(PNR_NETLIST)) FLOW_RESULTS=$(abspath $(PNR_DIR)) \
 	$(PNR) -threads $(PNR_THREADS) -no_init -exit
 
