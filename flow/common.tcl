@@ -1,6 +1,7 @@
 # Procedures shared by the layout stages
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join $flow_root tools pnr_hooks.tcl]
 
 proc fail {message} {
     puts "FLOW-FAIL $message"
@@ -25,7 +26,7 @@ proc open_stage {previous {timing 0} {fast 0}} {
     if {$timing} {
         load_libraries $fast
         source $::rc_script
-        set_extraction_rules_file $::rc_rules
+        use_extraction_rules $::rc_rules
         set_dont_use $::dont_use
     }
 }

@@ -75,8 +75,8 @@ global_route -start_incremental
 free_scan_enable $modes
 repair_design
 hold_scan_enable $modes
-repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_placing_again -skip_last_gasp
-repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -skip_cell_moves -skip_placing_again
+repair_setup_in_place $eco_setup_margin
+repair_hold_in_place $eco_hold_margin
 
 # Cells added, resized and removed by the repair
 set places_after [cell_places $block]

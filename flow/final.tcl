@@ -45,5 +45,5 @@ foreach mode $timed_modes {
     }
 }
 set_mode [lindex $modes 0]
-report_failing_paths -format tsv -max_count 200 -file $results/reports/final.failing.tsv
+failing_paths_table 200 $results/reports/final.failing.tsv
 puts "FLOW-STAGE final written"

@@ -45,7 +45,7 @@ puts [format "core %.3f x %.3f um (%d rows of %d sites), die %.3f x %.3f um, pla
     [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}] \
     [expr {100.0 * ($final_cells + $macro_area) / ($core_width * $core_height)}]]
 
-initialize_floorplan -site $site -rows $core_rows -sites $core_sites -core_space $core_margin
+floorplan_rows $site $core_rows $core_sites $core_margin
 source $platform/openRoad/make_tracks.tcl
 
 save_stage 1_floorplan

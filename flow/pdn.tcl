@@ -38,7 +38,7 @@ add_pdn_stripe -grid macros -layer M5 -width $width -spacing $spacing -pitch $pi
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
-pdngen -feed_rail_ends -failed_via_report $results/4_pdn.failed_vias.rpt
+build_grid $results/4_pdn.failed_vias.rpt
 
 foreach net {VDD VSS} {
     if {[catch {check_power_grid -net $net -floorplanning -error_file $results/4_pdn.$net.rpt} message]} {

@@ -77,7 +77,7 @@ puts "FLOW-CHECK constraints, endpoints, macros and supplies pass in $modes"
 
 # Global placement, timed in every mode
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-global_placement -timing_driven -density $place_density -random_seed $place_seed
+place_global $place_density $place_seed
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns

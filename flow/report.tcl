@@ -39,8 +39,8 @@ set hold [reported {report_worst_slack -min}]
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
     -fields {slew cap fanout} -digits 1 > $prefix.setup.rpt
 report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1 > $prefix.hold.rpt
-report_failing_paths -format tsv -max_count 200 -file $prefix.failing.tsv
-with_output_to_variable failing { report_failing_paths -format tsv -max_count 10 }
+failing_paths_table 200 $prefix.failing.tsv
+set failing [failing_paths_table 10]
 
 # Area, utilization and the share of SLVT cells
 set cell_area 0.0

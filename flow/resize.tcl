@@ -7,7 +7,7 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 estimate_parasitics -placement
 
 # Every switching port gets a buffer. scan_en and test_mode are held by case analysis
-# in the functional modes, so -case_ports is needed for their trees.
+# in the functional modes, so their nets need the repair that also takes such ports.
 buffer_ports -inputs -outputs
 
 # buffer_ports leaves the clock ports alone. Those that meet more than one cell get a
@@ -20,7 +20,7 @@ foreach port $clock_ports {
         puts "clock port $port buffered"
     }
 }
-repair_design -case_ports
+repair_design_with_held_ports
 detailed_placement
 check_placement -verbose
 
