@@ -118,5 +118,20 @@ replay_clk 1.2 ps (SS) and 4.4 ps (FF) before the port registers' mean in both r
 the scan shift simulation through all 16 chains. The mux simulation gave no pulse under
 400 ps over seeds 1 to 5.
 
+Repeat at 572020e
+-----------------
+
+After the layout tool's own options moved behind the hook procedures, one plain ``make
+signoff`` on a fresh clone of 572020e rebuilt the same layout (its final DEF equals layout
+E's) and ended:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS replay_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its 15 figures equal those recorded above, so the record check compared and passed. The
+own checks and the mux simulation before it gave the same figures as the first run.
+
 Still not checked by the run: the DRC deck's other 380 windows, the fakeram macros'
 own timing and power (typical views only, derated 10%), and glitch power.

@@ -22,8 +22,11 @@ e844e59, with an empty build folder, synthesized the frozen RTL (f32f383), built
 and ended SIGNOFF PASS (28 checks passed, five not applicable, signoff/pending empty), with
 the project's own checks and the mux simulation passing before it. Its record is
 Third whole sign-off in [runs/](runs/), and its figures are in runs/signoff.csv.
-The RTL is frozen at f32f383 and the outline is fixed in the floorplan settings; a later
-RTL change needs a reason from a report, a review or a failing test.
+A plain `make signoff` on a fresh clone of 572020e, after the layout tool's own options
+moved into tools/, rebuilt the same layout and passed again with the record check
+comparing (29 passed). The RTL is frozen at f32f383 and the outline is fixed in the
+floorplan settings. A later RTL change needs a reason from a report, a review or a
+failing test.
 
 Every figure below comes from that run (commit e844e59, layout E) unless it names another.
 
