@@ -14,11 +14,37 @@ unit-back:
 mux:
 	MUX_BUILD=$(BUILD)/mux tests/mux/run.sh 1 2 3 4 5
 
-# The same bench must fail on a mux whose enables are not interlocked
+# The same bench must fail on each faulty mux, with its own verdict
 mux-bad:
-	@if MUX_BUILD=$(BUILD)/mux_bad MUX_DEFINES=+define+MUX_FAULT=1 tests/mux/run.sh 1 > $(BUILD)/mux_bad.log 2>&1; then \
-	  echo "the mux simulation passed a mux with a runt pulse"; exit 1; fi
-	@echo "the mux simulation fails the faulty mux"
+	@for fault in 1 2; do \
+	  if MUX_BUILD=$(BUILD)/mux_bad$$fault MUX_FAULT=$$fault tests/mux/run.sh 1 > $(BUILD)/mux_bad$$fault.log 2>&1; then \
+	    echo "the mux simulation passed faulty mux $$fault"; exit 1; fi; \
+	  grep -q '^  MUX FAIL: [0-9]' $(BUILD)/mux_bad$$fault.log \
+	    || { echo "faulty mux $$fault did not reach the bench's verdict"; tail -5 $(BUILD)/mux_bad$$fault.log; exit 1; }; \
+	  grep '^  MUX FAIL' $(BUILD)/mux_bad$$fault.log | sed "s/^  /fault $$fault: /"; \
+	done
+
+# The routed clock path with its SDF, at both corners, and the same bench failing on the
+# two faults planted in that path. The SDF rules are in tools/timed.mk.
+MUX_TIMED_SEEDS ?= 1 2 3 4 5
+MUX_TIMED_INPUTS := $(BUILD)/flow/16_final.odb $(BUILD)/mux_timed/replay_engine_ss.sdf $(BUILD)/mux_timed/replay_engine_ff.sdf
+mux-timed: $(MUX_TIMED_INPUTS)
+	MUX_BUILD=$(BUILD)/mux_timed/good tests/mux/run_timed.sh $(BUILD)/flow/final.v $(BUILD)/mux_timed $(MUX_TIMED_SEEDS)
+
+mux-timed-bad: $(MUX_TIMED_INPUTS)
+	@for fault in 1 2; do \
+	  for corner in ss ff; do \
+	    log=$(BUILD)/mux_timed/bad$$fault.$$corner.log; \
+	    if MUX_BUILD=$(BUILD)/mux_timed/bad$$fault MUX_FAULT=$$fault MUX_CORNERS=$$corner \
+	        tests/mux/run_timed.sh $(BUILD)/flow/final.v $(BUILD)/mux_timed 1 > $$log 2>&1; then \
+	      echo "the timed mux simulation passed fault $$fault at $$corner"; exit 1; fi; \
+	    grep -q '^  MUX FAIL: [0-9]' $$log \
+	      || { echo "fault $$fault at $$corner did not reach the bench's verdict"; tail -5 $$log; exit 1; }; \
+	    grep '^  MUX FAIL' $$log | sed "s/^  /fault $$fault, $$corner: /"; \
+	  done; \
+	done
+
+.PHONY: mux-timed mux-timed-bad
 
 # Sign-off's function checks on the sources: lock, design, bench, mutants and coverage
 SIGNOFF_FUNCTION ?= lock,design,bench,mutants,coverage
@@ -66,4 +92,6 @@ signoff:
 	$(MAKE) signoff-flow
 	$(MAKE) own-checks
 	$(MAKE) mux
+	$(MAKE) mux-timed
+	$(MAKE) mux-timed-bad
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/full $(SIGNOFF_ARGS)

@@ -26,7 +26,7 @@ for model in "${models[@]}"; do
   [ -f "$model" ] || fail "missing cell model $model"
 done
 mkdir -p "$build"
-rm -f "$build/netlist.v" "$build/netlist_rvt.v" "$build/lengths.txt" "$build/sim.vvp" "$build/sim.log"
+rm -f "$build/netlist.v" "$build/netlist_rvt.v" "$build/lengths.txt" "$build/sim.log"
 
 # Chain lengths as the stitch traced them
 for ((index = 0; index < chains; index++)); do
@@ -37,23 +37,18 @@ done
 
 # Netlist from the layout
 SCAN_DEF=$(realpath "$layout") SCAN_NETLIST="$build/netlist.v" \
-  openroad -threads 4 -no_init -exit "$root/tests/scan/write_netlist.tcl" > "$build/netlist.log" 2>&1 \
+  openroad -threads 2 -no_init -exit "$root/tests/scan/write_netlist.tcl" > "$build/netlist.log" 2>&1 \
   || { tail -20 "$build/netlist.log"; fail "netlist not written from $layout"; }
 grep -E '^chain [0-9]+: (skip|open)' "$build/netlist.log" || true
 
 # The kit has models for its RVT cells only, and the LVT and SLVT cells share their logic
 sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' "$build/netlist.v" > "$build/netlist_rvt.v"
 
-# Icarus runs the kit's primitive tables, which Verilator does not take. The kit's
-# specify blocks hold edge paths with ifnone that Icarus skips with a note.
-iverilog -g2012 -o "$build/sim.vvp" -s tb_scan_shift \
-  "$root/tests/scan/tb_scan_shift.sv" "$root/tests/scan/fakeram_stub.v" "$build/netlist_rvt.v" \
-  "${models[@]}" > "$build/compile.log" 2>&1 \
-  || { grep -v 'sorry: ifnone' "$build/compile.log" | tail -20; fail "the netlist does not compile"; }
-
 status=0
-vvp -n "$build/sim.vvp" "+lengths=$build/lengths.txt" > "$build/sim.log" 2>&1 || status=$?
-grep -E '^(shift|chain|SCAN)' "$build/sim.log" || true
+"$root/tools/netsim.sh" "$build/sim.log" tb_scan_shift --nospecify --timescale 1ns/1ps \
+  "$root/tests/scan/tb_scan_shift.sv" "$root/tests/scan/fakeram_stub.v" "$build/netlist_rvt.v" \
+  "${models[@]}" "+lengths=$build/lengths.txt" || status=$?
+grep -E '^(shift|chain|SCAN)' "$build/sim.log" || tail -20 "$build/sim.log" || true
 if [ $status -ne 0 ] || [ "$(grep -c '^chain .*: pass$' "$build/sim.log")" -ne $chains ] \
    || ! grep -q '^SCAN PASS' "$build/sim.log"; then
   fail "see $build/sim.log (exit $status)"

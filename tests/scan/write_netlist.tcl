@@ -17,7 +17,8 @@ proc pin_of {inst name} {
     error "[$inst getName] has no pin $name"
 }
 
-# Scan inputs fed by a net, directly or through the buffers that the repairs added
+# Scan inputs fed by a net, directly or through the buffers and inverter pairs that the
+# repairs added
 proc scan_loads {net} {
     set found {}
     set nets [list $net]
@@ -29,7 +30,7 @@ proc scan_loads {net} {
             set inst [$iterm getInst]
             if {[[$iterm getMTerm] getName] eq "SI"} {
                 lappend found $inst
-            } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            } elseif {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
                 set out [[pin_of $inst Y] getNet]
                 if {$out ne "NULL"} { lappend nets $out }
             }
