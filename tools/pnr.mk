@@ -102,45 +102,117 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/16_final.odb flow/stream_gds.py
 # Everything that sign-off reads, from a clean checkout: synthesis through the GDS
 signoff-flow: $(PNR_DIR)/final.gds
 
-# Hand-off views of the final layout. Each timing view is written in a session of its
-# own with one corner loaded, from constraints without the driving cells, which would
-# otherwise count in every arc of the view.
-HANDOFF_DIR := $(BUILD)/handoff
+# Hand-off views of the final layout, which make builds first where it is missing or its
+# stage keys have changed
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_WORK := $(HANDOFF_DIR)/work
+HANDOFF_MODES := $(PNR_MODES) $(filter-out $(PNR_MODES),shift)
 HANDOFF_CORNERS := ss ff
-HANDOFF_VIEWS := $(HANDOFF_DIR)/replay_engine.gds $(HANDOFF_DIR)/replay_engine.lef $(HANDOFF_DIR)/replay_engine.v \
-	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/replay_engine_$(corner).spef \
-	  $(foreach mode,$(PNR_MODES),$(HANDOFF_DIR)/replay_engine_$(mode)_$(corner).lib)) \
-	$(foreach sdc,$(PNR_SDC),$(HANDOFF_DIR)/sdc/$(notdir $(sdc)))
-handoff: $(HANDOFF_VIEWS)
+HANDOFF_LAYOUT := $(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.spef
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/replay_engine.,gds lef v def odb) $(HANDOFF_DIR)/replay_engine_typical.spef \
+	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/replay_engine_$(mode).sdc \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/replay_engine_$(mode)_$(corner).lib))
+handoff: $(HANDOFF_VIEWS) handoff-check
 
+$(HANDOFF_LAYOUT): $(PNR_DIR)/16_final.odb ;
+
+# Copies of the layout
 $(HANDOFF_DIR)/replay_engine.gds: $(PNR_DIR)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
-$(HANDOFF_DIR)/replay_engine.v: $(PNR_DIR)/16_final.odb
+$(HANDOFF_DIR)/replay_engine.def: $(PNR_DIR)/final.def
 	@mkdir -p $(@D)
-	cp $(PNR_DIR)/final.v $@
-$(HANDOFF_DIR)/replay_engine_%.spef: $(PNR_DIR)/16_final.odb
+	cp $< $@
+$(HANDOFF_DIR)/replay_engine.odb: $(PNR_DIR)/final.odb
 	@mkdir -p $(@D)
-	cp $(PNR_DIR)/final.spef $@
-$(HANDOFF_DIR)/sdc/%.sdc: constraints/%.sdc
+	cp $< $@
+$(HANDOFF_DIR)/replay_engine.v: $(PNR_DIR)/final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/unloaded/%.sdc: constraints/%.sdc
+# The kit has one set of extraction rules, at the nominal interconnect, so one SPEF
+# serves the timing at SS and at FF
+$(HANDOFF_DIR)/replay_engine_typical.spef: $(PNR_DIR)/final.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Sessions of the layout tool, each with its log
+HANDOFF_INPUTS := $(HANDOFF_LAYOUT) $(PNR_COMMON) flow/scenes.tcl
+define HANDOFF_SESSION
+@mkdir -p $(@D) $(HANDOFF_WORK)/logs
+@$(2) $(PNR_RUN) $(1) > $(HANDOFF_WORK)/logs/$(3).log 2>&1 || \
+  { grep -E 'FLOW-|Error' $(HANDOFF_WORK)/logs/$(3).log | tail -20; rm -f $@; exit 1; }
+@grep -E 'FLOW-' $(HANDOFF_WORK)/logs/$(3).log
+endef
+
+$(HANDOFF_DIR)/replay_engine.lef: $(HANDOFF_INPUTS) flow/views.tcl
+	$(call HANDOFF_SESSION,flow/views.tcl,FLOW_VIEW=lef FLOW_VIEW_FILE=$(abspath $@),lef)
+
+# Timing views, each in a session of its own with one corner loaded, from constraints
+# without the driving cells, which would otherwise count in every arc of the view
+$(HANDOFF_WORK)/unloaded/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(HANDOFF_DIR)/replay_engine.lef: $(PNR_DIR)/16_final.odb flow/views.tcl
-	@mkdir -p $(@D)
-	FLOW_VIEW=lef FLOW_VIEW_FILE=$(abspath $@) $(PNR_RUN) flow/views.tcl > $(PNR_DIR)/logs/view.lef.log 2>&1 \
-	  || { grep -E 'FLOW-|Error' $(PNR_DIR)/logs/view.lef.log; exit 1; }
-
 define HANDOFF_LIB
-$(HANDOFF_DIR)/replay_engine_$(1)_$(2).lib: $(PNR_DIR)/16_final.odb flow/views.tcl $(foreach sdc,$(PNR_SDC),$(HANDOFF_DIR)/unloaded/$(notdir $(sdc)))
-	FLOW_VIEW=liberty FLOW_MODE=$(1) FLOW_CORNER=$(2) FLOW_VIEW_FILE=$$(abspath $$@) FLOW_SDC_DIR=$$(abspath $(HANDOFF_DIR)/unloaded) \
-	  $(PNR_RUN) flow/views.tcl > $(PNR_DIR)/logs/view.$(1).$(2).log 2>&1 || { grep -E 'FLOW-|Error' $(PNR_DIR)/logs/view.$(1).$(2).log; exit 1; }
+$(HANDOFF_DIR)/replay_engine_$(1)_$(2).lib: $(HANDOFF_INPUTS) flow/views.tcl $(foreach sdc,$(PNR_SDC),$(HANDOFF_WORK)/unloaded/$(notdir $(sdc)))
+	$$(call HANDOFF_SESSION,flow/views.tcl,FLOW_VIEW=liberty FLOW_MODE=$(1) FLOW_CORNER=$(2) FLOW_VIEW_FILE=$$(abspath $$@) FLOW_SDC_DIR=$$(abspath $(HANDOFF_WORK)/unloaded),lib.$(1).$(2))
 endef
-$(foreach mode,$(PNR_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call HANDOFF_LIB,$(mode),$(corner)))))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call HANDOFF_LIB,$(mode),$(corner)))))
+
+# Constraints by mode, resolved on the final layout for a timer without our files
+$(HANDOFF_DIR)/sdc/replay_engine_%.sdc: $(HANDOFF_INPUTS) flow/write_sdc.tcl $(PNR_SDC)
+	$(call HANDOFF_SESSION,flow/write_sdc.tcl,FLOW_MODE=$* FLOW_VIEW_FILE=$(abspath $@),sdc.$*)
+
+# The resolved constraints must give the slack of the source ones within 0.1 ps, the worst
+# setup and hold and that of every endpoint, in every mode at both corners on the same
+# layout and SPEF. Both are read with both corners in the session, as the resolved ones
+# were written. The source constraints are also timed with one corner a session, as
+# sign-off reads them, and the table shows those figures beside.
+HANDOFF_CHECK := $(HANDOFF_WORK)/check
+HANDOFF_COMPARE = python3 scripts/compare_slack.py --corners "$(HANDOFF_CORNERS)" --tolerance 0.1
+
+# figures folder, mode, corners, constraints, figures file
+define HANDOFF_TIMING
+$(HANDOFF_CHECK)/$(1)/$(5).txt: $(4) $(HANDOFF_INPUTS) flow/time_sdc.tcl $(PNR_SDC)
+	$$(call HANDOFF_SESSION,flow/time_sdc.tcl,FLOW_MODE=$(2) FLOW_CORNERS="$(3)" FLOW_SDC=$$(abspath $(4)) FLOW_VIEW_FILE=$$(abspath $$@),time.$(subst /,.,$(1)).$(5))
+endef
+$(foreach mode,$(HANDOFF_MODES),\
+  $(eval $(call HANDOFF_TIMING,source,$(mode),$(HANDOFF_CORNERS),constraints/replay_engine_$(mode).sdc,$(mode)))\
+  $(eval $(call HANDOFF_TIMING,resolved,$(mode),$(HANDOFF_CORNERS),$(HANDOFF_DIR)/sdc/replay_engine_$(mode).sdc,$(mode)))\
+  $(foreach corner,$(HANDOFF_CORNERS),\
+    $(eval $(call HANDOFF_TIMING,alone,$(mode),$(corner),constraints/replay_engine_$(mode).sdc,$(mode).$(corner)))))
+
+handoff-check: $(foreach kind,source resolved,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECK)/$(kind)/$(mode).txt)) \
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/alone/$(mode).$(corner).txt))
+	$(HANDOFF_COMPARE) --modes "$(HANDOFF_MODES)" --source $(HANDOFF_CHECK)/source --resolved $(HANDOFF_CHECK)/resolved \
+	  --alone $(HANDOFF_CHECK)/alone | tee $(HANDOFF_CHECK)/table.txt
+
+# Two bad inputs made from the resolved func400 constraints. One drops the hold exception
+# from clk400 to hclk, which moves no worst slack, so only the endpoint slacks show it. The
+# other lowers the AXI inputs' hold delay by 1 ps.
+HANDOFF_BAD_EXCEPTION := set_false_path -hold -from [get_clocks {clk400}] -to [get_clocks {hclk}]
+$(HANDOFF_CHECK)/bad/exception.sdc: $(HANDOFF_DIR)/sdc/replay_engine_func400.sdc tools/pnr.mk
+	@mkdir -p $(@D)
+	grep -v -F '$(HANDOFF_BAD_EXCEPTION)' $< > $@
+	@test "$$(diff $< $@ | grep -c '^<')" = 1 || { echo "expected one line dropped from $<"; exit 1; }
+$(HANDOFF_CHECK)/bad/delay.sdc: $(HANDOFF_DIR)/sdc/replay_engine_func400.sdc tools/pnr.mk
+	@mkdir -p $(@D)
+	sed '/^set_input_delay .* -min 0 \[get_ports {axi_/s/ -min 0 / -min -1 /' $< > $@
+	@test "$$(diff $< $@ | grep -c '^>')" = 1 || { echo "expected one AXI input delay changed in $@"; exit 1; }
+$(foreach bad,exception delay,$(eval $(call HANDOFF_TIMING,bad/$(bad),func400,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/bad/$(bad).sdc,func400)))
+
+handoff-check-bad: $(HANDOFF_CHECK)/source/func400.txt $(foreach bad,exception delay,$(HANDOFF_CHECK)/bad/$(bad)/func400.txt)
+	@for bad in exception delay; do \
+	  if $(HANDOFF_COMPARE) --modes func400 --source $(HANDOFF_CHECK)/source --resolved $(HANDOFF_CHECK)/bad/$$bad \
+	      > $(HANDOFF_CHECK)/bad/$$bad.txt 2>&1; then \
+	    cat $(HANDOFF_CHECK)/bad/$$bad.txt; echo "the check passed bad input $$bad"; exit 1; fi; \
+	  head -16 $(HANDOFF_CHECK)/bad/$$bad.txt; \
+	  grep -q '^FAIL func400' $(HANDOFF_CHECK)/bad/$$bad.txt && ! grep -q '^MISSING\|^UNREAD' $(HANDOFF_CHECK)/bad/$$bad.txt \
+	    || { echo "the check failed bad input $$bad for another reason"; exit 1; }; \
+	  echo "the check fails bad input $$bad"; done
+
+.PHONY: handoff-check handoff-check-bad
 
 # Floorplan and scan check on the placed layout, and the same check seen to fail on a
 # layout with known misses
