@@ -29,6 +29,8 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # On-chip variation
+# Every cell and net is derated by 5% each way, for variation along a path that the
+# corner libraries do not model.
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 

@@ -4,11 +4,11 @@
 source [file join [file dirname [info script]] replay_engine_common.sdc]
 
 # Replay clock
-# Hold the idle output's clock gate low, so that only replay_source reaches the replay flops
-# and macros. The constant goes on the gate's output, which is low whenever its enable is,
-# because synthesis does not carry a constant through the gate's latch. Both enables stay
-# with their flops, whose gating checks are timed. A constant 1 on the selected enable
-# would stop the timer passing the clock through the gate cell at all.
+# Hold the idle output's clock gate low, so that only the selected PLL output reaches the
+# replay flops and macros. The constant goes on the gate's output, which is low whenever
+# its enable is, because synthesis does not carry a constant through the gate's latch.
+# Both enables stay with their flops, whose gating checks are timed. A constant 1 on the
+# selected enable would stop the timer passing the clock through the gate cell at all.
 set_case_analysis 0 [get_pins *${idle_gate}.u_icg/GCLK]
 
 # test_mode and scan_en are strapped low in functional use, so both test muxes pass the

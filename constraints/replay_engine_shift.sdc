@@ -12,6 +12,7 @@ set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# In shift the test mux passes scan_clk to replay_clk, which the bridge and the MAC take
 create_generated_clock -name replay_clk -source [get_ports scan_clk] -divide_by 1 [get_ports replay_clk]
 
 # Rate request into the rate mux
