@@ -30,7 +30,7 @@ filled from the named run and names the commit it was measured at.
      - The latency table counted the address register and the macro read as one step.
      - medium
      - Table recounted: first byte at the port in cycle 13, one cycle spare.
-     - Bench run latency (FIGURE latency_cycles, locked limit 14)
+     - Bench run latency (FIGURE latency_cycles, limit 14 cycles)
      - pass: 13 cycles at 32 and 64 slots (87b9665)
    * - R3
      - A reset of the hclk domain alone switched the rate of a running port.

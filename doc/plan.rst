@@ -148,8 +148,8 @@ beats, release, 12.8 cycles of consumption and the credit return), and about 641
 32 slots, so both sizes hold line rate with little to spare. The banks give two accesses a
 cycle against 1.25 needed on average (one write and 0.625 reads of 64 bytes).
 
-The locked throughput goal asks for 1000 words per 1000 cycles in the workload run, so
-there must be no bubble at all in steady state with 64-byte packets.
+The specification's throughput goal asks for 1000 words per 1000 cycles in the workload
+run, so there must be no bubble at all in steady state with 64-byte packets.
 
 Unit interfaces
 ---------------
