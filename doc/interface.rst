@@ -456,12 +456,13 @@ has read the slot's last block out of the ring.
 Read data may return in any order across IDs and may interleave beats of different IDs.
 Beats of one ID return in the order of the reads, as AXI4 requires. A beat whose ID has
 no outstanding read is taken and dropped. In the stopping state every outstanding read is
-still taken to its last beat, and its data is dropped. axi_rready is low
-only while a bank's write queue is full. While the walker reads at its full rate it
-reads the two banks alternately, so each bank can take a write at least every other
-cycle. Beats that alternate banks, as the beats of one ID do, are then never held back,
-but a run of interleaved beats that all fall in one bank is throttled to that rate. A block whose eight beats include one with an error
-response is marked bad.
+still taken to its last beat, and its data is dropped. axi_rready falls in the cycle
+after either ring bank has fewer than two of its four write places free (the write
+register and three queue entries, counting the beat just taken). While the walker reads
+at its full rate it reads the two banks alternately, so each bank can take a write at
+least every other cycle. Beats that alternate banks, as the beats of one ID do, are then
+never held back, but a run of interleaved beats that all fall in one bank is throttled to
+that rate. A block whose eight beats include one with an error response is marked bad.
 
 The MAC client side
 -------------------
@@ -653,8 +654,8 @@ Where requests meet
    * - Requests
      - Outcome
    * - Walker read and ingest write in one ring bank in the same cycle
-     - The read is served. The write waits in the bank's write queue. axi_rready falls only
-       when a queue is full.
+     - The read is served. The write waits in the bank's write queue. axi_rready falls
+       once fewer than two of the bank's four write places are free.
    * - Extent push and issuer read of the extent queue in the same cycle
      - The issuer's read is served and the push is written in the next free cycle.
    * - Credit return and block completion on one slot in the same cycle

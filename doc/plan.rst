@@ -256,21 +256,32 @@ Slot protocol
 -------------
 
 The slot protocol was model-checked in Murphi before the issuer, ingest and slot tracker
-were written (model/murphi, run by ``make model`` outside CI). The models settled these
-rules, which the RTL follows.
+were written (model/murphi, run by ``make model`` outside CI). The release pipeline
+model follows the RTL register for register, and a third model runs the bank write
+queues at their full depth with beats for either bank in any cycle. The models settled
+these rules, which the RTL follows.
 
 * A block completes when its ID's beat count, kept over the whole slot, passes the
   block's last beat. RLAST is not used. A two-block slot completes block by block and
   holds its credit until both blocks have been read.
 * The two bank write queues drain independently, so beat 7 of a block can reach its
   macro before beat 6. Each bank therefore reports its own half of a block, and the
-  release loop tests both halves.
-* A completion is registered when its beat wins the write register. A write held back by
-  a walker read holds its completion with it.
-* blk_read is given with the read request of a block's last beat, and the credit returns
-  in the next cycle. The read reaches the macro two edges later, and a new write to the
-  slot needs at least five, so the slot is free in time. A credit returned at release
-  would let the issuer overwrite a slot that a stalled walker has not read.
+  release loop tests both halves. The queue model checks this at the full depth of four
+  places a bank. There a release on bank 1's half alone also passes, because a bank
+  never holds more than three writes and the walker cannot read beat 6 until ten edges
+  after beat 7's completion is registered, so the second half bit is margin.
+* A completion is registered when the bank's last write of the block wins the bank. A
+  write held back by a walker read waits in the write register and holds its completion
+  with it.
+* axi_rready is registered and falls in the cycle after a bank has fewer than two of its
+  four places free, counting the R register's beat and the write register while a read
+  holds it. With the walker reading the banks alternately, no more than two writes ever
+  wait, so one of the three waiting entries of each bank is never needed. Two free places
+  would be needed only by a walker that could read one bank twice in a row.
+* blk_read is registered from the arrival of a block's last beat in the walker, four
+  cycles after its read request, and the credit returns in the next cycle. The read has
+  long passed the macro by then, so the slot is free in time. A credit returned at
+  release would let the issuer overwrite a slot that a stalled walker has not read.
 * A beat on an ID with no outstanding read is dropped. Ingest keeps an issued bit per
   block for this.
 * While stopping, the issuer makes no new read and the walker stops, but ingest, the ring
@@ -444,8 +455,8 @@ Memories
 Together they cover 11,938 um2. Each ring bank is four macros side by side, 512 bits wide
 and 256 rows deep, and the two banks give 32 KB. The macros are single-ported, so each
 bank takes one access a cycle. A walker read wins over an ingest write in its bank, and
-each bank has a short write queue, so ingest holds axi_rready low only when that queue is
-full. The read data of lane l from both banks goes through a bank multiplexer beside the
+each bank has a write register and a three-entry write queue, and ingest lowers
+axi_rready while fewer than two of those four places are free. The read data of lane l from both banks goes through a bank multiplexer beside the
 pair and into a lane read register, so the 218 ps access, the bank select and the wire fit
 in one 800 ps cycle. The views are typical only, so sign-off derates them by 10% and every
 figure that rests on them is an estimate.

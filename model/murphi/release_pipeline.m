@@ -7,11 +7,12 @@ const
   SLOTS: 3;
   BLOCKS_PER_SLOT: 1;
   BEATS_PER_BLOCK: 2;
-  QUEUE_DEPTH: 2;
+  QUEUE_DEPTH: 4;
 
   RING_BLOCKS: SLOTS * BLOCKS_PER_SLOT;
   SLOT_BEATS: BLOCKS_PER_SLOT * BEATS_PER_BLOCK;
   RING_BEATS: RING_BLOCKS * BEATS_PER_BLOCK;
+  WAIT_ENTRIES: QUEUE_DEPTH - 1;
   STALE: 2;
 
 type
@@ -23,7 +24,7 @@ type
   bank_t: 0..1;
   lap_t: 0..1;
   tag_t: 0..STALE;
-  queue_index_t: 0..QUEUE_DEPTH-1;
+  wait_index_t: 0..WAIT_ENTRIES-1;
 
   beat_entry: record
     valid: boolean;
@@ -35,12 +36,14 @@ var
   -- issuer
   credits: 0..SLOTS;
   issue_slot: slot_t;
-  issue_reads: 0..BLOCKS_PER_SLOT;
+  second_block: 0..BLOCKS_PER_SLOT-1;
   issue_lap: lap_t;
   ar_valid: boolean;
   ar_slot: slot_t;
+  ar_block: block_t;
   ar_lap: lap_t;
-  credit_return: boolean;
+  issue_valid: boolean;
+  issue_block: block_t;
 
   -- AXI slave
   axi_pending: array [slot_t] of 0..SLOT_BEATS;
@@ -48,29 +51,39 @@ var
 
   -- ingest
   rready: boolean;
-  r_reg: beat_entry;
+  r_valid: boolean;
+  r_id: slot_t;
+  r_lap: lap_t;
   beat_count: array [slot_t] of slot_beat_t;
-  queue: array [bank_t] of array [queue_index_t] of beat_entry;
-  queue_length: array [bank_t] of 0..QUEUE_DEPTH;
-  write_reg: array [bank_t] of beat_entry;
+  issued: array [block_t] of boolean;
   completion_valid: array [bank_t] of boolean;
   completion_block: array [bank_t] of block_t;
 
+  -- ring, per bank: write register, waiting entries and the macro port
+  write_reg: array [bank_t] of beat_entry;
+  write_issue: array [bank_t] of boolean;
+  waiting: array [bank_t] of array [wait_index_t] of beat_entry;
+  wait_count: array [bank_t] of 0..WAIT_ENTRIES;
+  read_addr: array [bank_t] of beat_entry;
   ring: array [ring_beat_t] of tag_t;
 
   -- slot tracker, two halves of the complete bitmap
   complete: array [block_t] of array [bank_t] of boolean;
   release_ptr: block_t;
   rel_valid: boolean;
+  credit_return: boolean;
 
-  -- walker
+  -- walker, with the slot-end reads on their way back from the macros
   released: block_count_t;
   walk_beat: ring_beat_t;
   walk_lap: lap_t;
-  read_addr: array [bank_t] of beat_entry;
+  read_data: boolean;
+  read_lane: boolean;
+  blk_read: boolean;
 
   -- ghosts
   held: array [slot_t] of boolean;
+  credit_slot: slot_t;
   owned: array [block_t] of boolean;
   complete_lap: array [block_t] of lap_t;
   release_lap: lap_t;
@@ -92,6 +105,11 @@ begin
   return g % BEATS_PER_BLOCK >= BEATS_PER_BLOCK - 2;
 end;
 
+function ends_slot(g: ring_beat_t): boolean;
+begin
+  return g % SLOT_BEATS = SLOT_BEATS - 1;
+end;
+
 procedure clear_entry(var e: beat_entry);
 begin
   e.valid := false;
@@ -102,14 +120,18 @@ end;
 startstate "reset"
   credits := SLOTS;
   issue_slot := 0;
-  issue_reads := 0;
+  second_block := 0;
   issue_lap := 0;
   ar_valid := false;
   undefine ar_slot;
+  undefine ar_block;
   undefine ar_lap;
-  credit_return := false;
-  rready := true;
-  clear_entry(r_reg);
+  issue_valid := false;
+  undefine issue_block;
+  rready := false;
+  r_valid := false;
+  undefine r_id;
+  undefine r_lap;
   for s: slot_t do
     axi_pending[s] := 0;
     undefine axi_lap[s];
@@ -117,19 +139,21 @@ startstate "reset"
     held[s] := false;
   end;
   for k: bank_t do
-    for i: queue_index_t do
-      clear_entry(queue[k][i]);
-    end;
-    queue_length[k] := 0;
     clear_entry(write_reg[k]);
+    write_issue[k] := false;
+    for i: wait_index_t do
+      clear_entry(waiting[k][i]);
+    end;
+    wait_count[k] := 0;
+    clear_entry(read_addr[k]);
     completion_valid[k] := false;
     undefine completion_block[k];
-    clear_entry(read_addr[k]);
   end;
   for g: ring_beat_t do
     ring[g] := STALE;
   end;
   for b: block_t do
+    issued[b] := false;
     for k: bank_t do
       complete[b][k] := false;
     end;
@@ -139,23 +163,34 @@ startstate "reset"
   release_ptr := 0;
   release_lap := 0;
   rel_valid := false;
+  credit_return := false;
+  credit_slot := 0;
   released := 0;
   walk_beat := 0;
   walk_lap := 0;
+  read_data := false;
+  read_lane := false;
+  blk_read := false;
 end;
 
-ruleset r_id: 0..SLOTS; arready: boolean; walker_wants: boolean do
+ruleset port_id: 0..SLOTS; arready: boolean; walker_wants: boolean do
   rule "cycle"
-    r_id = SLOTS | (rready & axi_pending[r_id] > 0)
+    port_id = SLOTS | (rready & axi_pending[port_id] > 0)
   ==>
   var read_valid: boolean;
       read_bank: bank_t;
       block_read: boolean;
-      issue: boolean;
-      credit_taken: boolean;
+      slot_end_read: boolean;
       next_rel_valid: boolean;
-      incoming: beat_entry;
+      push: beat_entry;
+      count_now: slot_beat_t;
+      is_held: boolean;
       source: beat_entry;
+      room: array [bank_t] of boolean;
+      occupied: 0..QUEUE_DEPTH + 1;
+      request: boolean;
+      credit_taken: boolean;
+      ar_accepted: boolean;
       g: ring_beat_t;
       b: block_t;
   begin
@@ -164,21 +199,32 @@ ruleset r_id: 0..SLOTS; arready: boolean; walker_wants: boolean do
     read_bank := bank_of(walk_beat);
     block_read := read_valid & walk_beat % BEATS_PER_BLOCK = BEATS_PER_BLOCK - 1;
 
-    -- macro access, the read wins
+    -- macro access from the port registers
+    slot_end_read := false;
     for k: bank_t do
       if read_addr[k].valid then
-        assert !write_reg[k].valid "read and write in one bank";
+        assert !write_issue[k] "read and write in one bank";
         g := read_addr[k].beat;
         assert ring[g] = read_addr[k].lap "walker read data of another lap";
         if g % BEATS_PER_BLOCK = BEATS_PER_BLOCK - 1 then
           owned[block_of(g)] := false;
         end;
-      elsif write_reg[k].valid then
+        if ends_slot(g) then
+          slot_end_read := true;
+        end;
+      elsif write_issue[k] then
         g := write_reg[k].beat;
         assert !owned[block_of(g)] "slot written while the walker may read it";
         ring[g] := write_reg[k].lap;
       end;
     end;
+
+    -- slot-end read data back to blk_read and the credit
+    credit_taken := credit_return;
+    credit_return := blk_read;
+    blk_read := read_lane;
+    read_lane := read_data;
+    read_data := slot_end_read;
 
     -- release loop, then the bitmap set from the completion registers
     next_rel_valid := false;
@@ -217,9 +263,82 @@ ruleset r_id: 0..SLOTS; arready: boolean; walker_wants: boolean do
     if block_read then
       released := released - 1;
     end;
+    rel_valid := next_rel_valid;
+
+    -- R register, beat counted per ID over the whole slot. Ingest drops a beat whose
+    -- block has no read issued, and every beat here has one, so a drop is an error.
+    clear_entry(push);
+    if r_valid then
+      count_now := beat_count[r_id];
+      g := r_id * SLOT_BEATS + count_now;
+      assert issued[block_of(g)] "beat of an issued read dropped";
+      push.valid := true;
+      push.beat := g;
+      push.lap := r_lap;
+      beat_count[r_id] := (count_now + 1) % SLOT_BEATS;
+      if g % BEATS_PER_BLOCK = BEATS_PER_BLOCK - 1 then
+        issued[block_of(g)] := false;
+      end;
+    end;
+
+    -- Room after the R register's beat: two of the bank's four places must be free,
+    -- counting the write register while a read holds it
     for k: bank_t do
+      occupied := wait_count[k];
+      if write_reg[k].valid & !write_issue[k] then
+        occupied := occupied + 1;
+      end;
+      if push.valid & bank_of(push.beat) = k then
+        occupied := occupied + 1;
+      end;
+      room[k] := occupied <= QUEUE_DEPTH - 2;
+    end;
+
+    -- banks: the held write first, then the oldest waiting entry, then the R register's
+    -- beat, which waits only when the bank is busy or a write is ahead of it
+    for k: bank_t do
+      is_held := write_reg[k].valid & !write_issue[k];
+      if is_held then
+        source := write_reg[k];
+      elsif wait_count[k] > 0 then
+        source := waiting[k][0];
+      elsif push.valid & bank_of(push.beat) = k then
+        source := push;
+      else
+        clear_entry(source);
+      end;
+
+      if !is_held & wait_count[k] > 0 then
+        for i: wait_index_t do
+          if i < WAIT_ENTRIES - 1 then
+            waiting[k][i] := waiting[k][i + 1];
+          end;
+        end;
+        clear_entry(waiting[k][WAIT_ENTRIES - 1]);
+        wait_count[k] := wait_count[k] - 1;
+        if push.valid & bank_of(push.beat) = k then
+          waiting[k][wait_count[k]] := push;
+          wait_count[k] := wait_count[k] + 1;
+        end;
+      elsif is_held & push.valid & bank_of(push.beat) = k then
+        assert wait_count[k] < WAIT_ENTRIES "bank write queue overflow";
+        waiting[k][wait_count[k]] := push;
+        wait_count[k] := wait_count[k] + 1;
+      end;
+
+      write_reg[k] := source;
+      write_issue[k] := source.valid & !(read_valid & read_bank = k);
+      completion_valid[k] := write_issue[k] & ends_half(source.beat);
+      if completion_valid[k] then
+        completion_block[k] := block_of(source.beat);
+      else
+        undefine completion_block[k];
+      end;
+
       clear_entry(read_addr[k]);
     end;
+
+    -- read port register
     if read_valid then
       read_addr[read_bank].valid := true;
       read_addr[read_bank].beat := walk_beat;
@@ -231,101 +350,58 @@ ruleset r_id: 0..SLOTS; arready: boolean; walker_wants: boolean do
         walk_beat := walk_beat + 1;
       end;
     end;
-    rel_valid := next_rel_valid;
 
-    -- bank write queues, the R register joining behind the queue
-    incoming := r_reg;
-    for k: bank_t do
-      clear_entry(source);
-      if read_valid & read_bank = k then
-        -- the walker has the bank
-      elsif queue_length[k] > 0 then
-        source := queue[k][0];
-      elsif incoming.valid & bank_of(incoming.beat) = k then
-        source := incoming;
-        clear_entry(incoming);
+    -- R input register and axi_rready, both registered
+    if port_id < SLOTS then
+      if issue_valid & issue_block / BLOCKS_PER_SLOT = port_id then
+        cover "first beat in the cycle after its AR handshake"
+          axi_pending[port_id] = BEATS_PER_BLOCK;
       end;
-
-      completion_valid[k] := false;
-      undefine completion_block[k];
-      if source.valid then
-        write_reg[k] := source;
-        if ends_half(source.beat) then
-          completion_valid[k] := true;
-          completion_block[k] := block_of(source.beat);
-        end;
-        if queue_length[k] > 0 then
-          for i: queue_index_t do
-            if i < QUEUE_DEPTH - 1 then
-              queue[k][i] := queue[k][i + 1];
-            end;
-          end;
-          clear_entry(queue[k][QUEUE_DEPTH - 1]);
-          queue_length[k] := queue_length[k] - 1;
-        end;
-      else
-        clear_entry(write_reg[k]);
-      end;
-
-      if incoming.valid & bank_of(incoming.beat) = k then
-        assert queue_length[k] < QUEUE_DEPTH "bank write queue overflow";
-        queue[k][queue_length[k]] := incoming;
-        queue_length[k] := queue_length[k] + 1;
-      end;
-    end;
-
-    -- R input register, beat counted per ID over the whole slot
-    if r_id < SLOTS then
-      r_reg.valid := true;
-      r_reg.beat := r_id * SLOT_BEATS + beat_count[r_id];
-      r_reg.lap := axi_lap[r_id];
-      beat_count[r_id] := (beat_count[r_id] + 1) % SLOT_BEATS;
-      axi_pending[r_id] := axi_pending[r_id] - 1;
-      if axi_pending[r_id] = 0 then
-        undefine axi_lap[r_id];
+      r_valid := true;
+      r_id := port_id;
+      r_lap := axi_lap[port_id];
+      axi_pending[port_id] := axi_pending[port_id] - 1;
+      if axi_pending[port_id] = 0 then
+        undefine axi_lap[port_id];
       end;
     else
-      clear_entry(r_reg);
+      r_valid := false;
+      undefine r_id;
+      undefine r_lap;
     end;
+    rready := room[0] & room[1];
 
-    -- rready is registered and still needs only one free entry, because the walker
-    -- alternates banks and so leaves each bank a write in every two cycles
-    rready := queue_length[0] < QUEUE_DEPTH & queue_length[1] < QUEUE_DEPTH;
-
-    -- credits and the AR register
-    credit_taken := credit_return;
-    credit_return := false;
-    if block_read then
-      b := block_of(read_addr[read_bank].beat);
-      if b % BLOCKS_PER_SLOT = BLOCKS_PER_SLOT - 1 then
-        credit_return := true;
-        held[b / BLOCKS_PER_SLOT] := false;
-      end;
+    -- issue report, registered from the AR handshake
+    if issue_valid then
+      issued[issue_block] := true;
     end;
-
-    if ar_valid & arready then
+    ar_accepted := ar_valid & arready;
+    issue_valid := ar_accepted;
+    if ar_accepted then
+      issue_block := ar_block;
       assert axi_pending[ar_slot] + BEATS_PER_BLOCK <= SLOT_BEATS "more reads on one ID than the slot holds";
       if axi_pending[ar_slot] = 0 then
         axi_lap[ar_slot] := ar_lap;
       end;
       axi_pending[ar_slot] := axi_pending[ar_slot] + BEATS_PER_BLOCK;
-      ar_valid := false;
-      undefine ar_slot;
-      undefine ar_lap;
+    else
+      undefine issue_block;
     end;
 
-    issue := !ar_valid & (issue_reads > 0 | credits > 0);
-    if issue then
-      if issue_reads = 0 then
+    -- AR register and credits
+    request := !ar_valid & (second_block > 0 | credits > 0);
+    if request then
+      if second_block = 0 then
         assert !held[issue_slot] "slot reissued before its credit returned";
         held[issue_slot] := true;
         credits := credits - 1;
       end;
       ar_valid := true;
       ar_slot := issue_slot;
+      ar_block := issue_slot * BLOCKS_PER_SLOT + second_block;
       ar_lap := issue_lap;
-      if issue_reads = BLOCKS_PER_SLOT - 1 then
-        issue_reads := 0;
+      if second_block = BLOCKS_PER_SLOT - 1 then
+        second_block := 0;
         if issue_slot = SLOTS - 1 then
           issue_slot := 0;
           issue_lap := 1 - issue_lap;
@@ -333,10 +409,17 @@ ruleset r_id: 0..SLOTS; arready: boolean; walker_wants: boolean do
           issue_slot := issue_slot + 1;
         end;
       else
-        issue_reads := issue_reads + 1;
+        second_block := second_block + 1;
       end;
+    elsif ar_accepted then
+      ar_valid := false;
+      undefine ar_slot;
+      undefine ar_block;
+      undefine ar_lap;
     end;
     if credit_taken then
+      held[credit_slot] := false;
+      credit_slot := (credit_slot + 1) % SLOTS;
       credits := credits + 1;
     end;
   end;
@@ -345,11 +428,12 @@ end;
 liveness "block 0 is released again"
   rel_valid & release_ptr = 1;
 
-cover "write queue full"
-  queue_length[0] = QUEUE_DEPTH;
+cover "walker read holds the write register"
+  exists k: bank_t do read_addr[k].valid & write_reg[k].valid & !write_issue[k] end;
 
-cover "walker read holds a queued write"
-  read_addr[0].valid & queue_length[0] > 0;
+cover "completions of two IDs in one cycle"
+  completion_valid[0] & completion_valid[1]
+  & completion_block[0] / BLOCKS_PER_SLOT != completion_block[1] / BLOCKS_PER_SLOT;
 
 cover "block complete ahead of the release pointer"
   exists b: block_t do b != release_ptr & complete[b][0] & complete[b][1] end;
