@@ -234,10 +234,10 @@ $(PNR_DIR)/layout.png: $(PNR_DIR)/8_resize.odb scripts/layout_image.tcl
 	LAYOUT_DEF=$(PNR_DIR)/8_resize.def LAYOUT_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -threads $(PNR_THREADS) -no_init -exit scripts/layout_image.tcl > $(PNR_DIR)/logs/layout_image.log 2>&1
 
-# Picture of the routed layout, for the README
+# Picture of the routed layout, small enough for the README
 final-image: $(PNR_DIR)/final.png
 $(PNR_DIR)/final.png: $(PNR_DIR)/16_final.odb scripts/layout_image.tcl
-	LAYOUT_DEF=$(PNR_DIR)/final.def LAYOUT_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	LAYOUT_DEF=$(PNR_DIR)/final.def LAYOUT_PNG=$@ LAYOUT_WIDTH=600 QT_QPA_PLATFORM=offscreen \
 	  openroad -threads $(PNR_THREADS) -no_init -exit scripts/layout_image.tcl > $(PNR_DIR)/logs/final_image.log 2>&1
 
 # What CI runs: the flow through global placement, the stitch and the legal placement,
