@@ -1,59 +1,144 @@
 Integration notes
 =================
 
-These notes are for the team that places the replay engine in the replay ASIC, one
-engine per 400GbE port. The ports and registers are in doc/interface.rst.
+The replay engine is one flat hard macro, ``replay_engine``, 241.27 x 185.76 um, placed
+once for each 400GbE port of the replay ASIC. It takes its data over an AXI4 read port on
+its west edge and sends packets on a 320-bit MAC client bus on its east edge, and software
+reaches it over an AHB-Lite slave on its north edge. This note gives the chip team what it
+needs to place it, connect it and time it. The ports and registers themselves are in the
+Replay engine interface.
 
-Clocks and resets
------------------
+Pins
+----
 
-Connect clk400 and clk200 to the port PLL's two outputs, hclk to the AHB fabric clock and
-scan_clk to the tester's shift clock. The engine selects the replay clock itself, so the
-AXI bridge and the MAC client interface must run on the engine's replay_clk output. It
-carries the replay clock as the engine's port registers see it, at either rate, and the
-port budgets below count from that edge. Its rising edge leaves within 30 ps of the mean
-clock arrival at the AXI and MAC port registers, at SS and FF in both rates. On layout E
-(commit e844e59, third whole sign-off) it leaves 1.2 ps before that mean at SS and 4.4 ps
-before it at FF, in both rates, by the own clock check. A bridge or MAC on its own copy of
-clk400 would count a beat twice at 200G.
-
-rst_n resets the replay domain and the rate mux. Share it with the AXI bridge and the MAC
-client interface, and hold it low for at least 40 ns. ahb_hreset_n is the fabric's reset,
-released synchronously to hclk. Either reset can be used alone: an hclk reset leaves a
-running replay and its rate unchanged.
-
-Hold test_mode and scan_en low in functional use.
-
-Ports
------
+Every signal pin sits on the die edge on M4 to M7, 4.32 um or more from a corner. The
+west and east pins start above the ring macros' keep-out.
 
 .. list-table::
    :header-rows: 1
 
-   * - Interface
-     - Edge
-     - Budget outside the block
-   * - AXI4 read master
-     - west
-     - inputs arrive by 55% of the replay period, outputs are taken from 50%
-   * - MAC client transmit
-     - east
-     - mac_tx_ready arrives by 50%, outputs are taken from 45%
-   * - AHB-Lite slave, irq
-     - north
-     - 2.0 ns in and out of the 5 ns hclk period
-   * - Clocks, resets, test, scan
-     - north
-     - scan ports 3.0 ns in shift. In functional use scan_in[4] and scan_out[4] (the hclk
-       chain) take half the hclk period and the other pairs half the replay period.
+   * - Edge
+     - Pins
+     - Count
+   * - West
+     - axi_* (AXI4 read master)
+     - 584
+   * - East
+     - mac_* (MAC client transmit)
+     - 340
+   * - North, centre (24 um span)
+     - clk400, clk200, hclk, scan_clk, replay_clk, rst_n, test_mode, scan_en
+     - 8
+   * - North, centre (64 um span)
+     - ahb_* and irq
+     - 88
+   * - North, spread over the core
+     - scan_in[15:0] and scan_out[15:0], each pair 0.96 um apart above its chain
+     - 32
+
+The supply pins are the vertical M9 straps described under Power grid.
+
+Clocks
+------
+
+Connect clk400 and clk200 to the port PLL's 1.25 GHz and 625 MHz outputs, hclk to the
+200 MHz AHB fabric clock and scan_clk to the tester's shift clock. The PLL outputs need no
+phase relation, because the rate mux synchronizes each side's request and enable.
+
+The engine selects the replay clock itself. The AXI bridge and the MAC client interface
+must clock their port registers from the engine's replay_clk output, never from their own
+copy of clk400, or a beat is counted twice at 200G. replay_clk carries the replay clock
+as the engine's own port registers see it: its rising edge leaves within 30 ps of the mean
+clock arrival at the engine's AXI and MAC port registers, at SS and FF and at both rates.
+On layout E (commit e844e59, third whole sign-off) it leaves 1.2 ps before that mean at
+SS and 4.4 ps before it at FF, by the own clock check. The bridge's and the MAC's own
+clock tree below replay_clk counts against the port budgets below, so a bridge whose
+registers see replay_clk 80 ps late has 80 ps less of each AXI budget. Treat replay_clk
+as a generated clock of the selected PLL output (divide by 1), as the block's constraints
+do.
+
+Port budgets
+------------
+
+Budgets are the share of the clock period that the chip may use outside the block. They
+count from the mean clock arrival at the block's port registers, which the block's
+constraints name as the register clock pin nearest that mean. An input must arrive by the
+budget, and an output is taken from it. Hold is timed against 0 on every port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - func400 (replay period 800 ps)
+     - func200 (replay period 1600 ps)
+     - shift (scan_clk 10 ns)
+   * - AXI inputs
+     - 440 ps (55%)
+     - 880 ps (55%)
+     - 3.0 ns
+   * - AXI outputs
+     - 400 ps (50%)
+     - 800 ps (50%)
+     - 3.0 ns
+   * - MAC input (mac_tx_ready)
+     - 400 ps (50%)
+     - 800 ps (50%)
+     - 3.0 ns
+   * - MAC outputs
+     - 360 ps (45%)
+     - 720 ps (45%)
+     - 3.0 ns
+   * - AHB inputs and outputs, irq
+     - 2.0 ns of the 5 ns hclk period
+     - 2.0 ns
+     - 3.0 ns
+   * - scan_in and scan_out, pair 4 (hclk chain)
+     - 2.5 ns (half the hclk period)
+     - 2.5 ns
+     - 3.0 ns
+   * - scan_in and scan_out, other pairs
+     - 400 ps
+     - 800 ps
+     - 3.0 ns
 
 Every input is timed as driven by a BUFx4_ASAP7_75t_R and every output with a 5 fF load.
-Tie the bridge's ARSIZE to 6 (64-byte beats) and ARBURST to INCR, which are not ports.
-Every read is one 512-byte block, aligned, with ARLEN 7, so no read crosses a 4 KB
+rst_n has no input delay, because it is asserted at any time, and its arrival at every
+clear pin is bounded by one clk400 period. test_mode and scan_en are held constant in each
+mode. Tie the bridge's ARSIZE to 6 (64-byte beats) and ARBURST to INCR, which are not
+ports. Every read is one aligned 512-byte block with ARLEN 7, so no read crosses a 4 KB
 boundary.
 
-Software
---------
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it clears
+   * - rst_n
+     - 40 ns low
+     - The replay domain, the rate mux and the replay domain's settings. The rate
+       returns to 400G, the ring and the extent queue are emptied, and no AXI or MAC
+       transfer is accepted until the replay domain leaves reset.
+   * - ahb_hreset_n
+     - 1 hclk cycle, released synchronously to hclk
+     - The hclk domain: the registers return to their reset values. A running replay,
+       its rate and its settings are unchanged.
+
+Share rst_n with the AXI bridge and the MAC client interface, so that no transfer spans a
+replay reset. The 40 ns covers the last clk200 pulse, the mux handshake and three hclk
+cycles. replay_clk may give one more rising edge within 0.6 ns of the fall of rst_n, and
+then stays low until the replay domain leaves reset, within 40 ns after rst_n rises. Either
+reset can be used alone. What each crossing does while one side is in reset is in the
+Replay engine interface (Resets).
+
+Hold test_mode and scan_en low in functional use. In shift both are high, scan_clk clocks
+every scanned flop, and the sixteen chains run from scan_in[n] to scan_out[n].
+
+Starting a replay and changing the rate
+---------------------------------------
 
 A replay is started as follows:
 
@@ -66,13 +151,249 @@ A replay is started as follows:
 5. Take the DONE or ERROR interrupt, read ERR_CAUSE and the counters, and clear
    IRQ_STATUS.
 
-Further extents can be pushed while the replay runs, as long as EXT_FREE allows. A rate
-change is taken only while the engine is idle. Clear ENABLE with APPLY to abort a replay.
+Further extents can be pushed while the replay runs, as long as EXT_FREE allows. Clear
+ENABLE with APPLY to abort a replay.
 
-Power and layout
-----------------
+The rate changes only while the engine is idle:
 
-The supply pins are the vertical M9 straps. Signals use M1 to M7. The design's own IR
-drop figures assume 8 mW in each ring macro and 3 mW in the extent queue, with the
-supply fed at the M9 straps. The macro views are typical only, so timing figures that
-rest on them are estimates.
+1. Wait for STATUS.STATE to read idle (abort a running replay first).
+2. Write CTRL with the new RATE and APPLY set, with ENABLE set to start a replay at once
+   or clear to change the rate alone.
+3. Wait for STATUS.APPLY_BUSY to fall, then check that STATUS.RATE_REFUSED is clear and
+   STATUS.ACTIVE_RATE shows the new rate.
+
+During the switch replay_clk stops low for at most four cycles of the old clock and four
+of the new one, with no pulse shorter than 400 ps. An APPLY that asks for a new rate while
+the engine is running or stopping keeps the old rate, takes the other settings and sets
+RATE_REFUSED.
+
+Power
+-----
+
+On the sign-off workload (the bench's workload run at 1.25 GHz, mode func400, TT corner)
+the block draws 153.5 mW. The macros account for 98.5 mW of it: the specification's
+stated 8 mW for each of the eight ring macros and 3 mW for the extent queue (67 mW),
+which sign-off adds to the 31.5 mW that the macros' own typical views give. The cells
+draw 55.0 mW (clock 10.6, sequential 28.9, combinational 15.5 mW). These are the third
+whole sign-off's figures (commit e844e59). The macro figures are estimates, because the
+macro views are typical only.
+
+Power grid
+----------
+
+The supply pins are eleven VDD and eleven VSS straps on M9, vertical, 1.6 um wide and
+181.5 um long, on a 21.6 um pitch. The VDD straps are centred at x = 9.36 + 21.6k um and
+the VSS straps 3.2 um to their left, at x = 6.16 + 21.6k um (k = 0 to 10, from the die's
+lower left corner). Below them the grid runs on M8 (horizontal), M7, M6 and M5 straps
+down to the M1 and M2 rails, and M5 straps cross the macros' M4 supply bars.
+
+The chip's grid must feed every M9 strap, from the chip's bumps or from straps that
+continue the block's along the same x positions beyond its north and south edges. The
+block's own static drop is 1.83% (12.8 mV on VSS, 12.5 mV on VDD) with every M9 strap
+held at the supply, so the chip's grid may drop at most 1.17% up to the straps for the
+total to stay within the specification's 3% per rail.
+
+Views
+-----
+
+``make handoff`` writes the hand-off views into build/handoff from the final layout, and
+builds that layout first where it is missing. Every view below describes the same routed
+database, and the figures in this section come from ``make handoff`` on layout E at
+commit f362d68.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Mode and corner
+     - How it was written
+   * - replay_engine.gds
+     - The routed layout with the kit's standard-cell layouts merged in. The nine SRAM
+       macros are empty cells of their own names, because the kit has no layout for
+       them, so the chip's stream-out must merge the macros' own layouts.
+     - all
+     - KLayout streams it from the final DEF, and the hand-off copies it
+   * - replay_engine.def
+     - The routed database with taps and fill, in DEF
+     - all
+     - written by the final stage, before extraction
+   * - replay_engine.odb
+     - The same database in the layout tool's own format, which openroad cannot read
+     - all
+     - written by the final stage
+   * - replay_engine.lef
+     - The abstract: outline, pins, and every layer that the block uses blocked over the
+       whole block
+     - all
+     - ``write_abstract_lef -bloat_occupied_layers`` on the final database
+   * - replay_engine.v
+     - The netlist without taps, fill and decaps
+     - all
+     - ``write_verilog`` in the final stage
+   * - replay_engine_typical.spef
+     - Parasitics of the routed nets, extracted with the kit's one set of rules
+       (rcx_patterns.rules), which describe the nominal interconnect
+     - every mode, at SS and at FF
+     - ``extract_parasitics`` in the final stage
+   * - replay_engine_func400_ss.lib, replay_engine_func400_ff.lib
+     - Timing model of the block at 400G
+     - func400, SS or FF
+     - ``write_timing_model``, see below
+   * - replay_engine_func200_ss.lib, replay_engine_func200_ff.lib
+     - Timing model of the block at 200G
+     - func200, SS or FF
+     - ``write_timing_model``, see below
+   * - replay_engine_shift_ss.lib, replay_engine_shift_ff.lib
+     - Timing model of the block in scan shift
+     - shift, SS or FF
+     - ``write_timing_model``, see below
+   * - sdc/replay_engine_func400.sdc, sdc/replay_engine_func200.sdc,
+       sdc/replay_engine_shift.sdc
+     - The mode's constraints, resolved to names and numbers
+     - that mode, both corners
+     - flow/write_sdc.tcl, see below
+
+The kit has one set of extraction rules, so there is one SPEF, at the nominal
+interconnect, and both the SS and the FF timing read it. The wire delays therefore do not
+follow the corner, which is how the block was timed and signed off as well.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written in a session of its own that reads only its corner's cell
+libraries, with the SPEF annotated and every clock propagated. Its constraints are the
+mode's own without ``set_driving_cell``, so that the arcs start at the pins and the chip's
+own drivers count in its timing. The model is written with default conditions of 0.70 V
+and 25 C at either corner, so the nominal conditions and the supply in its header are
+taken over from the corner's cell libraries (0.63 V and 100 C at SS, 0.77 V and 0 C at FF).
+The macro views are typical only, so every arc through a macro is an estimate.
+
+Constraints
+~~~~~~~~~~~
+
+The project's constraints source a helper of the sign-off tool and use Tcl variables, so
+they cannot be read without the project. The resolved files hold plain SDC commands
+instead, with no ``source``, variable or procedure, and any SDC timer reads them with the
+netlist, the SPEF and the kit's libraries. Each command carries the comment that stands
+above it in the project's constraints, so every exception (``set_max_delay``,
+``set_false_path``, ``set_case_analysis``, ``set_timing_derate`` and the generated clock)
+keeps its reason. Times are in ps and loads in fF. The files end with
+``set_propagated_clock`` on every real clock, because the layout is routed.
+
+Port budgets count from the mean clock arrival at the registers. On the routed layout
+each budget names, with ``-reference_pin``, the register clock pin nearest that mean at
+both corners, and the file gives the mean and the pin's distance from it in a comment:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clock
+     - Reference pin
+     - Mean arrival, SS / FF (ps)
+     - Pin from the mean, SS / FF (ps)
+   * - func400
+     - clk400
+     - u_walker.u_align.word_data[28]$_DFF_P_/CLK
+     - 263.32 / 175.14
+     - -0.08 / +0.08
+   * - func200
+     - clk200
+     - u_walker.u_align.word_data[28]$_DFF_P_/CLK
+     - 262.59 / 174.56
+     - -0.08 / +0.08
+   * - func400, func200
+     - hclk
+     - u_regs.ext_lo[13]$_SDFFE_PP0P_/CLK
+     - 97.31 / 61.42
+     - +0.03 / -0.02
+   * - shift
+     - scan_clk
+     - u_walker.u_align.word_data[60]$_DFF_P_/CLK
+     - 226.95 / 153.78
+     - +0.02 / +0.02
+
+``make handoff`` times every mode with the project's constraints and with the resolved
+ones on the same layout and SPEF, both corners in one session, and fails on a difference
+over 0.1 ps in the worst slack or in the slack of any endpoint. Every figure agrees
+exactly, and so do the 133,460 endpoint slacks of func400 and of func200 and the 132,920
+of shift (each endpoint in each path group, for setup and hold at both corners):
+
+.. list-table:: Worst slack in ps, project and resolved constraints
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup, project
+     - Setup, resolved
+     - Hold, project
+     - Hold, resolved
+   * - func400
+     - SS
+     - 11.52
+     - 11.52
+     - 34.42
+     - 34.42
+   * - func400
+     - FF
+     - 174.17
+     - 174.17
+     - 8.54
+     - 8.54
+   * - func200
+     - SS
+     - 366.55
+     - 366.55
+     - 33.68
+     - 33.68
+   * - func200
+     - FF
+     - 508.70
+     - 508.70
+     - 8.54
+     - 8.54
+   * - shift
+     - SS
+     - 580.36
+     - 580.36
+     - 35.67
+     - 35.67
+   * - shift
+     - FF
+     - 698.72
+     - 698.72
+     - 9.32
+     - 9.32
+
+Sign-off reads the project's constraints with one corner in each session, and there the
+helper picks the pin nearest the mean at that corner alone. Timed that way, the project's
+constraints read up to 0.18 ps apart from the resolved ones on port paths (func200 setup
+at SS, 366.37 ps against 366.55 ps, and hold at FF, 8.59 ps against 8.54 ps), which is
+the distance between the two reference pins. ``make handoff`` prints these figures beside
+the others but does not compare them. The check was seen to fail on two bad inputs made
+from the resolved func400 file (``make handoff-check-bad``): a hold exception dropped,
+which moves no worst slack but gives eight endpoints a hold check that they did not have,
+and the AXI inputs' hold delay lowered by 1 ps, which moves the worst hold at SS from
+34.42 ps to 33.42 ps.
+
+The resolved func400 file was also read once by hand in OpenSTA 3.1 with the netlist,
+the SPEF and the SS libraries. It read without a warning and gave 12.13 ps of setup and
+33.86 ps of hold, where the project's constraints, read the same way in a session of their
+own, gave 12.13 ps and 33.95 ps. The 0.6 ps between these figures and the table above
+is the difference between the two timers.
+
+What was not checked
+--------------------
+
+- The macro views are typical only and derated 10%, so every figure on a macro path and
+  the macros' power are estimates.
+- The DRC deck ran on the windows that sign-off draws (95 of the die's 475), not the
+  whole die. The kit has no antenna rules.
+- The rate mux's gate latch is not timed against the asynchronous clear of the mux
+  enables at the fall of rst_n, because rst_n has no clock. An edge inside that window
+  can leave a short pulse on replay_clk within 0.6 ns of the fall, which the same fall's
+  reset makes harmless.
+- The scan shift simulation checks each chain's connection and polarity, not its timing,
+  which static timing covers in the shift mode.
+- Current density is not judged, because the kit gives no limits.
