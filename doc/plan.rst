@@ -517,12 +517,24 @@ models are in model/murphi.
      - Target
    * - Mux simulation (``make mux``)
      - Every high and low pulse at the mux output and at replay_clk, over twenty rate
-       switches in each direction and resets at random phases, five seeds
+       switches in each direction and resets at random phases, five seeds, on the RTL
+       with the cells' models and no delays
      - no pulse under 400 ps
+   * - Timed mux simulation (``make mux-timed``)
+     - The same, on the clock path cut from the routed netlist with the layout's SDF at
+       SS and at FF
+     - no pulse more than 1 ps under its node's steady 400G width, and none under 400 ps
+       where that width is 400 ps or more
    * - Floorplan check (``make floorplan-check``)
      - Utilization, macro orientation and keep-outs, pin sides, routing layers and scan
        chains, on the placed layout and the flow's settings
      - 56% utilization and the floorplan rules of this page
+
+The clock path's cells pass a rising edge a little faster than a falling one, so with the
+layout's delays the steady 400G low phase is 393.7 ps at the mux output and 376.0 ps at
+replay_clk at SS (398.7 ps and 389.0 ps at FF, layout E). The timed run therefore looks
+for runts against each node's own steady width, and the low phase under 400 ps stands as
+an open item. tests/mux/README.rst gives the figures.
 
 Layout checks of our own
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -582,8 +594,8 @@ eight nets that the estimate ranks best.
 requirement asks for no slew check on the clock paths and none is written.
 ``make own-clock-slew`` fails if the constraints come to set one.
 
-**Scan shift** (tests/scan). openroad writes the netlist of the layout, and Icarus shifts
-a walking one, a walking zero, an alternating burst and a pseudo-random burst through
+**Scan shift** (tests/scan). openroad writes the netlist of the layout, and the simulator
+shifts a walking one, a walking zero, an alternating burst and a pseudo-random burst through
 all sixteen chains with the kit's cell models. A chain fails when the walking one comes
 out after a number of cycles that differs from the stitch report, or when any bit
 differs from the bit that went in that many cycles earlier, inverted once for each flop.
