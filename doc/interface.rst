@@ -6,7 +6,7 @@ extents into the engine, sets the pacing scale and the rate, and enables it. The
 reads the stream in 512-byte blocks over its AXI4 read port, puts the blocks back in
 order, splits the capture records out of the byte stream and sends each packet on the
 320-bit MAC client bus at the time that its timestamp gives. This page gives everything
-that is seen at the ports and in the registers. The plan (doc/plan.rst) gives the
+that is seen at the ports and in the registers. The Replay engine plan gives the
 implementation.
 
 The engine has three clock domains. The replay domain runs on the output of the rate

@@ -4,8 +4,8 @@ Replay engine plan
 The replay engine prefetches a recorded packet stream from the HBM staging tier over an
 AXI4 read port into a 32 KB ring, releases the ring's blocks in stream order, parses the
 capture records that run through them and sends the packets on a 320-bit MAC client bus,
-each at the time that its timestamp gives. What is seen at the ports and registers is in
-doc/interface.rst. This page describes how the block is built: its units, the pipeline,
+each at the time that its timestamp gives. What is seen at the ports and registers is in the
+Replay engine interface. This page describes how the block is built: its units, the pipeline,
 the clocking, the floorplan and the checks.
 
 The block is one flat level, ``replay_engine``, laid out on ASAP7 with nine SRAM macros.
@@ -497,10 +497,10 @@ Verification
 ------------
 
 The self-checking testbench (tb/) was written from this specification and
-doc/interface.rst. It compares every word at the MAC port against the reference model
+the Replay engine interface. It compares every word at the MAC port against the reference model
 (model/replay_model_pkg.sv), checks the AXI protocol and every register read, and checks
 the outputs that the specification defines while valid is low. Its runs, and which
-review finding each covers, are listed in tb/README.rst. The sign-off command runs the
+review finding each covers, are listed in the Replay engine testbench notes. The sign-off command runs the
 bench in Verilator and uses it for mutants and coverage. Our own targets also run it at
 64 slots (``make sim64``), in Poppy in four states (``make sim-poppy``), and run the
 four-state check that no control output is unknown after reset (``make xprop``).
@@ -534,7 +534,7 @@ The clock path's cells pass a rising edge a little faster than a falling one, so
 layout's delays the steady 400G low phase is 393.7 ps at the mux output and 376.0 ps at
 replay_clk at SS (398.7 ps and 389.0 ps at FF, layout E). The timed run therefore looks
 for runts against each node's own steady width, and the low phase under 400 ps stands as
-an open item. tests/mux/README.rst gives the figures.
+an open item. The Rate mux simulation notes give the figures.
 
 Layout checks of our own
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -599,7 +599,7 @@ shifts a walking one, a walking zero, an alternating burst and a pseudo-random b
 all sixteen chains with the kit's cell models. A chain fails when the walking one comes
 out after a number of cycles that differs from the stitch report, or when any bit
 differs from the bit that went in that many cycles earlier, inverted once for each flop.
-tests/scan/README.rst gives the details.
+The Scan shift simulation notes give the details.
 
 The figures below come from ``make own-checks`` in the third whole sign-off (a fresh
 clone of commit e844e59, layout E of the frozen RTL).
