@@ -5,7 +5,7 @@ POPPY_DIR := $(BUILD)/sim/poppy
 # Poppy keeps the kit's own flop models, which it simulates edge by edge, so dff.v stays out
 POPPY_CELLS := $(filter-out %/dff.v,$(SIM_CELLS))
 
-.PHONY: sim-poppy xprop
+.PHONY: sim-four-state xprop
 
 $(POPPY_DIR)/files.f: $(BENCH_FILES) $(SIM_MODELS) design.json
 	mkdir -p $(@D)
@@ -16,7 +16,7 @@ $(POPPY_DIR)/xprop.f: tb/tb_xprop.sv $(SIM_MODELS) design.json
 	printf '%s\n' tb/tb_xprop.sv $(RTL_FILES) $(SIM_MODELS) $(POPPY_CELLS) > $@
 
 # The same runs as make sim, one thread each
-sim-poppy: $(POPPY_DIR)/files.f
+sim-four-state: $(POPPY_DIR)/files.f
 	printf '%s\n' $(BENCH_RUNS) | xargs -P $(SIM_JOBS) -I{} sh -c \
 	  'log=$(POPPY_DIR)/$$(echo {} | tr "+=," "_-_").log; \
 	   poppy sim -f $< --top tb_top --seed 1 --threads 1 $$(echo {} | tr "," " ") \
