@@ -502,7 +502,7 @@ the Replay engine interface. It compares every word at the MAC port against the 
 the outputs that the specification defines while valid is low. Its runs, and which
 review finding each covers, are listed in the Replay engine testbench notes. The sign-off command runs the
 bench in Verilator and uses it for mutants and coverage. Our own targets also run it at
-64 slots (``make sim64``), in the four-state simulator (``make sim-poppy``), and run the
+64 slots (``make sim64``), in the four-state simulator (``make sim-four-state``), and run the
 four-state check that no control output is unknown after reset (``make xprop``).
 
 Unit benches cover the front half (tests/unit/front) and the back half (tests/unit/back)
