@@ -57,6 +57,12 @@ registers see replay_clk 80 ps late has 80 ps less of each AXI budget. Treat rep
 as a generated clock of the selected PLL output (divide by 1), as the block's constraints
 do.
 
+With the layout's delays (the timed mux simulation of layout E), replay_clk rises 267.9 ps
+after clk400 at SS and 174.0 ps after it at FF. The clock path passes a rising edge
+faster than a falling one, so at 400G replay_clk is high for 420.1 ps and low for 376.0 ps
+at SS (408.8 ps and 389.0 ps at FF). The bridge's and the MAC's flops must accept that low
+phase.
+
 Port budgets
 ------------
 
@@ -377,7 +383,7 @@ which moves no worst slack but gives eight endpoints a hold check that they did 
 and the AXI inputs' hold delay lowered by 1 ps, which moves the worst hold at SS from
 34.42 ps to 33.42 ps.
 
-The resolved func400 file was also read once by hand in OpenSTA 3.1 with the netlist,
+The resolved func400 file was also read once, outside make, in OpenSTA 3.1 with the netlist,
 the SPEF and the SS libraries. It read without a warning and gave 12.13 ps of setup and
 33.86 ps of hold, where the project's constraints, read the same way in a session of their
 own, gave 12.13 ps and 33.95 ps. The 0.6 ps between these figures and the table above
@@ -397,3 +403,6 @@ What was not checked
 - The scan shift simulation checks each chain's connection and polarity, not its timing,
   which static timing covers in the shift mode.
 - Current density is not judged, because the kit gives no limits.
+- The timing views were not compared with the block's timing in a chip context. The GDS
+  holds the SRAM macros as empty cells, because the kit has no layout for them, and the
+  database can be read only by the layout tool that wrote it.
