@@ -91,3 +91,12 @@ this page.
      - 33 gcell edges
      - router 0, deck 0 beyond the stock classes
      - 11,705.8 um2, 55.00%
+   * - Layout E again, fresh clone of 9d0de62 (Release 1.0 runs)
+     - f32f383, netlist sha256 6755d858, 59,014 cells
+     - GDS, whole sign-off and release, SIGNOFF PASS both
+     - +11.5 / +368.6 (sign-off +17.6 / +376.2)
+     - 0
+     - +9.2 (sign-off +8.9)
+     - 33 gcell edges
+     - router 0, deck 0 beyond the stock classes
+     - 11,705.8 um2, 55.00% (final DEF identical to layout E's)

@@ -1,0 +1,82 @@
+Release 1.0
+===========
+
+Release 1.0 of the replay engine is layout E of the frozen RTL, signed off in the modes
+func400, func200 and shift. It is built from commit 9d0de62, and the runs below were made on a
+fresh clone of that commit with an empty build folder. Later commits change documents
+and run records only. The Release 1.0 runs record holds the reports' lines.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``make signoff``
+     - SIGNOFF PASS, 29 checks passed and five not applicable, with the own checks and
+       both mux simulations passing before it (58.7 minutes)
+   * - ``make handoff``
+     - Every view built (81 s). The resolved constraints time as the project's own in
+       every mode at SS and FF, 0 of 399,840 endpoint slacks differing, and the check
+       fails on both of its bad inputs
+   * - ``signoff run signoff/replay_engine.toml --release``
+     - SIGNOFF PASS as a release, with nothing open: 29 checks passed and five not
+       applicable (frozen, antenna, rebuilt, levels, faults), 38 minutes
+   * - CI (``.ci/run``, empty HOME)
+     - Exit 0 in 17 minutes, beside the sign-off run
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Where
+   * - RTL (27 modules), frozen at f32f383
+     - rtl/
+   * - Specification: interface, plan with floorplan and clocking, design review
+     - doc/
+   * - Testbench, reference model, unit benches, mux and scan simulations
+     - tb/, model/, tests/
+   * - Slot protocol models
+     - model/murphi/
+   * - Constraints for func400, func200 and shift
+     - constraints/
+   * - Synthesis, layout flow to GDS, ECO stage, hand-off views
+     - tools/, flow/, scripts/
+   * - Sign-off configuration and the specification's limits
+     - signoff/
+   * - Run records, layout picture, sign-off figures
+     - runs/
+   * - Hand-off views (GDS, LEF, DEF, database, netlist, SPEF, Liberty by mode and
+       corner, resolved constraints by mode)
+     - built by ``make handoff`` into build/handoff, described in the Integration notes
+       (Views)
+
+What was not checked
+--------------------
+
+- The SRAM macros are the kit's fakeram views, typical only. Timing through them is
+  derated 10%, their power is the specification's stated figure added to their views'
+  own, and the GDS holds them as empty cells.
+- The DRC deck ran on 95 of the die's 475 windows, as sign-off draws them. The kit has
+  no antenna rules and no current-density limits.
+- In the timed mux simulation the clock path's rise and fall delays differ, so the
+  steady 400G low phase is 393.7 ps at the mux output and 376.0 ps at replay_clk at SS
+  (398.7 ps and 389.0 ps at FF). No pulse is shorter than its node's steady width by
+  more than 1 ps, and the zero-delay run holds the strict 400 ps, but the timed run does
+  not show 400 ps.
+- The rate mux's gate latch is not timed against the asynchronous clear of the enables
+  at the fall of rst_n. The timed run saw latch check violations in about one reset in a
+  hundred, all while rst_n was low, which the specification allows.
+- The pacer's bound of three pending packets was seen by a probe over every bench run,
+  not proved, so its entry-3 mutant survives. Two further mutants survive with their
+  reasons in the testbench notes.
+- The scan shift simulation checks connection and polarity, not timing.
+- The slot protocol's deep write queues are checked in an abstract queue model, not in
+  the cycle-accurate pipeline model, whose runs stay at one waiting write.
+- The timing views were not compared with the block's timing in a chip context, and the
+  layout database can be read only by the tool that wrote it.
