@@ -70,8 +70,9 @@ What was not checked
   more than 1 ps, and the zero-delay run holds the strict 400 ps, but the timed run does
   not show 400 ps.
 - The rate mux's gate latch is not timed against the asynchronous clear of the enables
-  at the fall of rst_n. The timed run saw latch check violations in about one reset in a
-  hundred, all while rst_n was low, which the specification allows.
+  at the fall of rst_n. The timed run saw the latch's setup check fire while rst_n was
+  low in 3 of about 105 resets at FF over seeds 1 to 5, and the cell models do not turn
+  such a hit into a short pulse. The specification allows a short pulse there.
 - The pacer's bound of three pending packets was seen by a probe over every bench run,
   not proved, so its entry-3 mutant survives. Two further mutants survive with their
   reasons in the testbench notes.

@@ -74,8 +74,9 @@ Open items, each with its reason:
 - A source edge that meets a mux enable inside the gate latch's setup and hold window
   while rst_n falls can leave a short pulse on replay_clk within 0.6 ns of the fall. The
   specification allows it, because the same fall resets every replay flop (plan,
-  Clocking). The timed mux run saw such latch check violations in about one reset in a
-  hundred, all while rst_n was low.
+  Clocking). The timed mux run saw the gate latch's setup check fire while rst_n was low
+  in 3 of about 105 resets at FF over seeds 1 to 5 (8 of 908 over seeds 6 to 30), and
+  the cell models do not turn such a hit into a short pulse, so it is not simulated.
 
 Known limits of these figures:
 
