@@ -258,8 +258,11 @@ Slot protocol
 The slot protocol was model-checked in Murphi before the issuer, ingest and slot tracker
 were written (model/murphi, run by ``make model`` outside CI). The release pipeline
 model follows the RTL register for register, and a third model runs the bank write
-queues at their full depth with beats for either bank in any cycle. The models settled
-these rules, which the RTL follows.
+queues at their full depth with beats for either bank in any cycle. The pipeline model's
+runs reach one waiting write a bank at most, so the deep-queue cases rest on the queue
+model, which follows one block through both banks with filler beats around it. Neither
+model has the walker's own throttle on its beat queue, and liveness is checked at the two
+smallest pipeline sizes only. The models settled these rules, which the RTL follows.
 
 * A block completes when its ID's beat count, kept over the whole slot, passes the
   block's last beat. RLAST is not used. A two-block slot completes block by block and
