@@ -29,7 +29,10 @@ Parameters
      - log2(RING_SLOTS)
      - Width of axi_arid and axi_rid.
 
-The released design uses RING_SLOTS = 64 unless the plan says otherwise.
+The released design uses RING_SLOTS = 32, so a slot holds two blocks, axi_arid and
+axi_rid are 5 bits wide and INFO.RING_SLOTS reads 32. A build with RING_SLOTS = 64 has
+one-block slots and 6-bit IDs and is otherwise the same at the ports and registers. Only
+the 32-slot build is laid out and signed off.
 
 Ports
 -----

@@ -151,6 +151,34 @@ cycle against 1.25 needed on average (one write and 0.625 reads of 64 bytes).
 The specification's throughput goal asks for 1000 words per 1000 cycles in the workload
 run, so there must be no bubble at all in steady state with 64-byte packets.
 
+Ring slots
+~~~~~~~~~~
+
+The released design has 32 slots of 1 KB (RING_SLOTS = 32, the top's default), so each
+credit covers two 512-byte reads on one ARID. The block was planned with 64 slots of 512
+bytes, and any size from 32 to 64 was allowed once synthesis gave the area. The first
+synthesis of the complete RTL, which set the default in commit 9931f1f, gave 57,961 cells
+at 32 slots and 59,961 at 64. We took 32 because it came nearest the planned 50,000 cells
+and gives up nothing that the specification measures.
+
+The ring holds 32 KB at either size, and 40 bytes a cycle of 64-byte packets empty it in
+819.2 cycles (655 ns). A 1 KB slot returns 16 beats and takes 25.6 cycles to consume,
+which is why its round trip above is 641 ns against 624 ns for a 512-byte slot. With
+600 ns staging reads, 32 slots keep 14 ns of margin and 64 slots keep 31 ns, so line rate
+holds at 32 slots for reads of up to about 614 ns. The latency does not depend on the
+size, because blocks complete and are released one at a time either way. The bench
+measures 13 cycles at both sizes (Design review, R2), and 1000 words per 1000 cycles on
+the workload at 32 slots (the sign-off bench of the Third whole sign-off).
+
+The design came to about 60,000 synthesized cells and stayed there. The pipelining for
+0.8 ns brought the netlist to 60,665 cells (Placement and clock tree trial), and the
+frozen RTL synthesizes to 59,014. Layout E holds 72,508 placed cells, not counting fill,
+decap and tap cells (Third whole sign-off). That is 45% above the specification's estimate
+of about 50,000 placed cells and within its limit of 100,000. The 13,494 cells that the
+layout adds take only about 10% more area (11,706 um2 after routing against 10,646 um2
+after the scan swap), inside the 15% that the floorplan allows for the tree, repair and
+hold buffers. The core is sized from the netlist, not from the estimate (Floorplan).
+
 Unit interfaces
 ---------------
 

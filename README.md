@@ -40,7 +40,7 @@ names another run.
 | Latency, last beat west to first byte east | at most 14 cycles | 13 | sign-off bench |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off mutants |
 | Coverage, lines and branches | 90% | 98.8%, 98.8% | sign-off coverage |
-| Cells | about 50,000 (limit 100,000) | 59,014 synthesized, 72,508 placed | sign-off size, placement |
+| Cells | about 50,000 placed, an estimate (limit 100,000) | 59,014 synthesized, 72,508 placed, at 32 ring slots | sign-off size, placement |
 | Setup slack, func400 SS / TT / FF | at least 0 | +17.6 / +134.0 / +180.3 ps | sign-off slack |
 | Setup slack, func200 SS | at least 0 | +376.2 ps | sign-off slack |
 | Setup slack, shift SS | at least 0 | +580.4 ps | sign-off slack |
