@@ -404,6 +404,57 @@ Sign-off also holds the registers of every port path within 5% of the period or 
 the mean arrival. The AXI registers at the west edge and the MAC registers at the east
 edge are about 200 um apart, so the tree balances the port registers against each other.
 
+Clock gating
+~~~~~~~~~~~~
+
+Wide register groups that hold most of the time take their clock through a clock gate
+(the clock_gate wrapper around the kit's ICGx1 cell), one gate per group. A gated group
+has no hold mux, and its flops see no clock edge in a cycle in which the enable is low.
+The gate's test enable is scan_en, so in shift every gate is open and every scan flop
+shifts on scan_clk. In capture (test_mode high, scan_en low) the gates follow their
+functional enables. The enable is sampled by the gate's latch while the clock is low, so
+it has the same cycle as a flop's D input, less the gate's setup and the time by which
+the gate's clock runs ahead of its flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Gates
+     - Flops each
+     - Enable
+   * - Ring lane write register, one per lane and bank
+     - 8
+     - 128
+     - the bank has no write held and has a write to issue (a waiting entry or a new
+       beat), which is when the macros' next write word is chosen
+   * - Ring lane waiting entry, one per lane, bank and entry
+     - 24
+     - 128
+     - a beat for the bank is pushed into this entry of its write queue
+   * - Walker beat queue entry
+     - 6
+     - 512
+     - the window moves on (every entry but the last) or a read beat lands in this entry
+   * - Pacer word queue entry
+     - 5
+     - 338
+     - a word arrives from the walker and the write pointer is at this entry
+   * - Pacer delta queue body entry
+     - 8
+     - 48
+     - a scaled delta is pushed into the body at this entry
+
+A lane's write register no longer loads in a cycle in which the bank has nothing to
+write. Its value then differs from release 1.0's in such cycles, but the macros take it
+only with their write enable, and the word of every write is loaded in the cycle in
+which that write becomes the bank's next one. Every other group holds exactly the values
+it held with its hold mux.
+
+The tree builder treats each gate as a branch point and balances the branch behind it
+against the rest of the tree, so insertion, skew and the replay_clk tap keep the limits
+of the insertion budget above.
+
 Resets
 ------
 

@@ -1,14 +1,29 @@
 # Unit benches, the mux simulation and what CI runs
 
-.PHONY: unit unit-front unit-back mux mux-bad test ci ci-function ci-flow early equivalence-placed
+.PHONY: unit unit-front unit-back unit-gates unit-gates-bad mux mux-bad test ci ci-function ci-flow early equivalence-placed
 
-unit: unit-front unit-back
+unit: unit-front unit-back unit-gates
 
 unit-front:
 	$(MAKE) -C tests/unit/front all BUILD_DIR=$(abspath $(BUILD))/unit_front THREADS=4
 
 unit-back:
 	BUILD_DIR=$(BUILD)/unit_back tests/unit/back/run.sh "1 2"
+
+unit-gates:
+	$(MAKE) -C tests/unit/gates run BUILD_DIR=$(abspath $(BUILD))/unit_gates THREADS=4
+
+# The same bench must fail with the pacer's gates held open and with a gate that has no latch
+unit-gates-bad:
+	@for fault in 1 2; do \
+	  log=$(abspath $(BUILD))/unit_gates/fault$$fault/seed1.log; \
+	  if $(MAKE) -C tests/unit/gates run BUILD_DIR=$(abspath $(BUILD))/unit_gates FAULT=$$fault SEEDS=1 \
+	      > $(abspath $(BUILD))/unit_gates_bad$$fault.log 2>&1; then \
+	    echo "the gate testbench passed fault $$fault"; exit 1; fi; \
+	  grep -q '^GATES FAIL: [0-9]* failures' $$log \
+	    || { echo "fault $$fault did not reach the testbench's verdict"; tail -5 $$log; exit 1; }; \
+	  grep -m 1 '^GATES FAIL: cycle' $$log | sed "s/^/fault $$fault: /"; \
+	done
 
 # Twenty switches each way and resets at random phases, over five seeds
 mux:
@@ -76,7 +91,7 @@ ci-flow:
 	$(MAKE) equivalence-placed
 	$(MAKE) early
 
-test: sim sim64 xprop unit mux mux-bad
+test: sim sim64 xprop unit unit-gates-bad mux mux-bad
 
 # Everything CI runs. The function checks and the flow share the machine.
 ci:

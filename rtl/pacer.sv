@@ -10,6 +10,7 @@ module pacer #(
   parameter int DELTA_DEPTH = 9
 ) (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         rst,
   input  logic         clear,
   input  logic         stopping,
@@ -105,9 +106,18 @@ module pacer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (word_valid) begin
-      queue[queue_wr] <= arriving;
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue
+    logic entry_clock;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (word_valid && queue_wr == QUEUE_BITS'(entry)),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      queue[entry] <= arriving;
     end
   end
 
@@ -274,8 +284,20 @@ module pacer #(
     end else if (ds_from_body) begin
       ds_head <= ds_body[ds_rd];
     end
-    if (ds_push && !ds_to_head) begin
-      ds_body[ds_wr] <= scaled;
+  end
+
+  for (genvar entry = 0; entry < BODY_DEPTH; entry++) begin : g_body
+    logic entry_clock;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (ds_push && !ds_to_head && ds_wr == BODY_BITS'(entry)),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      ds_body[entry] <= scaled;
     end
   end
 

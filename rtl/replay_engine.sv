@@ -429,6 +429,7 @@ module replay_engine #(
 
   ring u_ring (
     .clk           (clk),
+    .test_enable   (scan_en),
     .rst           (rst),
     .clear         (clear),
     .wr_valid      (wr_valid),
@@ -492,6 +493,7 @@ module replay_engine #(
     .CREDITS (WORD_CREDITS)
   ) u_walker (
     .clk            (clk),
+    .test_enable    (scan_en),
     .rst            (rst),
     .clear          (clear),
     .run            (run),
@@ -542,6 +544,7 @@ module replay_engine #(
     .QUEUE_DEPTH (WORD_CREDITS)
   ) u_pacer (
     .clk            (clk),
+    .test_enable    (scan_en),
     .rst            (rst),
     .clear          (clear),
     .stopping       (stopping),

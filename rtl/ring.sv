@@ -9,6 +9,7 @@ module ring #(
   localparam int ENTRY_BITS = (WAIT_ENTRIES > 1) ? $clog2(WAIT_ENTRIES) : 1
 ) (
   input  logic            clk,
+  input  logic            test_enable,
   input  logic            rst,
   input  logic            clear,
 
@@ -48,7 +49,7 @@ module ring #(
   logic [1:0]                 issue;
   logic [1:0]                 queue_push;
   logic [1:0]                 queue_pop;
-  logic [1:0]                 hold_load;
+  logic [1:0]                 word_load;
   logic [1:0]                 port_ce_next;
   logic [1:0]                 port_we_next;
   logic [1:0][7:0]            port_addr_next;
@@ -102,7 +103,7 @@ module ring #(
       port_ce_next[bank] = read[bank] || issue[bank];
       port_we_next[bank] = issue[bank];
       port_addr_next[bank] = read[bank] ? rd_beat[8:1] : next_row[bank];
-      hold_load[bank] = !held[bank];
+      word_load[bank] = !held[bank] && next_valid[bank];
       queue_pop[bank] = !held[bank] && queued[bank];
       queue_push[bank] = push[bank] && (held[bank] || queued[bank]);
       close_valid[bank] = issue[bank] && next_closes[bank];
@@ -171,12 +172,13 @@ module ring #(
       .QUEUE_DEPTH (QUEUE_DEPTH)
     ) u_lane (
       .clk             (clk),
+      .test_enable     (test_enable),
       .rst             (rst),
       .clear           (clear),
       .port_ce_next    (port_ce_next),
       .port_we_next    (port_we_next),
       .port_addr_next  (port_addr_next),
-      .hold_load       (hold_load),
+      .word_load       (word_load),
       .hold_from_queue (queued),
       .queue_head      (queue_head),
       .queue_push      (queue_push),

@@ -8,12 +8,13 @@ module ring_lane #(
   localparam int ENTRY_BITS = (WAIT_ENTRIES > 1) ? $clog2(WAIT_ENTRIES) : 1
 ) (
   input  logic                       clk,
+  input  logic                       test_enable,
   input  logic                       rst,
   input  logic                       clear,
   input  logic [1:0]                 port_ce_next,
   input  logic [1:0]                 port_we_next,
   input  logic [1:0][7:0]            port_addr_next,
-  input  logic [1:0]                 hold_load,
+  input  logic [1:0]                 word_load,
   input  logic [1:0]                 hold_from_queue,
   input  logic [1:0][ENTRY_BITS-1:0] queue_head,
   input  logic [1:0]                 queue_push,
@@ -61,15 +62,34 @@ module ring_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int bank = 0; bank < 2; bank++) begin
-      if (hold_load[bank]) begin
-        wr_word[bank] <= hold_from_queue[bank] ? head_word[bank] : wr_data;
-      end
-      for (int entry = 0; entry < WAIT_ENTRIES; entry++) begin
-        if (queue_push[bank] && queue_tail[bank] == ENTRY_BITS'(entry)) begin
-          queue_word[bank][entry] <= wr_data;
-        end
+  // Each write register and each waiting entry has its own clock gate, so the words
+  // need no feedback mux and take no clock while they hold.
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    logic word_clock;
+
+    clock_gate u_word_gate (
+      .clk         (clk),
+      .enable      (word_load[bank]),
+      .test_enable (test_enable),
+      .gated_clk   (word_clock)
+    );
+
+    always_ff @(posedge word_clock) begin
+      wr_word[bank] <= hold_from_queue[bank] ? head_word[bank] : wr_data;
+    end
+
+    for (genvar entry = 0; entry < WAIT_ENTRIES; entry++) begin : g_entry
+      logic entry_clock;
+
+      clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (queue_push[bank] && queue_tail[bank] == ENTRY_BITS'(entry)),
+        .test_enable (test_enable),
+        .gated_clk   (entry_clock)
+      );
+
+      always_ff @(posedge entry_clock) begin
+        queue_word[bank][entry] <= wr_data;
       end
     end
   end

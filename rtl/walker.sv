@@ -4,6 +4,7 @@ module walker #(
   parameter int CREDITS     = 5
 ) (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         rst,
   input  logic         clear,
   input  logic         run,
@@ -96,6 +97,7 @@ module walker #(
     .QUEUE_DEPTH (QUEUE_DEPTH)
   ) u_read (
     .clk,
+    .test_enable,
     .rst,
     .clear,
     .run,

@@ -6,6 +6,7 @@ module walker_read #(
   parameter int QUEUE_DEPTH = 6
 ) (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         rst,
   input  logic         clear,
   input  logic         run,
@@ -134,17 +135,25 @@ module walker_read #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (win_shift) begin
-        if (push && (queue_count == 3'(i + 1))) begin
-          queue[i] <= rd_data;
-        end else if (i + 1 < QUEUE_DEPTH) begin
-          queue[i] <= queue[(i + 1) % QUEUE_DEPTH];
-        end
-      end else if (push && (queue_count == 3'(i))) begin
-        queue[i] <= rd_data;
-      end
+  // Each entry loads only when the window moves or a beat lands in it, so it has its
+  // own clock gate in place of a hold mux.
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue
+    logic lands;
+    logic moves;
+    logic entry_clock;
+
+    assign lands = push && (queue_count == 3'(win_shift ? entry + 1 : entry));
+    assign moves = win_shift && (entry + 1 < QUEUE_DEPTH);
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (lands || moves),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      queue[entry] <= lands ? rd_data : queue[(entry + 1) % QUEUE_DEPTH];
     end
   end
 

@@ -6,7 +6,7 @@ out=${BUILD_DIR:-build/unit_back}
 seeds=${1:-"1 2 3 4"}
 mkdir -p "$out"
 
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP \
   --top-module tb_back -f tests/unit/back/files.f --Mdir "$out/obj" -o tb_back > "$out/build.log" 2>&1 || {
   echo "build failed, see $out/build.log"
   exit 1

@@ -25,6 +25,7 @@ module tb_back;
   end
 
   // Control and settings
+  logic         test_enable = 1'b0;
   logic         run;
   logic         stopping;
   logic         abort;

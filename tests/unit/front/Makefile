@@ -6,9 +6,15 @@ SEEDS ?= 1 2 3
 BLOCKS ?= 600
 THREADS ?= 4
 
+# The platform's flop models come first, as in the top-level simulation
+KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
 SOURCES := \
+  $(KIT_CELLS)/dff.v \
+  $(KIT_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
   $(REPO)/model/fakeram_256x128.v \
   $(REPO)/model/fakeram_256x64.v \
+  $(REPO)/rtl/clock_gate.sv \
   $(REPO)/rtl/ring_ram.sv \
   $(REPO)/rtl/ring_lane.sv \
   $(REPO)/rtl/ring.sv \
@@ -28,7 +34,7 @@ run32: $(BUILD_DIR)/slots32/Vtb_front
 
 $(BUILD_DIR)/slots%/Vtb_front: $(SOURCES)
 	mkdir -p $(BUILD_DIR)/slots$*
-	verilator --binary --timing --assert --x-assign unique --x-initial unique -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing --assert --x-assign unique --x-initial unique -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP \
 	  --top-module tb_front -GRING_SLOTS=$* -Mdir $(BUILD_DIR)/slots$* -o Vtb_front \
 	  $(SOURCES) > $(BUILD_DIR)/slots$*/build.log
 

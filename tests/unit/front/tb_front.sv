@@ -120,6 +120,7 @@ module tb_front;
 
   ring u_ring (
     .clk           (clk),
+    .test_enable   (1'b0),
     .rst           (rst),
     .clear         (clear),
     .wr_valid      (wr_valid),
