@@ -61,6 +61,30 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 
+# Clock gates that clock registers. The builder leaves a net behind a gate as it is
+# unless the net is listed, and it balances only against branches that stand when it
+# builds the tree above them. So the gated branches are built first, from a single-stage
+# SLVT gate strong enough to drive their first level, and the tree from the test muxes
+# then hangs each gate early by its branch's delay.
+set gated {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set net [[iterm_of $inst GCLK] getNet]
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+            dict set gated [$net getName] $inst
+            break
+        }
+    }
+}
+puts "FLOW-TREE [dict size $gated] gated clock nets"
+
+set gate_master [$db findMaster $register_gate_master]
+dict for {net inst} $gated {
+    if {![$inst swapMaster $gate_master]} { fail "cannot swap [$inst getName] to $register_gate_master" }
+}
+clock_tree_synthesis -clk_nets [dict keys $gated] -buf_list $clock_buffers -max_skew $skew_budget
+
 clock_tree_synthesis -clk_nets [dict keys $roots] -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -max_skew $skew_budget
 

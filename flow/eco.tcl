@@ -178,4 +178,6 @@ set misses_after [limit_misses]
 hold_scan_enable $modes
 puts "FLOW-ECO after [worst_slacks $modes] $misses_after"
 
+source [file join [file dirname [info script]] recover_vt.tcl]
+
 save_stage 14_eco

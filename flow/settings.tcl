@@ -129,6 +129,7 @@ set clock_port_buffer BUFx4_ASAP7_75t_R
 set clock_ports {clk400 clk200 hclk scan_clk}
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
+set register_gate_master ICGx4_ASAP7_75t_SL
 set replay_clk_buffer u_replay_clk_buf.u_buf
 set clock_wire_layer M5
 set insertion_budget 380
@@ -162,3 +163,7 @@ set klayout_tech $platform/KLayout/asap7.lyt
 # and setup to zero.
 set eco_setup_margin 0
 set eco_hold_margin 2
+
+# Vt recovery after the ECO, with about twice the largest setup difference seen between
+# the flow's timing and sign-off's on layout E (12.7 ps)
+set vt_recover_margin 25

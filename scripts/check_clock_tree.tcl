@@ -111,6 +111,10 @@ proc repeater {inst} {
     regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]
 }
 
+proc clock_gate {inst} {
+    string match ICG* [[$inst getMaster] getName]
+}
+
 # Tree root: the cell that drives the macros' clock nets through buffers alone, which is
 # the test mux
 set roots {}
@@ -134,11 +138,12 @@ if {[lsort -stride 2 $macros] ne [lsort -stride 2 [list $ring_master 8 $queue_ma
 if {[dict size $roots] != 1} { fail "the macros hang on [dict size $roots] clock roots: [dict keys $roots]" }
 set root [lindex [dict values $roots] 0]
 
-# Sinks: every clock pin of a register or macro below the root, through buffers and
-# inverters, and the ports that the tree drives
+# Sinks: every clock pin of a register or macro below the root, through buffers,
+# inverters and clock gates, and the ports that the tree drives
 set sinks {}
 set ports {}
 set strays {}
+set gates {}
 set nets [list [$root getNet]]
 set seen {}
 while {[llength $nets]} {
@@ -156,16 +161,54 @@ while {[llength $nets]} {
             lappend sinks "[$inst getName]/$pin"
         } elseif {$pin eq "CLK" && [regexp {^(SDF|DFF)} [$master getName]]} {
             lappend sinks "[$inst getName]/$pin"
-        } elseif {[repeater $inst]} {
+        } elseif {[repeater $inst] || ([clock_gate $inst] && $pin eq "CLK")} {
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
             }
+            if {[clock_gate $inst]} { lappend gates [$inst getName] }
         } else {
             lappend strays "[$inst getName]/$pin"
         }
     }
 }
 if {[llength $strays]} { fail "the tree reaches [llength $strays] pins that are neither clock pins nor buffers, such as [lindex $strays 0]" }
+
+# Every register must be a sink of this tree or of the hclk tree. Walking back from each
+# clock pin finds a register that the walk above missed, such as one behind a gate whose
+# output lost its tree, and one with no clock at all.
+set found {}
+foreach name $sinks { dict set found $name 1 }
+set missed {}
+foreach inst [$block getInsts] {
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+    set name "[$inst getName]/CLK"
+    if {[dict exists $found $name]} continue
+    set net [[$inst findITerm CLK] getNet]
+    set origin ""
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        set inputs [lmap port [$net getBTerms] { expr {[$port getIoType] eq "INPUT" ? [$port getName] : [continue]} }]
+        if {[llength $inputs]} {
+            set origin [lindex $inputs 0]
+            break
+        }
+        set driver [driver_of $net]
+        if {$driver eq ""} break
+        set cell [$driver getInst]
+        if {[repeater $cell]} {
+            set net [[$cell findITerm A] getNet]
+        } elseif {[clock_gate $cell]} {
+            set net [[$cell findITerm CLK] getNet]
+        } else {
+            set origin [$cell getName]
+            break
+        }
+    }
+    # The rate mux's own flops run on the two PLL clocks
+    if {$origin ne [[$root getInst] getName] && ![string match u_hclk_test_mux* $origin] && $origin ni {clk400 clk200}} {
+        lappend missed "$name ([expr {$origin eq "" ? "no clock" : "from $origin"}])"
+    }
+}
+if {[llength $missed]} { fail "[llength $missed] registers are not sinks of the replay or hclk tree, such as [lindex $missed 0]" }
 
 # Late arrival of the rising edge of the source clock, with the constraints' derate
 proc arrival {object clock} {
@@ -219,8 +262,8 @@ set port_time [arrival [get_ports replay_clk] replay_clk]
 
 puts [format "layout            %s" $def]
 puts [format "mode and corner   %s at %s, parasitics %s" $mode $corner $parasitics]
-puts [format "sinks             %d registers and %d macros below %s" \
-    [expr {[llength $sinks] - [llength $macro_times]}] [llength $macro_times] [[$root getInst] getName]]
+puts [format "sinks             %d registers and %d macros below %s, through %d clock gates" \
+    [expr {[llength $sinks] - [llength $macro_times]}] [llength $macro_times] [[$root getInst] getName] [llength $gates]]
 puts [format "root arrival      %.1f ps" $root_time]
 puts [format "latest            %.1f ps at %s" $max [lindex $latest 0]]
 puts [format "earliest          %.1f ps at %s" $min [lindex $earliest 0]]
