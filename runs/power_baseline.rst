@@ -233,17 +233,28 @@ queues, and the pacer's ``ds_body``, ``pend_deadline``, ``held`` and ``part``.
 Leakage at SS and TT
 --------------------
 
-``LAYOUT_DEF=build/flow/final.def openroad -no_splash -threads 4 -exit
-scripts/leakage.tcl`` reads the slow libraries of the flow settings, the typical ones
-beside them and the layout, and sums the leakage by the suffix of the master. The
-layout's database (``16_final.odb``) is of a newer schema than openroad reads, so the
-DEF stands in. The macros have one typical view, which serves both corners. The corners
-are 0.63 V and 100 C (SS) and 0.7 V and 25 C (TT), from the Liberty headers.
+``python3 scripts/leakage.py build/flow/final.def`` counts the masters in the layout's
+DEF and takes each one's leakage from the kit's SS and TT Liberty files, as the mean of
+the leakage_power values over the input states that they list. The macros have one
+typical view, which serves both corners. The corners are 0.63 V and 100 C (SS) and 0.7 V
+and 25 C (TT), from the Liberty headers. A first script that asked the timer for every
+instance's power did not finish in 20 minutes on the DEF's 684,905 instances and was
+replaced by this one.
 
-The leakage run had not finished when this record was written (more than 9 minutes at
-4 threads, walking all 684,905 instances of the DEF), so this section has no figures
-yet. The sign-off's TT figure is 1.219 mW, of which 1.160 mW is the macros' Liberty
-leakage (0.129 mW each).
+.. code-block:: text
+
+   flavour     cells      SS uW      TT uW   SS/TT
+   RVT         65390       75.2        5.5   13.70
+   LVT          4390       29.0        3.0    9.74
+   SLVT         2728      198.7       32.9    6.04
+   macro           9     1160.1     1160.1    1.00
+   cells       72508      302.9       41.3    7.33
+
+The cells leak 0.04 mW at TT and 0.30 mW at SS, two thirds of it in the SLVT clock tree
+and clock front end. The sign-off's TT figure, 1.219 mW, is almost all the macros'
+1.160 mW. The timer, with its own state probabilities, gives the cells 0.051 mW at TT and
+0.384 mW at SS on the same layout (a run of the Vt recovery script on a copy of the
+routed database).
 
 Repair census
 -------------
@@ -346,8 +357,8 @@ run once on a bad input: a copy of the power table cut after 5,000,000 bytes
 (``power_groups.py``, ``load_rate.py report`` and ``repair_census.py`` all exit 1 at
 line 98730), a bench log without its last 20 lines (``load_rate.py report``, 17 groups or
 entries without counts) and a log with a made-up ``LOADS`` line (unparsed line).
-``leakage.tcl`` exits 1 on a missing layout (``LAYOUT_DEF`` naming no file), and on
-the layout's own database, which openroad cannot read (schema 0.139 against 0.129).
+``leakage.py`` exits 1 on a missing layout, on a DEF cut short (349,486 of 684,905
+components read) and on a folder without the kit's Liberty files.
 
 What was not checked
 --------------------
@@ -356,7 +367,7 @@ The load rates come from the RTL, not the final netlist, and count a load only w
 value changes, so a register that reloads its own value counts as idle. Registers of
 hclk are counted on replay-clock cycles. The power table has no glitch power, and its
 macro figures are only those of the Liberty views. Leakage depends on the pin states, and
-``leakage.tcl`` uses the timer's default state probabilities rather than the workload's,
-so its TT total differs a little from the sign-off's 1.219 mW. The remap* and
+``leakage.py`` takes every listed state as equally likely rather than the workload's
+probabilities. The remap* and
 load_slew* kinds are counted with the repair buffers, though the layout tools may add
 them for other reasons than timing.
