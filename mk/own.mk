@@ -63,6 +63,21 @@ $(OWN_DIR)/cases/short.def: tests/cases/own_overfull.def
 
 OWN_BROKEN := $(OWN_DIR)/cases/no_components.def $(OWN_DIR)/cases/short.def
 
+# The layout with one pacer queue gate cut off from its branch, so that its 338 registers
+# hang on a net with no driver
+$(OWN_DIR)/cases/gate_cut.def: $(OWN_DEF)
+	@mkdir -p $(@D)
+	sed 's/ ( u_pacer\.g_queue\\\[1\\\]\.u_entry_gate\.u_icg GCLK )//' $< > $@
+	@! cmp -s $< $@ || { echo "no pacer queue gate output in $<"; exit 1; }
+
+# The same layout with replay_clk's buffer moved onto that gate's branch
+$(OWN_DIR)/cases/gated_tap.def: $(OWN_DEF)
+	@mkdir -p $(@D)
+	sed -e 's/ ( u_replay_clk_buf\.u_buf A )//' \
+	    -e 's/( u_pacer\.g_queue\\\[1\\\]\.u_entry_gate\.u_icg GCLK )/& ( u_replay_clk_buf.u_buf A )/' $< > $@
+	@[ "$$(grep -c 'u_entry_gate.u_icg GCLK ) ( u_replay_clk_buf.u_buf A )' $@)" -eq 1 ] \
+	  || { echo "replay_clk's buffer was not moved in $@"; exit 1; }
+
 own-utilization-bad: $(OWN_BROKEN)
 	$(call OWN_MUST_FAIL,utilization,tests/cases/own_overfull.def,$(OWN_DIR)/bad/utilization_overfull.log)
 	$(call OWN_MUST_FAIL,utilization,tests/cases/own_sparse.def,$(OWN_DIR)/bad/utilization_sparse.log)
@@ -76,10 +91,21 @@ own-slvt-bad: $(OWN_BROKEN)
 	$(call OWN_MUST_FAIL,slvt,$(OWN_DIR)/cases/short.def,$(OWN_DIR)/bad/slvt_short.log)
 	$(call OWN_MUST_FAIL,slvt,$(OWN_DIR)/cases/missing.def,$(OWN_DIR)/bad/slvt_missing.log)
 
-# The clock check on the real layout with its limits set below the figures, with a limit
-# that would loosen the specification's, and on a missing layout
-own-clock-bad:
+# The clock check on the real layout with one gate's registers cut off from the tree,
+# with replay_clk moved behind a gate, with its limits set below the figures, with a limit that would loosen the
+# specification's, and on a missing layout
+own-clock-bad: $(OWN_DIR)/cases/gate_cut.def $(OWN_DIR)/cases/gated_tap.def
 	@mkdir -p $(OWN_DIR)/bad
+	@if CLOCK_RUNS=func400:ss scripts/check_clock_tree.sh $(OWN_DIR)/cases/gated_tap.def \
+	    $(OWN_DIR)/bad/clock_gated_tap > $(OWN_DIR)/bad/clock_gated_tap.log 2>&1; then \
+	  echo "the clock check passed replay_clk behind a clock gate"; exit 1; fi
+	@grep -E '^FAIL clock func400 ss: the replay_clk port hangs behind a clock gate' $(OWN_DIR)/bad/clock_gated_tap.log \
+	  || { echo "no FAIL line for replay_clk behind a clock gate"; exit 1; }
+	@if CLOCK_RUNS=func400:ss scripts/check_clock_tree.sh $(OWN_DIR)/cases/gate_cut.def \
+	    $(OWN_DIR)/bad/clock_gate_cut > $(OWN_DIR)/bad/clock_gate_cut.log 2>&1; then \
+	  echo "the clock check passed registers cut off from the tree"; exit 1; fi
+	@grep -E '^FAIL clock func400 ss: 338 registers are not sinks' $(OWN_DIR)/bad/clock_gate_cut.log \
+	  || { echo "no FAIL line for the registers cut off from the tree"; exit 1; }
 	@if CLOCK_RUNS=func400:ss CLOCK_INSERTION_PS=100 CLOCK_SKEW_PS=5 scripts/check_clock_tree.sh $(OWN_DEF) \
 	    $(OWN_DIR)/bad/clock_tight > $(OWN_DIR)/bad/clock_tight.log 2>&1; then \
 	  echo "the clock check passed limits below its figures"; exit 1; fi
@@ -93,7 +119,7 @@ own-clock-bad:
 	@if CLOCK_RUNS=func400:ss CLOCK_INSERTION_PS=500 scripts/check_clock_tree.sh $(OWN_DEF) \
 	    $(OWN_DIR)/bad/clock_loose > $(OWN_DIR)/bad/clock_loose.log 2>&1; then \
 	  echo "the clock check took a looser limit"; exit 1; fi
-	@grep -E '^FAIL clock .*would loosen' $(OWN_DIR)/bad/clock_loose.log || { echo "no FAIL line for the loose limit"; exit 1; }
+	@grep -E '^FAIL clock.*would loosen' $(OWN_DIR)/bad/clock_loose.log || { echo "no FAIL line for the loose limit"; exit 1; }
 	@if scripts/check_clock_tree.sh $(OWN_DIR)/cases/missing.def $(OWN_DIR)/bad/clock_missing \
 	    > $(OWN_DIR)/bad/clock_missing.log 2>&1; then echo "the clock check passed a missing layout"; exit 1; fi
 	@grep -E '^FAIL clock' $(OWN_DIR)/bad/clock_missing.log

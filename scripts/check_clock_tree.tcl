@@ -144,14 +144,18 @@ set sinks {}
 set ports {}
 set strays {}
 set gates {}
-set nets [list [$root getNet]]
+set gated_ports {}
+set nets [list [list [$root getNet] 0]]
 set seen {}
 while {[llength $nets]} {
-    set net [lindex $nets 0]
+    lassign [lindex $nets 0] net behind_gate
     set nets [lrange $nets 1 end]
     if {[dict exists $seen [$net getName]]} continue
     dict set seen [$net getName] 1
-    foreach port [$net getBTerms] { lappend ports [$port getName] }
+    foreach port [$net getBTerms] {
+        lappend ports [$port getName]
+        if {$behind_gate} { lappend gated_ports [$port getName] }
+    }
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
@@ -162,8 +166,9 @@ while {[llength $nets]} {
         } elseif {$pin eq "CLK" && [regexp {^(SDF|DFF)} [$master getName]]} {
             lappend sinks "[$inst getName]/$pin"
         } elseif {[repeater $inst] || ([clock_gate $inst] && $pin eq "CLK")} {
+            set gate [expr {$behind_gate || [clock_gate $inst]}]
             foreach out [$inst getITerms] {
-                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [list [$out getNet] $gate] }
             }
             if {[clock_gate $inst]} { lappend gates [$inst getName] }
         } else {
@@ -256,8 +261,10 @@ set port_times [dict values $port_regs]
 set port_mean [expr {[tcl::mathop::+ {*}$port_times] / [llength $port_times]}]
 set port_off [tcl::mathfunc::max {*}[lmap t $port_times { expr {abs($t - $mean)} }]]
 
-# The replay_clk port carries the generated clock of the same name
+# The replay_clk port carries the generated clock of the same name, and must take it
+# through buffers alone, since a gate on the way would stop the AXI bridge and the MAC
 if {"replay_clk" ni $ports} { fail "the tree does not drive the replay_clk port" }
+if {"replay_clk" in $gated_ports} { fail "the replay_clk port hangs behind a clock gate" }
 set port_time [arrival [get_ports replay_clk] replay_clk]
 
 puts [format "layout            %s" $def]
