@@ -20,7 +20,7 @@ PNR_INPUTS_cts := $(PNR_SDC)
 PNR_INPUTS_repair := $(PNR_SDC) flow/scenes.tcl
 PNR_INPUTS_groute := $(PNR_SDC) flow/scenes.tcl
 PNR_INPUTS_route := $(PNR_SDC) flow/scenes.tcl
-PNR_INPUTS_eco := $(PNR_SDC) flow/scenes.tcl
+PNR_INPUTS_eco := $(PNR_SDC) flow/scenes.tcl flow/recover_vt.tcl
 PNR_INPUTS_final := $(PNR_SDC) flow/scenes.tcl
 
 # stage name, its number, the stage before it
