@@ -111,7 +111,12 @@ foreach net [$block getNets] {
     lappend leaves [list $net [[source_net $net] getName] {*}[$driver getLocation]]
 }
 
-# Each macro clock pin joins the nearest leaf from its former net
+# Each macro gets a clock buffer of its own beside the nearest leaf from its former net,
+# driven from the net that drives that leaf, so it is clocked with the leaf's registers.
+# Hung on the leaf itself, the 25 fF macro pin and its wire took the clock slew of the
+# leaf's registers to 60 to 65 ps at TT, against sign-off's 60 ps.
+set macro_buffer [$db findMaster $macro_clock_buffer]
+set index 0
 dict for {name former} $macro_clocks {
     set inst [$block findInst $name]
     set box [[iterm_of $inst clk] getBBox]
@@ -125,8 +130,25 @@ dict for {name former} $macro_clocks {
         if {$best eq "" || $distance < $best_distance} { set best $net; set best_distance $distance }
     }
     if {$best eq ""} { fail "no leaf of the tree from $former for $name" }
-    [iterm_of $inst clk] connect $best
-    puts [format "%s clock joins %s, %.1f um away" $name [$best getName] [micron $best_distance]]
+    set parent [[iterm_of [driver_of $best] A] getNet]
+    set buffer [odb::dbInst_create $block $macro_buffer macro_clock_$index]
+    set net [odb::dbNet_create $block macro_clock_$index]
+    $net setSigType CLOCK
+    incr index
+    [iterm_of $buffer A] connect $parent
+    [iterm_of $buffer Y] connect $net
+    [iterm_of $inst clk] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "%s clock buffered from %s beside leaf %s, %.1f um away" $name [$parent getName] \
+        [$best getName] [micron $best_distance]]
+}
+
+# The replay_clk buffer is sized before the cells are legalized
+set tap_buffer [$block findInst $replay_clk_buffer]
+if {$tap_buffer eq "NULL"} { fail "no $replay_clk_buffer" }
+if {![$tap_buffer swapMaster [$db findMaster $replay_clk_buffer_master]]} {
+    fail "cannot swap $replay_clk_buffer to $replay_clk_buffer_master"
 }
 
 detailed_placement
@@ -154,8 +176,6 @@ foreach port [get_ports {axi_* mac_*}] {
 if {![dict size $port_registers]} { fail "no register on an AXI or MAC port path" }
 set target [expr {[tcl::mathop::+ {*}[dict values $port_registers]] / [dict size $port_registers]}]
 
-set tap_buffer [$block findInst $replay_clk_buffer]
-if {$tap_buffer eq "NULL"} { fail "no $replay_clk_buffer" }
 set tap_pin [iterm_of $tap_buffer A]
 set tap_net [$tap_pin getNet]
 set port [get_ports replay_clk]
@@ -168,12 +188,12 @@ set candidates {}
 foreach net [$block getNets] {
     set driver [driver_of $net]
     if {$driver eq "" || [lsearch -exact $clock_buffers [[$driver getMaster] getName]] < 0} continue
-    if {[source_net $net] ne $tree_source} continue
+    if {[source_net $net] ne $tree_source || [string match macro_clock* [$net getName]]} continue
     set output [get_pins [$driver getName]/Y]
     lappend candidates [list $net [expr {abs([rise_arrival $output] + $path_delay - $target)}]]
 }
 set best [list $tap_net [expr {abs([rise_arrival $port] - $target)}]]
-foreach candidate [lrange [lsort -real -index 1 $candidates] 0 7] {
+foreach candidate [lrange [lsort -real -index 1 $candidates] 0 15] {
     set net [lindex $candidate 0]
     $tap_pin disconnect
     $tap_pin connect $net

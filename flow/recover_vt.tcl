@@ -59,9 +59,28 @@ foreach mode $modes {
 }
 set_mode [lindex $modes 0]
 
-# Candidates with an RVT twin, outside the clock network
+# The scan_en tree. The modes hold scan_en constant, so its slew is seen only with the
+# port freed, and its buffers stay as they are.
+set scan_cells {}
+set nets [list [[$block findBTerm scan_en] getNet]]
+while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [dict exists $scan_cells [$inst getName]]} continue
+        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+        dict set scan_cells [$inst getName] 1
+        foreach out [$inst getITerms] {
+            if {[$out isOutputSignal]} { lappend nets [$out getNet] }
+        }
+    }
+}
+
+# Candidates with an RVT twin, outside the clock network and the scan_en tree
 set candidates {}
-set kept {clock 0 no_twin 0}
+set kept {clock 0 scan_enable 0 no_twin 0}
 foreach cell [get_cells *] {
     set master [get_property $cell ref_name]
     if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} $master -> stem vt]} continue
@@ -69,6 +88,10 @@ foreach cell [get_cells *] {
     if {[string match ICG* $master] || [string match u_rate_mux* $name] || [string match *test_mux* $name]
         || [dict exists $clock_cells $name]} {
         dict incr kept clock
+        continue
+    }
+    if {[dict exists $scan_cells $name]} {
+        dict incr kept scan_enable
         continue
     }
     set rvt [$db findMaster ${stem}_ASAP7_75t_R]

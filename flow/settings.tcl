@@ -123,14 +123,23 @@ set scan_enable_held {func400 0 func200 0 shift 1}
 set place_density 0.70
 set place_seed 1
 set scan_enable_fanout 24
-set clock_port_buffer BUFx4_ASAP7_75t_R
+# The clock port buffers lead the mux output, where a BUFx6f shortens the low phase by
+# 1.6 ps at SS against 2.7 ps in a BUFx4
+set clock_port_buffer BUFx6f_ASAP7_75t_R
 
 # Clock tree
 set clock_ports {clk400 clk200 hclk scan_clk}
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set register_gate_master ICGx4_ASAP7_75t_SL
+set macro_clock_buffer BUFx12f_ASAP7_75t_SL
 set replay_clk_buffer u_replay_clk_buf.u_buf
+
+# Every cell on the way to replay_clk makes its falls later than its rises and so
+# shortens the low phase, by 5 ps in the RVT BUFx4 that the RTL gives the replay_clk
+# buffer at SS and by 2.7 ps in the SLVT BUFx6f. A stronger OR was worse (5.2 ps against
+# 2.7 ps), so it stays as the RTL has it.
+set replay_clk_buffer_master BUFx6f_ASAP7_75t_SL
 set clock_wire_layer M5
 set insertion_budget 380
 set front_budget 90
