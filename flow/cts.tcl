@@ -131,8 +131,8 @@ dict for {name former} $macro_clocks {
     }
     if {$best eq ""} { fail "no leaf of the tree from $former for $name" }
     set parent [[iterm_of [driver_of $best] A] getNet]
-    set buffer [odb::dbInst_create $block $macro_buffer macro_clock_$index]
-    set net [odb::dbNet_create $block macro_clock_$index]
+    set buffer [odb::dbInst_create $block $macro_buffer macro_clkbuf_$index]
+    set net [odb::dbNet_create $block macro_clknet_$index]
     $net setSigType CLOCK
     incr index
     [iterm_of $buffer A] connect $parent
@@ -188,7 +188,7 @@ set candidates {}
 foreach net [$block getNets] {
     set driver [driver_of $net]
     if {$driver eq "" || [lsearch -exact $clock_buffers [[$driver getMaster] getName]] < 0} continue
-    if {[source_net $net] ne $tree_source || [string match macro_clock* [$net getName]]} continue
+    if {[source_net $net] ne $tree_source || [string match macro_clknet_* [$net getName]]} continue
     set output [get_pins [$driver getName]/Y]
     lappend candidates [list $net [expr {abs([rise_arrival $output] + $path_delay - $target)}]]
 }
