@@ -106,8 +106,11 @@ module pacer #(
     end
   end
 
+  // The entries' registers sit in their generate blocks, because an array written on
+  // several clocks would otherwise read as a memory.
   for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue
-    logic entry_clock;
+    logic             entry_clock;
+    logic [2*SEG-1:0] word;
 
     clock_gate u_entry_gate (
       .clk         (clk),
@@ -117,8 +120,10 @@ module pacer #(
     );
 
     always_ff @(posedge entry_clock) begin
-      queue[entry] <= arriving;
+      word <= arriving;
     end
+
+    assign queue[entry] = word;
   end
 
   logic [SEG-1:0] in_seg0;
@@ -287,7 +292,8 @@ module pacer #(
   end
 
   for (genvar entry = 0; entry < BODY_DEPTH; entry++) begin : g_body
-    logic entry_clock;
+    logic        entry_clock;
+    logic [47:0] entry_delta;
 
     clock_gate u_entry_gate (
       .clk         (clk),
@@ -297,8 +303,10 @@ module pacer #(
     );
 
     always_ff @(posedge entry_clock) begin
-      ds_body[entry] <= scaled;
+      entry_delta <= scaled;
     end
+
+    assign ds_body[entry] = entry_delta;
   end
 
   // Release times

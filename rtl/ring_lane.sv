@@ -64,8 +64,11 @@ module ring_lane #(
 
   // Each write register and each waiting entry has its own clock gate, so the words
   // need no feedback mux and take no clock while they hold.
+  // Each word is a register of its own in its generate block, because its array, written
+  // on several clocks, would otherwise read as a memory with one write port per clock.
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
-    logic word_clock;
+    logic         word_clock;
+    logic [127:0] bank_word;
 
     clock_gate u_word_gate (
       .clk         (clk),
@@ -75,11 +78,14 @@ module ring_lane #(
     );
 
     always_ff @(posedge word_clock) begin
-      wr_word[bank] <= hold_from_queue[bank] ? head_word[bank] : wr_data;
+      bank_word <= hold_from_queue[bank] ? head_word[bank] : wr_data;
     end
 
+    assign wr_word[bank] = bank_word;
+
     for (genvar entry = 0; entry < WAIT_ENTRIES; entry++) begin : g_entry
-      logic entry_clock;
+      logic         entry_clock;
+      logic [127:0] entry_word;
 
       clock_gate u_entry_gate (
         .clk         (clk),
@@ -89,8 +95,10 @@ module ring_lane #(
       );
 
       always_ff @(posedge entry_clock) begin
-        queue_word[bank][entry] <= wr_data;
+        entry_word <= wr_data;
       end
+
+      assign queue_word[bank][entry] = entry_word;
     end
   end
 

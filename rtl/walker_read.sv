@@ -136,11 +136,13 @@ module walker_read #(
   end
 
   // Each entry loads only when the window moves or a beat lands in it, so it has its
-  // own clock gate in place of a hold mux.
+  // own clock gate in place of a hold mux. Its register sits in the generate block,
+  // because the array, written on six clocks, would otherwise read as a memory.
   for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue
-    logic lands;
-    logic moves;
-    logic entry_clock;
+    logic         lands;
+    logic         moves;
+    logic         entry_clock;
+    logic [511:0] beat;
 
     assign lands = push && (queue_count == 3'(win_shift ? entry + 1 : entry));
     assign moves = win_shift && (entry + 1 < QUEUE_DEPTH);
@@ -153,8 +155,10 @@ module walker_read #(
     );
 
     always_ff @(posedge entry_clock) begin
-      queue[entry] <= lands ? rd_data : queue[(entry + 1) % QUEUE_DEPTH];
+      beat <= lands ? rd_data : queue[(entry + 1) % QUEUE_DEPTH];
     end
+
+    assign queue[entry] = beat;
   end
 
   assign win0 = queue[0];
