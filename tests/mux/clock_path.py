@@ -415,7 +415,8 @@ def fault(args):
     else:
         # rst_n sets the clk400 enable at once: the flop's reset connection moves to its set
         # pin, and its reset pin is tied high.
-        flops = [name for name in cells if ENABLE400.match(name)]
+        # The layout can name a tie cell after the flop whose pin it ties, so only flops count
+        flops = [name for name, match in cells.items() if ENABLE400.match(name) and match.group(1).startswith("DFF")]
         if len(flops) != 1:
             fail(f"expected one clk400 enable flop, found {flops}")
         line = cells[flops[0]].group(0)
