@@ -5,7 +5,9 @@ The plan was read by reviewers who had only the requirements and the plan, and w
 worked concrete cases through it. Each row gives the failing case, its severity, the fix
 (or the reason for none) and the test or run that covers it. R1 to R14 come from the
 first review of the architecture. S1 to S5 come from a second reading of the plan. P1 to
-P4 are faults that we found while writing the specification. The result column is
+P4 are faults that we found while writing the specification. G1 to G7 come from the
+review of the plan's clock gating for release 1.1, by a reader who had only the
+requirements and the new plan. The result column is
 filled from the named run and names the commit it was measured at.
 
 .. list-table::
@@ -177,3 +179,61 @@ filled from the named run and names the commit it was measured at.
        while ARVALID is low.
      - Bench port checks in every run
      - pass (87b9665)
+   * - G1
+     - The flow moves the replay_clk buffer to the tree net whose arrival is nearest the
+       port registers' mean. With most leaves behind gates it could pick a gated net, and
+       replay_clk would then pulse only when that gate opens, while timing still passes.
+     - high
+     - Only nets that the test mux reaches through buffers are tap candidates. The own
+       clock check fails when the replay_clk port hangs behind a gate.
+     - Own clock check, and its bad layout with the replay_clk buffer moved behind a
+       pacer queue gate (make own-clock-bad)
+     - pass: the check passes the release layout and fails the planted one with "the replay_clk port hangs behind a clock gate" (cc19fbb)
+   * - G2
+     - The own clock check walked the tree through buffers only, so it would either fail
+       at every gate or never measure the 9,242 flops behind the gates.
+     - medium
+     - The check walks through gates (clock pin to gated clock) and fails on any register
+       that is a sink of neither the replay nor the hclk tree.
+     - Own clock check, and its bad layout with one gate's 338 registers cut off
+     - pass: 51 gates walked on the release layout, and the planted layout fails with 338 registers that are sinks of no tree (cc19fbb)
+   * - G3
+     - No gate enable holds rst or clear, so a gated group keeps its contents through a
+       reset, and the four-state run could see an unknown there.
+     - medium
+     - None needed. The gated groups had no reset in release 1.0 either, and only the
+       queues' counts and valid bits, which reset, say what is read. The plan now says so.
+     - Bench run resets, four-state run, unit bench of the gates
+     - pass: resets, the other bench runs and the four-state run on the gated RTL (78115f1), and the unit bench of the gates
+   * - G4
+     - The gates remove about 1,000 um2 of hold muxes, so at the fixed outline the
+       utilization falls toward the own check's 53% floor.
+     - medium
+     - The outline stays. The layout's utilization is measured against the band, and a
+       repair change that removes area is taken only while the band holds.
+     - Own utilization check on the routed layout
+     - pass: 53.02% on the release 1.1 layout (Release 1.1 runs). Two repair fixes that would take it to 52.79% and 52.66% were left out (Power recovery for release 1.1)
+   * - G5
+     - No run shows that the gated groups hold the values that their hold muxes gave. A
+       mutant that loads the write register in idle cycles changes no port, so the bench
+       cannot kill it.
+     - medium
+     - The unit bench of the gates counts every gate's edges against the plan's enables
+       and compares every gated register with a reference in every cycle.
+     - Unit bench of the gates, with that mutant and the two planted faults
+     - pass: edge counts equal the reference in three seeds and in shift, and that mutant, applied by hand, fails the unit bench at cycle 8 (78115f1)
+   * - G6
+     - The insertion budget did not say what pays for the gate in the tree.
+     - low
+     - The plan gives the gate (SLVT ICGx4), the order in which the tree is built and the
+       insertion that results against the 380 ps limit.
+     - Own clock check, sign-off clocks
+     - pass: insertion 308.0 ps and skew 27.2 ps at SS on the release 1.1 layout (Release 1.1 runs)
+   * - G7
+     - The Status section still described the frozen RTL of release 1.0, and capture with
+       scan_en low is neither a mode nor simulated.
+     - low
+     - Status names release 1.1 and its reason, and the plan says that capture is
+       neither timed nor simulated.
+     - Plan, Status and Clock gating
+     - done (Status, Clock gating)

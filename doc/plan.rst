@@ -451,9 +451,31 @@ only with their write enable, and the word of every write is loaded in the cycle
 which that write becomes the bank's next one. Every other group holds exactly the values
 it held with its hold mux.
 
-The tree builder treats each gate as a branch point and balances the branch behind it
-against the rest of the tree, so insertion, skew and the replay_clk tap keep the limits
-of the insertion budget above.
+None of the gated groups has a reset, in release 1.0 as before. Their contents count
+only after a write, which the queues' counts and valid bits (all reset) record, so a
+gate that stays shut through a reset leaves nothing that is read.
+
+The layout swaps each of these gates for the SLVT ICGx4, which drives the first level of
+its branch. The tree builder balances only against branches that already stand, so the
+51 gated branches are built first and the tree from the test mux then hangs each gate
+early by its branch's delay (80 to 130 ps behind the gate at SS). The deeper tree costs
+part of the budget's margin. The tree stage of the first gated layout estimated 352 ps of
+insertion, and the routed release 1.1 layout measures 304.3 ps at SS against layout E's
+295.9 ps, with 24.2 ps of skew (own clock check). The
+replay_clk buffer may only tap a net that the test mux reaches through buffers, because
+behind a gate replay_clk would stop with the gate. In shift every gate is open, and the
+shift mode times the gated flops as plain ones. Capture with test_mode high and scan_en
+low runs the gates on their functional enables, and it is neither timed as a mode of its
+own nor simulated.
+
+The deeper tree needed two more changes. Each macro's clock pin has a clock buffer of its
+own beside its nearest leaf, driven from that leaf's parent net, since two 25 fF macro
+pins on one leaf took its registers' clock slew to 65 ps at TT, over sign-off's 60 ps.
+And every cell between a source and replay_clk passes a rising edge faster than a falling
+one, so a longer path shortens the low phase. The replay_clk buffer is therefore an SLVT
+BUFx6f in the layout (2.7 ps of difference at SS, against 5.2 ps in the RTL's RVT BUFx4),
+and the clock port buffers are BUFx6f. The run record Power recovery for release 1.1 has
+the figures.
 
 Resets
 ------
@@ -542,6 +564,116 @@ axi_rready while fewer than two of those four places are free. The read data of 
 pair and into a lane read register, so the 218 ps access, the bank select and the wire fit
 in one 800 ps cycle. The views are typical only, so sign-off derates them by 10% and every
 figure that rests on them is an estimate.
+
+Power
+-----
+
+The specification measures power on the workload run (+test=workload, func400, TT) with
+the final netlist's activity and parasitics. Release 1.0 drew 153.5 mW there. The macros
+take 98.5 mW of it, 31.5 mW from their Liberty views and 67.0 mW that the specification
+states for them, and the cells take 55.0 mW. Release 1.1 must bring the cells to 46.7 mW or
+less (15% below 55.0 mW) and give up no other target. The baseline is in the run record
+Power baseline of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells of release 1.0
+     - Count
+     - mW
+   * - Registers
+     - 15,821
+     - 28.9
+   * - Clock tree and clock port buffers
+     - 382
+     - 10.6
+   * - Setup and design repair buffers (rebuffer and others)
+     - 8,100
+     - 7.6
+   * - Hold buffers
+     - 4,671
+     - 1.0
+   * - Port buffers
+     - 991
+     - 0.7
+   * - Other logic
+     - 42,534
+     - 6.3
+
+Most of the register power is the clock pin's. At TT a flop that never loads still draws
+about 1.5 uW at 1.25 GHz and one that loads in most cycles 2 to 2.8 uW, so a flop behind a
+closed gate saves about 1.5 uW, and the leaf buffers of its branch stop switching too. A
+group is worth a gate when it holds in most cycles. We expect each gated group to save its
+release 1.0 power times the share of cycles in which it holds, less about 2 uW for each
+gate. The load rates come from the RTL workload run (scripts/load_rate.sh), which counts
+the cycles in which any bit of a group changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gated group
+     - Flops
+     - Load rate
+     - Release 1.0 mW
+     - Expected saving mW
+   * - Ring lane waiting entries
+     - 3,072
+     - 0.13%
+     - 4.50
+     - 4.5
+   * - Walker beat queue
+     - 3,072
+     - 52.8% (entries 0 to 2), 73.9% (3), 0% (4 and 5)
+     - 6.33
+     - 3.6
+   * - Pacer word queue
+     - 1,690
+     - 84.5% (entry 0), 0% (1 to 4)
+     - 2.86
+     - 2.2
+   * - Ring lane write registers
+     - 1,024
+     - 45.8%, about 26% with the new enable
+     - 2.15
+     - 1.6
+   * - Pacer delta queue body
+     - 384
+     - 0%
+     - 0.58
+     - 0.6
+
+These add up to about 12.5 mW in the registers, and the clock tree should lose a few mW
+more, since more than half of its sinks sit behind gates. The hold muxes go as well (about
+10,600 cells in synthesis). Groups that load with every word (the lane read registers, the
+aligner's byte and word registers, the pacer's and MAC stage's word registers, 84% of the
+cycles) have little to give. The R data register loads with every beat, and its enable
+would be axi_rvalid, which arrives late from the port, so it stays ungated. The pacer's
+deadline, held segment and multiplier registers never load on the workload, which runs
+without pacing, but they load with every packet when pacing is on, and together they draw
+only 0.8 mW.
+
+Two more levers were planned. The layout adds repair buffers, and we remove those whose
+cause we can change. The flops behind one gate share a branch of the tree, and two
+branches can be skewed by tens of ps at FF, so the scan chains take a branch's flops one
+after another to keep hold buffers off the scan inputs. After routing, cells go back from
+LVT and SLVT to RVT wherever every scene's setup slack through them stays at 25 ps or
+more. At TT the release 1.0 cells leak only 0.04 mW, so this lever is about SS, where
+they leak 0.30 mW (scripts/leakage.py, the mean of each cell's Liberty leakage over its
+states).
+
+Release 1.1 measures 40.0 mW in the cells on the workload (Release 1.1 runs), 15.0 mW
+under release 1.0. The registers gave 9.7 mW of the 12.5 mW expected. The load rates
+count only the cycles in which a value changes, while a gate opens whenever its enable
+is high, also for a word equal to the one held, and the flops' data pins still switch
+with the shared data buses. The clock network gave 2.6 mW, from 10.6 to
+8.0 mW, though it holds 854 cells against 391, because most of its leaves sit behind
+closed gates. Repair and port buffers went from 9.2 to 7.2 mW and the other logic from
+6.3 to 5.5 mW, mostly with the hold muxes.
+
+The outline and the utilization band bound the repair lever. The core stays at 241.27 x
+185.76 um, and the own utilization check allows 53% to 57%. Gating removes about 1,000
+um2 of hold muxes, so the gated layout sits near the band's floor, and any area that the
+repair lever removes must leave it inside the band.
 
 Test
 ----
@@ -655,9 +787,13 @@ rcx_patterns.rules, and every run reads that SPEF. A layout without signal wires
 estimated with ``estimate_parasitics -placement``, with the platform's RC and the clock
 wires on M5. The sinks are found in the netlist: the check walks back from the nine macro
 clock pins through buffers to the cell that drives them all (the test mux), and then
-forward through every buffer and inverter to the register and macro clock pins. A load
-of the tree that is neither fails the check, and so does a count other than eight
-fakeram_256x128 and one fakeram_256x64. At each sink the check takes the late arrival of
+forward through every buffer, inverter and clock gate (clock pin to gated clock) to the
+register and macro clock pins. A load of the tree that is none of these fails the check,
+and so does a count other than eight fakeram_256x128 and one fakeram_256x64. Every
+register of the layout must then be a sink of this tree, of the hclk tree or, for the
+rate mux's own flops, of clk400 or clk200, walking back from its clock pin, so a branch
+cut off from its gate fails. The replay_clk port must hang on a net that the test mux
+reaches through buffers alone. At each sink the check takes the late arrival of
 the rising edge of clk400 or clk200, measured from the port with the constraints' 5%
 derate, and finds the insertion (the latest arrival) and the skew (the latest minus the
 earliest). It fails over 380 ps of insertion or 80 ps of skew in any run. It also fails
@@ -670,7 +806,8 @@ The tree builder hangs replay_clk's buffer on a leaf as if it were a register, a
 two buffers in front of the port then make replay_clk late by their delay (64 ps at SS on
 the first routed layout). After the tree is built, the flow moves that buffer's input to
 the tree net at which the port's edge comes nearest the port registers' mean, trying the
-eight nets that the estimate ranks best.
+sixteen nets that the estimate ranks best. Only nets that the test mux reaches through
+buffers are candidates, never one behind a clock gate.
 
 **Clock-path slew**. The constraints set no ``set_max_transition -clock_path``, so the
 requirement asks for no slew check on the clock paths and none is written.
@@ -684,36 +821,46 @@ differs from the bit that went in that many cycles earlier, inverted once for ea
 The Scan shift simulation notes give the details.
 
 The figures below come from ``make own-checks`` in the third whole sign-off (a fresh
-clone of commit e844e59, layout E of the frozen RTL).
+clone of commit e844e59, layout E of release 1.0) and in release 1.1's ``make signoff``
+(Release 1.1 runs).
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Layout E
+     - Release 1.1
      - Limit
    * - Utilization
      - 55.00%
+     - 53.01%
      - 53% to 57%
    * - SLVT share
      - 3.76% of 72,508 cells
+     - 4.10% of 65,417 cells
      - 28%
    * - Insertion, func400 SS / FF
      - 295.9 / 196.8 ps
+     - 304.3 / 198.4 ps
      - 380 ps
    * - Insertion, func200 SS / FF
      - 295.4 / 196.3 ps
+     - 304.7 / 198.5 ps
      - 380 ps
    * - Skew, SS / FF, both rates
      - 28.3 / 26.0 ps
+     - 24.2 / 18.6 ps
      - 80 ps
    * - replay_clk against the port registers' mean, SS / FF, both rates
      - -1.2 / -4.4 ps
+     - +8.4 / +3.6 ps
      - 30 ps
    * - Port registers, farthest from the sinks' mean, SS / FF
      - 9.2 / 7.3 ps
+     - 11.8 / 8.8 ps
      - reported
    * - Scan chains passed
+     - 16 of 16
      - 16 of 16
      - 16
 
@@ -800,7 +947,10 @@ gives the figure that counts.
 Status
 ------
 
-The RTL is frozen at commit f32f383. Layout E, built from it by the flow of commit
-e844e59 with the outline above, passes the whole sign-off (SIGNOFF PASS, run record Third whole
-sign-off) from one ``make signoff`` on a fresh clone, with the own checks passing. After the freeze an
-RTL change needs a reason from a report, a review or a failing test, named in its commit.
+Release 1.0 froze the RTL at commit f32f383, and layout E passed the whole sign-off from
+one ``make signoff`` on a fresh clone (run record Third whole sign-off). Release 1.1
+changes the RTL once, at commit 78115f1, for the power baseline's reason: the clock gates
+of the Clock gating section, in place of the hold muxes of five register groups. The
+outline, the modes and the constraints are those of release 1.0. The release's runs are
+in the Release 1.1 runs record. A later RTL change again needs a reason from a report, a
+review or a failing test, named in its commit.
