@@ -100,3 +100,21 @@ this page.
      - 33 gcell edges
      - router 0, deck 0 beyond the stock classes
      - 11,705.8 um2, 55.00% (final DEF identical to layout E's)
+   * - Layout F1, first gated layout (Power recovery for release 1.1)
+     - 78115f1, 48,417 cells
+     - GDS, partial sign-off (fail: clocks, register clock slew 64.9 ps)
+     - +22.6 / +360.8 (sign-off +27.2 / not read)
+     - 0
+     - +6.7 (sign-off +6.4)
+     - 94 gcell edges
+     - router 0, deck not run
+     - 10,932 um2, 53.20%
+   * - Release 1.1 layout R, fresh clone of 36b0781 (Release 1.1 runs)
+     - 296fde6, 48,408 cells
+     - GDS, whole sign-off and release, SIGNOFF PASS
+     - +7.6 / +364.9 (sign-off +17.7 / +367.5)
+     - 0
+     - +3.3 (sign-off +4.7)
+     - 54 gcell edges
+     - router 0, deck 0 beyond the stock classes
+     - 10,853 um2, 53.01%
