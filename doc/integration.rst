@@ -50,17 +50,17 @@ must clock their port registers from the engine's replay_clk output, never from 
 copy of clk400, or a beat is counted twice at 200G. replay_clk carries the replay clock
 as the engine's own port registers see it: its rising edge leaves within 30 ps of the mean
 clock arrival at the engine's AXI and MAC port registers, at SS and FF and at both rates.
-On layout E (commit e844e59, third whole sign-off) it leaves 1.2 ps before that mean at
-SS and 4.4 ps before it at FF, by the own clock check. The bridge's and the MAC's own
+On the release 1.1 layout it leaves 8.4 ps after that mean at SS and 3.6 ps after it at
+FF, by the own clock check of the release run (Release 1.1 runs). The bridge's and the MAC's own
 clock tree below replay_clk counts against the port budgets below, so a bridge whose
 registers see replay_clk 80 ps late has 80 ps less of each AXI budget. Treat replay_clk
 as a generated clock of the selected PLL output (divide by 1), as the block's constraints
 do.
 
-With the layout's delays (the timed mux simulation of layout E), replay_clk rises 267.9 ps
-after clk400 at SS and 174.0 ps after it at FF. The clock path passes a rising edge
-faster than a falling one, so at 400G replay_clk is high for 420.1 ps and low for 376.0 ps
-at SS (408.8 ps and 389.0 ps at FF). The bridge's and the MAC's flops must accept that low
+With the layout's delays (the timed mux simulation of the release 1.1 layout), replay_clk
+rises 292.0 ps after clk400 at SS and 191.5 ps after it at FF. The clock path passes a
+rising edge faster than a falling one, so at 400G replay_clk is high for 418.8 ps and low
+for 377.3 ps at SS (407.8 ps and 389.9 ps at FF). The bridge's and the MAC's flops must accept that low
 phase.
 
 Port budgets
@@ -177,12 +177,13 @@ Power
 -----
 
 On the sign-off workload (the bench's workload run at 1.25 GHz, mode func400, TT corner)
-the block draws 153.5 mW. The macros account for 98.5 mW of it: the specification's
+the block draws 138.4 mW. The macros account for 98.5 mW of it: the specification's
 stated 8 mW for each of the eight ring macros and 3 mW for the extent queue (67 mW),
 which sign-off adds to the 31.5 mW that the macros' own typical views give. The cells
-draw 55.0 mW (clock 10.6, sequential 28.9, combinational 15.5 mW). These are the third
-whole sign-off's figures (commit e844e59). The macro figures are estimates, because the
-macro views are typical only.
+draw 40.0 mW (clock 8.2, sequential 19.2, combinational 12.6 mW), against 55.0 mW in
+release 1.0, because rarely loaded register groups take their clock through gates.
+These are release 1.1's figures (Release 1.1 runs). The macro figures are estimates,
+because the macro views are typical only.
 
 Power grid
 ----------
@@ -195,8 +196,8 @@ down to the M1 and M2 rails, and M5 straps cross the macros' M4 supply bars.
 
 The chip's grid must feed every M9 strap, from the chip's bumps or from straps that
 continue the block's along the same x positions beyond its north and south edges. The
-block's own static drop is 1.83% (12.8 mV on VSS, 12.5 mV on VDD) with every M9 strap
-held at the supply, so the chip's grid may drop at most 1.17% up to the straps for the
+block's own static drop is 1.95% (13.6 mV on VSS, 13.2 mV on VDD) with every M9 strap
+held at the supply, so the chip's grid may drop at most 1.05% up to the straps for the
 total to stay within the specification's 3% per rail.
 
 Views
@@ -204,8 +205,8 @@ Views
 
 ``make handoff`` writes the hand-off views into build/handoff from the final layout, and
 builds that layout first where it is missing. Every view below describes the same routed
-database, and the figures in this section come from ``make handoff`` on layout E at
-commit f362d68.
+database, and the figures in this section come from ``make handoff`` on the release 1.1
+layout (Release 1.1 runs).
 
 .. list-table::
    :header-rows: 1
@@ -301,29 +302,29 @@ both corners, and the file gives the mean and the pin's distance from it in a co
      - Pin from the mean, SS / FF (ps)
    * - func400
      - clk400
-     - u_walker.u_align.word_data[28]$_DFF_P_/CLK
-     - 263.32 / 175.14
-     - -0.08 / +0.08
+     - u_ring.g_lane[3].u_lane.g_bank[0].g_entry[0].entry_word[80]$_DFF_P_/CLK
+     - 278.53 / 183.86
+     - +0.06 / -0.12
    * - func200
      - clk200
-     - u_walker.u_align.word_data[28]$_DFF_P_/CLK
-     - 262.59 / 174.56
-     - -0.08 / +0.08
+     - u_ring.g_lane[3].u_lane.g_bank[0].g_entry[0].entry_word[80]$_DFF_P_/CLK
+     - 278.57 / 183.66
+     - +0.06 / -0.12
    * - func400, func200
      - hclk
-     - u_regs.ext_lo[13]$_SDFFE_PP0P_/CLK
-     - 97.31 / 61.42
-     - +0.03 / -0.02
+     - u_regs.ext_hi[30]$_SDFFE_PP0P_/CLK
+     - 97.22 / 61.55
+     - -0.04 / +0.03
    * - shift
      - scan_clk
-     - u_walker.u_align.word_data[60]$_DFF_P_/CLK
-     - 226.95 / 153.78
-     - +0.02 / +0.02
+     - u_ring.g_lane[0].u_lane.g_bank[0].g_entry[1].entry_word[92]$_DFF_P_/CLK
+     - 244.58 / 163.58
+     - -0.11 / -0.02
 
 ``make handoff`` times every mode with the project's constraints and with the resolved
 ones on the same layout and SPEF, both corners in one session, and fails on a difference
 over 0.1 ps in the worst slack or in the slack of any endpoint. Every figure agrees
-exactly, and so do the 133,460 endpoint slacks of func400 and of func200 and the 132,920
+exactly, and so do the 133,664 endpoint slacks of func400 and of func200 and the 133,124
 of shift (each endpoint in each path group, for setup and hold at both corners):
 
 .. list-table:: Worst slack in ps, project and resolved constraints
@@ -337,57 +338,60 @@ of shift (each endpoint in each path group, for setup and hold at both corners):
      - Hold, resolved
    * - func400
      - SS
-     - 11.52
-     - 11.52
-     - 34.42
-     - 34.42
+     - 7.59
+     - 7.59
+     - 25.60
+     - 25.60
    * - func400
      - FF
-     - 174.17
-     - 174.17
-     - 8.54
-     - 8.54
+     - 184.15
+     - 184.15
+     - 1.05
+     - 1.05
    * - func200
      - SS
-     - 366.55
-     - 366.55
-     - 33.68
-     - 33.68
+     - 372.08
+     - 372.08
+     - 24.75
+     - 24.75
    * - func200
      - FF
-     - 508.70
-     - 508.70
-     - 8.54
-     - 8.54
+     - 518.60
+     - 518.60
+     - 0.51
+     - 0.51
    * - shift
      - SS
-     - 580.36
-     - 580.36
-     - 35.67
-     - 35.67
+     - 583.29
+     - 583.29
+     - 26.69
+     - 26.69
    * - shift
      - FF
-     - 698.72
-     - 698.72
-     - 9.32
-     - 9.32
+     - 704.31
+     - 704.31
+     - 1.17
+     - 1.17
 
 Sign-off reads the project's constraints with one corner in each session, and there the
-helper picks the pin nearest the mean at that corner alone. Timed that way, the project's
-constraints read up to 0.18 ps apart from the resolved ones on port paths (func200 setup
-at SS, 366.37 ps against 366.55 ps, and hold at FF, 8.59 ps against 8.54 ps), which is
-the distance between the two reference pins. ``make handoff`` prints these figures beside
-the others but does not compare them. The check was seen to fail on two bad inputs made
-from the resolved func400 file (``make handoff-check-bad``): a hold exception dropped,
-which moves no worst slack but gives eight endpoints a hold check that they did not have,
-and the AXI inputs' hold delay lowered by 1 ps, which moves the worst hold at SS from
-34.42 ps to 33.42 ps.
+helper picks the pin nearest the mean at that corner alone. ``make handoff`` prints the
+project's constraints timed that way beside the others but does not compare them. On the
+release 1.1 layout they read hold at FF 1.7 ps under the joint session's (func200,
+-1.17 ps against 0.51 ps, at axi_rdata[333] into beat_data[333]), and -0.63 ps in
+func400. Sign-off, with its own extraction, gives that endpoint +5.1 ps and the worst
+hold +4.7 ps (func200 FF), so the block's SPEF reads the AXI inputs' hold about 6 ps
+worse than sign-off does. In release 1.0 the two readings were 0.4 ps apart. The chip
+should time the AXI inputs' hold with its own extraction, and treat the block's views
+as giving no hold margin there. The check was seen to fail on two bad inputs made from
+the resolved func400 file (``make handoff-check-bad``): a hold exception dropped, which
+moves no worst slack but gives eight endpoints a hold check that they did not have, and
+the AXI inputs' hold delay lowered by 1 ps, which moves the worst hold at SS from
+25.60 ps to 24.60 ps.
 
-The resolved func400 file was also read once, outside make, in OpenSTA 3.1 with the netlist,
-the SPEF and the SS libraries. It read without a warning and gave 12.13 ps of setup and
-33.86 ps of hold, where the project's constraints, read the same way in a session of their
-own, gave 12.13 ps and 33.95 ps. The 0.6 ps between these figures and the table above
-is the difference between the two timers.
+The resolved func400 file of release 1.0 was also read once, outside make, in OpenSTA 3.1
+with the netlist, the SPEF and the SS libraries, without a warning and with setup and
+hold within 0.1 ps of the project's constraints read the same way. That was not repeated
+on release 1.1's files.
 
 What was not checked
 --------------------

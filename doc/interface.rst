@@ -74,7 +74,8 @@ Clocks, resets and test
    * - scan_en
      - in
      - 1
-     - Shift enable of the scan chains. Held low in functional use.
+     - Shift enable of the scan chains. It also opens every register clock gate, so that
+       every scan flop shifts. Held low in functional use.
    * - scan_in
      - in
      - 16
