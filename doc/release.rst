@@ -1,5 +1,62 @@
+Release notes
+=============
+
+Release 1.1
+-----------
+
+Release 1.1 is the replay engine with clock gates on five rarely loaded register groups
+(plan, Clocking, Clock gating), laid out again at release 1.0's outline and signed off in
+the modes func400, func200 and shift. It is built from commit 895480c. The RTL changed at
+78115f1 (the gates) and 296fde6 (each gated entry a register of its own, same function),
+and the layout scripts at da5192e, 11480c9 and 032df82. The Release 1.1 runs record holds
+the reports' lines, and the run records Power baseline of release 1.0 and Power recovery
+for release 1.1 hold the power work.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of 36b0781, empty build
+       folder and HOME
+     - SIGNOFF PASS, 28 checks passed and six not applicable (record among them, since it
+       wrote the figures), with the own checks and both mux simulations passing before
+       it (45.3 minutes). Commit 895480c adds the figures it recorded
+   * - ``make handoff`` in the same folder
+     - Every view built, 2 minutes 15 seconds. The resolved constraints time as the
+       project's own in every mode at SS and FF, 0 of 400,452 endpoint slacks differing,
+       and the check fails on both of its bad inputs
+   * - ``signoff run signoff/replay_engine.toml --release`` in the same folder
+     - SIGNOFF PASS as a release, with nothing open: 29 checks passed and five not
+       applicable (frozen, antenna, rebuilt, levels, faults), 38.5 minutes
+   * - CI (``.ci/run``, empty HOME)
+     - Exit 0 in 15 minutes on a clean clone of 895480c, beside the release run
+
+What changed for the chip team:
+
+- The cells draw 40.0 mW on the workload at TT against 55.0 mW, and the block 138.4
+  mW against 153.5 mW. The macros' share (98.5 mW) is unchanged.
+- replay_clk leaves 8.4 ps (SS) and 3.6 ps (FF) after the port registers' mean clock
+  arrival, against 1.2 and 4.4 ps before it in release 1.0, and rises 292.0 ps after
+  clk400 at SS. Its steady low phase is 377.3 ps at SS (376.0 ps before).
+- The ports, registers, outline, pins, power grid, modes and constraints are those of
+  release 1.0. The cell count falls from 72,508 to 65,417 placed cells.
+
+What was not checked, beyond release 1.0's list below:
+
+- Capture (test_mode high, scan_en low) with the register gates on their functional
+  enables is neither timed as a mode nor simulated.
+- Two repair fixes that remove hold buffers were tried and left out, because the fixed
+  outline's utilization would fall under the own check's floor.
+- The block's SPEF reads the AXI inputs' hold at FF about 6 ps worse than sign-off's
+  extraction (-1.17 ps against +5.1 ps at the worst endpoint, timed one corner a
+  session), where release 1.0's readings were 0.4 ps apart. The cause was not found.
+- The gated groups' values were checked against a reference in the unit bench of the
+  gates and by the bench through the ports, not by an equivalence proof against release
+  1.0's RTL.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of the replay engine is layout E of the frozen RTL, signed off in the modes
 func400, func200 and shift. It is built from commit 9d0de62, and the runs below were made on a
@@ -7,7 +64,7 @@ fresh clone of that commit with an empty build folder. Later commits change docu
 and run records only. The Release 1.0 runs record holds the reports' lines.
 
 Runs
-----
+~~~~
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +85,7 @@ Runs
      - Exit 0 in 17 minutes, beside the sign-off run
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -57,7 +114,7 @@ Contents
        (Views)
 
 What was not checked
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 - The SRAM macros are the kit's fakeram views, typical only. Timing through them is
   derated 10%, their power is the specification's stated figure added to their views'
