@@ -86,7 +86,9 @@ min = 1000
 figure = "bench_latency_cycles"
 max = 14
 
-# Outline fixed at RTL freeze: die 241.27 x 185.76 um, sized for 56% utilization at 1.3:1
+# Outline for 56% utilization at 1.3:1. Release 1.1's routed cells and macros cover
+# 22,790 um2 (53.01% of its 42,992 um2 core), so 56% needs a core of at most 40,697 um2,
+# which with the 2.16 um pin margin is a die of about 42,475 um2.
 [[goal]]
 figure = "die_area_um2"
-max = 44820
+max = 42480
