@@ -6,8 +6,9 @@ worked concrete cases through it. Each row gives the failing case, its severity,
 (or the reason for none) and the test or run that covers it. R1 to R14 come from the
 first review of the architecture. S1 to S5 come from a second reading of the plan. P1 to
 P4 are faults that we found while writing the specification. G1 to G7 come from the
-review of the plan's clock gating for release 1.1, by a reader who had only the
-requirements and the new plan. The result column is
+review of the plan's clock gating for release 1.1, and H1 to H9 from the review of
+release 1.2's outline change, each by a reader who had only the requirements and the new
+plan. The result column is
 filled from the named run and names the commit it was measured at.
 
 .. list-table::
@@ -212,7 +213,7 @@ filled from the named run and names the commit it was measured at.
      - The outline stays. The layout's utilization is measured against the band, and a
        repair change that removes area is taken only while the band holds.
      - Own utilization check on the routed layout
-     - pass: 53.02% on the release 1.1 layout (Release 1.1 runs). Two repair fixes that would take it to 52.79% and 52.66% were left out (Power recovery for release 1.1)
+     - pass at release 1.1: 53.01% (own utilization check in make signoff on a fresh clone of 36b0781, recorded at 895480c, Release 1.1 runs). Two repair fixes that would take it to 52.79% and 52.66% were left out (Power recovery for release 1.1). Release 1.2 narrows the band to 55% to 57%, under which this layout fails (H rows)
    * - G5
      - No run shows that the gated groups hold the values that their hold muxes gave. A
        mutant that loads the write register in idle cycles changes no port, so the bench
@@ -228,7 +229,7 @@ filled from the named run and names the commit it was measured at.
      - The plan gives the gate (SLVT ICGx4), the order in which the tree is built and the
        insertion that results against the 380 ps limit.
      - Own clock check, sign-off clocks
-     - pass: insertion 308.0 ps and skew 27.2 ps at SS on the release 1.1 layout (Release 1.1 runs)
+     - pass at release 1.1: insertion 304.3 ps and skew 24.2 ps at SS, 198.4 and 18.6 ps at FF (own clock check in make signoff on a fresh clone of 36b0781, recorded at 895480c, Release 1.1 runs)
    * - G7
      - The Status section still described the frozen RTL of release 1.0, and capture with
        scan_en low is neither a mode nor simulated.
@@ -237,3 +238,81 @@ filled from the named run and names the commit it was measured at.
        neither timed nor simulated.
      - Plan, Status and Clock gating
      - done (Status, Clock gating)
+   * - H1
+     - A macro's clock buffer tapped one or two levels above a ring lane's leaf could sit
+       inside a gated branch (the write registers' gates shut in about 74% of cycles),
+       and the macro would then miss its clock while shift shows nothing.
+     - high
+     - The flow takes only tree nets that the test mux reaches through buffers alone. The
+       own clock check walks back from the nine macro clock pins through buffers and
+       fails when they hang on more than one root.
+     - Own clock check, and own-clock-bad with the extent queue's clock pin moved onto a
+       pacer gate's branch
+     - pending the release 1.2 run
+   * - H2
+     - The 55% to 57% band leaves 402 um2 above the planned cells, less than release
+       1.0's sizing error (537 um2). The plan read a layout under 55% as a weak fix,
+       where a weak fix raises the utilization. F1 was not named as the layout the fixes
+       were measured on.
+     - medium
+     - The plan states what each side of the band means, names F1, and derives the
+       outline again from a routed layout that falls outside the band.
+     - Own utilization check on the routed layout, scripts/area_by_kind.py against the
+       derivation table
+     - pending the release 1.2 run
+   * - H3
+     - The skew bound on the macro lead was 11 ps + L where release 1.1's figures give
+       14.3 ps + L, which leaves 10.7 ps of the 80 ps at the 55 ps cap, and the lead is
+       chosen on estimated parasitics.
+     - medium
+     - The plan gives 14.3 ps + L. The own clock check counts the macros as sinks in the
+       skew at SS and FF in both rates, on the routed layout's extraction.
+     - Own clock check
+     - pending the release 1.2 run
+   * - H4
+     - The scan_clk delay at the hclk test mux was planned with RVT buffers, which slow
+       down less from FF to SS than the SLVT tree, so the hclk registers would run 14 to
+       19 ps early at FF and hold buffers would come back.
+     - medium
+     - The delay cells are SLVT BUFx2, which scale with the tree.
+     - Sign-off shift hold at SS and FF, scripts/repair_census.py on the routed layout
+     - pending the release 1.2 run
+   * - H5
+     - The lead's bounds (write setup slack, 50 ps of setup and hold, the macros'
+       arrivals) rest on typical-only fakeram views.
+     - low
+     - The plan marks the bounds as estimates.
+     - Sign-off setup at SS into the macros and hold at FF from them
+     - pending the release 1.2 run
+   * - H6
+     - A tap higher in the tree loads an upper net with a long wire and the buffer's pin,
+       which slows every leaf below it.
+     - low
+     - The macro's buffer stands beside the upper net's driver, so the long wire hangs on
+       the macro's own buffer.
+     - Sign-off clock slew, own clock check
+     - pending the release 1.2 run
+   * - H7
+     - The logic band above the ring loses 10% of its area and 6.7% of its horizontal
+       tracks, with no congestion figure to compare against.
+     - low
+     - Global-route overflow and router violations are compared with release 1.1's in the
+       run record.
+     - Flow groute and route logs, sign-off routing and drc
+     - pending the release 1.2 run
+   * - H8
+     - The CI floorplan check holds the placed layout to a utilization band that the plan
+       did not re-derive for the new core.
+     - low
+     - The check's placed band (50% to 56% with taps) is stated beside the placed figure
+       of the release layout.
+     - make floorplan-check on the release 1.2 placement
+     - pending the release 1.2 run
+   * - H9
+     - The die goal of 42,480 um2 was not derived in the plan, and the integration notes
+       did not give the new outline, pin spans, north-edge centre and M9 strap positions.
+     - low
+     - The plan states the goal and its source, and the integration notes give the
+       release 1.2 outline, pins and straps.
+     - Plan (Floorplan), integration notes, hand-off LEF
+     - pending the release 1.2 run

@@ -469,8 +469,10 @@ low runs the gates on their functional enables, and it is neither timed as a mod
 own nor simulated.
 
 The deeper tree needed two more changes. Each macro's clock pin has a clock buffer of its
-own beside its nearest leaf, driven from that leaf's parent net, since two 25 fF macro
-pins on one leaf took its registers' clock slew to 65 ps at TT, over sign-off's 60 ps.
+own, since two 25 fF macro pins on one leaf took its registers' clock slew to 65 ps at
+TT, over sign-off's 60 ps. In release 1.1 that buffer hung on the leaf's parent net
+beside the leaf. From release 1.2 it hangs higher in the tree, so that the macro is
+clocked about 30 ps ahead of the leaf (Power, Hold buffers).
 And every cell between a source and replay_clk passes a rising edge faster than a falling
 one, so a longer path shortens the low phase. The replay_clk buffer is therefore an SLVT
 BUFx6f in the layout (2.7 ps of difference at SS, against 5.2 ps in the RTL's RVT BUFx4),
@@ -670,10 +672,54 @@ with the shared data buses. The clock network gave 2.6 mW, from 10.6 to
 closed gates. Repair and port buffers went from 9.2 to 7.2 mW and the other logic from
 6.3 to 5.5 mW, mostly with the hold muxes.
 
-The outline and the utilization band bound the repair lever. The core stays at 241.27 x
-185.76 um, and the own utilization check allows 53% to 57%. Gating removes about 1,000
-um2 of hold muxes, so the gated layout sits near the band's floor, and any area that the
-repair lever removes must leave it inside the band.
+The outline and the utilization band bounded the repair lever in release 1.1. The core
+stayed at 241.27 x 185.76 um, the gated layout sat near the band's floor, and the two
+fixes below would have taken it under 53%. Release 1.2 takes both and sizes the core for
+the result (Floorplan).
+
+Hold buffers
+~~~~~~~~~~~~
+
+Release 1.1 carries 8,301 hold buffers against release 1.0's 4,671. Most end at scan
+inputs between flops of different gate branches, at the fakeram inputs and on paths
+from hclk to replay registers in shift (run record Power recovery for release 1.1).
+
+Each scan stripe runs down its west half and back up its east half. Within each half
+the chain now takes the flops of one clock net after another, the nets in order of their
+mean height, so neighbours in a chain share a gate branch wherever a branch has more than
+one flop in the half.
+
+The fakeram views ask 50 ps of hold and 50 ps of setup at every corner, about twice a
+flop's clock to output, so each macro is clocked ahead of its nearest leaf. The lead has
+three bounds, all read on release 1.1's layout at SS. The write paths into the macros
+lose it (150.6 ps of setup slack, at a ring macro's ce_in), the read paths from the
+macros gain it (282.4 ps), and the own clock check counts the macros as sinks within its
+80 ps of skew. There the registers spread from 280.2 to 304.3 ps and the macros sat at
+290.0 to 296.9 ps, so a macro L ahead of its leaf gives about 14.3 ps + L of skew
+(304.3 less 290.0). The flow picks the lead on estimated parasitics, which read it up
+to 14 ps short of the extracted layout, and the first layouts with a 40 ps target came
+to 79.4 ps of skew at SS (run record Area recovery for release 1.2). We therefore take a
+lead of 30 ps at SS and never more than 40 ps, so that 14.3 + 40 + 14 = 68 ps stays
+under the 80 ps. The fakeram timing comes from typical-only views (50 ps of setup and
+hold, a 25 fF clock pin), so these bounds are estimates.
+The flow hangs each macro's clock buffer on a tree net from the test mux through
+buffers alone, never behind a gate, and beside that net's driver, so that the upper net
+carries only the buffer's pin. It times the leaf's parent net and the eleven nearest nets whose edge leaves room for
+the lead, with the buffer in place and estimated parasitics, and keeps the one nearest
+30 ps under the cap. At FF the tree is
+about two thirds as slow (198.4 against 304.3 ps of insertion), so the lead is about 20
+ps there, part of the hold time that the macros ask beyond the flops' own delay.
+
+In shift, scan_clk reaches the hclk registers 110 to 160 ps ahead of the replay
+registers, because the replay side adds the rate mux and a deeper tree. Every path from
+an hclk register to a replay register then asks for hold buffers, which only shift
+needs. The flow delays scan_clk at the hclk test mux's scan input with SLVT BUFx2 cells
+until the hclk registers' mean arrival lies within 10 ps of the replay registers' (at
+most 16 buffers), timed at SS. The tree is SLVT as well, so the two sides scale alike
+to FF (an SLVT BUFx2 keeps 60% of its SS delay there and the tree 65%, where an RVT one
+keeps 53%). No functional clock passes that input, so func400 and func200 are
+unchanged, and shift's 10 ns period leaves the setup slack of those paths far above the
+added delay.
 
 Test
 ----
@@ -764,14 +810,14 @@ FAIL. ``make own-bad`` shows each check failing on a bad input.
 **Utilization** (scripts/check_utilization.tcl). openroad reads the DEF, and the check
 divides the LEF area of the standard cells and the macros by the core, which is the
 bounding box of the rows. Fill, decap and tap cells (LEF classes CORE SPACER and CORE
-WELLTAP) are left out. The check fails above 57% and below 53%. The floorplan sizes the
+WELLTAP) are left out. The check fails above 57% and below 55%. The floorplan sizes the
 core for 56% after routing, so a layout above 57% has a core smaller than planned, and
 the 1 point covers the rounding of the die to whole rows and sites and the few cells
-that the last repairs add. Below the target the layout only costs area, but four engines
-share a die, so a layout more than 3 points under the target (about 5% more core than
-needed) calls for a smaller floorplan. The 3 points also leave room for the cells that
-hold repair and routing still add to a layout before routing. For example the clock tree
-trial measured 54.13% and the routed layout of the same run 54.98%.
+that the last repairs add. Below the target the layout costs area, and four engines
+share a die. Release 1.0 allowed 3 points below, which let release 1.1 pass at 53.01%
+with about 5% more core than it needed, so from release 1.2 the band is 1 point on
+either side (400 um2 of cells). The check therefore belongs to the routed layout. On the
+clock tree trial it only shows how far the layout still has to grow.
 
 **SLVT share** (scripts/check_slvt.tcl). Every standard cell instance counts except the
 fill, decap and tap cells, which have SLVT variants of their own (the routed layout holds
@@ -874,27 +920,94 @@ Floorplan
 ---------
 
 The core is sized so that standard cells and macros fill 56% of it after routing, fill
-excluded, at 1.3:1, wider west to east. The frozen netlist (f32f383) has 9,495 um2 of
-cells. The scan swap adds 1,151 um2, and we allow 15% for the tree, repair and hold
-buffers, which gives 12,243 um2 of cells. With the 11,938 um2 of macros that is 24,181
-um2, and at 56% a core of 43,181 um2, or 236.93 x 182.26 um at 1.3:1. Rounded to whole
-sites and to a multiple of eight rows, that gives the outline below, which is fixed in the
-floorplan settings from the freeze on. The floorplan stage still prints the derivation
-for each netlist beside the fixed figures, so a drift shows without moving the outline.
+and taps excluded, at 1.3:1, wider west to east. Four engines share a die, so the block's
+area is its cost, and the outline follows the routed cells of the last release rather
+than an allowance on the netlist.
+
+Release 1.0 sized the core from the frozen netlist with 15% of growth for the tree,
+repair and hold buffers (43,181 um2, 672 rows of 4,388 sites). Release 1.1's gates took
+about 1,000 um2 of hold muxes out of the netlist, and its routed cells and macros filled
+53.01% of that core. Release 1.2 sizes the core again from release 1.1's routed layout
+(scripts/area_by_kind.py on the release 1.1 final DEF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - Area (um2)
+   * - Logic
+     - 31,941
+     - 3,577.8
+   * - Registers
+     - 15,821
+     - 5,766.3
+   * - Clock tree, clock gates and clock wrapper cells
+     - 860
+     - 232.3
+   * - Repair (rebuffer, split, sizing and the others)
+     - 7,474
+     - 519.6
+   * - Hold buffers
+     - 8,301
+     - 676.8
+   * - Port buffers
+     - 1,020
+     - 80.1
+   * - All standard cells
+     - 65,417
+     - 10,853.1
+   * - Macros
+     - 9
+     - 11,938.1
+
+Two repair fixes at their causes come into the flow with the new outline (Power, Hold
+buffers). Both were tried on the first gated layout, F1, which differs from the release
+1.1 layout only in its macro clock buffers and cell names (run record Power recovery for
+release 1.1). Scan stripes ordered by gate branch removed 2,935 hold buffers there
+(layout F2, 176 um2 of routed cells), and macros clocked ahead of their leaves with
+scan_clk delayed at the hclk test mux removed 2,605 (layout F4, 232 um2). They act on
+different paths, so we expect both together to remove 408 um2. That leaves 10,445 um2 of cells,
+10.6% above the netlist with its scan flops (9,444 um2), which is the growth that the
+floorplan settings now allow. With the macros the block holds 22,383 um2, and at 56% it
+needs a core of 39,970 um2, or 227.95 x 175.35 um at 1.3:1. A multiple of eight rows
+gives 648 rows (174.96 um), and 4,231 sites (228.47 um) then give 39,974 um2 at 1.306:1.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Size
+     - Release 1.0 and 1.1
+     - Release 1.2
    * - Core
      - 236.95 x 181.44 um (42,992 um2), 672 rows of 4,388 sites
-   * - Die
-     - 241.27 x 185.76 um (44,819 um2), with a 2.16 um margin for the pins
+     - 228.47 x 174.96 um (39,974 um2), 648 rows of 4,231 sites
+   * - Die, with a 2.16 um margin for the pins
+     - 241.27 x 185.76 um (44,819 um2)
+     - 232.79 x 179.28 um (41,735 um2)
+   * - Gap between ring pairs
+     - 9.41 um
+     - 7.71 um
+   * - West and east pin span above the ring row
+     - 89.4 to 181.4 um
+     - 89.4 to 175.0 um
    * - Ring channel
-     - 14.04 um between lane l of bank 0 and lane l of bank 1
+     - 14.04 um
+     - 14.04 um
    * - Macro halo
      - 1.08 um on every side
+     - 1.08 um on every side
+
+The specification's die goal for release 1.2 is 42,480 um2, the die that 56% at 1.3:1
+gives to release 1.1's routed cells and macros, and the new die stays 745 um2 under it.
+Releases 1.0 and 1.1 were held to the earlier goal of 44,820 um2. One point of
+utilization is 400 um2 of cells on the new core, about as much as both fixes together,
+so the own check's band is narrowed to 55% to 57% (Layout checks of our own). A layout
+over 57% means that the fixes removed less than planned or the other cells grew (with
+neither fix it would sit at 57.02%), and one under 55% that they removed more than twice
+the plan. The forecast can miss by that much, since release 1.0's 15% allowance came
+out 537 um2 high. A routed layout outside the band therefore gets its outline derived
+again from its own routed cells before it is signed off.
 
 The eight ring macros stand in one row along the south edge, flush with the core edge, as
 four mirrored pairs. Bank 0's macro of each lane is mirrored (MY) so that its pins face
@@ -909,6 +1022,11 @@ the output stage sit at their own edges. The AHB pins and irq lie within 32 um o
 north edge's centre, next to the registers, and the clocks, resets, test pins and
 replay_clk within 12 um of it, above the rate mux and the test mux at the core centre.
 replay_clk then leaves half-way between the bridge and the MAC. Signals route on M1 to M7.
+
+The smaller core shortens the side edges above the ring row to 85.6 um. The 584 AXI pins
+on M4 and M6 then use one track in five of that span, and the 340 MAC pins fewer, so the
+pin sides and spans stay as they were. The north edge keeps the 24 um and 64 um spans at
+its centre, and the 16 scan port pairs stand one over each chain's stripe of 14.3 um.
 
 Power grid
 ~~~~~~~~~~
@@ -942,7 +1060,14 @@ The vias between M6 and M7 and between M7 and M8 are cut at a pitch of 0.078 um 
 between M8 and M9 at 0.114 um, because the default via arrays break the DRC deck's
 spacing. IR drop must stay within 3% on each rail with 8 mW in each ring macro and 3 mW in
 the extent queue. The flow's estimate after the tree trial was 1.8%. Sign-off's ir check
-gives the figure that counts.
+gives the figure that counts (1.95% on release 1.1).
+
+The strap pitches stay for release 1.2. The drop follows the distance between the M9
+straps and the current per unit area, and the smaller core keeps the first and raises the
+second only by the cells' share of the block's power, about 4% of 140 mW. Each rail has
+eleven M7 and M9 straps across the new core and eight M8 straps over it, against eleven
+and nine before (counted in the grid stage's database), and the M5 and M6 grids keep
+their 5.4 um pitch.
 
 Status
 ------
