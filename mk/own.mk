@@ -51,8 +51,9 @@ own-clock-slew:
 	  echo "FAIL clock-slew: the constraints limit clock-path slew, and no check measures it"; exit 1; fi
 	@echo "PASS clock-slew: no set_max_transition -clock_path in $(OWN_SDC)"
 
-# Bad inputs. The planted layouts are 80% and 29% full and three quarters SLVT; the
-# copies in build/ lose their COMPONENTS section or one component line.
+# Bad inputs. The planted layouts are 80%, 29% and 53.75% full (the last one under the
+# band by 1.25 points) and three quarters SLVT; the copies in build/ lose their
+# COMPONENTS section or one component line.
 $(OWN_DIR)/cases/no_components.def: tests/cases/own_overfull.def
 	@mkdir -p $(@D)
 	sed '/^COMPONENTS/,/^END COMPONENTS/d' $< > $@
@@ -81,6 +82,7 @@ $(OWN_DIR)/cases/gated_tap.def: $(OWN_DEF)
 own-utilization-bad: $(OWN_BROKEN)
 	$(call OWN_MUST_FAIL,utilization,tests/cases/own_overfull.def,$(OWN_DIR)/bad/utilization_overfull.log)
 	$(call OWN_MUST_FAIL,utilization,tests/cases/own_sparse.def,$(OWN_DIR)/bad/utilization_sparse.log)
+	$(call OWN_MUST_FAIL,utilization,tests/cases/own_under_band.def,$(OWN_DIR)/bad/utilization_under_band.log)
 	$(call OWN_MUST_FAIL,utilization,$(OWN_DIR)/cases/no_components.def,$(OWN_DIR)/bad/utilization_no_components.log)
 	$(call OWN_MUST_FAIL,utilization,$(OWN_DIR)/cases/short.def,$(OWN_DIR)/bad/utilization_short.log)
 	$(call OWN_MUST_FAIL,utilization,$(OWN_DIR)/cases/missing.def,$(OWN_DIR)/bad/utilization_missing.log)
@@ -91,11 +93,24 @@ own-slvt-bad: $(OWN_BROKEN)
 	$(call OWN_MUST_FAIL,slvt,$(OWN_DIR)/cases/short.def,$(OWN_DIR)/bad/slvt_short.log)
 	$(call OWN_MUST_FAIL,slvt,$(OWN_DIR)/cases/missing.def,$(OWN_DIR)/bad/slvt_missing.log)
 
+# The same layout with the extent queue's clock pin moved onto that gate's branch
+$(OWN_DIR)/cases/gated_macro.def: $(OWN_DEF)
+	@mkdir -p $(@D)
+	sed -e 's/ ( u_issuer\.u_extent_queue\.u_ram\.u_macro clk )//' \
+	    -e 's/( u_pacer\.g_queue\\\[1\\\]\.u_entry_gate\.u_icg GCLK )/& ( u_issuer.u_extent_queue.u_ram.u_macro clk )/' $< > $@
+	@[ "$$(grep -c 'u_entry_gate.u_icg GCLK ) ( u_issuer.u_extent_queue.u_ram.u_macro clk )' $@)" -eq 1 ] \
+	  || { echo "the extent queue's clock pin was not moved in $@"; exit 1; }
+
 # The clock check on the real layout with one gate's registers cut off from the tree,
-# with replay_clk moved behind a gate, with its limits set below the figures, with a limit that would loosen the
-# specification's, and on a missing layout
-own-clock-bad: $(OWN_DIR)/cases/gate_cut.def $(OWN_DIR)/cases/gated_tap.def
+# with replay_clk or a macro moved behind a gate, with its limits set below the figures,
+# with a limit that would loosen the specification's, and on a missing layout
+own-clock-bad: $(OWN_DIR)/cases/gate_cut.def $(OWN_DIR)/cases/gated_tap.def $(OWN_DIR)/cases/gated_macro.def
 	@mkdir -p $(OWN_DIR)/bad
+	@if CLOCK_RUNS=func400:ss scripts/check_clock_tree.sh $(OWN_DIR)/cases/gated_macro.def \
+	    $(OWN_DIR)/bad/clock_gated_macro > $(OWN_DIR)/bad/clock_gated_macro.log 2>&1; then \
+	  echo "the clock check passed a macro behind a clock gate"; exit 1; fi
+	@grep -E '^FAIL clock func400 ss: the macros hang on 2 clock roots' $(OWN_DIR)/bad/clock_gated_macro.log \
+	  || { echo "no FAIL line for a macro behind a clock gate"; exit 1; }
 	@if CLOCK_RUNS=func400:ss scripts/check_clock_tree.sh $(OWN_DIR)/cases/gated_tap.def \
 	    $(OWN_DIR)/bad/clock_gated_tap > $(OWN_DIR)/bad/clock_gated_tap.log 2>&1; then \
 	  echo "the clock check passed replay_clk behind a clock gate"; exit 1; fi

@@ -11,7 +11,7 @@ proc fail {message} {
 # The specification's target, and the band that the check allows around it
 set target 56.0
 set above 1.0
-set below 3.0
+set below 1.0
 
 # Layout
 if {![info exists ::env(LAYOUT_DEF)] || ![file readable $::env(LAYOUT_DEF)]} {
