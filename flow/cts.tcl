@@ -111,10 +111,27 @@ foreach net [$block getNets] {
     lappend leaves [list $net [[source_net $net] getName] {*}[$driver getLocation]]
 }
 
-# Each macro gets a clock buffer of its own beside the nearest leaf from its former net,
-# driven from the net that drives that leaf, so it is clocked with the leaf's registers.
-# Hung on the leaf itself, the 25 fF macro pin and its wire took the clock slew of the
-# leaf's registers to 60 to 65 ps at TT, against sign-off's 60 ps.
+# The fakeram inputs ask 50 ps of hold, about twice a flop's clock to output, so each
+# macro is clocked ahead of the nearest leaf from its former net, by as near
+# macro_clock_lead as a tree net near the macro gives and never by more than
+# macro_clock_lead_max, which the skew budget bounds. The macro's own clock buffer stands
+# beside that net's driver, so the 25 fF pin and its wire slow no register below the net.
+# The wire to the macro takes part of the lead, so each candidate is timed in place. The
+# estimate does not see the new nets as clock nets and gave them the signal layers'
+# resistance, which read their macros 20 to 55 ps late against the extracted layout, so
+# every wire takes the clock layer's while the macros are tried.
+set_propagated_clock [all_clocks]
+set_wire_rc -signal -layer $clock_wire_layer
+estimate_parasitics -placement
+proc rise_arrival {object} { get_property $object arrival_max_rise }
+set tree_nets {}
+foreach net [$block getNets] {
+    set driver [driver_of $net]
+    if {$driver eq "" || [lsearch -exact $clock_buffers [[$driver getMaster] getName]] < 0} continue
+    lappend tree_nets [list $net [[source_net $net] getName] {*}[$driver getLocation] \
+        [rise_arrival [get_pins [$driver getName]/Y]]]
+}
+
 set macro_buffer [$db findMaster $macro_clock_buffer]
 set index 0
 dict for {name former} $macro_clocks {
@@ -122,27 +139,69 @@ dict for {name former} $macro_clocks {
     set box [[iterm_of $inst clk] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set best ""
-    foreach leaf $leaves {
-        lassign $leaf net origin lx ly
+    set leaf ""
+    foreach candidate $leaves {
+        lassign $candidate net origin lx ly
         if {$origin ne $former} continue
         set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-        if {$best eq "" || $distance < $best_distance} { set best $net; set best_distance $distance }
+        if {$leaf eq "" || $distance < $leaf_distance} { set leaf $net; set leaf_distance $distance }
     }
-    if {$best eq ""} { fail "no leaf of the tree from $former for $name" }
-    set parent [[iterm_of [driver_of $best] A] getNet]
+    if {$leaf eq ""} { fail "no leaf of the tree from $former for $name" }
+    set leaf_pin [get_pins [[driver_of $leaf] getName]/Y]
+    set leaf_arrival [rise_arrival $leaf_pin]
+    set buffer_delay [expr {$leaf_arrival - [rise_arrival [get_pins [[driver_of $leaf] getName]/A]]}]
+
+    # The nearest nets whose edge leaves room for the lead, and the leaf's parent net,
+    # which clocks the macro about with its leaf
+    set parent [[iterm_of [driver_of $leaf] A] getNet]
+    lassign [[driver_of $parent] getLocation] px py
+    set fallback [list $parent [list $px $py] [expr {abs($px - $x) + abs($py - $y)}]]
+    set candidates {}
+    foreach candidate $tree_nets {
+        lassign $candidate net origin lx ly arrival
+        set lead [expr {$leaf_arrival - $arrival - $buffer_delay}]
+        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {$origin ne $former || $net eq $parent} continue
+        if {$lead < $macro_clock_lead - 15 || $lead > $macro_clock_lead_max + 20} continue
+        lappend candidates [list $net [list $lx $ly] $distance]
+    }
+    set candidates [linsert [lrange [lsort -integer -index 2 $candidates] 0 [expr {$macro_clock_tries - 2}]] 0 $fallback]
+
     set buffer [odb::dbInst_create $block $macro_buffer macro_clkbuf_$index]
     set net [odb::dbNet_create $block macro_clknet_$index]
     $net setSigType CLOCK
     incr index
-    [iterm_of $buffer A] connect $parent
     [iterm_of $buffer Y] connect $net
     [iterm_of $inst clk] connect $net
-    $buffer setLocation $x $y
+    set clock_pin [get_pins -of_objects [get_cells $name] -filter "name == clk"]
+    set choice ""
+    foreach candidate $candidates {
+        lassign $candidate above location
+        if {[[iterm_of $buffer A] getNet] ne "NULL"} { [iterm_of $buffer A] disconnect }
+        [iterm_of $buffer A] connect $above
+        $buffer setLocation {*}$location
+        $buffer setPlacementStatus PLACED
+        estimate_parasitics -placement
+        set lead [expr {[rise_arrival $leaf_pin] - [rise_arrival $clock_pin]}]
+        puts [format "%s clock from %s, %.1f um away: %.1f ps ahead of leaf %s" $name [$above getName] \
+            [micron [lindex $candidate 2]] $lead [$leaf getName]]
+        if {$lead > $macro_clock_lead_max} continue
+        if {$choice eq "" || abs($lead - $macro_clock_lead) < abs([lindex $choice 2] - $macro_clock_lead)} {
+            set choice [list $above $location $lead [lindex $candidate 2]]
+        }
+    }
+    if {$choice eq ""} { fail "no tree net clocks $name within $macro_clock_lead_max ps ahead of [$leaf getName]" }
+    lassign $choice above location lead distance
+    [iterm_of $buffer A] disconnect
+    [iterm_of $buffer A] connect $above
+    $buffer setLocation {*}$location
     $buffer setPlacementStatus PLACED
-    puts [format "%s clock buffered from %s beside leaf %s, %.1f um away" $name [$parent getName] \
-        [$best getName] [micron $best_distance]]
+    puts [format "FLOW-TREE %s clock from %s, %.1f um away, %.1f ps ahead of leaf %s" $name [$above getName] \
+        [micron $distance] $lead [$leaf getName]]
 }
+
+source $rc_script
+set_wire_rc -clock -layer $clock_wire_layer
 
 # The replay_clk buffer is sized before the cells are legalized
 set tap_buffer [$block findInst $replay_clk_buffer]
@@ -153,14 +212,12 @@ if {![$tap_buffer swapMaster [$db findMaster $replay_clk_buffer_master]]} {
 
 detailed_placement
 check_placement
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # The builder hangs replay_clk's buffer on a leaf like a register, and the two buffers to
 # the port then make replay_clk late by their delay. The AXI bridge and the MAC launch and
 # capture on replay_clk, so its buffer moves to the tree net at which the port's edge
 # comes nearest the mean arrival at the AXI and MAC port registers.
-proc rise_arrival {object} { get_property $object arrival_max_rise }
 set port_registers {}
 foreach port [get_ports {axi_* mac_*}] {
     if {[get_property $port direction] eq "input"} {
@@ -207,6 +264,38 @@ $tap_pin connect [lindex $best 0]
 estimate_parasitics -placement
 puts [format "FLOW-TREE replay_clk taps %s, %.1f ps, %+.1f ps from the port registers' mean" \
     [[lindex $best 0] getName] [rise_arrival $port] [expr {[rise_arrival $port] - $target}]]
+
+# In shift, scan_clk reaches the hclk registers 110 to 160 ps ahead of the replay
+# registers, whose path adds the rate mux and a deeper tree, and every path between them
+# then asks for hold buffers. scan_clk is therefore delayed at the hclk test mux's scan
+# input, which no functional clock passes, to the replay registers' mean arrival.
+set tree_pins {}
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    dict lappend tree_pins [lindex [clock_root [[iterm_of $inst CLK] getNet]] 0] [get_pins [$inst getName]/CLK]
+}
+proc mean_rise_arrival {pins} {
+    expr {[tcl::mathop::+ {*}[lmap pin $pins { rise_arrival $pin }]] / [llength $pins]}
+}
+set_mode shift
+set test_input [get_pins $hclk_test_mux/$hclk_test_pin]
+set replay_mean [mean_rise_arrival [dict get $tree_pins $replay_test_mux]]
+set hclk_mean [mean_rise_arrival [dict get $tree_pins $hclk_test_mux]]
+set added 0
+while {$replay_mean - $hclk_mean >= $test_balance_step} {
+    if {$added >= $test_balance_limit} { fail "hclk registers still [expr {$replay_mean - $hclk_mean}] ps early in shift" }
+    insert_buffer -buffer_cell $test_balance_buffer -load_pins $test_input \
+        -buffer_name hclk_test_delay -net_name hclk_test_delay
+    incr added
+    estimate_parasitics -placement
+    set hclk_mean [mean_rise_arrival [dict get $tree_pins $hclk_test_mux]]
+}
+puts [format "FLOW-TREE scan_clk delayed by %d buffers at the hclk test mux, hclk registers %+.1f ps from the replay registers in shift" \
+    $added [expr {$hclk_mean - $replay_mean}]]
+set_mode [lindex $modes 0]
+detailed_placement
+check_placement
+estimate_parasitics -placement
 
 report_clock_skew
 report_clock_latency

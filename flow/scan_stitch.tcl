@@ -57,6 +57,27 @@ proc is_sync_stage {inst} {
     regexp {\.u_stage\d+$} [$inst getName]
 }
 
+# The flops behind one clock gate share a branch of the tree, and flops of different
+# branches can be skewed by tens of ps at the fast corner, so a hop between them needs hold
+# buffers. Within each half of a stripe the chain therefore takes a branch's flops one
+# after another, the branches in order of their mean height.
+proc branch_order {flops direction} {
+    set branches {}
+    foreach flop $flops {
+        dict lappend branches [[[iterm_of $flop CLK] getNet] getName] $flop
+    }
+    set keyed {}
+    dict for {branch members} $branches {
+        set mean [expr {[tcl::mathop::+ {*}[lmap f $members { centre_y $f }]] / double([llength $members])}]
+        lappend keyed [list $mean [lsort -command [list apply {{sign a b} { expr {$sign * ([centre_y $a] - [centre_y $b])}}} $direction] $members]]
+    }
+    set order {}
+    foreach entry [lsort -real -index 0 [expr {$direction < 0 ? "-decreasing" : "-increasing"}] $keyed] {
+        lappend order {*}[lindex $entry 1]
+    }
+    return $order
+}
+
 # Each domain is cut into vertical stripes of equal flop count. A chain runs down the
 # west half of its stripe and back up the east half, so both of its ends lie at the
 # north edge, where its ports are.
@@ -68,8 +89,8 @@ dict for {key flops} $domains {
     for {set c 0} {$c < $count} {incr c} {
         set stripe [lrange $sorted [expr {round($c * $size)}] [expr {round(($c + 1) * $size) - 1}]]
         set half [expr {[llength $stripe] / 2}]
-        set down [lsort -command {apply {{a b} { expr {[centre_y $b] - [centre_y $a]}}}} [lrange $stripe 0 $half-1]]
-        set up [lsort -command {apply {{a b} { expr {[centre_y $a] - [centre_y $b]}}}} [lrange $stripe $half end]]
+        set down [branch_order [lrange $stripe 0 $half-1] -1]
+        set up [branch_order [lrange $stripe $half end] 1]
         set order [concat $down $up]
 
         # The last flop drives a port that is timed in its own domain, so it must not be

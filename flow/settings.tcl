@@ -48,14 +48,15 @@ set row_height 0.270
 set site_width 0.054
 set target_utilization 0.56
 set aspect_ratio 1.3
-set cell_growth 0.15
+set cell_growth 0.106
 set placed_band 0.06
 set core_margin 2.16
 
-# Outline fixed at RTL freeze, so that a new netlist or an ECO cannot move it. The
-# derivation from the frozen netlist is printed beside it at every floorplan.
-set core_rows 672
-set core_sites 4388
+# Outline of release 1.2, derived in the plan from release 1.1's routed cells, so that a
+# new netlist or an ECO cannot move it. The derivation from the netlist is printed beside
+# it at every floorplan.
+set core_rows 648
+set core_sites 4231
 
 # Macros
 set ring_channel 14.04
@@ -133,6 +134,19 @@ set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set register_gate_master ICGx4_ASAP7_75t_SL
 set macro_clock_buffer BUFx12f_ASAP7_75t_SL
+
+# Macro clocks ahead of their leaf, within the skew budget (plan, Clocking)
+set macro_clock_lead 30
+set macro_clock_lead_max 40
+set macro_clock_tries 12
+
+# scan_clk delayed at the hclk test mux to the replay registers' arrival in shift
+set hclk_test_mux u_hclk_test_mux.u_mux
+set replay_test_mux u_replay_test_mux.u_mux
+set hclk_test_pin A1
+set test_balance_buffer BUFx2_ASAP7_75t_SL
+set test_balance_step 10
+set test_balance_limit 16
 set replay_clk_buffer u_replay_clk_buf.u_buf
 
 # Every cell on the way to replay_clk makes its falls later than its rises and so
