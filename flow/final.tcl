@@ -24,9 +24,18 @@ foreach lef [concat [list $tech_lef] $cell_lefs $macro_lefs] { puts $out "lef $l
 foreach gds $gds_files { puts $out "gds $gds" }
 close $out
 
-# The platform has one set of extraction rules, so both corners read the same SPEF
-extract_parasitics -ext_model_file $rc_rules
-write_spef $results/final.spef
+# Parasitics
+# The layout tool's extraction spreads a wire's capacitance along pieces of 50 ohm or less,
+# while sign-off's keeps each wire one resistor with its coupling at the far end. On long M6
+# runs, such as those behind the AXI input buffers, the two differ by about 5 ps of wire
+# delay at FF, so OpenROAD extracts the DEF written above as sign-off does. The timing
+# below, the hand-off views and the SDF all read its SPEF, which serves both corners, since
+# the platform has one set of extraction rules.
+file delete -force $results/final.spef
+if {[catch {
+    exec openroad -threads [ord::thread_count] -no_init -exit [file join $flow_root flow extract.tcl] >@ stdout 2>@ stderr
+} message]} { fail "extraction of $results/final.def: $message" }
+if {![file readable $results/final.spef]} { fail "extraction wrote no $results/final.spef" }
 
 set ::clock_tree_built 1
 read_modes $modes

@@ -1,6 +1,7 @@
 # Worst setup and hold of one mode of the final layout under a given constraints file
 #   FLOW_MODE, FLOW_CORNERS (ss, ff or both), FLOW_SDC and FLOW_VIEW_FILE (the figures) in the
-#   environment. The slack of every endpoint goes beside the figures, in a file ending .ends.
+#   environment, and FLOW_SPEF where another SPEF than the final layout's is timed. The slack of
+#   every endpoint goes beside the figures, in a file ending .ends.
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] scenes.tcl]
@@ -8,7 +9,9 @@ set mode $::env(FLOW_MODE)
 set corners $::env(FLOW_CORNERS)
 set sdc $::env(FLOW_SDC)
 set figures $::env(FLOW_VIEW_FILE)
+set spef [expr {[info exists ::env(FLOW_SPEF)] ? $::env(FLOW_SPEF) : "$results/final.spef"}]
 if {![file readable $sdc]} { fail "no constraints $sdc" }
+if {![file readable $spef]} { fail "no parasitics $spef" }
 
 # The parasitics are read before the constraints, as sign-off does. With both corners in
 # the session the port budgets take the register nearest the mean at both, as the resolved
@@ -20,7 +23,7 @@ set_mode $mode
 foreach corner $corners {
     define_scene ${corner}_$mode -mode $mode -liberty [expr {$corner eq "ff" ? $liberty_files_fast : $liberty_files}]
 }
-read_spef $results/final.spef
+read_spef $spef
 
 # A name that matches nothing fails the run, since the slack would then hold without it
 with_output_to_variable text { read_sdc -mode $mode $sdc }

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Worst slack of each mode and corner, and the slack of every endpoint, under the source and the resolved constraints."""
+"""Worst slack of each mode and corner, and the slack of every endpoint, under the source and the resolved constraints,
+and the worst slack that the hand-off views give alone."""
 
 import argparse
 import glob
@@ -67,6 +68,8 @@ def main():
     parser.add_argument("--source", required=True, help="figures under the source constraints")
     parser.add_argument("--resolved", required=True, help="figures under the resolved constraints")
     parser.add_argument("--alone", help="figures under the source constraints with one corner a session, shown only")
+    parser.add_argument("--views", help="figures of the hand-off views (their SPEF and the resolved constraints) with one "
+                        "corner a session, which must have no negative slack")
     parser.add_argument("--modes", required=True)
     parser.add_argument("--corners", required=True)
     parser.add_argument("--tolerance", type=float, default=0.1, help="ps")
@@ -79,11 +82,17 @@ def main():
     if args.alone:
         alone, more = read_folder(args.alone)
         unread += more
+    views = {}
+    if args.views:
+        views, more = read_folder(args.views)
+        unread += more
     failures = [f"UNREAD {line}" for line in unread]
 
     heading = f"{'mode':8} {'corner':6} {'setup source':>13} {'setup resolved':>15} {'hold source':>12} {'hold resolved':>14}"
     if args.alone:
         heading += f" {'setup alone':>12} {'hold alone':>11}"
+    if args.views:
+        heading += f" {'setup views':>12} {'hold views':>11}"
     print(heading)
     for mode in args.modes.split():
         for corner in args.corners.split():
@@ -92,12 +101,20 @@ def main():
             columns = [(source, 0, 13), (resolved, 0, 15), (source, 1, 12), (resolved, 1, 14)]
             if args.alone:
                 columns += [(alone, 0, 12), (alone, 1, 11)]
+            if args.views:
+                columns += [(views, 0, 12), (views, 1, 11)]
             for figures, index, width in columns:
                 row += " " + (f"{figures[key][index]:.4f}" if key in figures else "missing").rjust(width)
             print(row)
-            for name, figures in (("source", source), ("resolved", resolved), ("alone", alone)):
-                if (name != "alone" or args.alone) and key not in figures:
-                    failures.append(f"MISSING {mode} {corner}: no figures under the {name} constraints")
+            for name, figures, asked in (("source", source, True), ("resolved", resolved, True),
+                                         ("alone", alone, args.alone), ("views", views, args.views)):
+                if asked and key not in figures:
+                    failures.append(f"MISSING {mode} {corner}: no figures in the {name} folder")
+            if key in views:
+                for index, check in enumerate(("setup", "hold")):
+                    if views[key][index] < 0:
+                        failures.append(f"FAIL {mode} {corner} {check}: {views[key][index]:.4f} ps on the hand-off "
+                                        f"views alone")
             if key not in source or key not in resolved:
                 continue
             for index, check in enumerate(("setup", "hold")):
@@ -114,11 +131,16 @@ def main():
     if args.alone:
         print("The 'alone' columns read the source constraints with one corner a session, as sign-off does, so the")
         print("port budgets take the register nearest the mean at that corner alone. They are shown, not compared.")
+    if args.views:
+        print("The 'views' columns read the hand-off SPEF and resolved constraints with one corner a session, and")
+        print("every slack there must be zero or more.")
     for failure in failures:
         print(failure)
     if failures:
         return 1
     print(f"source and resolved agree within {args.tolerance} ps in every mode, corner and endpoint")
+    if args.views:
+        print("the hand-off views alone give no negative slack in any mode or corner")
     return 0
 
 
