@@ -21,7 +21,7 @@ PNR_INPUTS_repair := $(PNR_SDC) flow/scenes.tcl
 PNR_INPUTS_groute := $(PNR_SDC) flow/scenes.tcl
 PNR_INPUTS_route := $(PNR_SDC) flow/scenes.tcl
 PNR_INPUTS_eco := $(PNR_SDC) flow/scenes.tcl flow/recover_vt.tcl
-PNR_INPUTS_final := $(PNR_SDC) flow/scenes.tcl
+PNR_INPUTS_final := $(PNR_SDC) flow/scenes.tcl flow/extract.tcl
 
 # stage name, its number, the stage before it
 define PNR_STAGE
@@ -168,29 +168,35 @@ $(HANDOFF_DIR)/sdc/replay_engine_%.sdc: $(HANDOFF_INPUTS) flow/write_sdc.tcl $(P
 # setup and hold and that of every endpoint, in every mode at both corners on the same
 # layout and SPEF. Both are read with both corners in the session, as the resolved ones
 # were written. The source constraints are also timed with one corner a session, as
-# sign-off reads them, and the table shows those figures beside.
+# sign-off reads them, and the table shows those figures beside. Last, the hand-off SPEF
+# and the resolved constraints as written are timed together with one corner a session, as
+# a chip team reads them, and must give no negative setup or hold slack.
 HANDOFF_CHECK := $(HANDOFF_WORK)/check
+HANDOFF_SPEF := $(HANDOFF_DIR)/replay_engine_typical.spef
 HANDOFF_COMPARE = python3 scripts/compare_slack.py --corners "$(HANDOFF_CORNERS)" --tolerance 0.1
 
-# figures folder, mode, corners, constraints, figures file
+# figures folder, mode, corners, constraints, figures file, and a SPEF where it is not the
+# final layout's
 define HANDOFF_TIMING
-$(HANDOFF_CHECK)/$(1)/$(5).txt: $(4) $(HANDOFF_INPUTS) flow/time_sdc.tcl $(PNR_SDC)
-	$$(call HANDOFF_SESSION,flow/time_sdc.tcl,FLOW_MODE=$(2) FLOW_CORNERS="$(3)" FLOW_SDC=$$(abspath $(4)) FLOW_VIEW_FILE=$$(abspath $$@),time.$(subst /,.,$(1)).$(5))
+$(HANDOFF_CHECK)/$(1)/$(5).txt: $(4) $(6) $(HANDOFF_INPUTS) flow/time_sdc.tcl $(PNR_SDC)
+	$$(call HANDOFF_SESSION,flow/time_sdc.tcl,FLOW_MODE=$(2) FLOW_CORNERS="$(3)" FLOW_SDC=$$(abspath $(4)) $(if $(6),FLOW_SPEF=$$(abspath $(6))) FLOW_VIEW_FILE=$$(abspath $$@),time.$(subst /,.,$(1)).$(5))
 endef
 $(foreach mode,$(HANDOFF_MODES),\
   $(eval $(call HANDOFF_TIMING,source,$(mode),$(HANDOFF_CORNERS),constraints/replay_engine_$(mode).sdc,$(mode)))\
   $(eval $(call HANDOFF_TIMING,resolved,$(mode),$(HANDOFF_CORNERS),$(HANDOFF_DIR)/sdc/replay_engine_$(mode).sdc,$(mode)))\
   $(foreach corner,$(HANDOFF_CORNERS),\
-    $(eval $(call HANDOFF_TIMING,alone,$(mode),$(corner),constraints/replay_engine_$(mode).sdc,$(mode).$(corner)))))
+    $(eval $(call HANDOFF_TIMING,alone,$(mode),$(corner),constraints/replay_engine_$(mode).sdc,$(mode).$(corner)))\
+    $(eval $(call HANDOFF_TIMING,views,$(mode),$(corner),$(HANDOFF_DIR)/sdc/replay_engine_$(mode).sdc,$(mode).$(corner),$(HANDOFF_SPEF)))))
 
 handoff-check: $(foreach kind,source resolved,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECK)/$(kind)/$(mode).txt)) \
-	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/alone/$(mode).$(corner).txt))
+	$(foreach kind,alone views,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/$(kind)/$(mode).$(corner).txt)))
 	$(HANDOFF_COMPARE) --modes "$(HANDOFF_MODES)" --source $(HANDOFF_CHECK)/source --resolved $(HANDOFF_CHECK)/resolved \
-	  --alone $(HANDOFF_CHECK)/alone | tee $(HANDOFF_CHECK)/table.txt
+	  --alone $(HANDOFF_CHECK)/alone --views $(HANDOFF_CHECK)/views | tee $(HANDOFF_CHECK)/table.txt
 
-# Two bad inputs made from the resolved func400 constraints. One drops the hold exception
+# Three bad inputs made from the resolved func400 constraints. One drops the hold exception
 # from clk400 to hclk, which moves no worst slack, so only the endpoint slacks show it. The
-# other lowers the AXI inputs' hold delay by 1 ps.
+# next lowers the AXI inputs' hold delay by 1 ps. The last lowers it by 100 ps, far beyond
+# any hold margin at FF, and is timed as a hand-off view, alone at FF.
 HANDOFF_BAD_EXCEPTION := set_false_path -hold -from [get_clocks {clk400}] -to [get_clocks {hclk}]
 $(HANDOFF_CHECK)/bad/exception.sdc: $(HANDOFF_DIR)/sdc/replay_engine_func400.sdc tools/pnr.mk
 	@mkdir -p $(@D)
@@ -200,9 +206,15 @@ $(HANDOFF_CHECK)/bad/delay.sdc: $(HANDOFF_DIR)/sdc/replay_engine_func400.sdc too
 	@mkdir -p $(@D)
 	sed '/^set_input_delay .* -min 0 \[get_ports {axi_/s/ -min 0 / -min -1 /' $< > $@
 	@test "$$(diff $< $@ | grep -c '^>')" = 1 || { echo "expected one AXI input delay changed in $@"; exit 1; }
+$(HANDOFF_CHECK)/bad/hold.sdc: $(HANDOFF_DIR)/sdc/replay_engine_func400.sdc tools/pnr.mk
+	@mkdir -p $(@D)
+	sed '/^set_input_delay .* -min 0 \[get_ports {axi_/s/ -min 0 / -min -100 /' $< > $@
+	@test "$$(diff $< $@ | grep -c '^>')" = 1 || { echo "expected one AXI input delay changed in $@"; exit 1; }
 $(foreach bad,exception delay,$(eval $(call HANDOFF_TIMING,bad/$(bad),func400,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/bad/$(bad).sdc,func400)))
+$(eval $(call HANDOFF_TIMING,bad/hold,func400,ff,$(HANDOFF_CHECK)/bad/hold.sdc,func400.ff,$(HANDOFF_SPEF)))
 
-handoff-check-bad: $(HANDOFF_CHECK)/source/func400.txt $(foreach bad,exception delay,$(HANDOFF_CHECK)/bad/$(bad)/func400.txt)
+handoff-check-bad: $(foreach kind,source resolved,$(HANDOFF_CHECK)/$(kind)/func400.txt) \
+	$(foreach bad,exception delay,$(HANDOFF_CHECK)/bad/$(bad)/func400.txt) $(HANDOFF_CHECK)/bad/hold/func400.ff.txt
 	@for bad in exception delay; do \
 	  if $(HANDOFF_COMPARE) --modes func400 --source $(HANDOFF_CHECK)/source --resolved $(HANDOFF_CHECK)/bad/$$bad \
 	      > $(HANDOFF_CHECK)/bad/$$bad.txt 2>&1; then \
@@ -211,6 +223,14 @@ handoff-check-bad: $(HANDOFF_CHECK)/source/func400.txt $(foreach bad,exception d
 	  grep -q '^FAIL func400' $(HANDOFF_CHECK)/bad/$$bad.txt && ! grep -q '^MISSING\|^UNREAD' $(HANDOFF_CHECK)/bad/$$bad.txt \
 	    || { echo "the check failed bad input $$bad for another reason"; exit 1; }; \
 	  echo "the check fails bad input $$bad"; done
+	@if python3 scripts/compare_slack.py --modes func400 --corners ff --tolerance 0.1 --source $(HANDOFF_CHECK)/source \
+	    --resolved $(HANDOFF_CHECK)/resolved --views $(HANDOFF_CHECK)/bad/hold > $(HANDOFF_CHECK)/bad/hold.txt 2>&1; then \
+	  cat $(HANDOFF_CHECK)/bad/hold.txt; echo "the check passed bad input hold"; exit 1; fi
+	@head -8 $(HANDOFF_CHECK)/bad/hold.txt
+	@test "$$(grep -c '^FAIL\|^MISSING\|^UNREAD' $(HANDOFF_CHECK)/bad/hold.txt)" = 1 && \
+	  grep -q '^FAIL func400 ff hold: -' $(HANDOFF_CHECK)/bad/hold.txt \
+	  || { echo "the check failed bad input hold for another reason"; exit 1; }
+	@echo "the check fails bad input hold"
 
 .PHONY: handoff-check handoff-check-bad
 
