@@ -60,20 +60,38 @@ proc is_sync_stage {inst} {
 # The flops behind one clock gate share a branch of the tree, and flops of different
 # branches can be skewed by tens of ps at the fast corner, so a hop between them needs hold
 # buffers. Within each half of a stripe the chain therefore takes a branch's flops one
-# after another, the branches in order of their mean height.
+# after another, sorted by height. It starts with the branch of the half's first flop
+# and goes on to the branch whose nearer end lies closest, entered from that end, because
+# running every branch the same way made each return a hop the stripe's height long.
 proc branch_order {flops direction} {
+    if {![llength $flops]} { return {} }
     set branches {}
     foreach flop $flops {
         dict lappend branches [[[iterm_of $flop CLK] getNet] getName] $flop
     }
-    set keyed {}
     dict for {branch members} $branches {
-        set mean [expr {[tcl::mathop::+ {*}[lmap f $members { centre_y $f }]] / double([llength $members])}]
-        lappend keyed [list $mean [lsort -command [list apply {{sign a b} { expr {$sign * ([centre_y $a] - [centre_y $b])}}} $direction] $members]]
+        dict set branches $branch [lsort -command {apply {{a b} { expr {[centre_y $a] - [centre_y $b]}}}} $members]
     }
-    set order {}
-    foreach entry [lsort -real -index 0 [expr {$direction < 0 ? "-decreasing" : "-increasing"}] $keyed] {
-        lappend order {*}[lindex $entry 1]
+    set first [lindex [lsort -command [list apply {{sign a b} { expr {$sign * ([centre_y $a] - [centre_y $b])}}} $direction] $flops] 0]
+    set branch [[[iterm_of $first CLK] getNet] getName]
+    set members [dict get $branches $branch]
+    set order [expr {$direction < 0 ? [lreverse $members] : $members}]
+    dict unset branches $branch
+    while {[dict size $branches]} {
+        set last [lindex $order end]
+        set x [centre_x $last]
+        set y [centre_y $last]
+        set best ""
+        dict for {branch members} $branches {
+            foreach end [list [lindex $members 0] [lindex $members end]] reverse {0 1} {
+                set distance [expr {abs([centre_x $end] - $x) + abs([centre_y $end] - $y)}]
+                if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $branch $reverse] }
+            }
+        }
+        lassign $best distance branch reverse
+        set members [dict get $branches $branch]
+        lappend order {*}[expr {$reverse ? [lreverse $members] : $members}]
+        dict unset branches $branch
     }
     return $order
 }
