@@ -16,6 +16,13 @@ proc build_grid {failed_via_report} {
     pdngen -feed_rail_ends -failed_via_report $failed_via_report
 }
 
+# Clock tree on the given nets, its leaves aimed at a slew at the register clock pins
+proc build_clock_tree {nets buffers max_skew leaf_slew {root_buffer ""}} {
+    set options [list -clk_nets $nets -buf_list $buffers -max_skew $max_skew -max_slew $leaf_slew]
+    if {$root_buffer ne ""} { lappend options -root_buf $root_buffer }
+    clock_tree_synthesis {*}$options
+}
+
 # Extraction rules for the timer's own estimate
 proc use_extraction_rules {file} {
     set_extraction_rules_file $file
