@@ -83,10 +83,8 @@ set gate_master [$db findMaster $register_gate_master]
 dict for {net inst} $gated {
     if {![$inst swapMaster $gate_master]} { fail "cannot swap [$inst getName] to $register_gate_master" }
 }
-clock_tree_synthesis -clk_nets [dict keys $gated] -buf_list $clock_buffers -max_skew $skew_budget
-
-clock_tree_synthesis -clk_nets [dict keys $roots] -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -max_skew $skew_budget
+build_clock_tree [dict keys $gated] $clock_buffers $skew_budget $clock_leaf_slew
+build_clock_tree [dict keys $roots] $clock_buffers $skew_budget $clock_leaf_slew $clock_root_buffer
 
 # Leaf nets of the register tree, each with the net that it comes from
 proc source_net {net} {

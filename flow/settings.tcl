@@ -159,6 +159,10 @@ set insertion_budget 380
 set front_budget 90
 set tree_budget 260
 set skew_budget 80
+
+# Leaf slew aim at SS. The libraries' own aim (33 ps) gave 27 ps at TT against sign-off's
+# 60 ps, and every leaf buffer costs about 10 uW of clock power on the workload.
+set clock_leaf_slew 50
 set port_skew_budget 40
 
 # Repair after the tree. Hold is repaired at both corners with a margin, because the
