@@ -400,6 +400,13 @@ run on M5 and M6, and the mux sits at the core centre, near the centroid of the 
 Flops stay RVT or LVT. The tree is built once, from the test mux output, and serves both
 rates, so all three modes are signed off on one routed database.
 
+The tree builder aims the leaves at a slew at the register clock pins, 33 ps at SS by
+the libraries' own figure, which left 27 ps at TT in release 1.1 against sign-off's 60
+ps. Each leaf buffer costs about 10 uW of clock power on the workload, so from release
+1.2 the leaves aim at 50 ps at SS. On the same netlist and outline that took 143 buffers
+out of the tree and 1.3 mW out of the clock network's power, and the insertion at SS fell
+from 318.9 to 294.3 ps (run record Area recovery for release 1.2).
+
 Sign-off also holds the registers of every port path within 5% of the period or 30 ps of
 the mean arrival. The AXI registers at the west edge and the MAC registers at the east
 edge are about 200 um apart, so the tree balances the port registers against each other.
@@ -685,9 +692,14 @@ inputs between flops of different gate branches, at the fakeram inputs and on pa
 from hclk to replay registers in shift (run record Power recovery for release 1.1).
 
 Each scan stripe runs down its west half and back up its east half. Within each half
-the chain now takes the flops of one clock net after another, the nets in order of their
-mean height, so neighbours in a chain share a gate branch wherever a branch has more than
-one flop in the half.
+the chain now takes the flops of one clock net after another, each net's flops sorted by
+height, so neighbours in a chain share a gate branch wherever a branch has more than one
+flop in the half. The chain starts with the branch of the half's first flop and goes on
+to the branch whose nearer end lies closest, entered from that end. Every flop's output
+drives the next one's scan input, so a longer scan wire loads a functional net. Running
+every branch the same way made each return as long as the stripe's height, and the cells
+then drew 0.6 mW more on the workload than with this order (run record Area recovery for
+release 1.2).
 
 The fakeram views ask 50 ps of hold and 50 ps of setup at every corner, about twice a
 flop's clock to output, so each macro is clocked ahead of its nearest leaf. The lead has
@@ -1077,5 +1089,12 @@ one ``make signoff`` on a fresh clone (run record Third whole sign-off). Release
 changes the RTL once, at commit 78115f1, for the power baseline's reason: the clock gates
 of the Clock gating section, in place of the hold muxes of five register groups. The
 outline, the modes and the constraints are those of release 1.0. The release's runs are
-in the Release 1.1 runs record. A later RTL change again needs a reason from a report, a
-review or a failing test, named in its commit.
+in the Release 1.1 runs record.
+
+Release 1.2 keeps release 1.1's RTL and netlist and changes the outline. The core is
+derived again from release 1.1's routed cells for 56% (Floorplan), the hold buffers are
+cut at their causes (Power, Hold buffers), and the final layout's parasitics come from
+the same extraction as sign-off's. The modes and the constraints are unchanged. The
+run records Area recovery for release 1.2 and Release 1.2 runs hold the layouts and the
+release's sign-off. A later RTL change again needs a reason from a report, a review or a
+failing test, named in its commit.
