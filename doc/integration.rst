@@ -1,18 +1,25 @@
 Integration notes
 =================
 
-The replay engine is one flat hard macro, ``replay_engine``, 241.27 x 185.76 um, placed
-once for each 400GbE port of the replay ASIC. It takes its data over an AXI4 read port on
-its west edge and sends packets on a 320-bit MAC client bus on its east edge, and software
-reaches it over an AHB-Lite slave on its north edge. This note gives the chip team what it
-needs to place it, connect it and time it. The ports and registers themselves are in the
-Replay engine interface.
+The replay engine is one flat hard macro, ``replay_engine``, 232.79 x 179.28 um
+(41,735 um2) in release 1.2, placed once for each 400GbE port of the replay ASIC. It takes
+its data over an AXI4 read port on its west edge and sends packets on a 320-bit MAC client
+bus on its east edge, and software reaches it over an AHB-Lite slave on its north edge.
+This note gives the chip team what it needs to place it, connect it and time it. The ports
+and registers themselves are in the Replay engine interface.
+
+Release 1.2 keeps release 1.1's RTL and lays it out again on a smaller outline, with a
+core of 648 rows of 4,231 sites (228.47 x 174.96 um) and 2.16 um between the core and the
+die edge for the pins. Release 1.1's die was 241.27 x 185.76 um. The pins therefore move,
+and the views of release 1.1 do not fit the new block.
 
 Pins
 ----
 
 Every signal pin sits on the die edge on M4 to M7, 4.32 um or more from a corner. The
-west and east pins start above the ring macros' keep-out.
+west and east pins start above the ring macros' keep-out. The positions below are measured
+from the die's lower left corner in the final DEF of the release 1.2 run (Release 1.2
+runs), and the LEF of the same layout gives every pin exactly.
 
 .. list-table::
    :header-rows: 1
@@ -20,21 +27,39 @@ west and east pins start above the ring macros' keep-out.
    * - Edge
      - Pins
      - Count
+     - Position (um)
    * - West
      - axi_* (AXI4 read master)
      - 584
+     - y = 91.60 to 173.29, on M4 and M6
    * - East
      - mac_* (MAC client transmit)
      - 340
-   * - North, centre (24 um span)
+     - y = 91.60 to 134.32, on M4 and M6
+   * - North, centre (24 um span, x = 104.40 to 128.40)
      - clk400, clk200, hclk, scan_clk, replay_clk, rst_n, test_mode, scan_en
      - 8
-   * - North, centre (64 um span)
+     - x = 104.46 to 105.13, and replay_clk at 118.16, on M5 and M7
+   * - North, centre (64 um span, x = 84.40 to 148.40)
      - ahb_* and irq
      - 88
+     - x = 84.49 to 148.37, on M5 and M7
    * - North, spread over the core
-     - scan_in[15:0] and scan_out[15:0], each pair 0.96 um apart above its chain
+     - scan_in[15:0] and scan_out[15:0]
      - 32
+     - x = 8.84 to 223.98, on M5
+
+The north edge's centre is at x = 116.40 um. Each scan pair stands over its chain's stripe
+of the core, with scan_out[n] 0.96 um east of scan_in[n]. scan_in[0] to scan_in[15] are at
+x = 8.84, 23.10, 31.98, 52.86, 65.92, 80.22, 94.48, 108.78, 123.04, 137.34, 151.60,
+165.90, 180.16, 194.46, 208.72 and 223.02 um. The pairs follow the stripes' pitch of
+14.28 um, except pairs 2 and 3, which stand to the west and to the east of the extent
+queue macro at the north edge.
+
+The pin sides, spans and layers are those of release 1.1, but the die is 8.48 um narrower
+and 6.48 um lower, so every pin has moved. The north edge's centre was at x = 120.64 um,
+the side pins' region reached y = 181.44 um and now ends at 174.96 um, and the scan pairs
+followed stripes 14.81 um wide.
 
 The supply pins are the vertical M9 straps described under Power grid.
 
@@ -50,18 +75,19 @@ must clock their port registers from the engine's replay_clk output, never from 
 copy of clk400, or a beat is counted twice at 200G. replay_clk carries the replay clock
 as the engine's own port registers see it: its rising edge leaves within 30 ps of the mean
 clock arrival at the engine's AXI and MAC port registers, at SS and FF and at both rates.
-On the release 1.1 layout it leaves 8.4 ps after that mean at SS and 3.6 ps after it at
-FF, by the own clock check of the release run (Release 1.1 runs). The bridge's and the MAC's own
+On the release 1.2 layout it leaves 10.3 ps after that mean at SS and 5.9 ps after it at
+FF, at either rate, by the own clock check of the release 1.2 run (Release 1.2 runs). On
+release 1.1 it left 8.4 ps and 3.6 ps after it. The bridge's and the MAC's own
 clock tree below replay_clk counts against the port budgets below, so a bridge whose
 registers see replay_clk 80 ps late has 80 ps less of each AXI budget. Treat replay_clk
 as a generated clock of the selected PLL output (divide by 1), as the block's constraints
 do.
 
-With the layout's delays (the timed mux simulation of the release 1.1 layout), replay_clk
-rises 292.0 ps after clk400 at SS and 191.5 ps after it at FF. The clock path passes a
-rising edge faster than a falling one, so at 400G replay_clk is high for 418.8 ps and low
-for 377.3 ps at SS (407.8 ps and 389.9 ps at FF). The bridge's and the MAC's flops must accept that low
-phase.
+With the layout's delays (the timed mux simulation of the release 1.2 run, seeds 1 to 5
+at each corner), replay_clk rises 280.0 ps after clk400 at SS and 182.7 ps after it at FF,
+against 292.0 ps and 191.5 ps on release 1.1. The clock path passes a rising edge faster
+than a falling one, so at 400G replay_clk is high for 415.8 ps and low for 380.4 ps at SS
+(408.7 ps and 389.0 ps at FF). The bridge's and the MAC's flops must accept that low phase.
 
 Port budgets
 ------------
@@ -143,6 +169,17 @@ Replay engine interface (Resets).
 Hold test_mode and scan_en low in functional use. In shift both are high, scan_clk clocks
 every scanned flop, and the sixteen chains run from scan_in[n] to scan_out[n].
 
+Chain 4 holds the hclk registers, which take scan_clk through the hclk test mux. In
+release 1.1 scan_clk reached them 110 to 160 ps ahead of the replay registers (Replay
+engine plan, Power, Hold buffers), and every path from them into the replay domain needed
+hold buffers in shift. Release 1.2 delays scan_clk at the test mux's scan input with 11
+SLVT BUFx2 cells, which by the tree stage's estimate in the release 1.2 run brings the hclk
+registers' mean arrival to 2.3 ps after the replay registers' at SS. Chain 4 therefore
+captures scan_in[4] and launches scan_out[4] later after each scan_clk edge than in
+release 1.1, by about the lead that it had there. Its shift budgets stay 3.0 ns, and the
+shift timing of sign-off and of the views includes the delay. No functional clock passes
+it. The routed offset in shift was not measured on its own.
+
 Starting a replay and changing the rate
 ---------------------------------------
 
@@ -177,36 +214,45 @@ Power
 -----
 
 On the sign-off workload (the bench's workload run at 1.25 GHz, mode func400, TT corner)
-the block draws 138.4 mW. The macros account for 98.5 mW of it: the specification's
-stated 8 mW for each of the eight ring macros and 3 mW for the extent queue (67 mW),
-which sign-off adds to the 31.5 mW that the macros' own typical views give. The cells
-draw 40.0 mW (clock 8.2, sequential 19.2, combinational 12.6 mW), against 55.0 mW in
-release 1.0, because rarely loaded register groups take their clock through gates.
-These are release 1.1's figures (Release 1.1 runs). The macro figures are estimates,
-because the macro views are typical only.
+the block draws 137.6 mW in the release 1.2 run (Release 1.2 runs). The macros account for
+98.5 mW of it: the specification's stated 8 mW for each of the eight ring macros and 3 mW
+for the extent queue (67 mW), which sign-off adds to the 31.5 mW that the macros' own
+typical views give. The cells draw 39.1 mW. Summed by scripts/power_groups.py from
+sign-off's power of each instance, that is 19.1 mW in the registers, 6.8 mW in the clock
+network, 7.6 mW in the repair and port buffers and 5.6 mW in the other logic. Release 1.1's
+cells drew 40.0 mW, 8.0 mW of it in the clock network, and release 1.0's 55.0 mW. Release
+1.1 moved rarely loaded register groups behind clock gates, and release 1.2 aims the
+clock tree's leaves at a higher slew, which needs fewer leaf buffers. The macro figures
+are estimates, because the macro views are typical only.
 
 Power grid
 ----------
 
 The supply pins are eleven VDD and eleven VSS straps on M9, vertical, 1.6 um wide and
-181.5 um long, on a 21.6 um pitch. The VDD straps are centred at x = 9.36 + 21.6k um and
-the VSS straps 3.2 um to their left, at x = 6.16 + 21.6k um (k = 0 to 10, from the die's
-lower left corner). Below them the grid runs on M8 (horizontal), M7, M6 and M5 straps
-down to the M1 and M2 rails, and M5 straps cross the macros' M4 supply bars.
+174.98 um long (y = 2.15 to 177.13 um), on a 21.6 um pitch. The VDD straps are centred at
+x = 9.36 + 21.6k um and the VSS straps 3.2 um to their left, at x = 6.16 + 21.6k um (k = 0
+to 10, from the die's lower left corner), in the final DEF of the release 1.2 run. These
+are release 1.1's x positions. The straps are 6.52 um shorter than release 1.1's
+181.5 um, and the last VDD strap's centre now lies 7.43 um from the east edge instead of
+15.91 um. Below them the grid runs on M8 (horizontal), M7, M6 and M5 straps down to the M1
+and M2 rails, and M5 straps cross the macros' M4 supply bars.
 
 The chip's grid must feed every M9 strap, from the chip's bumps or from straps that
 continue the block's along the same x positions beyond its north and south edges. The
-block's own static drop is 1.95% (13.6 mV on VSS, 13.2 mV on VDD) with every M9 strap
-held at the supply, so the chip's grid may drop at most 1.05% up to the straps for the
-total to stay within the specification's 3% per rail.
+block's own static drop is 1.59% on VDD (11.1 mV) and 1.47% on VSS (10.3 mV) with every M9
+strap held at the supply, by sign-off's ir check in the release 1.2 run, so the chip's
+grid may drop at most 1.41% up to the straps for the total to stay within the
+specification's 3% per rail. Release 1.1's block dropped 1.95% (13.6 mV on VSS), which
+left the chip 1.05%.
 
 Views
 -----
 
 ``make handoff`` writes the hand-off views into build/handoff from the final layout, and
 builds that layout first where it is missing. Every view below describes the same routed
-database, and the figures in this section come from ``make handoff`` on the release 1.1
-layout (Release 1.1 runs).
+database, and the figures in this section come from ``make handoff`` and ``make
+handoff-check-bad`` on the release 1.2 layout, in the folder of the release 1.2 run
+(Release 1.2 runs).
 
 .. list-table::
    :header-rows: 1
@@ -242,7 +288,8 @@ layout (Release 1.1 runs).
      - Parasitics of the routed nets, extracted with the kit's one set of rules
        (rcx_patterns.rules), which describe the nominal interconnect
      - every mode, at SS and at FF
-     - ``extract_parasitics`` in the final stage
+     - OpenROAD's ``extract_parasitics`` on the final DEF (flow/extract.tcl), called by
+       the final stage
    * - replay_engine_func400_ss.lib, replay_engine_func400_ff.lib
      - Timing model of the block at 400G
      - func400, SS or FF
@@ -264,6 +311,14 @@ layout (Release 1.1 runs).
 The kit has one set of extraction rules, so there is one SPEF, at the nominal
 interconnect, and both the SS and the FF timing read it. The wire delays therefore do not
 follow the corner, which is how the block was timed and signed off as well.
+
+From release 1.2 the SPEF is extracted as sign-off extracts it. OpenROAD reads the final
+DEF, gives the cuts the platform's via resistances, and keeps each wire one resistor with
+its coupling at the far end. In the release 1.2 run the hand-off SPEF equals the SPEF that
+sign-off extracted, line for line below the header (a comparison made outside make).
+Release 1.1's SPEF came from the layout tool's own extraction, which splits each wire into
+pieces of 50 ohm or less. On the long M6 runs behind the AXI input buffers that read hold
+at FF about 6 ps worse than sign-off did.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -302,104 +357,114 @@ both corners, and the file gives the mean and the pin's distance from it in a co
      - Pin from the mean, SS / FF (ps)
    * - func400
      - clk400
-     - u_ring.g_lane[3].u_lane.g_bank[0].g_entry[0].entry_word[80]$_DFF_P_/CLK
-     - 278.53 / 183.86
-     - +0.06 / -0.12
+     - u_walker.u_read.g_queue[0].beat[383]$_DFF_P_/CLK
+     - 263.79 / 172.97
+     - +0.12 / +0.02
    * - func200
      - clk200
-     - u_ring.g_lane[3].u_lane.g_bank[0].g_entry[0].entry_word[80]$_DFF_P_/CLK
-     - 278.57 / 183.66
-     - +0.06 / -0.12
+     - u_walker.u_read.g_queue[0].beat[383]$_DFF_P_/CLK
+     - 263.97 / 173.00
+     - +0.12 / +0.02
    * - func400, func200
      - hclk
-     - u_regs.ext_hi[30]$_SDFFE_PP0P_/CLK
-     - 97.22 / 61.55
-     - -0.04 / +0.03
+     - u_regs.ext_lo[11]$_SDFFE_PP0P_/CLK
+     - 95.25 / 60.78
+     - -0.01 / +0.03
    * - shift
      - scan_clk
-     - u_ring.g_lane[0].u_lane.g_bank[0].g_entry[1].entry_word[92]$_DFF_P_/CLK
-     - 244.58 / 163.58
-     - -0.11 / -0.02
+     - u_pacer.g_queue[1].word[276]$_DFF_P_/CLK
+     - 233.88 / 155.18
+     - -0.01 / +0.03
 
 ``make handoff`` times every mode with the project's constraints and with the resolved
 ones on the same layout and SPEF, both corners in one session, and fails on a difference
-over 0.1 ps in the worst slack or in the slack of any endpoint. Every figure agrees
-exactly, and so do the 133,664 endpoint slacks of func400 and of func200 and the 133,124
-of shift (each endpoint in each path group, for setup and hold at both corners):
+over 0.1 ps in the worst slack or in the slack of any endpoint. It also times the
+project's constraints with one corner in each session, as sign-off reads them, where the
+helper picks the pin nearest the mean at that corner alone (shown, not compared). And it
+times the views as a chip reads them, the hand-off SPEF with the resolved constraints and
+one corner in each session, and fails on any negative slack there. In the release 1.2 run
+the project's and the resolved constraints agree exactly, and so do the 133,664 endpoint
+slacks of func400 and of func200 and the 133,124 of shift (each endpoint in each path
+group, for setup and hold at both corners):
 
-.. list-table:: Worst slack in ps, project and resolved constraints
+.. list-table:: Worst setup slack in ps
    :header-rows: 1
 
    * - Mode
      - Corner
-     - Setup, project
-     - Setup, resolved
-     - Hold, project
-     - Hold, resolved
+     - Project
+     - Resolved
+     - Project, one corner a session
+     - Views
    * - func400
      - SS
-     - 7.59
-     - 7.59
-     - 25.60
-     - 25.60
+     - 19.41
+     - 19.41
+     - 19.41
+     - 19.41
    * - func400
      - FF
-     - 184.15
-     - 184.15
-     - 1.05
-     - 1.05
+     - 165.32
+     - 165.32
+     - 165.23
+     - 165.32
    * - func200
      - SS
-     - 372.08
-     - 372.08
-     - 24.75
-     - 24.75
+     - 355.24
+     - 355.24
+     - 353.90
+     - 355.24
    * - func200
      - FF
-     - 518.60
-     - 518.60
-     - 0.51
-     - 0.51
+     - 499.70
+     - 499.70
+     - 499.62
+     - 499.70
    * - shift
      - SS
-     - 583.29
-     - 583.29
-     - 26.69
-     - 26.69
+     - 586.96
+     - 586.96
+     - 586.96
+     - 586.96
    * - shift
      - FF
-     - 704.31
-     - 704.31
-     - 1.17
-     - 1.17
+     - 704.62
+     - 704.62
+     - 704.62
+     - 704.62
 
-Sign-off reads the project's constraints with one corner in each session, and there the
-helper picks the pin nearest the mean at that corner alone. ``make handoff`` prints the
-project's constraints timed that way beside the others but does not compare them. On the
-release 1.1 layout they read hold at FF 1.7 ps under the joint session's (func200,
--1.17 ps against 0.51 ps, at axi_rdata[333] into beat_data[333]), and -0.63 ps in
-func400. Sign-off, with its own extraction, gives that endpoint +5.1 ps and the worst
-hold +4.7 ps (func200 FF), so the block's SPEF reads the AXI inputs' hold about 6 ps
-worse than sign-off does. In release 1.0 the two readings were 0.4 ps apart. The chip
-should time the AXI inputs' hold with its own extraction, and treat the block's views
-as giving no hold margin there. The check was seen to fail on two bad inputs made from
-the resolved func400 file (``make handoff-check-bad``): a hold exception dropped, which
-moves no worst slack but gives eight endpoints a hold check that they did not have, and
-the AXI inputs' hold delay lowered by 1 ps, which moves the worst hold at SS from
-25.60 ps to 24.60 ps.
+The worst hold slack is 30.23 ps at SS and 10.09 ps at FF in every mode and in all four
+columns, on scan inputs in the pacer (SS) and in the ring (FF). Sign-off reads 30.22 ps
+and 10.09 ps on the same endpoints.
+
+The AXI inputs' hold at FF on the views is 18.20 ps in func400 and 17.59 ps in func200,
+at axi_rdata[428] into beat_data[428], and 20.41 ps in shift (the check's endpoint
+slacks). Sign-off gives that endpoint 16.84 ps and 16.22 ps. The two read the same
+parasitics, and the cause of the remaining 1.4 ps was not traced, so the chip should
+allow for it when it times the AXI inputs' hold with the views. On release 1.1 the
+block's SPEF read these paths about 6 ps under sign-off (-1.17 ps against +5.1 ps at
+axi_rdata[333] into beat_data[333] in func200, one corner a session), and the views gave
+no hold margin there.
+
+``make handoff-check-bad`` failed all three bad inputs made from the resolved func400
+file. A dropped hold exception moves no worst slack but gives eight endpoint slacks (four
+synchronizer inputs at both corners) a hold check that they did not have. The AXI inputs'
+hold delay lowered by 1 ps moves no worst slack either, because no AXI input sets the
+worst hold on this layout, but it moves 1,073 endpoint slacks. Lowered by 100 ps and
+timed as a view at FF, it gives a hold slack of -81.80 ps, which the views' rule fails.
 
 The resolved func400 file of release 1.0 was also read once, outside make, in OpenSTA 3.1
 with the netlist, the SPEF and the SS libraries, without a warning and with setup and
 hold within 0.1 ps of the project's constraints read the same way. That was not repeated
-on release 1.1's files.
+on the files of release 1.1 or release 1.2.
 
 What was not checked
 --------------------
 
 - The macro views are typical only and derated 10%, so every figure on a macro path and
   the macros' power are estimates.
-- The DRC deck ran on the windows that sign-off draws (95 of the die's 475), not the
-  whole die. The kit has no antenna rules.
+- The DRC deck ran on the windows that sign-off draws (87 of the die's 432 in the
+  release 1.2 run), not the whole die. The kit has no antenna rules.
 - The rate mux's gate latch is not timed against the asynchronous clear of the mux
   enables at the fall of rst_n, because rst_n has no clock. An edge inside that window
   can leave a short pulse on replay_clk within 0.6 ns of the fall, which the same fall's
@@ -407,6 +472,8 @@ What was not checked
 - The scan shift simulation checks each chain's connection and polarity, not its timing,
   which static timing covers in the shift mode.
 - Current density is not judged, because the kit gives no limits.
+- The views read the AXI inputs' hold at FF 1.4 ps above sign-off with the same SPEF,
+  and the cause was not traced.
 - The timing views were not compared with the block's timing in a chip context. The GDS
   holds the SRAM macros as empty cells, because the kit has no layout for them, and the
   database can be read only by the layout tool that wrote it.
