@@ -248,7 +248,7 @@ filled from the named run and names the commit it was measured at.
        fails when they hang on more than one root.
      - Own clock check, and own-clock-bad with the extent queue's clock pin moved onto a
        pacer gate's branch
-     - pending the release 1.2 run
+     - pass: the own clock check walks the nine macro clock pins to the test mux alone, and own-clock-bad fails the planted layout with 'the macros hang on 2 clock roots' (release 1.2 run on a fresh clone of 4933b39, recorded at 02ac121, Release 1.2 runs)
    * - H2
      - The 55% to 57% band leaves 402 um2 above the planned cells, less than release
        1.0's sizing error (537 um2). The plan read a layout under 55% as a weak fix,
@@ -259,7 +259,7 @@ filled from the named run and names the commit it was measured at.
        outline again from a routed layout that falls outside the band.
      - Own utilization check on the routed layout, scripts/area_by_kind.py against the
        derivation table
-     - pending the release 1.2 run
+     - pass: 56.04%, cells 10,465 um2 against the 10,445 um2 planned (release 1.2 run on a fresh clone of 4933b39, recorded at 02ac121, Release 1.2 runs)
    * - H3
      - The skew bound on the macro lead was 11 ps + L where release 1.1's figures give
        14.3 ps + L, which leaves 10.7 ps of the 80 ps at the 55 ps cap, and the lead is
@@ -268,7 +268,7 @@ filled from the named run and names the commit it was measured at.
      - The plan gives 14.3 ps + L. The own clock check counts the macros as sinks in the
        skew at SS and FF in both rates, on the routed layout's extraction.
      - Own clock check
-     - pending the release 1.2 run
+     - pass: skew 49.7 ps at SS and 31.1 ps at FF with the macros at 244.6 to 271.7 ps at SS (release 1.2 run on a fresh clone of 4933b39, recorded at 02ac121, Release 1.2 runs). The first layouts with a 40 ps target reached 109.2 and 79.4 ps (Area recovery for release 1.2), which set the 30 ps target
    * - H4
      - The scan_clk delay at the hclk test mux was planned with RVT buffers, which slow
        down less from FF to SS than the SLVT tree, so the hclk registers would run 14 to
@@ -276,14 +276,14 @@ filled from the named run and names the commit it was measured at.
      - medium
      - The delay cells are SLVT BUFx2, which scale with the tree.
      - Sign-off shift hold at SS and FF, scripts/repair_census.py on the routed layout
-     - pending the release 1.2 run
+     - pass: 11 SLVT BUFx2, hclk registers +2.3 ps from the replay registers in shift at the tree stage, 436 hold buffers left at scan inputs against 3,610, shift hold at FF +10.1 ps (release 1.2 run on a fresh clone of 4933b39, recorded at 02ac121, Release 1.2 runs)
    * - H5
      - The lead's bounds (write setup slack, 50 ps of setup and hold, the macros'
        arrivals) rest on typical-only fakeram views.
      - low
      - The plan marks the bounds as estimates.
      - Sign-off setup at SS into the macros and hold at FF from them
-     - pending the release 1.2 run
+     - pass, as estimates: write paths into the ring macros +175.0 ps at SS, hold at the macro inputs +14.4 ps at FF (flow timing of the release layout, Area recovery for release 1.2); sign-off slack passed every mode and corner (release 1.2 run on a fresh clone of 4933b39, recorded at 02ac121, Release 1.2 runs)
    * - H6
      - A tap higher in the tree loads an upper net with a long wire and the buffer's pin,
        which slows every leaf below it.
@@ -291,7 +291,7 @@ filled from the named run and names the commit it was measured at.
      - The macro's buffer stands beside the upper net's driver, so the long wire hangs on
        the macro's own buffer.
      - Sign-off clock slew, own clock check
-     - pending the release 1.2 run
+     - pass: clock pin slew 37.8 ps at TT (sign-off clocks), skew as in H3 (release 1.2 run on a fresh clone of 4933b39, recorded at 02ac121, Release 1.2 runs)
    * - H7
      - The logic band above the ring loses 10% of its area and 6.7% of its horizontal
        tracks, with no congestion figure to compare against.
@@ -299,7 +299,7 @@ filled from the named run and names the commit it was measured at.
      - Global-route overflow and router violations are compared with release 1.1's in the
        run record.
      - Flow groute and route logs, sign-off routing and drc
-     - pending the release 1.2 run
+     - pass with a note: 296 gcell edges over capacity after global routing, 282 of them in the ring row and 14 above it, router 0, deck 0 beyond the stock classes (release 1.2 run on a fresh clone of 4933b39, recorded at 02ac121, Release 1.2 runs)
    * - H8
      - The CI floorplan check holds the placed layout to a utilization band that the plan
        did not re-derive for the new core.
@@ -307,7 +307,7 @@ filled from the named run and names the commit it was measured at.
      - The check's placed band (50% to 56% with taps) is stated beside the placed figure
        of the release layout.
      - make floorplan-check on the release 1.2 placement
-     - pending the release 1.2 run
+     - pass: 55.4% of the core at the placed stage, held to 50% to 56% (make floorplan-check on the release layout)
    * - H9
      - The die goal of 42,480 um2 was not derived in the plan, and the integration notes
        did not give the new outline, pin spans, north-edge centre and M9 strap positions.
@@ -315,4 +315,4 @@ filled from the named run and names the commit it was measured at.
      - The plan states the goal and its source, and the integration notes give the
        release 1.2 outline, pins and straps.
      - Plan (Floorplan), integration notes, hand-off LEF
-     - pending the release 1.2 run
+     - done: plan Floorplan gives the goal and its source; the integration notes give the release 1.2 outline, pins and straps

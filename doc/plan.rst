@@ -718,7 +718,8 @@ The flow hangs each macro's clock buffer on a tree net from the test mux through
 buffers alone, never behind a gate, and beside that net's driver, so that the upper net
 carries only the buffer's pin. It times the leaf's parent net and the eleven nearest nets whose edge leaves room for
 the lead, with the buffer in place and estimated parasitics, and keeps the one nearest
-30 ps under the cap. At FF the tree is
+30 ps under the cap. On the release 1.2 layout that gave the ring macros 16 to 29 ps at
+the tree stage, and the extent queue none, because no early net lies near it. At FF the tree is
 about two thirds as slow (198.4 against 304.3 ps of insertion), so the lead is about 20
 ps there, part of the hold time that the macros ask beyond the flops' own delay.
 

@@ -118,3 +118,21 @@ this page.
      - 54 gcell edges
      - router 0, deck 0 beyond the stock classes
      - 10,853 um2, 53.01%
+   * - Layouts A1 to A4, release 1.2 outline (Area recovery for release 1.2)
+     - 296fde6, 48,408 cells
+     - GDS; A3 whole sign-off (fail: lock only), A1, A2 and A4 not signed off
+     - +12.0 to +17.3 / not recorded (flow)
+     - 0
+     - +8.5 to +9.4 (flow)
+     - 205 to 486 gcell edges
+     - router 0; A3 deck 0 beyond the stock classes
+     - 10,434 to 10,527 um2, 55.97% to 56.20%
+   * - Release 1.2 layout A5, fresh clone of 4933b39 (Release 1.2 runs)
+     - 296fde6, 48,408 cells
+     - GDS, whole sign-off and release, SIGNOFF PASS
+     - +19.4 / +362.8 (sign-off +19.7 / +355.2)
+     - 0
+     - +10.1 (sign-off +10.1)
+     - 296 gcell edges
+     - router 0, deck 0 beyond the stock classes
+     - 10,465 um2, 56.04%

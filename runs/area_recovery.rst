@@ -107,13 +107,89 @@ Routed, the own clock check reads insertion 315.6 ps and skew 55.4 ps at SS (205
 34.6 ps at FF), the macros at 260.2 to 275.7 ps against registers up to 315.6 ps, and
 replay_clk +8.4 ps (SS) and +2.7 ps (FF) from the port registers' mean.
 
-Global routing ended with 486 gcell edges over capacity (release 1.1: 54), and the
-detailed router left no violation on any of the three layouts. By the global router's
-congestion report, 471 of A3's edges lie in the ring row (below y = 55 um), 462 of them
-horizontal and 366 within 20 um of the south edge, against 48 of release 1.1's 54. The
-pairs stand 7.71 um apart instead of 9.41 um, so the wires between lanes cross the row
-in less room. The logic band above the ring row, which the design review's H7 was
-concerned about, has 15 of them.
+Global routing ended with 486 gcell edges over capacity on A3 (release 1.1: 54), and
+the detailed router left no violation on any layout. By the global router's congestion
+report, 471 of A3's edges lie in the ring row (below y = 55 um), 462 of them horizontal
+and 366 within 20 um of the south edge, against 48 of release 1.1's 54. The pairs stand
+7.71 um apart instead of 9.41 um, so the wires between lanes cross the row in less room.
+The logic band above the ring row, which the design review's H7 was concerned about, has
+15 of them. A5, the release layout, has 296 (282 in the ring row, 14 above it).
+
+The first whole run
+-------------------
+
+``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of 9516ec3 rebuilt A3 (the final
+DEF identical to the trial's) and passed every check but lock::
+
+    FAIL  lock         2 of 3 items passed, 0 s
+        fail files: 1 of 12 locked files are missing or changed: signoff/replay_engine.limits.toml
+    SIGNOFF FAIL replay_engine (not signed off): 27 passed; failed: lock; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: ... power_mw=139.16 period_ns=0.8 setup_slack_ns=0.022948 hold_slack_ns=0.009954
+
+The project's limits file equals the locked one. The clone compared it with a reference
+copy of the locked files on this machine that predated release 1.2's limits, and with
+that copy renewed ``signoff lock`` passed in the same clone. The run also showed the
+cells drawing 40.66 mW on the workload (139.16 mW less the macros' 98.49 mW), over
+release 1.1's 40.0 mW, which the next two layouts address.
+
+Scan order and the cells' power
+-------------------------------
+
+scripts/power_groups.py on each layout's sign-off power (``signoff run --only power``
+for A4 and A5), in mW at TT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - R (release 1.1)
+     - A3
+     - A4
+     - A5
+   * - Registers
+     - 19.21
+     - 19.25
+     - 19.12
+     - 19.07
+   * - Clock network
+     - 7.97
+     - 7.90
+     - 8.08
+     - 6.80
+   * - Repair and port buffers
+     - 7.23
+     - 7.85
+     - 7.33
+     - 7.64
+   * - Other logic
+     - 5.55
+     - 5.67
+     - 5.53
+     - 5.57
+   * - Cells
+     - 39.96
+     - 40.66
+     - 40.06
+     - 39.09
+
+A3's extra 0.7 mW sat in the rebuffers and slew buffers on the walker's beat queue, the
+ring's read registers and the aligner's byte selects. Every flop's output also drives
+the next flop's scan input, so a scan wire loads a functional net. The half-perimeter of
+the scan nets had risen from 113.4 mm (R) to 141.7 mm, most of it on the gated groups
+(ring waiting entries +7.3 mm, lane write registers +7.2, beat queue +5.9, pacer word
+queue +5.5), and the routed wire from 620 to 679 mm. Each half stripe ran every branch
+from the same end, so each branch began with a hop back across the stripe's height.
+A4 enters each next branch from its nearer end. Its scan nets have 129.8 mm, the routed
+wire 636 mm, and the cells 40.06 mW. A layout with stripes in plain height order and
+the macro lead (same outline, not a candidate) had 115.2 mm of scan nets, 5,872 hold
+buffers and cells at 39.82 mW, so the branch order costs about 0.2 mW there for 2,551
+fewer hold buffers.
+
+A4's clock network drew 8.08 mW in 791 tree buffers. The tree builder had aimed its
+leaves at 33 ps of slew at SS, which gave 27 ps at TT in release 1.1 against sign-off's
+60 ps. A5 aims them at 50 ps: 648 tree buffers, 6.80 mW, and the insertion at SS fell
+from 318.9 ps (A4) to 294.3 ps with 49.7 ps of skew. ``signoff run --only clocks`` on
+A5 passed (21 of 21 items), and so did the clock slew item at TT.
 
 Area by kind
 ------------
@@ -126,11 +202,11 @@ scripts/area_by_kind.py on each final DEF:
    * - Kind
      - Release 1.1 (R)
      - Release 1.2 plan
-     - A3
+     - A5 (release 1.2)
    * - Logic
      - 31,941 cells, 3,577.8 um2
      -
-     - 31,868 cells, 3,569.8 um2
+     - 31,899 cells, 3,572.2 um2
    * - Registers
      - 15,821, 5,766.3
      -
@@ -138,41 +214,80 @@ scripts/area_by_kind.py on each final DEF:
    * - Clock tree, gates and wrapper cells
      - 860, 232.3
      -
-     - 829, 222.0
+     - 718, 192.2
    * - Repair
      - 7,474, 519.6
      -
-     - 7,414, 595.7
+     - 8,064, 552.1
    * - Hold buffers
      - 8,301, 676.8
      -
-     - 3,432, 290.8
+     - 3,476, 300.5
    * - Port buffers
      - 1,020, 80.1
      -
-     - 1,019, 82.3
+     - 1,019, 81.9
    * - All cells
      - 65,417, 10,853.1
      - 10,445
-     - 60,383, 10,526.9
+     - 60,997, 10,465.1
    * - Utilization
      - 53.01% of 42,992.6 um2
      - 56.0% of 39,973.8 um2
-     - 56.20% of 39,973.8 um2
+     - 56.04% of 39,973.8 um2
 
-The fixes removed 4,869 hold buffers (386 um2). The repair cells grew by 76 um2
-(rebuffers 40, load cells 22 and remap cells 13 um2), whose cause was not traced, so the
-cells came 82 um2 over the plan, 0.2 points.
+The fixes removed 4,825 hold buffers (376 um2), and the tree lost 142 cells (40 um2).
+The repair cells grew by 33 um2 (slew buffers and remapped gates), whose cause was not
+traced, so the cells came 20 um2 over the plan.
 
-The ring paths at SS in func400 (flow timing of A3's extracted layout against release
-1.1's): the write paths into the macros have 250.4 ps of setup slack at ce_in (150.6 ps),
-since fewer hold buffers sit on them than the lead takes, and the read paths from the
-macros to the lane read registers 282.8 ps (282.4 ps). Hold at the macro inputs at FF is
-11.8 ps (17.6 ps), with the repair's 10 ps margin.
+By buffer kind (scripts/repair_census.py with each release's sign-off power, mW at TT):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Release 1.1: count, um2, mW
+     - A5: count, um2, mW
+   * - Hold buffers
+     - 8,301, 676.8, 0.893
+     - 3,476, 300.5, 0.663
+   * - Rebuffers
+     - 6,982, 472.5, 5.108
+     - 7,478, 495.8, 5.752
+   * - Slew and load buffers
+     - 192, 15.8, 0.398
+     - 207, 18.3, 0.348
+   * - Remapped gates
+     - 300, 31.3, 0.064
+     - 379, 38.0, 0.106
+   * - Input and output port buffers
+     - 1,017, 79.7, 0.771
+     - 1,016, 81.5, 0.775
+   * - Clock tree buffers
+     - 792, 213.2, 7.849
+     - 648, 173.0, 6.669
+
+The hold buffers that remain end at flop D pins (2,017 in 1,097 chains), at logic ahead
+of the macros' write data (757), at scan inputs (436), at input buffers (177) and at
+macro inputs (51). At the D pins, 502 chains end at the walker's beat queue entries,
+launched from the walker's control and the ring's read pipe, whose gated branches still
+lag their launchers at FF, and 465 at ingest's beat registers behind axi_rdata, whose
+minimum input delay of 0 asks for them. Ahead of the macros they sit mostly on lane 0's
+two banks and the extent queue. At A5's tree stage the ring macros lead their leaves by
+16.2 to 28.5 ps (lane 0 by 18.8 and 21.4 ps), and the extent queue by -0.2 ps, since no
+tree net near it is early enough. At scan inputs they mark the hops between branches that remain.
+
+The ring paths at SS in func400 (flow timing of A5's extracted layout against release
+1.1's): the write paths into the macros have 175.0 ps of setup slack at ce_in (150.6
+ps), because fewer hold buffers sit on them than the lead takes, and the read paths from
+the macros to the lane read registers 292.3 ps (282.4 ps). Hold at the macro inputs at
+FF is 14.4 ps (17.6 ps), with the repair's 10 ps margin.
 
 What was not checked
 --------------------
 
-A1 and A2 were not signed off. A1's skew and A2's skew are our own clock check's, and
-their power was not measured. A3's global route was read from its congestion report, not
+A1, A2 and A4 were not signed off. A1's and A2's skew are our own clock check's, and
+their power was not measured. A4's and A5's power before the release run is sign-off's
+power check alone, and the plain-order layout was built only to measure the branch
+order's cost. A3's global route was read from its congestion report, not
 drawn as a map.
