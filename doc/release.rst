@@ -1,6 +1,60 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's RTL and netlist laid out again on an outline derived for
+56% utilization after routing (plan, Floorplan), with the hold buffers cut at their
+causes (plan, Power, Hold buffers) and the tree's leaves aimed at 50 ps of slew. It is
+built from commit 02ac121. The limits changed at e454793, the plan at 2b8ed03, the own
+utilization band at 1fef880, and the layout scripts at b44902a, 707d030, 57e900b and
+11591c4. The Release 1.2 runs record holds the reports' lines, and the run record Area
+recovery for release 1.2 holds the layouts that led to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of 4933b39, empty build
+       folder and HOME
+     - SIGNOFF PASS, 28 checks passed and six not applicable (record among them, since it
+       wrote the figures), with the own checks and both mux simulations passing before
+       it. Commit 02ac121 adds the figures it recorded
+   * - ``make handoff`` and ``make handoff-check-bad`` in the same folder
+     - Every view built in about 3.5 minutes. The resolved constraints time as the
+       project's own in every mode at SS and FF (0 of 400,452 endpoint slacks
+       differing), the views timed alone one corner a session give no negative slack
+       (hold +10.09 ps at FF, as sign-off), and the check fails on all three of its bad
+       inputs
+   * - ``signoff run signoff/replay_engine.toml --release`` in the same folder
+     - SIGNOFF PASS as a release, with nothing open: 29 checks passed and five not
+       applicable (frozen, antenna, rebuilt, levels, faults), 37 minutes
+   * - CI (``.ci/run``, empty HOME)
+     - Exit 0 in 18 minutes on a clean clone of 02ac121, beside the release run
+
+What changed for the chip team:
+
+- The die is 232.79 x 179.28 um (41,735 um2) against 241.27 x 185.76 um. The pins keep
+  their edges and spans, the west and east pins end lower, and the north edge's centre
+  and the M9 straps move with the outline (Integration notes).
+- The cells draw 39.1 mW on the workload at TT against 40.0 mW, and the block 137.6 mW.
+- The macros are clocked about 16 to 29 ps ahead of their leaves at SS, so the tree's
+  skew counting the macros is 49.7 ps at SS (24.2 ps before). replay_clk leaves 10.3 ps
+  (SS) and 5.9 ps (FF) after the port registers' mean.
+- In shift, scan_clk reaches the hclk registers through 11 delay cells at the hclk test
+  mux, about as late as the replay registers, so scan pair 4 sees its clock later than
+  in release 1.1.
+- The hand-off SPEF is extracted as sign-off extracts, so the AXI inputs' hold read on
+  the views agrees with sign-off's.
+
+What was not checked, beyond the lists below:
+
+- Routing started from a global route with 296 gcell edges over capacity, nearly all in
+  the ring row. The detailed router left no violation.
+- The remaining hold buffers' causes were traced by their end points, not removed.
+
 Release 1.1
 -----------
 
