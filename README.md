@@ -151,6 +151,6 @@ Every product goes under `build/`.
 | `make resize`, `make cts`, `make signoff-flow` | The layout through placement, through the tree, or to GDS |
 | `make own-checks` | Utilization, SLVT share, clock insertion and skew, scan shift on the layout |
 | `make mux-timed`, `make mux-timed-bad` | The mux simulation on the routed clock path with SDF at SS and FF, and its faults |
-| `make handoff` | GDS, LEF, DEF, database, netlist, one SPEF, Liberty for three modes at SS and FF, and resolved constraints by mode under build/handoff, with the check that the constraints time as the project's own |
+| `make handoff` | GDS, LEF, DEF, database, netlist, one SPEF, Liberty for three modes at SS and FF, and resolved constraints by mode under build/handoff, with the check that the constraints time as the project's own and that the views alone give no negative slack |
 | `make model` | The Murphi models of the slot protocol (outside CI, needs rumur) |
 | `make signoff` | The whole flow from a clean checkout, the own checks, both mux simulations, then the sign-off command |
