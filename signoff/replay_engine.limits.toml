@@ -31,7 +31,7 @@ uncertainty_ns = [0.008, 0.150]
 
 [[timing.clock]]
 name = ["scan_clk"]
-modes = ["shift"]
+modes = ["shift", "capture"]       # scan_clk clocks every scanned flop in shift and in stuck-at capture
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.150]
 
@@ -56,10 +56,10 @@ modes = ["func400", "func200"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
-# Scan shift
+# Scan shift and capture
 [[timing.port]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
