@@ -6,7 +6,7 @@ set flow_root [file normalize [file join [file dirname [info script]] ..]]
 set platform [file join [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}] platforms asap7]
 set netlist [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "$flow_root/build/synth/replay_engine.v"}]
 set results [expr {[info exists ::env(FLOW_RESULTS)] ? $::env(FLOW_RESULTS) : "$flow_root/build/flow"}]
-set modes {func400 func200 shift}
+set modes {func400 func200 shift capture}
 set timed_modes {func400 func200}
 set sdc_dir [expr {[info exists ::env(FLOW_SDC_DIR)] ? $::env(FLOW_SDC_DIR) : "$flow_root/constraints"}]
 set sdc_pattern "$sdc_dir/replay_engine_%s.sdc"
@@ -118,7 +118,7 @@ set scan_out_buffer BUFx2_ASAP7_75t_R
 set scan_fixed_pairs {u_hclk_test_mux.u_mux 4}
 
 # scan_en as each mode's constraints hold it
-set scan_enable_held {func400 0 func200 0 shift 1}
+set scan_enable_held {func400 0 func200 0 shift 1 capture 0}
 
 # Placement
 set place_density 0.70

@@ -20,6 +20,10 @@ sdc = ["constraints/replay_engine_func200.sdc"]
 name = "shift"
 sdc = ["constraints/replay_engine_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/replay_engine_capture.sdc"]
+
 # Memories, with the project's own simulation models
 [[macro]]
 name = "fakeram_256x128"
