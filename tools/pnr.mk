@@ -106,7 +106,7 @@ signoff-flow: $(PNR_DIR)/final.gds
 # stage keys have changed
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
-HANDOFF_MODES := $(PNR_MODES) $(filter-out $(PNR_MODES),shift)
+HANDOFF_MODES := $(PNR_MODES) shift capture
 HANDOFF_CORNERS := ss ff
 HANDOFF_LAYOUT := $(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.spef
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/replay_engine.,gds lef v def odb) $(HANDOFF_DIR)/replay_engine_typical.spef \
