@@ -103,7 +103,7 @@ budget, and an output is taken from it. Hold is timed against 0 on every port.
    * - Ports
      - func400 (replay period 800 ps)
      - func200 (replay period 1600 ps)
-     - shift (scan_clk 10 ns)
+     - shift and capture (scan_clk 10 ns)
    * - AXI inputs
      - 440 ps (55%)
      - 880 ps (55%)
@@ -167,7 +167,8 @@ reset can be used alone. What each crossing does while one side is in reset is i
 Replay engine interface (Resets).
 
 Hold test_mode and scan_en low in functional use. In shift both are high, scan_clk clocks
-every scanned flop, and the sixteen chains run from scan_in[n] to scan_out[n].
+every scanned flop, and the sixteen chains run from scan_in[n] to scan_out[n]. Stuck-at
+test is in Scan test, below.
 
 Chain 4 holds the hclk registers, which take scan_clk through the hclk test mux. In
 release 1.1 scan_clk reached them 110 to 160 ps ahead of the replay registers (Replay
@@ -179,6 +180,55 @@ captures scan_in[4] and launches scan_out[4] later after each scan_clk edge than
 release 1.1, by about the lead that it had there. Its shift budgets stay 3.0 ns, and the
 shift timing of sign-off and of the views includes the delay. No functional clock passes
 it. The routed offset in shift was not measured on its own.
+
+Scan test
+---------
+
+The block offers stuck-at test through sixteen scan chains and two modes, shift and
+capture, both on scan_clk at 10 ns. It has no on-chip clock controller, so it offers no
+at-speed (transition) capture (Replay engine plan, Test, Stuck-at capture).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - test_mode
+     - scan_en
+     - scan_clk
+   * - Set-up: rst_n low for 40 ns or more, then high for the whole test
+     - 1
+     - 1
+     - stopped low
+   * - Load: as many pulses as the longest chain has flops
+     - 1
+     - 1
+     - 10 ns or slower
+   * - Capture: one pulse
+     - 1
+     - 0, changed while scan_clk is low, one period or more from the pulse
+     - one pulse
+   * - Unload, overlapping the next load
+     - 1
+     - 1
+     - 10 ns or slower
+
+- test_mode stays high for the whole test, and changes only while scan_clk, the PLL
+  outputs and hclk are low or stopped, since the test muxes are not glitch-free.
+- clk400 and clk200 reach only the rate mux's own flops in test. They may run or stop;
+  patterns need not depend on them. hclk is not used while test_mode is high.
+- ahb_hreset_n and every data input are pattern inputs in capture, timed against the
+  registers' mean scan_clk arrival with 3.0 ns either way, like the outputs.
+- The reset synchronizers and the replay side's rate and acknowledge flops are not
+  scanned. With rst_n high they hold 0 after four load pulses, and the rest are unknown to
+  a pattern generator. The first stages of the crossing synchronizers are not scanned
+  either.
+- The macros are clocked on every shift pulse with enables from shifting flops, so their
+  contents are random after a load. Model each macro as a black box with unknown outputs,
+  and mask the ring lanes' and the extent queue's read registers at unload.
+- The clock gates follow their functional enables in capture. Their test enable is scan_en.
+- In capture the crossings between hclk and the replay domain are paths of scan_clk and
+  are timed setup and hold; the views replay_engine_capture_ss.lib and
+  replay_engine_capture_ff.lib and sdc/replay_engine_capture.sdc carry the mode.
 
 Starting a replay and changing the rate
 ---------------------------------------
@@ -302,8 +352,12 @@ handoff-check-bad`` on the release 1.2 layout, in the folder of the release 1.2 
      - Timing model of the block in scan shift
      - shift, SS or FF
      - ``write_timing_model``, see below
+   * - replay_engine_capture_ss.lib, replay_engine_capture_ff.lib
+     - Timing model of the block in stuck-at capture
+     - capture, SS or FF
+     - ``write_timing_model``, see below
    * - sdc/replay_engine_func400.sdc, sdc/replay_engine_func200.sdc,
-       sdc/replay_engine_shift.sdc
+       sdc/replay_engine_shift.sdc, sdc/replay_engine_capture.sdc
      - The mode's constraints, resolved to names and numbers
      - that mode, both corners
      - flow/write_sdc.tcl, see below

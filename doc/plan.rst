@@ -351,7 +351,7 @@ Clocking
      - scan_clk
      - 10 ns
      - 150 / 8 ps
-     - every scanned flop in shift
+     - every flop behind the test muxes, and the macros, in shift and capture
 
 The replay clock is the output of a glitch-free mux (rate_mux). The rate request is a
 replay-domain register. It is synchronized into each source domain, and each side's
@@ -387,6 +387,9 @@ we keep the asynchronous one. The latch window is not timed, since rst_n has no 
    * - shift
      - scan_clk, and the source clocks on the mux's own flops
      - test_mode 1, scan_en 1
+   * - capture
+     - scan_clk, and the source clocks on the mux's own flops
+     - test_mode 1, scan_en 0
 
 Insertion budget
 ~~~~~~~~~~~~~~~~
@@ -398,7 +401,7 @@ about 385 ps, which is 145 ps over. We budget the front end at 90 ps, the tree a
 and keep 30 ps of margin. The mux cells and the tree's buffers are SLVT, the tree's wires
 run on M5 and M6, and the mux sits at the core centre, near the centroid of the sinks.
 Flops stay RVT or LVT. The tree is built once, from the test mux output, and serves both
-rates, so all three modes are signed off on one routed database.
+rates, so all four modes are signed off on one routed database.
 
 The tree builder aims the leaves at a slew at the register clock pins, 33 ps at SS by
 the libraries' own figure, which left 27 ps at TT in release 1.1 against sign-off's 60
@@ -471,9 +474,9 @@ insertion, and the routed release 1.1 layout measures 304.3 ps at SS against lay
 295.9 ps, with 24.2 ps of skew (own clock check). The
 replay_clk buffer may only tap a net that the test mux reaches through buffers, because
 behind a gate replay_clk would stop with the gate. In shift every gate is open, and the
-shift mode times the gated flops as plain ones. Capture with test_mode high and scan_en
-low runs the gates on their functional enables, and it is neither timed as a mode of its
-own nor simulated.
+shift mode times the gated flops as plain ones. From release 1.3 the capture mode (test_mode
+high, scan_en low) times each gate's enable against scan_clk, and the capture simulation
+runs the gates on their functional enables (Test).
 
 The deeper tree needed two more changes. Each macro's clock pin has a clock buffer of its
 own, since two 25 fF macro pins on one leaf took its registers' clock slew to 65 ps at
@@ -766,6 +769,101 @@ timed from a flop whose input crosses domains.
        u_replay_ctrl.u_sync_{apply_req,push_req,snap_req}.u_stage1
      - First stages of the crossing synchronizers.
 
+Stuck-at capture
+~~~~~~~~~~~~~~~~
+
+The specification gives scan_clk at 100 MHz, for shift only, and names the modes 400G,
+200G and scan shift. We read this as: scan_clk is no functional clock, and no pattern uses
+it to launch and capture at the replay or hclk rate. From release 1.3 the specification's
+limits give the scan_clk entry and the scan ports' budgets to the capture mode as well,
+and capture is signed off as a fourth mode beside the three. A stuck-at
+pattern still needs one capture edge with scan_en low, and this block has no other clock
+that the tester controls, so that edge is a scan_clk pulse at the shift period. The capture
+mode times it as the specification's scan_clk entry gives (10 ns, 150 ps of setup and 8 ps
+of hold uncertainty, ports at 3.0 ns either way against the registers' mean arrival).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - test_mode
+     - scan_en
+     - scan_clk
+     - Other pins
+   * - Set-up
+     - 1
+     - 1
+     - stopped low
+     - rst_n low for at least 40 ns, then high for the rest of the test. clk400 and
+       clk200 may run or stop; hclk is not used.
+   * - Load
+     - 1
+     - 1
+     - one pulse a bit, as many as the longest chain has flops (1,030 in release 1.2)
+     - scan_in driven, data inputs at the pattern's values
+   * - Capture
+     - 1
+     - 0, falling and rising while scan_clk is low, at least one period before and
+       after the pulse
+     - one pulse
+     - data inputs at the pattern's values, outputs strobed before the pulse
+   * - Unload
+     - 1
+     - 1
+     - as for load, overlapping the next pattern's load
+     - scan_out strobed before each rising edge
+
+In capture every flop behind the two test muxes takes scan_clk, whether scanned or not:
+the reset synchronizers, the replay side's rate and acknowledge flops, both sides'
+crossing synchronizers, the macros and every scan flop. Only the rate mux's own flops and
+synchronizers run on clk400 and clk200, which the replay test mux does not pass in test.
+The rate register's paths into those synchronizers keep the one-period bound of shift.
+With rst_n high the reset synchronizers have shifted zeros through after four pulses of
+the load, so capture meets the replay domain out of reset. A pattern may instead take rst_n
+low at least one period before the capture pulse and raise it after the pulse, with
+scan_clk low both times, to capture the replay reset: rst_n sets the synchronizers at
+once, and every path from rst_n is bounded by one clk400 period in every mode. ahb_hreset_n
+is a data input like any other in capture. The capture simulation runs with rst_n high
+only.
+
+The crossings between hclk and the replay domain are paths of one clock in capture, and
+the capture mode times them as such, setup and hold, with no exception. The hclk test
+mux's scan input is delayed to the replay registers' mean arrival (Clocking; flow stage
+cts), which both shift and capture use. The 51 clock gates follow their functional
+enables, and the mode times each enable against scan_clk. The gated flops of a gate whose
+enable is low in the loaded state keep their loaded value through the capture pulse.
+
+The macros are clocked on every shift pulse, and their chip select, write enable,
+address and data come from scan flops that are shifting, so their contents after a load
+are whatever the chain's contents wrote. A pattern generator should take each macro as a
+black box whose outputs are unknown: the ring lanes' read registers and the extent
+queue's read register then capture X and are masked at unload. The faults on the macros'
+1,178 input pins (eight times 138 for the ring, 74 for the extent queue) can then be
+observed only inside the macro, and the read registers' input cones are tested only from
+their other inputs. The non-scanned flops (Test, above) are likewise unknown to the
+generator except for the reset synchronizers, which hold 0 after a load with rst_n high.
+The acknowledge flops and the synchronizers' first stages are not loaded, so the second
+stages behind them, and whatever a crossing takes on their outputs, capture X unless a
+pattern holds the same value over two captures. The fault coverage that this leaves is not
+measured, since no pattern generator was run on the block.
+
+scan_en reaches every scan flop's and clock gate's test enable through a buffered tree.
+Both test modes hold it constant, so no mode times its edges; they must settle within
+the scan_clk period around the capture pulse.
+
+At-speed capture is not offered. It needs two functional pulses (launch and capture) of
+clk400 or clk200 under tester control, which an on-chip clock controller gives: a small
+pulse gate on each PLL output, armed by scan_en's fall and counting two edges, and a test
+mux that passes the controller's output in capture instead of scan_clk. Its own flops
+would run on the PLL outputs, its paths from scan_en would be crossings, and a transition
+mode at 800 and 1600 ps would then be signed off beside stuck-at capture. The
+specification asks for none of this, and the block has none.
+
+The capture simulation (tests/capture) loads random patterns into the routed netlist's
+chains, gives one capture pulse, unloads, and compares every captured flop with the
+register bit that the RTL computes from the same state (macros by their models), without
+delays and with SDF at SS and FF.
+
 Verification
 ------------
 
@@ -1040,6 +1138,30 @@ The smaller core shortens the side edges above the ring row to 85.6 um. The 584 
 on M4 and M6 then use one track in five of that span, and the 340 MAC pins fewer, so the
 pin sides and spans stay as they were. The north edge keeps the 24 um and 64 um spans at
 its centre, and the 16 scan port pairs stand one over each chain's stripe of 14.3 um.
+
+Ring row routing
+~~~~~~~~~~~~~~~~
+
+Release 1.2's global route left 296 gcell edges over capacity, 282 of them in the ring
+row, where the four pairs stand 7.71 um apart (run record Area recovery for release 1.2).
+The router cleared them, but detailed routing then starts from a route that does not fit,
+and the row keeps no room for a later ECO where the ring's buses cross. Each ring macro is
+16.72 x 84.0 um with its 267 signal pins on its channel edge on M4; its write data
+(128 bits), read data (128 bits) and address and enables enter there, so every lane's
+buses cross its channel west to east on M4 and M6 and leave it northward on M5 and M7,
+above the row, towards the lane's write queue and the walker. The gaps between the pairs
+carry only the power straps and the nets that pass from one lane's channel to the logic
+band.
+
+From release 1.3 the layout's global route must end with no edge over capacity, on the
+same die (at most 42,480 um2 at 1.3:1) with utilization after routing between 55% and 57%
+and signals on M1 to M7. The fix is taken at the cause that the router's congestion
+report and a drawn map of the row show (which nets cross the row, in which direction and
+on which layers, against the pairs' spacing, the macros' pin access, the lanes' buses and
+the straps over the row), by the floorplan, macro spacing or orientation, pin and bus
+planning or placement density, and not by layers above M7 or a larger die. The run
+record Ring row routing for release 1.3 gives the counts by region before and after,
+with the failed attempts.
 
 Power grid
 ~~~~~~~~~~
