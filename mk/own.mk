@@ -9,10 +9,11 @@ OWN_OPENROAD := openroad -threads 1 -no_init -exit
 OWN_NOISE := ^\[(INFO|WARNING) |^OpenROAD |^Features included|^This program is licensed|^Components of this program
 
 .PHONY: own-checks own-bad own-utilization own-slvt own-clock own-clock-slew own-scan \
-	own-utilization-bad own-slvt-bad own-clock-bad own-clock-slew-bad own-scan-bad
+	own-utilization-bad own-slvt-bad own-clock-bad own-clock-slew-bad own-scan-bad \
+	own-capture own-capture-ss own-capture-ff own-capture-bad
 
-own-checks: own-utilization own-slvt own-clock own-clock-slew own-scan
-own-bad: own-utilization-bad own-slvt-bad own-clock-bad own-clock-slew-bad own-scan-bad
+own-checks: own-utilization own-slvt own-clock own-clock-slew own-scan own-capture
+own-bad: own-utilization-bad own-slvt-bad own-clock-bad own-clock-slew-bad own-scan-bad own-capture-bad
 
 # check name, layout, log: runs an openroad check, prints its figures and fails without
 # a PASS line
@@ -154,3 +155,33 @@ own-scan-bad:
 	@[ "$$(grep -cE '^chain +[0-9]+:.*FAIL$$' $(OWN_DIR)/bad/scan.log)" -eq 2 ] && \
 	  grep -qE '^chain +3:.*FAIL$$' $(OWN_DIR)/bad/scan.log && grep -qE '^chain +9:.*FAIL$$' $(OWN_DIR)/bad/scan.log \
 	  || { echo "the broken chains were not the ones that failed"; exit 1; }
+
+# Stuck-at capture against the RTL, without delays and with SDF at SS and FF. Each corner
+# runs in a build folder of its own, and both repeat the zero-delay run, which takes
+# seconds, so that the two timed runs go side by side.
+CAPTURE_SDF := $(BUILD)/mux_timed/replay_engine_ss.sdf $(BUILD)/mux_timed/replay_engine_ff.sdf
+
+own-capture: $(CAPTURE_SDF)
+	$(MAKE) --no-print-directory -j 2 own-capture-ss own-capture-ff
+
+own-capture-ss own-capture-ff: own-capture-%: $(BUILD)/mux_timed/replay_engine_%.sdf
+	CAPTURE_BUILD=$(OWN_DIR)/capture/$* tests/capture/run.sh $(OWN_DEF) $(OWN_STITCH) $*=$<
+
+# One clock gate forced open in capture must fail in the gated group alone, one captured
+# bit flipped in the compare must fail as that bit alone, and scan_en falling with the
+# capture edge must fire the timing checks at SS
+own-capture-bad: $(word 1,$(CAPTURE_SDF))
+	@mkdir -p $(OWN_DIR)/bad
+	@if CAPTURE_BREAK=gate CAPTURE_BUILD=$(OWN_DIR)/bad/capture_gate tests/capture/run.sh $(OWN_DEF) $(OWN_STITCH) \
+	    > $(OWN_DIR)/bad/capture_gate.log 2>&1; then echo "the capture run passed an open clock gate"; exit 1; fi
+	@grep -E '^zero: pattern [0-9]+: mismatching register' $(OWN_DIR)/bad/capture_gate.log
+	@[ "$$(grep -E '^zero: pattern [0-9]+: mismatching register' $(OWN_DIR)/bad/capture_gate.log | grep -cv 'register u_pacer\.g_queue\[1\]\.word:')" -eq 0 ] \
+	  || { echo "registers outside the gated group mismatched"; exit 1; }
+	@if CAPTURE_BREAK=flip CAPTURE_BUILD=$(OWN_DIR)/bad/capture_flip tests/capture/run.sh $(OWN_DEF) $(OWN_STITCH) \
+	    > $(OWN_DIR)/bad/capture_flip.log 2>&1; then echo "the capture run passed a flipped bit"; exit 1; fi
+	@grep -E '^zero: pattern [0-9]+: mismatching register u_walker\.u_parse\.p1_caplen: 1 bits$$' $(OWN_DIR)/bad/capture_flip.log
+	@[ "$$(grep -E '^zero: pattern [0-9]+: mismatching register' $(OWN_DIR)/bad/capture_flip.log | grep -cv 'p1_caplen: 1 bits$$')" -eq 0 ] \
+	  || { echo "the flipped bit was not the only mismatch"; exit 1; }
+	@if CAPTURE_BREAK=late CAPTURE_PATTERNS=1 CAPTURE_BUILD=$(OWN_DIR)/bad/capture_late tests/capture/run.sh $(OWN_DEF) $(OWN_STITCH) \
+	    ss=$(word 1,$(CAPTURE_SDF)) > $(OWN_DIR)/bad/capture_late.log 2>&1; then echo "the capture run passed a late scan_en"; exit 1; fi
+	@grep -E '^ss: timing check violations: [1-9][0-9]* within' $(OWN_DIR)/bad/capture_late.log
