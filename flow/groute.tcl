@@ -43,4 +43,6 @@ puts "FLOW-ROUTE 11_groute overflow on $edges gcell edges"
 global_connect
 foreach problem [supply_problems 1] { fail $problem }
 
-save_stage 11_groute
+# Guides and DEF for the congestion map (scripts/congestion_map.py)
+write_guides $results/11_groute.guide
+save_stage 11_groute 1

@@ -120,9 +120,17 @@ set scan_fixed_pairs {u_hclk_test_mux.u_mux 4}
 # scan_en as each mode's constraints hold it
 set scan_enable_held {func400 0 func200 0 shift 1 capture 0}
 
-# Placement
-set place_density 0.70
+# Placement. Below release 1.2's 0.70, so that the band's M5 strap columns, whose via
+# stacks down to the rails take horizontal tracks, keep room once the rows in the ring
+# row's gaps are cut (run record Ring row routing for release 1.3)
+set place_density 0.65
 set place_seed 1
+
+# Density cap for global placement along the west edge above the ring row, where the AXI
+# input registers, their port buffers and later their hold buffers would otherwise fill
+# the rows next to the pins
+set west_edge_width 16.2
+set west_edge_density 40
 set scan_enable_fanout 24
 # The clock port buffers lead the mux output, where a BUFx6f shortens the low phase by
 # 1.6 ps at SS against 2.7 ps in a BUFx4

@@ -10,7 +10,7 @@ OWN_NOISE := ^\[(INFO|WARNING) |^OpenROAD |^Features included|^This program is l
 
 .PHONY: own-checks own-bad own-utilization own-slvt own-clock own-clock-slew own-scan \
 	own-utilization-bad own-slvt-bad own-clock-bad own-clock-slew-bad own-scan-bad \
-	own-capture own-capture-ss own-capture-ff own-capture-bad
+	own-capture own-capture-ss own-capture-ff own-capture-bad congestion-map
 
 own-checks: own-utilization own-slvt own-clock own-clock-slew own-scan own-capture
 own-bad: own-utilization-bad own-slvt-bad own-clock-bad own-clock-slew-bad own-scan-bad own-capture-bad
@@ -185,3 +185,11 @@ own-capture-bad: $(word 1,$(CAPTURE_SDF))
 	@if CAPTURE_BREAK=late CAPTURE_PATTERNS=1 CAPTURE_BUILD=$(OWN_DIR)/bad/capture_late tests/capture/run.sh $(OWN_DEF) $(OWN_STITCH) \
 	    ss=$(word 1,$(CAPTURE_SDF)) > $(OWN_DIR)/bad/capture_late.log 2>&1; then echo "the capture run passed a late scan_en"; exit 1; fi
 	@grep -E '^ss: timing check violations: [1-9][0-9]* within' $(OWN_DIR)/bad/capture_late.log
+
+# Congestion map of the global route: gcell edges over capacity by region of the ring row,
+# drawn over the macros (runs/layout_congestion.png is this picture of the release layout)
+congestion-map: $(BUILD)/flow/11_groute.odb
+	$(or $(PYTHON_EXE),python3) scripts/congestion_map.py --report $(BUILD)/flow/reports/11_groute.congestion_final.rpt \
+	  --def $(BUILD)/flow/11_groute.def --guides $(BUILD)/flow/11_groute.guide \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
+	  --title "global route after repair: gcell edges over capacity" --png $(BUILD)/flow/congestion.png
