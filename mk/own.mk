@@ -10,7 +10,7 @@ OWN_NOISE := ^\[(INFO|WARNING) |^OpenROAD |^Features included|^This program is l
 
 .PHONY: own-checks own-bad own-utilization own-slvt own-clock own-clock-slew own-scan \
 	own-utilization-bad own-slvt-bad own-clock-bad own-clock-slew-bad own-scan-bad \
-	own-capture own-capture-ss own-capture-ff own-capture-bad congestion-map
+	own-capture own-capture-ss own-capture-ff own-capture-bad congestion-map scan-enable-report
 
 own-checks: own-utilization own-slvt own-clock own-clock-slew own-scan own-capture
 own-bad: own-utilization-bad own-slvt-bad own-clock-bad own-clock-slew-bad own-scan-bad own-capture-bad
@@ -193,3 +193,13 @@ congestion-map: $(BUILD)/flow/11_groute.odb
 	  --def $(BUILD)/flow/11_groute.def --guides $(BUILD)/flow/11_groute.guide \
 	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
 	  --title "global route after repair: gcell edges over capacity" --png $(BUILD)/flow/congestion.png
+
+# scan_en's latest arrival at a test enable, at SS and FF (a report, not a check)
+scan-enable-report: $(BUILD)/flow/16_final.odb
+	@mkdir -p $(OWN_DIR)
+	@for corner in ss ff; do \
+	  SCAN_DEF=$(BUILD)/flow/final.def SCAN_SPEF=$(BUILD)/flow/final.spef SCAN_CORNER=$$corner \
+	    openroad -threads 2 -no_init -exit scripts/scan_enable_arrival.tcl > $(OWN_DIR)/scan_enable_$$corner.log 2>&1 \
+	    || { tail -5 $(OWN_DIR)/scan_enable_$$corner.log; exit 1; }; \
+	  grep '^scan_en at' $(OWN_DIR)/scan_enable_$$corner.log || exit 1; \
+	done
