@@ -6,9 +6,9 @@ worked concrete cases through it. Each row gives the failing case, its severity,
 (or the reason for none) and the test or run that covers it. R1 to R14 come from the
 first review of the architecture. S1 to S5 come from a second reading of the plan. P1 to
 P4 are faults that we found while writing the specification. G1 to G7 come from the
-review of the plan's clock gating for release 1.1, and H1 to H9 from the review of
-release 1.2's outline change, each by a reader who had only the requirements and the new
-plan. The result column is
+review of the plan's clock gating for release 1.1, H1 to H9 from the review of
+release 1.2's outline change, and J1 to J8 from the review of release 1.3's capture mode
+and ring row routing, each by a reader who had only the requirements and the new plan. The result column is
 filled from the named run and names the commit it was measured at.
 
 .. list-table::
@@ -316,3 +316,77 @@ filled from the named run and names the commit it was measured at.
        release 1.2 outline, pins and straps.
      - Plan (Floorplan), integration notes, hand-off LEF
      - done: plan Floorplan gives the goal and its source; the integration notes give the release 1.2 outline, pins and straps
+   * - J1
+     - The specification gives scan_clk for shift only and names three modes, while the
+       plan signs off a fourth, capture, on scan_clk.
+     - high
+     - The plan (Test, Stuck-at capture) states how it reads "for shift only": no
+       functional use and no at-speed capture. The specification's limits of release 1.3
+       give scan_clk's entry and the scan ports' budgets to capture as well, so capture is
+       signed off beside the three modes; the tester's capture pulse is a scan_clk pulse at
+       the shift period.
+     - Sign-off with four modes; lock check of the limits
+     - pass: lock passed on the new limits; SIGNOFF PASS with four modes, capture setup +599.6 ps at SS and hold +9.8 ps at FF (release 1.3 run on a fresh clone of ba31f3f, recorded at d6166d6, Release 1.3 runs)
+   * - J2
+     - With rst_n high through the test the replay reset is never active at a capture
+       edge, so its net and every synchronous reset term go untested.
+     - medium
+     - The plan and the integration notes let a pattern take rst_n low before the capture
+       pulse and raise it after, with scan_clk low; every path from rst_n is bounded by one
+       clk400 period in every mode. The capture simulation keeps rst_n high and
+       captures ahb_hreset_n low in its last pattern only.
+     - Capture mode timing (rst_n's bound), capture simulation (hclk reset captured once)
+     - open in part: rst_n's paths are bounded in capture (sign-off constrained and slack passed); the capture simulation captured the hclk domain's reset in its last pattern and ran rst_n high only (release 1.3 run on a fresh clone of ba31f3f, recorded at d6166d6, Release 1.3 runs)
+   * - J3
+     - Taken as black boxes, the macros leave their 1,178 input pins observable only
+       inside them and the read registers capturing X, and no coverage figure is given.
+     - medium
+     - The plan states the loss and that no pattern generator was run; no test logic is
+       added around the macros in release 1.3.
+     - Capture simulation's X list (read registers behind the macros)
+     - open: the lane read registers and 57 issuer bits capture X behind the macros in every pattern (313 to 441 flops); no coverage figure (release 1.3 run on a fresh clone of ba31f3f, recorded at d6166d6, Release 1.3 runs)
+   * - J4
+     - The acknowledge flops and synchronizer first stages are not scanned, so what a
+       crossing takes on them is X to a pattern generator.
+     - medium
+     - The plan lists them as unknowns with the reset synchronizers' exception; the
+       capture simulation compares the 33 unscanned flops in place and explains every X.
+     - Capture simulation
+     - pass: 25 of the 33 unscanned flops compared equal in place in every pattern, the 8 rate mux synchronizer flops unknown with their reason, no unexplained X (release 1.3 run on a fresh clone of ba31f3f, recorded at d6166d6, Release 1.3 runs)
+   * - J5
+     - The tester sequence left ahb_hreset_n, the PLL outputs and the timing of scan_en's
+       edges open.
+     - low
+     - The integration notes give every pin in every phase (PLL outputs may stop, hclk
+       unused, ahb_hreset_n a pattern input), and scan_en's latest arrival at a test
+       enable is measured on the release layout.
+     - scripts/scan_enable_arrival.tcl on the release layout; capture simulation's
+       sequence; own-capture-bad with scan_en falling at the capture edge
+     - pass: scan_en's latest arrival 1,615.7 ps at SS and 781.7 ps at FF against the 10 ns period; the capture simulation follows the notes' sequence; scan_en falling at the capture edge failed with 36 timing check hits at SS (release 1.3 run on a fresh clone of ba31f3f, recorded at d6166d6, Release 1.3 runs)
+   * - J6
+     - "No edge over capacity" depends on the router's capacity adjustments, which a flow
+       could loosen.
+     - medium
+     - The criterion keeps release 1.2's adjustment of 25% on M2 to M7 (layout settings,
+       route_layer_adjustment), and the overflow is counted from the route after the
+       repair, by region.
+     - Flow groute log; scripts/congestion_map.py
+     - pass: the adjustment stayed 25% on M2 to M7 in every layout; 2 edges over capacity after the repair's route, counted by region (Ring row routing for release 1.3; release 1.3 run on a fresh clone of ba31f3f, recorded at d6166d6, Release 1.3 runs)
+   * - J7
+     - The lanes' buses cannot leave through a 14.04 um channel, and the power grid over
+       the row was not an allowed lever.
+     - high
+     - The map shows that the overflow came from logic placed in the gaps and channels
+       (610 of 906 nets joined a gap cell to a channel cell), not from the lanes' buses;
+       the rows in the gaps are cut and the channels capped in global placement. The
+       grid is unchanged.
+     - Run record Ring row routing for release 1.3 (counts by region and layer)
+     - open in part: the ring row's own 285 edges are gone with the gap rows cut; 2 edges remain, one in lane 2's channel and one above the row (Ring row routing for release 1.3; release 1.3 run on a fresh clone of ba31f3f, recorded at d6166d6, Release 1.3 runs)
+   * - J8
+     - Nothing keeps standard cells out of the gaps, end strips and channels.
+     - medium
+     - The macro stage cuts the rows in the gaps and at the row's ends, and global
+       placement caps the channels' density.
+     - scripts/congestion_map.py counts the cells in the gaps and channels; floorplan
+       check on the placed layout
+     - pass: no cell in the gaps, 12,058 cells in the channels (scripts/congestion_map.py on the release layout's global route); the floorplan check passed on the placed layout in CI at ba31f3f (55.0% of the core placed, no cell in a keep-out), the early taps check there and sign-off's placement check passed (release 1.3 run on a fresh clone of ba31f3f, recorded at d6166d6, Release 1.3 runs)

@@ -2,7 +2,7 @@ Integration notes
 =================
 
 The replay engine is one flat hard macro, ``replay_engine``, 232.79 x 179.28 um
-(41,735 um2) in release 1.2, placed once for each 400GbE port of the replay ASIC. It takes
+(41,735 um2) in releases 1.2 and 1.3, placed once for each 400GbE port of the replay ASIC. It takes
 its data over an AXI4 read port on its west edge and sends packets on a 320-bit MAC client
 bus on its east edge, and software reaches it over an AHB-Lite slave on its north edge.
 This note gives the chip team what it needs to place it, connect it and time it. The ports
@@ -11,7 +11,9 @@ and registers themselves are in the Replay engine interface.
 Release 1.2 keeps release 1.1's RTL and lays it out again on a smaller outline, with a
 core of 648 rows of 4,231 sites (228.47 x 174.96 um) and 2.16 um between the core and the
 die edge for the pins. Release 1.1's die was 241.27 x 185.76 um. The pins therefore move,
-and the views of release 1.1 do not fit the new block.
+and the views of release 1.1 do not fit the new block. Release 1.3 keeps release 1.2's
+RTL, outline, pins and straps, lays the cells out again around the ring row, and adds the
+capture mode with its views (Scan test).
 
 Pins
 ----
@@ -75,19 +77,19 @@ must clock their port registers from the engine's replay_clk output, never from 
 copy of clk400, or a beat is counted twice at 200G. replay_clk carries the replay clock
 as the engine's own port registers see it: its rising edge leaves within 30 ps of the mean
 clock arrival at the engine's AXI and MAC port registers, at SS and FF and at both rates.
-On the release 1.2 layout it leaves 10.3 ps after that mean at SS and 5.9 ps after it at
-FF, at either rate, by the own clock check of the release 1.2 run (Release 1.2 runs). On
-release 1.1 it left 8.4 ps and 3.6 ps after it. The bridge's and the MAC's own
+On the release 1.3 layout it leaves 2.0 ps after that mean at SS and 1.7 ps before it at
+FF, at either rate, by the own clock check of the release 1.3 run (Release 1.3 runs). On
+release 1.2 it left 10.3 ps and 5.9 ps after it. The bridge's and the MAC's own
 clock tree below replay_clk counts against the port budgets below, so a bridge whose
 registers see replay_clk 80 ps late has 80 ps less of each AXI budget. Treat replay_clk
 as a generated clock of the selected PLL output (divide by 1), as the block's constraints
 do.
 
-With the layout's delays (the timed mux simulation of the release 1.2 run, seeds 1 to 5
-at each corner), replay_clk rises 280.0 ps after clk400 at SS and 182.7 ps after it at FF,
-against 292.0 ps and 191.5 ps on release 1.1. The clock path passes a rising edge faster
-than a falling one, so at 400G replay_clk is high for 415.8 ps and low for 380.4 ps at SS
-(408.7 ps and 389.0 ps at FF). The bridge's and the MAC's flops must accept that low phase.
+With the layout's delays (the timed mux simulation of the release 1.3 run, seeds 1 to 5
+at each corner), replay_clk rises 287.5 ps after clk400 at SS and 185.0 ps after it at FF,
+against 280.0 ps and 182.7 ps on release 1.2. The clock path passes a rising edge faster
+than a falling one, so at 400G replay_clk is high for 415.5 ps and low for 380.7 ps at SS
+(407.2 ps and 390.6 ps at FF). The bridge's and the MAC's flops must accept that low phase.
 
 Port budgets
 ------------
@@ -214,6 +216,13 @@ at-speed (transition) capture (Replay engine plan, Test, Stuck-at capture).
 
 - test_mode stays high for the whole test, and changes only while scan_clk, the PLL
   outputs and hclk are low or stopped, since the test muxes are not glitch-free.
+- scan_en reaches its latest test enable 1,615.7 ps after the port at SS and 781.7 ps at
+  FF on the release 1.3 layout (``make scan-enable-report``). No mode times its edges, so
+  change it while scan_clk is low and at least that long before the next rising edge;
+  one scan_clk period from the capture pulse, as in the table, leaves over 8 ns.
+- rst_n may instead fall at least one period before a capture pulse and rise after it,
+  with scan_clk low both times, to capture the replay reset. The capture simulation ran
+  with rst_n high only.
 - clk400 and clk200 reach only the rate mux's own flops in test. They may run or stop;
   patterns need not depend on them. hclk is not used while test_mode is high.
 - ahb_hreset_n and every data input are pattern inputs in capture, timed against the
@@ -264,13 +273,13 @@ Power
 -----
 
 On the sign-off workload (the bench's workload run at 1.25 GHz, mode func400, TT corner)
-the block draws 137.6 mW in the release 1.2 run (Release 1.2 runs). The macros account for
+the block draws 135.6 mW in the release 1.3 run (Release 1.3 runs). The macros account for
 98.5 mW of it: the specification's stated 8 mW for each of the eight ring macros and 3 mW
 for the extent queue (67 mW), which sign-off adds to the 31.5 mW that the macros' own
-typical views give. The cells draw 39.1 mW. Summed by scripts/power_groups.py from
-sign-off's power of each instance, that is 19.1 mW in the registers, 6.8 mW in the clock
-network, 7.6 mW in the repair and port buffers and 5.6 mW in the other logic. Release 1.1's
-cells drew 40.0 mW, 8.0 mW of it in the clock network, and release 1.0's 55.0 mW. Release
+typical views give. The cells draw 37.2 mW. Summed by scripts/power_groups.py from
+sign-off's power of each instance, that is 19.5 mW in the registers, 6.6 mW in the clock
+network, 5.8 mW in the repair and port buffers and 5.3 mW in the other logic. Release 1.2's
+cells drew 39.1 mW, release 1.1's 40.0 mW, 8.0 mW of it in the clock network, and release 1.0's 55.0 mW. Release
 1.1 moved rarely loaded register groups behind clock gates, and release 1.2 aims the
 clock tree's leaves at a higher slew, which needs fewer leaf buffers. The macro figures
 are estimates, because the macro views are typical only.
@@ -281,7 +290,7 @@ Power grid
 The supply pins are eleven VDD and eleven VSS straps on M9, vertical, 1.6 um wide and
 174.98 um long (y = 2.15 to 177.13 um), on a 21.6 um pitch. The VDD straps are centred at
 x = 9.36 + 21.6k um and the VSS straps 3.2 um to their left, at x = 6.16 + 21.6k um (k = 0
-to 10, from the die's lower left corner), in the final DEF of the release 1.2 run. These
+to 10, from the die's lower left corner), in the final DEFs of the release 1.2 and 1.3 runs. These
 are release 1.1's x positions. The straps are 6.52 um shorter than release 1.1's
 181.5 um, and the last VDD strap's centre now lies 7.43 um from the east edge instead of
 15.91 um. Below them the grid runs on M8 (horizontal), M7, M6 and M5 straps down to the M1
@@ -289,10 +298,10 @@ and M2 rails, and M5 straps cross the macros' M4 supply bars.
 
 The chip's grid must feed every M9 strap, from the chip's bumps or from straps that
 continue the block's along the same x positions beyond its north and south edges. The
-block's own static drop is 1.59% on VDD (11.1 mV) and 1.47% on VSS (10.3 mV) with every M9
-strap held at the supply, by sign-off's ir check in the release 1.2 run, so the chip's
-grid may drop at most 1.41% up to the straps for the total to stay within the
-specification's 3% per rail. Release 1.1's block dropped 1.95% (13.6 mV on VSS), which
+block's own static drop is 1.48% on VDD (10.4 mV) and 1.46% on VSS (10.2 mV) with every M9
+strap held at the supply, by sign-off's ir check in the release 1.3 run, so the chip's
+grid may drop at most 1.52% up to the straps for the total to stay within the
+specification's 3% per rail (release 1.2: 1.59% on VDD). Release 1.1's block dropped 1.95% (13.6 mV on VSS), which
 left the chip 1.05%.
 
 Views

@@ -1219,5 +1219,11 @@ derived again from release 1.1's routed cells for 56% (Floorplan), the hold buff
 cut at their causes (Power, Hold buffers), and the final layout's parasitics come from
 the same extraction as sign-off's. The modes and the constraints are unchanged. The
 run records Area recovery for release 1.2 and Release 1.2 runs hold the layouts and the
-release's sign-off. A later RTL change again needs a reason from a report, a review or a
-failing test, named in its commit.
+release's sign-off.
+
+Release 1.3 keeps release 1.2's RTL, netlist and outline. It adds the capture mode (Test,
+Stuck-at capture) with its constraints, its views and a capture simulation, and changes
+the layout of the ring row (Floorplan, Ring row routing). The run records Ring row routing
+for release 1.3 and Release 1.3 runs hold the layouts and the release's sign-off. A later
+RTL change again needs a reason from a report, a review or a failing test, named in its
+commit.
