@@ -311,7 +311,11 @@ Views
 builds that layout first where it is missing. Every view below describes the same routed
 database, and the figures in this section come from ``make handoff`` and ``make
 handoff-check-bad`` on the release 1.2 layout, in the folder of the release 1.2 run
-(Release 1.2 runs).
+(Release 1.2 runs). In the release 1.3 run the same check covered the capture mode as
+well: the resolved constraints gave every one of the 533,576 endpoint slacks of the four
+modes within 0.1 ps, the views alone gave no negative slack (hold +9.78 ps at FF, setup
++14.44 ps at SS; capture +599.58 and +9.78 ps), and all three bad inputs failed (Release
+1.3 runs).
 
 .. list-table::
    :header-rows: 1

@@ -1,6 +1,65 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2's RTL, netlist and outline with stuck-at capture signed off as
+a fourth mode (plan, Test, Stuck-at capture) and the ring row laid out again so that the
+global route fits (plan, Floorplan, Ring row routing). It is built from commit d6166d6.
+The limits changed at a1cc99a (scan_clk and the scan ports also in capture), the capture
+constraints, the fourth mode and the flow's modes at 64480f6, the hand-off's modes at
+9e0a4f2, the capture simulation at 771d14f, and the layout scripts at ba31f3f. The Release
+1.3 runs record holds the reports' lines, and the run record Ring row routing for release
+1.3 holds the layouts that led to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of ba31f3f, empty build
+       folder and HOME
+     - SIGNOFF PASS, 28 checks passed and six not applicable (record among them, since it
+       wrote the figures), with the own checks, the capture simulation and both mux
+       simulations passing before it. Commit d6166d6 adds the figures it recorded
+   * - ``make handoff`` and ``make handoff-check-bad`` in the same folder
+     - Every view built, Liberty for the four modes at SS and FF among them. The resolved
+       constraints time as the project's own in every mode at SS and FF (0 of 533,576
+       endpoint slacks differing), the views timed alone one corner a session give no
+       negative slack (hold +9.78 ps at FF, setup +14.44 ps at SS; capture +599.58 and
+       +9.78 ps), and the check fails on all three of its bad inputs
+   * - ``signoff run signoff/replay_engine.toml --release`` in the same folder, at d6166d6
+     - SIGNOFF PASS as a release, with nothing open: 29 checks passed and five not
+       applicable (frozen, antenna, rebuilt, levels, faults), 36 minutes
+   * - ``make own-capture-bad`` in the same folder
+     - The capture simulation failed on all three bad inputs: the open clock gate with
+       mismatches in its gated group alone, the flipped bit as that bit alone, and scan_en
+       falling at the capture edge with 36 timing check hits at SS
+   * - CI (``.ci/run``, empty HOME)
+     - Exit 0 in 15 minutes on a clean clone of ba31f3f, beside the release's make
+       signoff
+
+What changed for the chip team:
+
+- A fourth mode, capture (test_mode 1, scan_en 0, scan_clk at 10 ns), with its Liberty at
+  SS and FF and its resolved constraints among the views, and the tester's sequence in
+  the integration notes (Scan test).
+- The outline, pins and M9 straps are release 1.2's. The cells are placed again: the rows
+  in the ring row's gaps are cut, so no cell stands between the macro pairs.
+- The cells draw 37.2 mW on the workload at TT against 39.1 mW, and the block 135.6 mW.
+- replay_clk leaves 2.0 ps (SS) after and 1.7 ps (FF) before the port registers' mean, and
+  the tree's skew counting the macros is 58.5 ps at SS.
+- Setup at SS in func400 is +12.7 ps against +19.7 ps, set by an AXI input path that
+  carries a hold buffer.
+
+What was not checked, beyond the lists below:
+
+- Routing started from a global route with 2 gcell edges over capacity, each one track
+  over the adjusted capacity. The detailed router left no violation.
+- The capture simulation runs four random patterns with rst_n high; no fault list,
+  pattern generator or coverage figure.
+
 Release 1.2
 -----------
 

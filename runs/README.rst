@@ -136,3 +136,22 @@ this page.
      - 296 gcell edges
      - router 0, deck 0 beyond the stock classes
      - 10,465 um2, 56.04%
+   * - Layouts R0 to R8, ring row (Ring row routing for release 1.3)
+     - 296fde6, 48,408 cells
+     - global route; R1 and R7 GDS, R1 sign-off slack, power and IR only, R2 stopped in
+       detailed routing
+     - +12.0 to +30.5 / not recorded (flow, global route)
+     - 0
+     - +10.4 to +12.2 (flow, global route)
+     - 1 to 296 gcell edges
+     - R1 and R7 router 0; deck not run
+     - R1 56.04%, R7 55.88%, others not recorded
+   * - Release 1.3 layout R7, fresh clone of ba31f3f (Release 1.3 runs, Capture mode for release 1.3)
+     - 296fde6, 48,408 cells
+     - GDS, whole sign-off in four modes and release, SIGNOFF PASS
+     - +22.2 / +356.5 (sign-off +12.7 / +347.0)
+     - 0
+     - +9.8 (sign-off +9.8)
+     - 2 gcell edges
+     - router 0, deck 0 beyond the stock classes
+     - 10,400 um2, 55.88%
