@@ -1163,6 +1163,15 @@ planning or placement density, and not by layers above M7 or a larger die. The r
 record Ring row routing for release 1.3 gives the counts by region before and after,
 with the failed attempts.
 
+The map showed that the row overflowed because the placer filled the rows in the gaps
+and channels with the walker's logic, whose wires between a gap and a channel had only
+M6 over the macros; the lanes' buses overflowed nothing. Release 1.3 therefore cuts the
+rows in the gaps and at the row's ends in the macro stage, runs global placement at a
+density of 0.65, and caps the 16.2 um beside the AXI pins at 40% during global placement.
+Its global route ends with 2 edges over capacity, each one track over the adjusted
+capacity, one in lane 2's channel and one above the row, against 296; the ring row's own
+285 are gone. The two left are open.
+
 Power grid
 ~~~~~~~~~~
 
