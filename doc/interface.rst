@@ -282,7 +282,7 @@ All registers are 32 bits wide. Unlisted bits read zero and ignore writes.
      - INFO
      - RO
      - see fields
-     - 7:0 RING_SLOTS, 15:8 version (1)
+     - 7:0 RING_SLOTS, 15:8 version (1 on the base layout, 2 after ECO 1)
    * - 0x004
      - CTRL
      - RW
@@ -364,8 +364,38 @@ All registers are 32 bits wide. Unlisted bits read zero and ignore writes.
 CTRL, PACE_SCALE, PACE_SLACK, MAX_CAPLEN and AXI_ATTR are held in the hclk domain and have
 no effect until CTRL.APPLY is written. STATUS, EXT_FREE, ERR_CAUSE and the counters are a
 snapshot of the replay domain that is renewed continuously, about every 12 hclk cycles, so
-a value read can be that many cycles old. PKT_COUNT, ZERO_COUNT and LATE_COUNT wrap, and
-are cleared when a replay starts. ERR_CAUSE is also cleared when a replay starts.
+a value read can be that many cycles old. All three counters are cleared when a replay
+starts, and ERR_CAUSE is too. PKT_COUNT wraps. How ZERO_COUNT and LATE_COUNT end depends
+on the layout, as the next section says.
+
+Layout revisions
+----------------
+
+Release 1.4 has two layouts of one placement. The base layout is the frozen design, and
+ECO 1 changes its metal only. Software tells them apart by INFO's version field.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Behaviour
+     - Base layout (version 1)
+     - ECO 1 layout (version 2)
+   * - INFO bits 15:8
+     - 0x01
+     - 0x02
+   * - ZERO_COUNT, LATE_COUNT
+     - wrap from 0xFFFF to 0
+     - stop at 0xFFFF until the next replay start clears them
+   * - PKT_COUNT
+     - wraps
+     - wraps
+
+At line rate with 64-byte packets (625 Mpps), LATE_COUNT can wrap in about 105 us, so on
+the base layout software that polls every millisecond cannot tell a clean replay from one
+with 65,536 late packets. On the ECO 1 layout a reading of 0xFFFF means at least 65,535
+events. A counter that stops still counts nothing else: the record is skipped and the
+packet is sent exactly as on the base layout. A replay start clears both counters in the
+same cycle as before, whatever their value.
 
 Extents
 -------
