@@ -1,7 +1,7 @@
 # Port buffers, design repair and legal placement
 
 source [file join [file dirname [info script]] common.tcl]
-open_stage 7_scan_stitch 1
+open_stage 7_1_spares 1
 read_modes $modes
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 estimate_parasitics -placement

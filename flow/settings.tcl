@@ -132,6 +132,20 @@ set place_seed 1
 set west_edge_width 16.2
 set west_edge_density 40
 set scan_enable_fanout 24
+
+# Spare cells, placed after the stitch in clusters of one mix on a grid over the rows,
+# at half the pitch over the control units' registers (plan, Spare cells)
+set spare_mix {
+    INVx1 2 BUFx2 2 NAND2x1 2 NOR2x1 2 AND2x2 1 OR2x2 1 NAND3x1 1 NOR3x1 1
+    AND4x1 1 OR4x1 2 AO21x1 1 OA21x2 1 AO22x1 1 XOR2x2 1 DFFHQNx1 1 TIEHIx1 1
+}
+set spare_flavour R
+set spare_pitch 20.0
+set spare_control_pitch 10.0
+set spare_control_units {u_replay_ctrl u_ctrl_fsm u_regs u_ahb_if}
+set spare_tie TIELOx1
+set spare_tie_fanout 24
+set spare_cluster_width 3.24
 # The clock port buffers lead the mux output, where a BUFx6f shortens the low phase by
 # 1.6 ps at SS against 2.7 ps in a BUFx4
 set clock_port_buffer BUFx6f_ASAP7_75t_R

@@ -184,11 +184,19 @@ if {[llength $strays]} { fail "the tree reaches [llength $strays] pins that are 
 set found {}
 foreach name $sinks { dict set found $name 1 }
 set missed {}
+set spare_flops 0
 foreach inst [$block getInsts] {
     if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
     set name "[$inst getName]/CLK"
     if {[dict exists $found $name]} continue
     set net [[$inst findITerm CLK] getNet]
+
+    # Spare flops have their clock tied low
+    set tie [expr {$net eq "NULL" ? "" : [driver_of $net]}]
+    if {[string match spare_* [$inst getName]] && $tie ne "" && [string match TIE* [[[$tie getInst] getMaster] getName]]} {
+        incr spare_flops
+        continue
+    }
     set origin ""
     for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
         set inputs [lmap port [$net getBTerms] { expr {[$port getIoType] eq "INPUT" ? [$port getName] : [continue]} }]
@@ -271,6 +279,7 @@ puts [format "layout            %s" $def]
 puts [format "mode and corner   %s at %s, parasitics %s" $mode $corner $parasitics]
 puts [format "sinks             %d registers and %d macros below %s, through %d clock gates" \
     [expr {[llength $sinks] - [llength $macro_times]}] [llength $macro_times] [[$root getInst] getName] [llength $gates]]
+puts [format "spare flops       %d, clock tied low" $spare_flops]
 puts [format "root arrival      %.1f ps" $root_time]
 puts [format "latest            %.1f ps at %s" $max [lindex $latest 0]]
 puts [format "earliest          %.1f ps at %s" $min [lindex $earliest 0]]

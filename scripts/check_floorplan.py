@@ -365,13 +365,18 @@ def main():
                     first_stages.add(name)
         left_out = scan_flops - set(members)
         bad_members = [plain(f) for f in members if f in first_stages]
+        # Spare flops have their clock tied low and stay out of the chains
+        tied = {net for key, net in pin_net.items()
+                if isinstance(key, tuple) and components.get(key[0], ("",))[0].startswith("TIE")}
+        spares = [n for n, (m, *_r) in components.items()
+                  if n.startswith("spare_") and re.match(r"DFF[HL]Q", m) and pin_net.get((n, "CLK")) in tied]
         unscanned = [plain(n) for n, (m, *_r) in components.items()
-                     if re.match(r"DFF[HL]Q", m) and n not in first_stages
+                     if re.match(r"DFF[HL]Q", m) and n not in first_stages and n not in spares
                      and not on_source_clock(pin_net.get((n, "CLK")))]
         lengths = sorted(chains.values())
         report.check("chains", not problems and not left_out and not bad_members and not unscanned,
                      f"{len(chains)} chains of {lengths[0] if lengths else 0} to {lengths[-1] if lengths else 0} flops, "
-                     f"{len(members)} of {len(scan_flops)} scan flops chained, {len(unscanned)} plain flops "
+                     f"{len(members)} of {len(scan_flops)} scan flops chained, {len(spares)} spare flops, {len(unscanned)} plain flops "
                      f"that should be scanned, first stages in chains {bad_members[:3]}; {problems[:3]}")
 
     print(f"{'FAILED' if report.failed else 'PASSED'}: {report.failed} checks failed")
