@@ -49,6 +49,7 @@ PNR_NUMBER_pdn := 4
 PNR_NUMBER_scan_swap := 5
 PNR_NUMBER_place := 6
 PNR_NUMBER_scan_stitch := 7
+PNR_NUMBER_spares := 7_1
 PNR_NUMBER_resize := 8
 PNR_NUMBER_cts := 9
 PNR_NUMBER_repair := 10
@@ -65,7 +66,8 @@ $(eval $(call PNR_STAGE,pdn,4,pins))
 $(eval $(call PNR_STAGE,scan_swap,5,pdn))
 $(eval $(call PNR_STAGE,place,6,scan_swap))
 $(eval $(call PNR_STAGE,scan_stitch,7,place))
-$(eval $(call PNR_STAGE,resize,8,scan_stitch))
+$(eval $(call PNR_STAGE,spares,7_1,scan_stitch))
+$(eval $(call PNR_STAGE,resize,8,spares))
 $(eval $(call PNR_STAGE,cts,9,resize))
 $(eval $(call PNR_STAGE,repair,10,cts))
 $(eval $(call PNR_STAGE,groute,11,repair))
