@@ -1,10 +1,11 @@
 # Bench runs in Verilator
 
-SIM_DIR := $(BUILD)/sim
+SIM_DIR ?= $(BUILD)/sim
+DESIGN_JSON ?= design.json
 SIM_JOBS ?= 4
 CLK400_NS := 0.8
 
-BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
 
 # Behavioural macros for our own runs, and the kit's models of the cells behind the clock wrappers.
 # The platform's dff.v comes first and wins over the kit's flop models, whose zero-delay
@@ -18,10 +19,10 @@ SIM_CELLS := \
   $(KIT_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
   $(KIT_CELLS)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 
-RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 # The runs of the sign-off bench, from design.json, with the words of one run joined by commas
-BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(",".join(run.split()) for run in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(",".join(run.split()) for run in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))')
 
 # Workload, latency, reorder and slot runs repeated at 64 slots
 BENCH_RUNS_64 := \
@@ -38,12 +39,12 @@ VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP
 
 .PHONY: sim sim64
 
-$(SIM_DIR)/vdefault/Vtb_top: $(BENCH_FILES) $(SIM_MODELS) design.json $(RTL_FILES)
+$(SIM_DIR)/vdefault/Vtb_top: $(BENCH_FILES) $(SIM_MODELS) $(DESIGN_JSON) $(RTL_FILES)
 	mkdir -p $(@D)
 	verilator $(VERILATOR_FLAGS) -Mdir $(@D) $(BENCH_FILES) $(RTL_FILES) $(SIM_MODELS) $(SIM_CELLS) \
 	  > $(@D)/build.log 2>&1 || (tail -30 $(@D)/build.log; exit 1)
 
-$(SIM_DIR)/v64/Vtb_top: $(BENCH_FILES) $(SIM_MODELS) design.json $(RTL_FILES)
+$(SIM_DIR)/v64/Vtb_top: $(BENCH_FILES) $(SIM_MODELS) $(DESIGN_JSON) $(RTL_FILES)
 	mkdir -p $(@D)
 	verilator $(VERILATOR_FLAGS) -DREPLAY_RING_SLOTS=64 -Mdir $(@D) $(BENCH_FILES) $(RTL_FILES) \
 	  $(SIM_MODELS) $(SIM_CELLS) > $(@D)/build.log 2>&1 || (tail -30 $(@D)/build.log; exit 1)
