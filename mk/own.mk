@@ -2,7 +2,7 @@
 # check seen to fail on a bad input
 
 OWN_DIR := $(BUILD)/own
-OWN_DEF ?= $(if $(wildcard $(BUILD)/flow/final.def),$(BUILD)/flow/final.def,$(BUILD)/flow/9_cts.def)
+OWN_DEF ?= $(if $(wildcard $(LAYOUT_DIR)/final.def),$(LAYOUT_DIR)/final.def,$(LAYOUT_DIR)/9_cts.def)
 OWN_STITCH ?= $(BUILD)/flow/logs/scan_stitch.log
 OWN_SDC ?= $(wildcard constraints/*.sdc)
 OWN_OPENROAD := openroad -threads 1 -no_init -exit
@@ -159,12 +159,12 @@ own-scan-bad:
 # Stuck-at capture against the RTL, without delays and with SDF at SS and FF. Each corner
 # runs in a build folder of its own, and both repeat the zero-delay run, which takes
 # seconds, so that the two timed runs go side by side.
-CAPTURE_SDF := $(BUILD)/mux_timed/replay_engine_ss.sdf $(BUILD)/mux_timed/replay_engine_ff.sdf
+CAPTURE_SDF := $(TIMED_DIR)/replay_engine_ss.sdf $(TIMED_DIR)/replay_engine_ff.sdf
 
 own-capture: $(CAPTURE_SDF)
 	$(MAKE) --no-print-directory -j 2 own-capture-ss own-capture-ff
 
-own-capture-ss own-capture-ff: own-capture-%: $(BUILD)/mux_timed/replay_engine_%.sdf
+own-capture-ss own-capture-ff: own-capture-%: $(TIMED_DIR)/replay_engine_%.sdf
 	CAPTURE_BUILD=$(OWN_DIR)/capture/$* tests/capture/run.sh $(OWN_DEF) $(OWN_STITCH) $*=$<
 
 # One clock gate forced open in capture must fail in the gated group alone, one captured
