@@ -1172,6 +1172,136 @@ Its global route ends with 2 edges over capacity, each one track over the adjust
 capacity, one in lane 2's channel and one above the row, against 296; the ring row's own
 285 are gone. The two left are open.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.4 the base layout carries spare cells, so that a late functional change can
+be made in the metal and via masks alone. A change to a control unit is most often a
+condition with one more term, a compare that is wider or narrower, a counter that stops or
+wraps differently, a select between two values, or one more state bit. Each cluster of
+spares holds one mix for those cases, all in RVT, which keeps their leakage low and gives
+a change the same speed as the logic around it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Use
+   * - INVx1
+     - 2
+     - polarity, since every scan flop has only QN
+   * - BUFx2
+     - 2
+     - a long wire, or hold delay (the kit's delay cells are barred from the flow)
+   * - NAND2x1, NOR2x1
+     - 2 each
+     - one more term of a condition
+   * - AND2x2, OR2x2, NAND3x1, NOR3x1
+     - 1 each
+     - an enable or a decode term
+   * - AND4x1
+     - 1
+     - a compare of four bits, with an AND on the QN outputs for all zeros
+   * - OR4x1
+     - 2
+     - a terminal count, with an OR on the QN outputs for "not all ones"
+   * - AO21x1, OA21x2, AO22x1
+     - 1 each
+     - a gated term, and a two-way select
+   * - XOR2x2
+     - 1
+     - a toggle or a counter bit
+   * - DFFHQNx1
+     - 1
+     - a new state bit
+   * - TIEHIx1
+     - 1
+     - a constant one for a change
+   * - TIELOx1
+     - 2
+     - hold every input of the cluster low, at most 24 pins each
+
+A cluster is 23 cells and 2.29 um2. The library gives TIELOx1 no capacitance limit and
+the constraints set no fanout limit, so 24 pins a tie cell is our own choice, which keeps
+each tie net inside its cluster. The spare flop's clock and data pins are tied low with
+the rest, so it is no sink of any tree. It has no scan input. A change that uses it as a
+state bit leaves that bit out of the chains unless the change also relinks a chain by
+metal, which the change's own record must then show.
+
+An x1 spare at SS costs 45 to 90 ps of gate delay and about 6 to 7 ps for each fF that it
+drives, and 20 um of wire is 3.5 fF by the platform's average signal RC (32 ohm and
+0.173 fF per um), so each 20 um between a spare and its load adds 20 to 25 ps. The
+clusters stand on a grid derived from the floorplan. Above the ring row the grid has a
+20 um pitch and starts half a pitch above the row, so that no cluster stands where the
+lanes' buses turn north out of the channels. In the ring row a cluster stands on each
+lane's channel centre line every 20 um, since the channels hold the lanes' write and read
+control. The control units (replay_ctrl, ctrl_fsm, regs and ahb_if) share one region of
+about 28 x 35 um next to the north pins, and there the grid is 10 um, taken from the box
+of their registers after global placement. A cluster is placed only where a row lies
+under its whole width, so the gaps between the pairs and the macros' halos get none. On
+release 1.3's placement this gives 39 clusters on the coarse grid, 16 in the channels and
+12 over the control units: 1,541 cells and 153.4 um2, which is 1.5% of the 10,400 um2 of
+standard cells and 0.38% of the core, so utilization rises by about 0.4 points from
+55.88%. A first grid that started in the row's mouths took the global route from 2 to 6
+edges over capacity; this one gave 1.
+
+The spares are made by a stage of their own between the scan stitch and the legal
+placement, so the scan swap has already run and the chains never see them. Every spare
+but the flop, each tie cell and each tie net is marked dont_touch, which keeps design
+repair, timing repair and the Vt recovery away from them. The flops stay free, because a
+held flop stops the tree builder; with their clock tied they have no timing path, so no
+repair acts on them either. The own clock check and the floorplan check accept a flop
+only as a spare when its name starts with spare\_ and its clock is driven by a tie cell.
+
+ECO 1
+~~~~~
+
+ECO 1 makes ZERO_COUNT and LATE_COUNT stop at 0xFFFF and INFO's version read 2 (interface
+specification, Layout revisions). The frozen design's RTL, scripts and base layout stay as
+they are. The change is a patch to the RTL, the reference model and the testbench in
+eco/, which make applies to a copy, and a stage on the base's routed database that wires
+it with spares. Its sign-off configuration has the block's limits, a frozen table that
+starts from the base's final layout and keeps the ports, placement, base layers, clock
+tree, pins, pin order and outline, and goals of no cell added, removed, moved or resized.
+The ECO stage runs no filler removal, placement or repair. Since make rebuilds the base
+from a clean checkout, the ECO first checks that the rebuilt base's DEF has the digest of
+the released one.
+
+In the netlist each counter's increment is an event net that feeds only that counter's D
+logic, and a replay start clears the counter apart from the event. The stage finds the
+event from the register names: the enable OR2 in front of bit 0's D mux has the clear,
+which both counters share, and the event. It checks that the event reaches no register
+but the counter's own. "Not all ones" is an OR4 of four OR4s on the counter's QN outputs,
+and "full" its inverse, made next to where it is used (with a spare buffer across more
+than 20 um). For LATE_COUNT the event is u_pacer.late_pkt through an inverter, and an OR2
+of the inverter's input and "full" goes in front of the inverter. For ZERO_COUNT the
+event is the walker's zero-length decode, whose last OR4 drives the inverter and arrives
+late in the cycle: an OR2 there would cost the path about 60 ps, so a spare OR4 takes the
+decode OR4's place at the inverter, with "full" joined to the input that has the most
+slack. INFO is read combinationally from u_ahb_if.phase_index, so the stage decodes index 0
+from the ten QN outputs (two AND4, an AND2 and a NAND3), clears bit 8 with an AND2 and
+sets bit 9 with a NOR2 against read_phase and an OR2, ahead of the output buffers of
+ahb_hrdata[8] and ahb_hrdata[9]. Each spare is the nearest free one of its type to the
+pins that it joins.
+
+Only the nets that the change touches are routed again: the new nets, every net that
+gains or loses a pin (the QN outputs, read_phase, the decode inputs, the hrdata nets) and
+the tie nets of the spares used. The stage writes that list from the connections that it
+changes. The router also moves other nets near the ones it routes, so the touched nets
+are routed on M2 to M4 in a scratch layout read from the DEF, where every other net stands
+as special wiring, and their wiring is then spliced into the base's layout. A check
+compares every net's wiring and pins in the base's and the ECO's DEF and fails on a
+change to a net that is not on the list. A layer-by-layer comparison of both GDS gives
+the masks that changed, and fails on a change to a cell or to any layer other than the
+metal and via masks up to M7. Timing, slew and hold must be met with the spares alone.
+
+The equivalence of the ECO's netlist with the patched RTL is proved twice, by sign-off's
+equiv check against a synthesis of the patched RTL and by a proof of our own in two steps
+(that synthesis against the patched RTL, and the ECO's netlist against that synthesis).
+The patched bench drives both counters past 0xFFFF, checks that they read 0xFFFF and that
+the next start clears them, and reads INFO.
+
 Power grid
 ~~~~~~~~~~
 
@@ -1236,3 +1366,10 @@ the layout of the ring row (Floorplan, Ring row routing). The run records Ring r
 for release 1.3 and Release 1.3 runs hold the layouts and the release's sign-off. A later
 RTL change again needs a reason from a report, a review or a failing test, named in its
 commit.
+
+Release 1.4 freezes release 1.3's RTL, which the specification's lock now holds, and adds
+the spare cells to the base layout (Floorplan, Spare cells), the last change to the base
+flow in this release. The functional change of the release is ECO 1 (Floorplan, ECO 1),
+made on the base's routed layout with its own sign-off configuration. The run records
+Spare cells for release 1.4, ECO 1 and Release 1.4 runs hold the layouts and the
+release's sign-off.
