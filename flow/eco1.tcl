@@ -197,15 +197,20 @@ foreach counter {zero_count late_count} {
         # The OR4 in front of the inverter gets a spare twin that also takes "full", on the
         # input with the most slack, and the twin drives the inverter alone. Its other
         # loads keep the original, and the late input sees one more gate load only.
+        # The twin takes the inputs in order of slack, the least on A, its fastest pin
         set pins {A B C D}
         set slacks [lmap pin $pins { pin_slack $front $pin }]
-        set spare_pin [lindex $pins [lsearch -exact $slacks [tcl::mathfunc::max {*}$slacks]]]
+        set order [lsort -real -indices $slacks]
+        set spare_pin [lindex $pins [lindex $order end]]
         puts [format "FLOW-ECO %s: %s input slacks %s ps, full joins %s" $counter [$front getName] [join [lmap v $slacks { format %.1f $v }] /] $spare_pin]
         set point [mean_point [list $front [driver_of [net_at $front $spare_pin]]]]
         set full [full_near $counter $open $point]
         set merged [use_spare OR2x2 $point [list A [net_at $front $spare_pin] B $full] eco1_${counter}_merged]
         set inputs {}
-        foreach pin $pins { lappend inputs $pin [expr {$pin eq $spare_pin ? $merged : [net_at $front $pin]}] }
+        foreach pin $pins index $order {
+            set source [lindex $pins $index]
+            lappend inputs $pin [expr {$source eq $spare_pin ? $merged : [net_at $front $source]}]
+        }
         set twin [use_spare OR4x1 [mean_point [list $front $driver]] $inputs eco1_${counter}_event_n]
         move_loads [list [$driver findITerm A]] $twin
         puts "FLOW-ECO $counter: [$driver getName] now inverts eco1_${counter}_event_n, a twin of [$front getName]"
