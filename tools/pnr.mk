@@ -107,34 +107,38 @@ signoff-flow: $(PNR_DIR)/final.gds
 # Hand-off views of the final layout, which make builds first where it is missing or its
 # stage keys have changed
 HANDOFF_DIR ?= $(BUILD)/handoff
+# Release 1.4's product is ECO 1's layout
+HANDOFF_SOURCE ?= $(BUILD)/eco/flow
+HANDOFF_RUN = FLOW_NETLIST=$(abspath $(PNR_NETLIST)) FLOW_RESULTS=$(abspath $(HANDOFF_SOURCE)) \
+	$(PNR) -threads $(PNR_THREADS) -no_init -exit
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_MODES := $(PNR_MODES) shift capture
 HANDOFF_CORNERS := ss ff
-HANDOFF_LAYOUT := $(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.spef
+HANDOFF_LAYOUT := $(HANDOFF_SOURCE)/final.odb $(HANDOFF_SOURCE)/final.def $(HANDOFF_SOURCE)/final.v $(HANDOFF_SOURCE)/final.spef
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/replay_engine.,gds lef v def odb) $(HANDOFF_DIR)/replay_engine_typical.spef \
 	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/replay_engine_$(mode).sdc \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/replay_engine_$(mode)_$(corner).lib))
 handoff: $(HANDOFF_VIEWS) handoff-check
 
-$(HANDOFF_LAYOUT): $(PNR_DIR)/16_final.odb ;
+$(HANDOFF_LAYOUT): $(HANDOFF_SOURCE)/16_final.odb ;
 
 # Copies of the layout
-$(HANDOFF_DIR)/replay_engine.gds: $(PNR_DIR)/final.gds
+$(HANDOFF_DIR)/replay_engine.gds: $(HANDOFF_SOURCE)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
-$(HANDOFF_DIR)/replay_engine.def: $(PNR_DIR)/final.def
+$(HANDOFF_DIR)/replay_engine.def: $(HANDOFF_SOURCE)/final.def
 	@mkdir -p $(@D)
 	cp $< $@
-$(HANDOFF_DIR)/replay_engine.odb: $(PNR_DIR)/final.odb
+$(HANDOFF_DIR)/replay_engine.odb: $(HANDOFF_SOURCE)/final.odb
 	@mkdir -p $(@D)
 	cp $< $@
-$(HANDOFF_DIR)/replay_engine.v: $(PNR_DIR)/final.v
+$(HANDOFF_DIR)/replay_engine.v: $(HANDOFF_SOURCE)/final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
 # The kit has one set of extraction rules, at the nominal interconnect, so one SPEF
 # serves the timing at SS and at FF
-$(HANDOFF_DIR)/replay_engine_typical.spef: $(PNR_DIR)/final.spef
+$(HANDOFF_DIR)/replay_engine_typical.spef: $(HANDOFF_SOURCE)/final.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -142,7 +146,7 @@ $(HANDOFF_DIR)/replay_engine_typical.spef: $(PNR_DIR)/final.spef
 HANDOFF_INPUTS := $(HANDOFF_LAYOUT) $(PNR_COMMON) flow/scenes.tcl
 define HANDOFF_SESSION
 @mkdir -p $(@D) $(HANDOFF_WORK)/logs
-@$(2) $(PNR_RUN) $(1) > $(HANDOFF_WORK)/logs/$(3).log 2>&1 || \
+@$(2) $(HANDOFF_RUN) $(1) > $(HANDOFF_WORK)/logs/$(3).log 2>&1 || \
   { grep -E 'FLOW-|Error' $(HANDOFF_WORK)/logs/$(3).log | tail -20; rm -f $@; exit 1; }
 @grep -E 'FLOW-' $(HANDOFF_WORK)/logs/$(3).log
 endef
