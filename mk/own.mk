@@ -10,10 +10,10 @@ OWN_NOISE := ^\[(INFO|WARNING) |^OpenROAD |^Features included|^This program is l
 
 .PHONY: own-checks own-bad own-utilization own-slvt own-clock own-clock-slew own-scan \
 	own-utilization-bad own-slvt-bad own-clock-bad own-clock-slew-bad own-scan-bad \
-	own-capture own-capture-ss own-capture-ff own-capture-bad congestion-map scan-enable-report
+	own-capture own-capture-ss own-capture-ff own-capture-bad congestion-map scan-enable-report own-spares
 
-own-checks: own-utilization own-slvt own-clock own-clock-slew own-scan own-capture
-own-bad: own-utilization-bad own-slvt-bad own-clock-bad own-clock-slew-bad own-scan-bad own-capture-bad
+own-checks: own-utilization own-slvt own-clock own-clock-slew own-scan own-capture own-spares
+own-bad: own-utilization-bad own-slvt-bad own-clock-bad own-clock-slew-bad own-scan-bad own-capture-bad own-spares
 
 # check name, layout, log: runs an openroad check, prints its figures and fails without
 # a PASS line
@@ -43,6 +43,16 @@ own-clock:
 
 own-scan:
 	tests/scan/run.sh $(OWN_DEF) $(OWN_STITCH) $(OWN_DIR)/scan
+
+# Spares by type and their distance from the control units' registers, and the same
+# report refusing seven bad copies of the layout
+SPARE_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
+	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef)
+own-spares:
+	@mkdir -p $(OWN_DIR)
+	python3 scripts/spare_report.py --def $(OWN_DEF) $(addprefix --lef ,$(SPARE_LEFS)) > $(OWN_DIR)/spares.txt
+	@head -24 $(OWN_DIR)/spares.txt
+	tests/spares/run_bad.sh $(OWN_DEF) $(OWN_DIR)/spares_bad
 
 # No check of clock-path slew is written, because the constraints set no limit on it.
 # This target fails once they do, so that the check gets written.
