@@ -128,7 +128,7 @@ signoff:
 ECO_LAYOUT := $(BUILD)/eco/flow
 ECO_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(BUILD)/eco/src/design.json)
 ECO_MASKS := M1,V1,M2,V2,M3,V3,M4,V4,M5,V5,M6,V6,M7
-.PHONY: eco-signoff eco-equivalence eco-masks eco-masks-bad eco-own-checks eco-rerouted eco-rerouted-bad eco-base-check eco-base-check-bad
+.PHONY: eco-signoff eco-equivalence eco-masks eco-masks-bad eco-own-checks eco-rerouted eco-rerouted-bad eco-base-check eco-base-check-bad eco-base-digest
 
 eco-equivalence: eco-src
 	$(MAKE) eqcheck SYNTH_DIR=$(BUILD)/eco/synth SYNTH_RTL="$(ECO_RTL)" EQCHECK_DIR=$(BUILD)/eco/eqcheck
@@ -169,6 +169,10 @@ eco-base-check: $(BUILD)/flow/16_final.odb
 	  || { echo "FAIL base: $(BASE_DEF) is not the released base ($$(cat $(BUILD)/eco/base_def.sha256))"; exit 1; }
 	@echo "PASS base: $(BASE_DEF) is the released base"
 
+# Writes runs/base_def.sha256 from the base just built, for a release that changes the base
+eco-base-digest: $(BUILD)/flow/16_final.odb
+	sha256sum $(BUILD)/flow/final.def | cut -d' ' -f1 > runs/base_def.sha256
+
 eco-base-check-bad: $(BUILD)/flow/16_final.odb
 	@mkdir -p $(BUILD)/eco/bad
 	sed '0,/^    - spare_0_inv0 \(.*\) ( \([0-9]*\) /s//    - spare_0_inv0 \1 ( 54\2 /' $(BUILD)/flow/final.def > $(BUILD)/eco/bad/base_moved.def
@@ -178,7 +182,8 @@ eco-base-check-bad: $(BUILD)/flow/16_final.odb
 	@grep '^FAIL base' $(BUILD)/eco/bad/base.log
 
 eco-own-checks:
-	$(MAKE) own-checks mux-timed mux-timed-bad LAYOUT_DIR=$(ECO_LAYOUT) TIMED_DIR=$(BUILD)/eco/mux_timed OWN_DIR=$(BUILD)/eco/own
+	$(MAKE) own-checks mux-timed mux-timed-bad LAYOUT_DIR=$(ECO_LAYOUT) TIMED_DIR=$(BUILD)/eco/mux_timed OWN_DIR=$(BUILD)/eco/own \
+	  CAPTURE_DESIGN=$(BUILD)/eco/src/design.json
 
 eco-signoff:
 	$(MAKE) eco-base-check eco-base-check-bad

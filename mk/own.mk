@@ -174,8 +174,9 @@ CAPTURE_SDF := $(TIMED_DIR)/replay_engine_ss.sdf $(TIMED_DIR)/replay_engine_ff.s
 own-capture: $(CAPTURE_SDF)
 	$(MAKE) --no-print-directory -j 2 own-capture-ss own-capture-ff
 
+CAPTURE_DESIGN ?= design.json
 own-capture-ss own-capture-ff: own-capture-%: $(TIMED_DIR)/replay_engine_%.sdf
-	CAPTURE_BUILD=$(OWN_DIR)/capture/$* tests/capture/run.sh $(OWN_DEF) $(OWN_STITCH) $*=$<
+	CAPTURE_DESIGN=$(CAPTURE_DESIGN) CAPTURE_BUILD=$(OWN_DIR)/capture/$* tests/capture/run.sh $(OWN_DEF) $(OWN_STITCH) $*=$<
 
 # One clock gate forced open in capture must fail in the gated group alone, one captured
 # bit flipped in the compare must fail as that bit alone, and scan_en falling with the

@@ -29,7 +29,7 @@ def escaped(name):
 
 def read_cells(path):
     chains = {index: {"start": None, "links": [], "end": None, "flops": []} for index in range(CHAINS)}
-    seq, gates, macros = [], [], []
+    seq, gates, macros, spares = [], [], [], []
     for line in Path(path).read_text().splitlines():
         words = line.split()
         if not words:
@@ -52,6 +52,8 @@ def read_cells(path):
             gates.append(plain(words[1]))
         elif kind == "macro":
             macros.append((plain(words[1]), words[2]))
+        elif kind == "spare":
+            spares.append(plain(words[1]))
         else:
             fail(f"cannot read '{line}' in {path}")
     for index, chain in chains.items():
@@ -59,6 +61,8 @@ def read_cells(path):
             fail(f"chain {index} is incomplete in {path}")
         if len(chain["links"]) != len(chain["flops"]) - 1:
             fail(f"chain {index} has {len(chain['links'])} links for {len(chain['flops'])} flops")
+    if spares:
+        print(f"{len(spares)} spare flops with their clock tied low left out")
     return chains, seq, gates, macros
 
 

@@ -70,7 +70,7 @@ for ((index = 0; index < chains; index++)); do
 done
 
 # Probes of the netlist and the RTL
-mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$root/design.json")
+mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$root/${CAPTURE_DESIGN:-design.json}")
 python3 "$root/tests/capture/capture.py" prepare --cells "$build/cells.txt" --rtl "${rtl[@]/#/$root/}" \
   --netlist-probe "$build/netlist_probe.sv" --rtl-probe "$build/rtl_probe.sv" --longest "$build/longest.txt" \
   "${prepare_options[@]}" || fail "no probes"

@@ -67,7 +67,17 @@ foreach inst [$block getInsts] {
     } elseif {[regexp {^ICG} $name]} {
         puts $out "gate [$inst getName] $name"
     } elseif {[regexp {^(SDF|DFF|DHL|DLL)} $name]} {
-        puts $out "seq [$inst getName] $name"
+        # Spare flops have their clock tied low, and no RTL register
+        set clock [[pin_of $inst CLK] getNet]
+        set tie ""
+        foreach iterm [expr {$clock eq "NULL" ? {} : [$clock getITerms]}] {
+            if {[$iterm isOutputSignal]} { set tie [[[$iterm getInst] getMaster] getName] }
+        }
+        if {[string match spare_* [$inst getName]] && [string match TIE* $tie]} {
+            puts $out "spare [$inst getName] $name"
+        } else {
+            puts $out "seq [$inst getName] $name"
+        }
     }
 }
 close $out
