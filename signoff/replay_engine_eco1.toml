@@ -29,6 +29,11 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# The nets that the ECO stage lists as touched, and no more
+[[goal]]
+figure = "nets_rerouted"
+max = 91
+
 # Modes, the main one first
 [[mode]]
 name = "func400"
