@@ -7,8 +7,9 @@ worked concrete cases through it. Each row gives the failing case, its severity,
 first review of the architecture. S1 to S5 come from a second reading of the plan. P1 to
 P4 are faults that we found while writing the specification. G1 to G7 come from the
 review of the plan's clock gating for release 1.1, H1 to H9 from the review of
-release 1.2's outline change, and J1 to J8 from the review of release 1.3's capture mode
-and ring row routing, each by a reader who had only the requirements and the new plan. The result column is
+release 1.2's outline change, J1 to J8 from the review of release 1.3's capture mode
+and ring row routing, and K1 to K10 from the review of release 1.4's spare cells and
+ECO 1, each by a reader who had only the requirements and the new plan. The result column is
 filled from the named run and names the commit it was measured at.
 
 .. list-table::
@@ -390,3 +391,89 @@ filled from the named run and names the commit it was measured at.
      - scripts/congestion_map.py counts the cells in the gaps and channels; floorplan
        check on the placed layout
      - pass: no cell in the gaps, 12,058 cells in the channels (scripts/congestion_map.py on the release layout's global route); the floorplan check passed on the placed layout in CI at ba31f3f (55.0% of the core placed, no cell in a keep-out), the early taps check there and sign-off's placement check passed (release 1.3 run on a fresh clone of ba31f3f, recorded at d6166d6, Release 1.3 runs)
+
+   * - K1
+     - The ECO is checked against a base that make rebuilds, so a base that moved one cell
+       (another tool version or thread count) would still pass every ECO check while its
+       metal no longer fits the released base.
+     - high
+     - make signoff runs the ECO only after the rebuilt base's final DEF has the digest
+       of the released one (runs/base_def.sha256), and the digest check fails on a copy
+       with one spare moved.
+     - eco-base-check and eco-base-check-bad in make signoff
+     - @K1@
+   * - K2
+     - Repair could split an event net, or the gate could land on the wrong polarity, so
+       that a saturated counter wraps in part.
+     - medium
+     - The stage finds the event at the enable OR2 of bit 0's D mux, checks that the
+       event reaches no register but the counter's own, and the ECO's netlist is proved
+       equal to the patched RTL.
+     - eco-equivalence (two proofs) and sign-off's equiv on the ECO's layout; the
+       patched bench at 0xFFFF
+     - @K2@
+   * - K3
+     - The plan's wire cost left out the driver, and the ECO never read the slack that it
+       spends on the event paths.
+     - medium
+     - The plan gives 45 to 90 ps a gate and 20 to 25 ps for 20 um. The stage reads the
+       base's slack on the decode OR4's inputs and joins "full" where the slack is
+       largest; the zero-length decode keeps its own OR4 stage count.
+     - ECO stage log; sign-off slack on the ECO's layout
+     - @K3@
+   * - K4
+     - "Only touched nets rerouted" was neither held nor checked, and the list could miss
+       a net that gains a pin (read_phase).
+     - medium
+     - The list is written from every connection that the stage changes, the other nets
+       are held as special wiring in the scratch route, and a check compares every net's
+       wiring and pins in both DEF.
+     - eco-rerouted and eco-rerouted-bad (one listed net left off fails)
+     - @K4@
+   * - K5
+     - With a 20 um grid at any origin at least three of the four ring channels got no
+       cluster, so lane control logic stood 85 um from a spare.
+     - medium
+     - Every lane's channel centre line gets a cluster every 20 um (16 in all).
+     - scripts/spare_report.py on the base layout
+     - @K5@
+   * - K6
+     - The spare flop cannot be scanned, and the plan's reason (metal cannot restitch a
+       chain) was wrong.
+     - medium
+     - The reason is corrected. The spare stays a DFFHQNx1, because the tree builder and
+       the floorplan check take every scan flop as a tree sink and a chain member; a
+       change that uses it as a state bit must relink a chain by metal or list the bit
+       as unscanned. ECO 1 adds no state.
+     - Plan, Spare cells; none for ECO 1
+     - open: no scan spare in release 1.4
+   * - K7
+     - A bench that never counts 65,535 events leaves the saturation untested.
+     - medium
+     - The patched registers run saturates both counters, checks 0xFFFF, the clear at the
+       next start and INFO's version 2.
+     - ECO configuration's bench and mutants
+     - @K7@
+   * - K8
+     - The frozen table named nothing to keep, and the stock ECO round (filler removal,
+       placement) would change the base.
+     - low
+     - The table keeps ports, placement, base layers, clock tree, pins, pin order and
+       outline; the ECO stage runs no filler removal, placement or repair.
+     - Sign-off's frozen check on the ECO's layout; the own GDS comparison
+     - @K8@
+   * - K9
+     - Spares are not fixed, and nothing counts the clusters after the last
+       legalization.
+     - low
+     - The spare report counts the spares by type on the final layout and fails on an
+       unplaced one; the digest of the base fixes the released positions.
+     - scripts/spare_report.py and tests/spares/run_bad.sh
+     - @K9@
+   * - K10
+     - The 46.08 fF quoted for TIELOx1 is another cell's limit.
+     - low
+     - The plan says that the library gives TIELOx1 no limit and the constraints no
+       fanout limit, so 24 pins is our choice.
+     - Sign-off's electrical check on the base
+     - @K10@
