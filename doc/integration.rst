@@ -15,6 +15,15 @@ and the views of release 1.1 do not fit the new block. Release 1.3 keeps release
 RTL, outline, pins and straps, lays the cells out again around the ring row, and adds the
 capture mode with its views (Scan test).
 
+Release 1.4 keeps that outline, those pins and straps, and adds 1,541 spare cells to the
+base layout. Its product is ECO 1's layout, which changes the base's metal and vias only
+(M2 to M7, V1 to V6) and reads version 2 in INFO; ZERO_COUNT and LATE_COUNT stop at
+0xFFFF (interface specification, Layout revisions). ``make handoff`` writes the views of
+ECO 1's layout. A chip that took release 1.3's views must take release 1.4's again, since
+the cells were placed anew around the spares. The spares left unused stay tied and can
+serve a later metal-only change; their names start with spare\_, and the plan's Spare
+cells section gives their mix and grid.
+
 Pins
 ----
 
@@ -307,8 +316,8 @@ left the chip 1.05%.
 Views
 -----
 
-``make handoff`` writes the hand-off views into build/handoff from the final layout, and
-builds that layout first where it is missing. Every view below describes the same routed
+``make handoff`` writes the hand-off views into build/handoff from the final layout (from
+release 1.4, ECO 1's), and builds that layout first where it is missing. Every view below describes the same routed
 database, and the figures in this section come from ``make handoff`` and ``make
 handoff-check-bad`` on the release 1.2 layout, in the folder of the release 1.2 run
 (Release 1.2 runs). In the release 1.3 run the same check covered the capture mode as
