@@ -1,16 +1,31 @@
 name,figure,value
 replay_engine,bench_latency_cycles,13
 replay_engine,bench_words_per_kcycle,1000
-replay_engine,cell_area_um2,10400.5
+replay_engine,cell_area_um2,10618.8
 replay_engine,core_area_um2,39973.8
 replay_engine,die_area_um2,41735.3
 replay_engine,excepted_endpoints,1208
 replay_engine,exceptions,24
-replay_engine,hold_slack_ns,0.009756
+replay_engine,hold_slack_ns,0.009377
 replay_engine,max_delays_ns,2.4
 replay_engine,period_ns,0.8
-replay_engine,power_mw,135.636
-replay_engine,setup_slack_ns,0.012666
+replay_engine,power_mw,135.609
+replay_engine,setup_slack_ns,0.020284
 replay_engine,synth_cells,48408
 replay_engine,timed_endpoints,133156
-replay_engine,wire_length_um,566953
+replay_engine,wire_length_um,555799
+replay_engine_eco1,bench_latency_cycles,13
+replay_engine_eco1,bench_words_per_kcycle,1000
+replay_engine_eco1,cell_area_um2,10618.8
+replay_engine_eco1,core_area_um2,39973.8
+replay_engine_eco1,die_area_um2,41735.3
+replay_engine_eco1,excepted_endpoints,1208
+replay_engine_eco1,exceptions,24
+replay_engine_eco1,hold_slack_ns,0.009402
+replay_engine_eco1,max_delays_ns,2.4
+replay_engine_eco1,period_ns,0.8
+replay_engine_eco1,power_mw,135.611
+replay_engine_eco1,setup_slack_ns,0.015042
+replay_engine_eco1,synth_cells,48168
+replay_engine_eco1,timed_endpoints,133156
+replay_engine_eco1,wire_length_um,556393
