@@ -155,3 +155,31 @@ this page.
      - 2 gcell edges
      - router 0, deck 0 beyond the stock classes
      - 10,400 um2, 55.88%
+   * - Spare grids, three layouts to global route (Spare cells for release 1.4)
+     - 296fde6, 48,408 cells
+     - global route, from one stitched placement
+     - +16.8 to +26.5 / not recorded (flow, global route)
+     - 0
+     - +26.8 to +36.0 at SS, +11.6 to +12.1 at FF (flow, global route)
+     - 1 to 6 gcell edges
+     - not run
+     - not recorded
+   * - Release 1.4 base, fresh clone of 69d010e (Release 1.4 runs, Spare cells for release 1.4)
+     - 296fde6, 48,408 cells, 1,541 spares
+     - GDS, whole sign-off in four modes, SIGNOFF PASS
+     - +22.4 / +356.7 (sign-off +20.3 / +354.6)
+     - 0
+     - +9.4 (sign-off +9.4)
+     - 1 gcell edge
+     - router 0, deck 0 beyond the stock classes
+     - 10,619 um2, 56.43%
+   * - ECO 1 on the release 1.4 base (ECO 1, Release 1.4 runs)
+     - patched RTL (eco/eco1); the base's cells, 24 spares wired
+     - GDS, whole sign-off in four modes; the record run failed mutants on the sign-off
+       command's own error, the release run followed
+     - +10.6 / +356.7 (sign-off +15.0 / +354.8)
+     - 0
+     - +9.4 (sign-off +9.4)
+     - the base's; 91 nets routed in a scratch layout
+     - router 0, deck 0 beyond the stock classes
+     - 10,619 um2, 56.43%
