@@ -94,9 +94,11 @@ Clock skew
 
 The own clock check gives 44.0 ps of skew at SS and 30.5 ps at FF in both rates, with
 303.9 ps of insertion at SS in func400, against release 1.3's 58.5 and 32.7 ps. The
-run record Clock skew in release 1.3 names the sinks that set release 1.3's figure (ring
-macros clocked up to 44.8 ps ahead of the register mean after routing). Release 1.4's
-sinks were not traced in the same way.
+run record Clock skew of release 1.3 names the sinks that set release 1.3's figure (ring
+macros clocked up to 44.8 ps ahead of the register mean after routing). In release 1.4 the
+ring macros are clocked 8.5 to 25.5 ps later against their write registers (run record
+Hold buffers in release 1.4), which is why the skew fell; its sinks were not named in the
+same way.
 
 Unchecked
 ---------
