@@ -401,7 +401,7 @@ filled from the named run and names the commit it was measured at.
        of the released one (runs/base_def.sha256), and the digest check fails on a copy
        with one spare moved.
      - eco-base-check and eco-base-check-bad in make signoff
-     - @K1@
+     - pass: the rebuilt base's DEF had the released digest, and the copy with one spare moved failed (release 1.4 run on a fresh clone of 69d010e, recorded at 281c9c1, Release 1.4 runs)
    * - K2
      - Repair could split an event net, or the gate could land on the wrong polarity, so
        that a saturated counter wraps in part.
@@ -411,7 +411,7 @@ filled from the named run and names the commit it was measured at.
        equal to the patched RTL.
      - eco-equivalence (two proofs) and sign-off's equiv on the ECO's layout; the
        patched bench at 0xFFFF
-     - @K2@
+     - pass: both proofs ended EQUIVALENT, sign-off's equiv passed on ECO 1's layout (6 of 6), and the patched bench's saturation run passed (release 1.4 run on a fresh clone of 69d010e, recorded at 281c9c1, Release 1.4 runs)
    * - K3
      - The plan's wire cost left out the driver, and the ECO never read the slack that it
        spends on the event paths.
@@ -420,7 +420,7 @@ filled from the named run and names the commit it was measured at.
        base's slack on the decode OR4's inputs and joins "full" where the slack is
        largest; the zero-length decode keeps its own OR4 stage count.
      - ECO stage log; sign-off slack on the ECO's layout
-     - @K3@
+     - pass: the stage read 53.5, 127.0, 107.8 and 49.4 ps on the decode OR4's inputs; func400 setup at SS +15.0 ps on ECO 1's layout against +20.3 ps on the base (release 1.4 run on a fresh clone of 69d010e, recorded at 281c9c1, Release 1.4 runs)
    * - K4
      - "Only touched nets rerouted" was neither held nor checked, and the list could miss
        a net that gains a pin (read_phase).
@@ -429,14 +429,14 @@ filled from the named run and names the commit it was measured at.
        are held as special wiring in the scratch route, and a check compares every net's
        wiring and pins in both DEF.
      - eco-rerouted and eco-rerouted-bad (one listed net left off fails)
-     - @K4@
+     - pass: 91 nets rerouted, all of them listed, and the list without one net failed; sign-off's nets_rerouted 91 (goal at most 91) (release 1.4 run on a fresh clone of 69d010e, recorded at 281c9c1, Release 1.4 runs)
    * - K5
      - With a 20 um grid at any origin at least three of the four ring channels got no
        cluster, so lane control logic stood 85 um from a spare.
      - medium
      - Every lane's channel centre line gets a cluster every 20 um (16 in all).
      - scripts/spare_report.py on the base layout
-     - @K5@
+     - pass: 16 clusters in the channels; the farthest walker register is 20.8 um from a spare of each type, the pacer's 28.9 um (release 1.4 run on a fresh clone of 69d010e, recorded at 281c9c1, Release 1.4 runs)
    * - K6
      - The spare flop cannot be scanned, and the plan's reason (metal cannot restitch a
        chain) was wrong.
@@ -453,7 +453,7 @@ filled from the named run and names the commit it was measured at.
      - The patched registers run saturates both counters, checks 0xFFFF, the clear at the
        next start and INFO's version 2.
      - ECO configuration's bench and mutants
-     - @K7@
+     - pass: the patched bench 18 of 18 with 65,594 zero-length records and 65,599 late packets; mutants on the patched RTL 28 of 30 and 19 of 20 in the release run of the ECO configuration (release 1.4 run on a fresh clone of 69d010e, recorded at 281c9c1, Release 1.4 runs)
    * - K8
      - The frozen table named nothing to keep, and the stock ECO round (filler removal,
        placement) would change the base.
@@ -461,7 +461,7 @@ filled from the named run and names the commit it was measured at.
      - The table keeps ports, placement, base layers, clock tree, pins, pin order and
        outline; the ECO stage runs no filler removal, placement or repair.
      - Sign-off's frozen check on the ECO's layout; the own GDS comparison
-     - @K8@
+     - pass: sign-off's frozen check 7 of 7 and goals 8 of 8 on ECO 1's layout; the GDS comparison saw no cell, front-end layer, M1, M8 or M9 change (release 1.4 run on a fresh clone of 69d010e, recorded at 281c9c1, Release 1.4 runs)
    * - K9
      - Spares are not fixed, and nothing counts the clusters after the last
        legalization.
@@ -469,11 +469,11 @@ filled from the named run and names the commit it was measured at.
      - The spare report counts the spares by type on the final layout and fails on an
        unplaced one; the digest of the base fixes the released positions.
      - scripts/spare_report.py and tests/spares/run_bad.sh
-     - @K9@
+     - pass: 1,541 spares counted by type on both layouts, and seven bad copies refused (release 1.4 run on a fresh clone of 69d010e, recorded at 281c9c1, Release 1.4 runs)
    * - K10
      - The 46.08 fF quoted for TIELOx1 is another cell's limit.
      - low
      - The plan says that the library gives TIELOx1 no limit and the constraints no
        fanout limit, so 24 pins is our choice.
      - Sign-off's electrical check on the base
-     - @K10@
+     - pass: sign-off's electrical check 25 of 25 on the base and on ECO 1 (release 1.4 run on a fresh clone of 69d010e, recorded at 281c9c1, Release 1.4 runs)

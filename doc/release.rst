@@ -1,6 +1,60 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 freezes release 1.3's RTL and adds two things: spare cells in the base layout
+(plan, Floorplan, Spare cells) and ECO 1, a metal-only change on that base that makes
+ZERO_COUNT and LATE_COUNT stop at 0xFFFF and INFO's version read 2 (plan, Floorplan,
+ECO 1; interface specification, Layout revisions). ECO 1's layout is the product. It is
+built from commit 69d010e; the figures were recorded at 281c9c1. The lock gained rtl/ and
+ECO 1's limits at 007786f, the specification of the change at 236b9b4, the spare stage
+at d919b4e, the ECO's patches at 9db552b, its layout stage and configuration at e94f5f7
+(the structure taken at 8a054d8, the goal on rerouted nets at e174f83), and its make rules
+at 4e27623 and 4992223. The message of e94f5f7 says 23 spares; the stage as released
+wires 24.
+The Release 1.4 runs record holds the reports' lines; Spare cells for release 1.4, ECO 1,
+Hold buffers in release 1.4 and Clock skew of release 1.3 hold the layouts and analyses
+that led to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of 69d010e, empty build
+       folder and HOME
+     - Base: SIGNOFF PASS, 28 checks passed and six not applicable (record among them),
+       with the own checks, the capture simulation, the spare report and both mux
+       simulations passing before it. ECO 1: the base's digest matched the released one,
+       the patched copy synthesized, the ECO stage wired 24 spares and rerouted 91 nets,
+       both equivalence proofs ended EQUIVALENT, the rerouted-net, mask and base checks
+       passed and failed their bad inputs, the own checks and both mux simulations passed
+       on its layout, and its sign-off passed 28 checks and failed one: mutants stopped at
+       ``prlimit: failed to execute .../bench0/test=reorder,seed=1.sh: Text file busy``,
+       the sign-off command's own error when starting a bench, before any mutant ran.
+       Commit 281c9c1 adds the figures that the run recorded
+   * - ``signoff run signoff/replay_engine_eco1.toml --release`` in the same folder, at
+       281c9c1
+     - SIGNOFF PASS as a release, with nothing open: 30 checks passed (mutants 28 of 30 and
+       19 of 20 on the patched RTL, frozen 7 of 7, goals 8 of 8 with cells added, removed,
+       moved and resized 0 and 91 nets rerouted) and four not applicable (antenna,
+       rebuilt, levels, faults), 38 minutes. A first attempt stopped when the disk
+       filled during its rtl check; scratch folders were removed and the run repeated
+   * - ``signoff run signoff/replay_engine.toml --release`` in the same folder, at
+       281c9c1
+     - SIGNOFF PASS as a release, with nothing open: 29 checks passed and five not
+       applicable (frozen, antenna, rebuilt, levels, faults), 35 minutes
+   * - ``make handoff`` and ``make handoff-check-bad`` in the same folder
+     - Every view built from ECO 1's layout, Liberty for the four modes at SS and FF among
+       them. The resolved constraints time as the project's own in every mode at SS and
+       FF (0 of 533,576 endpoint slacks differing), the views timed alone one corner a
+       session give no negative slack (hold +9.39 ps at FF, setup +10.55 ps at SS; capture
+       +594.28 and +9.39 ps), and the check fails on all three of its bad inputs
+   * - CI (``.ci/run``, empty HOME)
+     - Exit 0 in 21 minutes on a clean clone of 69d010e, beside the release's make
+
 Release 1.3
 -----------
 
@@ -59,6 +113,241 @@ What was not checked, beyond the lists below:
   over the adjusted capacity. The detailed router left no violation.
 - The capture simulation runs four random patterns with rst_n high; no fault list,
   pattern generator or coverage figure.
+
+Figures of releases 1.0 to 1.2
+-------------------------------
+
+Each figure comes from that release's ``make signoff`` unless it names another run. The
+README keeps release 1.3 beside release 1.4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Release 1.0
+     - Release 1.1
+     - Release 1.2
+     - Source
+   * - Throughput, 64-byte packets
+     - 1000 words per 1000 cycles
+     - 1000
+     - 1000
+     - 1000
+     - sign-off bench
+   * - Latency, last beat west to first byte east
+     - at most 14 cycles
+     - 13
+     - 13
+     - 13
+     - sign-off bench
+   * - Mutants caught
+     - 26 of 30, 14 of 20 in control
+     - 28 of 30, 19 of 20
+     - 28 of 30, 19 of 20
+     - 28 of 30, 19 of 20
+     - sign-off mutants
+   * - Coverage, lines and branches
+     - 90%
+     - 98.8%, 98.8%
+     - 98.8%, 98.8%
+     - 98.8%, 98.8%
+     - sign-off coverage
+   * - Cells
+     - about 50,000 placed, an estimate (limit 100,000)
+     - 59,014 synthesized, 72,508 placed
+     - 48,408 synthesized, 65,417 placed
+     - 48,408 synthesized, 60,997 placed
+     - sign-off size, placement
+   * - Cells' power on the workload, TT
+     - at most 46.7 mW for release 1.1, at most release 1.1's 40.0 mW from release 1.2
+     - 55.0 mW
+     - 40.0 mW
+     - 39.1 mW
+     - sign-off power
+   * - Power on the workload, TT
+     - at most 145.2 mW
+     - 153.5 mW (98.5 mW in the macros)
+     - 138.4 mW (98.5 mW in the macros)
+     - 137.6 mW (98.5 mW in the macros)
+     - sign-off power
+   * - Setup slack, func400 SS / TT / FF
+     - at least 0
+     - +17.6 / +134.0 / +180.3 ps
+     - +17.7 / +132.3 / +186.7 ps
+     - +19.7 / +117.9 / +166.1 ps
+     - sign-off slack
+   * - Setup slack, func200 SS
+     - at least 0
+     - +376.2 ps
+     - +367.5 ps
+     - +355.2 ps
+     - sign-off slack
+   * - Setup slack, shift SS
+     - at least 0
+     - +580.4 ps
+     - +587.1 ps
+     - +587.0 ps
+     - sign-off slack
+   * - Capture mode, setup SS and hold FF
+     - at least 0
+     - not a mode
+     - not a mode
+     - not a mode
+     - sign-off slack
+   * - Hold slack, worst mode and corner
+     - at least 0
+     - +8.9 ps (FF)
+     - +4.7 ps (FF)
+     - +10.1 ps (FF)
+     - sign-off slack
+   * - Clock insertion, SS
+     - 380 ps
+     - 295.9 ps func400, 295.4 ps func200
+     - 304.3 ps func400, 304.7 ps func200
+     - 294.3 ps func400, 294.8 ps func200
+     - own clock check
+   * - Clock skew, registers and macros, SS / FF
+     - 80 ps
+     - 28.3 / 26.0 ps
+     - 24.2 / 18.6 ps
+     - 49.7 / 31.1 ps (macros clocked ahead)
+     - own clock check
+   * - Port registers about their mean, SS
+     - 40 ps (clk400), 80 ps (clk200)
+     - 11.7 ps
+     - 10.5 ps
+     - 14.0 ps
+     - sign-off clocks
+   * - replay_clk against the port registers' mean
+     - 30 ps
+     - -1.2 ps SS, -4.4 ps FF
+     - +8.4 ps SS, +3.6 ps FF
+     - +10.3 ps SS, +5.9 ps FF
+     - own clock check
+   * - Clock pin slew, TT
+     - 60 ps
+     - 50.3 ps
+     - 27.0 ps
+     - 37.8 ps
+     - sign-off clocks
+   * - Utilization after routing
+     - 56% (own check's band 55% to 57% from release 1.2, 53% to 57% before)
+     - 55.00%
+     - 53.01%
+     - 56.04%
+     - own utilization check
+   * - Hold buffers
+     - none given
+     - 4,671
+     - 8,301
+     - 3,476
+     - scripts/repair_census.py
+   * - SLVT share
+     - at most 28%
+     - 3.76%
+     - 4.10%
+     - 4.06%
+     - own SLVT check
+   * - Static IR drop
+     - 3% per rail
+     - 1.83%
+     - 1.95%
+     - 1.59%
+     - sign-off ir
+   * - Router violations, DRC, LVS
+     - none
+     - 0, 0 beyond stock classes, 0
+     - 0, 0 beyond stock classes, 0
+     - 0, 0 beyond stock classes, 0
+     - sign-off routing, drc, lvs
+   * - Global route, gcell edges over capacity after repair
+     - 0 from release 1.3
+     - not recorded
+     - 54
+     - 296
+     - flow groute log, scripts/congestion_map.py
+   * - Mux pulses, 20 switches each way, no delays
+     - none under 400 ps
+     - shortest 400 ps
+     - shortest 400 ps
+     - shortest 400 ps
+     - mux simulation
+   * - Mux pulses, routed clock path with SDF, steady low phase at SS / FF
+     - no shorter than release 1.0
+     - 393.7 / 398.7 ps at the mux output, 376.0 / 389.0 ps at replay_clk
+     - 395.5 / 399.0 ps at the mux output, 377.3 / 389.9 ps at replay_clk
+     - 395.5 / 399.0 ps at the mux output, 380.4 / 389.0 ps at replay_clk
+     - timed mux simulation
+   * - Scan shift, 16 chains
+     - every chain flushes
+     - 16 of 16
+     - 16 of 16
+     - 16 of 16
+     - own scan simulation
+   * - Capture simulation against the RTL, 4 patterns, no delays and SDF at SS and FF
+     - no mismatch, every X explained
+     - not run
+     - not run
+     - not run
+     - own capture simulation
+   * - Resolved constraints against the project's, every mode at SS and FF
+     - within 0.1 ps
+     - 0 of 399,840 endpoint slacks differ
+     - 0 of 400,452 endpoint slacks differ
+     - 0 of 400,452 endpoint slacks differ
+     - hand-off check (make handoff)
+   * - Hand-off views timed alone, one corner a session
+     - no negative slack
+     - not checked
+     - not checked (AXI hold at FF -1.17 ps on the block's SPEF)
+     - no negative slack: hold +10.09 ps at FF, setup +19.41 ps at SS, AXI hold at FF +17.6 ps
+     - hand-off check (make handoff)
+   * - Die, core
+     - die at most 42,480 um2 from release 1.2 (44,820 before), 1.3:1
+     - 241.27 x 185.76 um, core 236.95 x 181.44 um
+     - the same
+     - 232.79 x 179.28 um (41,735 um2), core 228.47 x 174.96 um
+     - sign-off goals, placement
+
+Power on the workload by group, in mW at TT (sign-off's per-instance power of each
+release's ``make signoff``, summed by scripts/power_groups.py):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Release 1.0
+     - Release 1.1
+     - Release 1.2
+   * - Registers (15,821 flops)
+     - 28.9
+     - 19.2
+     - 19.1
+   * - Clock network (tree, clock gates, clock port buffers)
+     - 10.6
+     - 8.0
+     - 6.8
+   * - Repair and port buffers
+     - 9.2
+     - 7.2
+     - 7.6
+   * - Other logic
+     - 6.3
+     - 5.5
+     - 5.6
+   * - Cells
+     - 55.0
+     - 40.0
+     - 39.1
+   * - Macros (31.5 from their views, 67.0 stated by the specification)
+     - 98.5
+     - 98.5
+     - 98.5
+   * - Block
+     - 153.5
+     - 138.4
+     - 137.6
 
 Release 1.2
 -----------
