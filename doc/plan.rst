@@ -1285,16 +1285,48 @@ sets bit 9 with a NOR2 against read_phase and an OR2, ahead of the output buffer
 ahb_hrdata[8] and ahb_hrdata[9]. Each spare is the nearest free one of its type to the
 pins that it joins.
 
-Only the nets that the change touches are routed again: the new nets, every net that
-gains or loses a pin (the QN outputs, read_phase, the decode inputs, the hrdata nets) and
-the tie nets of the spares used. The stage writes that list from the connections that it
-changes. The router also moves other nets near the ones it routes, so the touched nets
-are routed on M2 to M4 in a scratch layout read from the DEF, where every other net stands
-as special wiring, and their wiring is then spliced into the base's layout. A check
-compares every net's wiring and pins in the base's and the ECO's DEF and fails on a
-change to a net that is not on the list. A layer-by-layer comparison of both GDS gives
-the masks that changed, and fails on a change to a cell or to any layer other than the
-metal and via masks up to M7. Timing, slew and hold must be met with the spares alone.
+The touched nets are the new nets, every net that gains or loses a pin (the QN outputs,
+read_phase, the decode inputs, the hrdata nets) and the tie nets of the spares used. The
+stage writes that list and each of their pins with its box. Release 1.4 routed all of them
+again; the router then also laid their unchanged parts anew on M2 to M4 and removed their
+old wiring up to M7, so that twelve masks changed. Release 1.5 keeps every shape that a
+touched net still needs and changes only V1 to M4:
+
+* Cut. A net that loses a pin (a spare's input leaving its tie net, the decode OR4's output
+  leaving the event inverter, an hrdata net leaving its output buffer) loses the V1 vias
+  onto that pin and nothing above them. Where the rest of the net then leaves wiring that
+  leads to no pin (a stub) and that stub's M2 lies within 45 nm of the pin, the stub is cut
+  back on M2 from that point outward, so that the pin's tracks are free for its new
+  connection; a stub may not end in a bare via or in an M2 to M4 piece shorter than 144 nm,
+  and such ends go too. A cut never touches a wire that still leads to a pin, nor anything
+  on M1 or from V4 up, and what stays is one piece from the driver. A stub's remaining via
+  stack therefore ends at least 45 nm from the pin, and the new connection reaches the pin
+  on another track of it, with the router keeping its spacing to the stub, which it sees as
+  fixed wiring.
+* Branch. A net that gains a pin keeps all its wiring and gets a branch from the new pin to
+  a tap on its nearest existing shape on a branch layer. The tap lies wholly on one of the
+  net's wires, on a track of the layer across it, at least 100 nm inside the wire's end and
+  120 nm from the net's own vias on that layer; a tap on the top branch layer counts 1 um
+  farther, since it can be reached from below only. The spares' places and the nets' wiring
+  put the taps 0.26 to 15.4 um from their new pins (median 5.5 um, 50 branches); the
+  stage prints each.
+* New nets are routed whole on the branch layers.
+* Scratch route. The router works on a scratch DEF: every net it does not route, the
+  touched nets' kept wiring included, stands as fixed special wiring. Each branch is a net
+  of its own, from its new pins to a tap pin laid on the kept wire; the kept wire is cut out
+  under the tap, so that the scratch layout has the same metal there. The router's markers
+  where a branch meets its own net's wiring (within 40 nm of the tap) are the scratch's
+  own, since both become one net; any other marker fails the stage. The branches' wiring
+  is then added to their nets in the base's database, the cut wiring replaces the old, and
+  the new nets get theirs. Sign-off's routing and DRC checks judge the spliced layout.
+* Layers. The branch layers are M2 to M4 (flow settings for ECO 1). Sign-off's frozen
+  table holds M1 and every layer from V4 up, and our layer-by-layer GDS comparison fails on
+  a change outside V1 to M4 or to a cell. Holding M4 and V3 as well (branches and new nets
+  on M2 and M3 only) is tried, and kept if it routes clean with timing met.
+
+A check compares every net's wiring and pins in the base's and the ECO's DEF and fails on
+a change to a net that is not on the list. Timing, slew and hold must be met with the
+spares alone.
 
 The equivalence of the ECO's netlist with the patched RTL is proved twice, by sign-off's
 equiv check against a synthesis of the patched RTL and by a proof of our own in two steps
