@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] scenes.tcl]
+source [file join [file dirname [info script]] eco1_settings.tcl]
 set base $::env(FLOW_BASE)
 file mkdir $results
 read_db $base/16_final.odb
@@ -47,7 +48,7 @@ proc mean_point {insts} {
     list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]
 }
 
-# Touched nets, whose wiring is removed here and routed again
+# Touched nets: their pins change, or they are new
 set touched {}
 proc touch {net} { dict set ::touched [$net getName] $net }
 
@@ -267,15 +268,24 @@ set new9 [use_spare OR2x2 [mean_point [list $buffer9 [driver_of $old9] [driver_o
     [list A $old9 B $info_read] eco1_hrdata9]
 move_loads [list [$buffer9 findITerm A]] $new9
 
-# Wiring of every touched net goes, and the router lays it again
+# Every touched net keeps its wiring here: the cut and branch step works on the DEF. It
+# takes each pin of a touched net with its box, and the layers that the branches may use.
 set out [open $results/touched.txt w]
+set pins [open $results/touched_pins.txt w]
 dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     puts $out $name
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        puts $pins [list $name [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
 }
 close $out
-puts "FLOW-ECO [dict size $used] spares used, [dict size $touched] nets touched"
+close $pins
+set out [open $results/eco1_layers.txt w]
+puts $out $eco1_layers
+close $out
+puts "FLOW-ECO [dict size $used] spares used, [dict size $touched] nets touched, branches on $eco1_layers"
 
 write_db $results/1_connect.odb
 write_def $results/1_connect.def

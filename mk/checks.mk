@@ -127,16 +127,16 @@ signoff:
 # equivalence, the masks that changed, our own checks on its layout, then its sign-off
 ECO_LAYOUT := $(BUILD)/eco/flow
 ECO_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(BUILD)/eco/src/design.json)
-ECO_MASKS := M1,V1,M2,V2,M3,V3,M4,V4,M5,V5,M6,V6,M7
-.PHONY: eco-signoff eco-equivalence eco-masks eco-masks-bad eco-own-checks eco-rerouted eco-rerouted-bad eco-base-check eco-base-check-bad eco-base-digest
+ECO_MASKS := V1,M2,V2,M3
+.PHONY: eco-branch-bad eco-signoff eco-equivalence eco-masks eco-masks-bad eco-own-checks eco-rerouted eco-rerouted-bad eco-base-check eco-base-check-bad eco-base-digest
 
 eco-equivalence: eco-src
 	$(MAKE) eqcheck SYNTH_DIR=$(BUILD)/eco/synth SYNTH_RTL="$(ECO_RTL)" EQCHECK_DIR=$(BUILD)/eco/eqcheck
 	$(MAKE) equivalence-layout SYNTH_DIR=$(BUILD)/eco/synth SYNTH_RTL="$(ECO_RTL)" \
 	  LAYOUT_NETLIST=$(ECO_LAYOUT)/final.v LAYOUT_EQ_DIR=$(BUILD)/eco/eqcheck_layout
 
-# Masks that ECO 1 changed, read from both GDS layer by layer; only metal and via masks
-# up to M7 may change, and no cell
+# Masks that ECO 1 changed, read from both GDS layer by layer; only V1 to M3 may change,
+# and no cell
 eco-masks: $(ECO_LAYOUT)/final.gds $(BUILD)/flow/final.gds
 	@mkdir -p $(BUILD)/eco/masks
 	$(or $(PYTHON_EXE),python3) scripts/gds_layer_diff.py --base $(BUILD)/flow/final.gds --eco $(ECO_LAYOUT)/final.gds \
@@ -185,11 +185,17 @@ eco-own-checks:
 	$(MAKE) own-checks mux-timed mux-timed-bad LAYOUT_DIR=$(ECO_LAYOUT) TIMED_DIR=$(BUILD)/eco/mux_timed OWN_DIR=$(BUILD)/eco/own \
 	  CAPTURE_DESIGN=$(BUILD)/eco/src/design.json
 
+# The cut and branch steps refuse a marker between nets, an unrouted branch, a lost pin
+# that no via reaches, branches on M1 and wiring that is not the base's
+eco-branch-bad: $(ECO_LAYOUT)/16_final.odb
+	tests/eco_branch/run_bad.sh $(ECO_LAYOUT) $(BUILD)/flow/final.def $(ECO_TECH_LEF) $(BUILD)/eco/bad/branch
+
 eco-signoff:
 	$(MAKE) eco-base-check eco-base-check-bad
 	$(MAKE) eco-src
 	$(MAKE) eco-synth
 	$(MAKE) eco-layout
+	$(MAKE) eco-branch-bad
 	$(MAKE) eco-equivalence
 	$(MAKE) eco-rerouted eco-rerouted-bad
 	$(MAKE) eco-masks eco-masks-bad

@@ -11,7 +11,10 @@ gds = "build/eco/flow/final.gds"
 [frozen]
 start = "build/flow/final.def"
 keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-reason = "ECO 1 reconnects spare cells that the base layout already holds and reroutes only the nets that it touches, so every cell, fill cell, tap, pin and clock tree wire stays where the base put it"
+# M1 is not listed: this check counts a V1 via's landing as M1, and every pin that changes
+# net gains or loses a V1 via. The M1 mask itself is held by our GDS comparison.
+layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "ECO 1 reconnects spare cells that the base layout already holds: it cuts vias onto the pins that leave a net, adds branches and new nets on M2 and M3, and leaves every cell, fill cell, tap, pin, clock tree wire and every shape from V3 up where the base put it"
 
 [[goal]]
 figure = "cells_added"
@@ -29,7 +32,7 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The nets that the ECO stage lists as touched, and no more
+# The nets whose pins change or that are new, as the ECO stage lists them, and no more
 [[goal]]
 figure = "nets_rerouted"
 max = 91
