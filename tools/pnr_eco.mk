@@ -1,5 +1,6 @@
-# ECO 1 with laypnr, on the base's routed layout: the spares wired, the touched nets routed
-# in a scratch layout that holds every other net, spliced back, then the base's final stage
+# ECO 1 with laypnr, on the base's routed layout: the spares wired, the touched nets cut at
+# the pins they leave, branches and new nets routed in a scratch layout that holds all other
+# wiring, spliced back, then the base's final stage
 
 ECO_FLOW := $(BUILD)/eco/flow
 ECO_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
@@ -14,19 +15,21 @@ define ECO_SESSION
 @grep -E 'FLOW-' $(ECO_FLOW)/logs/$(2).log
 endef
 
-$(ECO_FLOW)/1_connect.def: $(PNR_DIR)/16_final.odb flow/eco1.tcl $(PNR_COMMON)
+$(ECO_FLOW)/1_connect.def: $(PNR_DIR)/16_final.odb flow/eco1.tcl flow/eco1_settings.tcl $(PNR_COMMON)
 	$(call ECO_SESSION,flow/eco1.tcl,connect)
 
-$(ECO_FLOW)/2_held.def: $(ECO_FLOW)/1_connect.def scripts/eco_route_split.py
-	python3 scripts/eco_route_split.py hold --def-in $< --touched $(ECO_FLOW)/touched.txt \
-	  --lef $(ECO_TECH_LEF) --def-out $@.new
+$(ECO_FLOW)/2_held.def: $(ECO_FLOW)/1_connect.def $(PNR_DIR)/final.def scripts/eco_branch.py scripts/eco_route_split.py
+	python3 scripts/eco_branch.py hold --base $(PNR_DIR)/final.def --def-in $< \
+	  --touched $(ECO_FLOW)/touched.txt --pins $(ECO_FLOW)/touched_pins.txt --layers $(ECO_FLOW)/eco1_layers.txt \
+	  --lef $(ECO_TECH_LEF) --def-out $@.new --plan $(ECO_FLOW)/plan.json | tee $(ECO_FLOW)/logs/hold.log
 	mv $@.new $@
 
-$(ECO_FLOW)/3_route.def: $(ECO_FLOW)/2_held.def flow/eco1_route.tcl
+$(ECO_FLOW)/3_route.def: $(ECO_FLOW)/2_held.def flow/eco1_route.tcl flow/eco1_settings.tcl
 	$(call ECO_SESSION,flow/eco1_route.tcl,route)
 
-$(ECO_FLOW)/4_splice.def: $(ECO_FLOW)/3_route.def scripts/eco_route_split.py
-	python3 scripts/eco_route_split.py splice --def-in $(ECO_FLOW)/1_connect.def --routed $< --def-out $@.new
+$(ECO_FLOW)/4_splice.def: $(ECO_FLOW)/3_route.def scripts/eco_branch.py
+	python3 scripts/eco_branch.py splice --def-in $(ECO_FLOW)/1_connect.def --routed $< \
+	  --plan $(ECO_FLOW)/plan.json --report $(ECO_FLOW)/3_route.drc.rpt --def-out $@.new
 	mv $@.new $@
 
 $(ECO_FLOW)/15_fill.odb: $(ECO_FLOW)/4_splice.def flow/eco1_load.tcl
