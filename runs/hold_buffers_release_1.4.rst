@@ -254,7 +254,7 @@ Ring lane write registers
 -------------------------
 
 The new chains sit on the write register's load from waiting entry 2, in bank 1 of lane 0
-(104 chains), lane 2 (102) and lane 1 (9), all from the repair on the global route. In the
+(104 chains), lane 2 (104) and lane 1 (9), all from the repair on the global route. In the
 final layouts those hops changed little:
 
 .. list-table::
@@ -299,11 +299,182 @@ final layouts those hops changed little:
 Lane 0's 68 ends under 20 ps were left unpadded in release 1.3 and its 73 padded in release
 1.4, so the final figures do not separate the releases. Nor does the tree stage's estimate,
 on which lane 0 went from 17.1 to 19.5 ps of bare slack and lane 3, which took no chain,
-from 26.6 to 19.2 ps. The padding was decided on the global route's parasitics, which we
-could not reproduce (below), and the cause of this group's 215 chains was not found. 448 of
-the 1,024 write register flops stand in the channels and 240 within 10 um of a channel
-cluster. The spare stage moved 54 of them by 1.08 um at most, and their data term (47 to
-53 ps on these hops) did not change.
+from 26.6 to 19.2 ps. 448 of the 1,024 write register flops stand in the channels and 240
+within 10 um of a channel cluster. The spare stage moved 54 of them by 1.08 um at most, and
+their data term (47 to 53 ps on these hops) did not change.
+
+The repair on the global route works on a view of its own, in which 10_repair.odb is routed
+globally and timed on the global routes' parasitics, the clock nets' included.
+scripts/hold_groute_paths.tcl builds that view as flow/groute.tcl does, in the layout tool,
+and times these hops before any padding. It gives each stage's first timing report exactly
+(worst hold at FF 7.3 and 4.1 ps, the 11_groute_first lines of the stage logs) and the same
+congestion report digest, and a scratch copy of the stage's commands on release 1.4's
+10_repair.odb made the same 1,562 hold buffers and padded the same 217 write registers. Both
+stages ran the same script with the same 10 ps margin and the same build of the layout tool.
+In this view the hops of lanes 0 to 2 gained 6.4 to 7.6 ps of skew against release 1.3,
+where the placement estimate of 10_repair.odb and the routed layout keep the two releases
+within 3 ps. That estimate reads the worst hold at FF 0.4 ps under the repair stage's own
+report (9.7 and 9.4 ps against 10.1 and 9.8 ps), and the routed view gives the flow's final
+9.8 and 9.4 ps. Figures are means over the 128 bits, func400 at FF, and the least slack is
+bare:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank 1 of
+     - View
+     - Launch, 1.3 / 1.4
+     - Capture, 1.3 / 1.4
+     - Skew, 1.3 / 1.4
+     - Least slack, 1.3 / 1.4
+   * - Lane 0
+     - placement estimate
+     - 169.3 / 174.6
+     - 197.5 / 204.1
+     - 16.8 / 17.0
+     - 15.3 / 16.0
+   * - Lane 0
+     - global routes
+     - 169.2 / 171.7
+     - 194.1 / 205.1
+     - 13.5 / 21.1
+     - 18.9 / 12.9
+   * - Lane 0
+     - routed
+     - 166.7 / 172.1
+     - 193.4 / 201.1
+     - 15.4 / 16.6
+     - 16.9 / 16.2
+   * - Lane 2
+     - placement estimate
+     - 164.9 / 171.2
+     - 194.8 / 198.9
+     - 14.7 / 15.3
+     - 17.3 / 16.5
+   * - Lane 2
+     - global routes
+     - 165.2 / 168.3
+     - 194.6 / 201.3
+     - 14.3 / 20.7
+     - 17.2 / 11.1
+   * - Lane 2
+     - routed
+     - 164.0 / 169.2
+     - 193.4 / 197.2
+     - 14.4 / 15.6
+     - 18.5 / 13.0
+   * - Lane 1
+     - global routes
+     - 166.2 / 168.8
+     - 193.1 / 199.8
+     - 11.9 / 18.7
+     - 21.4 / 14.6
+   * - Lane 1
+     - routed
+     - 165.2 / 168.5
+     - 191.8 / 195.4
+     - 11.5 / 14.5
+     - 21.6 / 19.1
+   * - Lane 3
+     - global routes
+     - 174.4 / 178.2
+     - 198.5 / 200.4
+     - 9.0 / 9.9
+     - 22.5 / 21.8
+
+The data term is 47.1 to 53.8 ps in every view and moved by 0.3 ps at most between the
+releases, and the clock gates of these registers and entries stand where they stood. The term
+that moved is the clock of the write register's gate (u_word_gate). For lanes 0 to 2 the
+global routes read its clock pin at 146.9 to 147.0 ps against 143.1 to 143.3 ps routed, and
+the entry 2 gates at 120.4 to 120.6 ps against 120.6 ps. In release 1.3 they read the write
+gates between 0.5 ps early and 0.9 ps late and the entry 2 gates 1.0 to 1.3 ps late. So that
+view put release 1.3's skew on these hops 1.9 ps under to 0.4 ps over the routed layout's,
+and release 1.4's 4.2 to 5.1 ps over it.
+
+The difference comes from where the new tree hangs these gates. In release 1.4 the write
+gates of lanes 0 to 2 hang on clknet_leaf_1__016888_, a BUFx16f at (63.8, 102.6) um with 18
+loads (16 clock gates and two buffers, one of them 78 um south). That buffer's input ends a
+branch about 40 um long of clknet_leaf_0__016888_, the BUFx24 at (102.6, 109.1) um that
+drives 18 loads over 206 um of routed wire. The edge at that input is slow (72.7 ps routed,
+late at FF), so the wire's resistance counts. The global routes give both nets the wire
+capacitance of the routed layout (28.1 and 15.0 fF against 28.4 and 14.1 fF), but more
+resistance on the way to the write gates: 880 ohm from the BUFx24 to the BUFx16f's input
+against 775 ohm, and a wire Elmore delay of 1.04 ps from the BUFx16f to the write gates
+against 0.57 ps (wire capacitance only). The global route view thus has that input 2.4 ps
+late with a 78.4 ps edge, and the write gates 3.8 ps late. The entry 2 gates hang on
+clknet_leaf_2__016888_, where both read alike. In release 1.3 the lane 0 write gate is
+reached over four nets with at most 13.0 fF of wire and edges of 6 to 27 ps, where the
+global routes read within 1 ps of the routed layout.
+
+In both releases the global routes keep the tree nets above the ring gates that reach only
+buffers on M5 and M6 and lay the nets that reach clock gates on M2 to M7. The two nets above
+went mostly on M3 and M4 (113 of 225 um and 84 of 133 um), where the router later took M6
+and M7 (181 of 206 um and 94 of 113 um). That is not the cause. With the six tree nets that
+reach clock gates but no register held to M5 and M6 in a scratch global route, the lane 0
+write gate still read 147.1 ps.
+
+The repair pads every end under 16 ps in its view and some up to 19.2 ps, against its 10 ps
+margin. By each write register's least hold slack in that view, over every mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slack before the repair
+     - Release 1.3 ends / padded
+     - Release 1.4 ends / padded
+   * - Under 10 ps
+     - 0 / 0
+     - 0 / 0
+   * - 10 to 16 ps
+     - 0 / 0
+     - 134 / 134
+   * - 16 to 19.5 ps
+     - 12 / 2
+     - 127 / 83
+   * - 19.5 ps and more
+     - 1,012 / 0
+     - 763 / 0
+
+So the 217 chains (104 in lane 0, 9 in lane 1 and 104 in lane 2) come from the global route
+view's parasitics on the new tree. It reads the write gates of lanes 0 to 2 about 4 ps late,
+which puts 261 write register ends between 10 and 19.5 ps against 12 in release 1.3. No end
+missed the margin in that view (least 11.1 ps), and on the routed layout the bare slack of
+these hops is 13.0 ps at least.
+
+Fix for a later base. The repair on the global route should leave ends that meet the margin
+unpadded, as the ECO stage's hold repair does, so that an error of a few ps in that view
+costs no buffers while the 10 ps margin still covers it. A scratch copy of the stage's
+commands on release 1.4's 10_repair.odb with that rule made 35 hold buffers against 1,562,
+none at the write registers, and kept the view's worst hold at FF at 10.0 ps. The 1,527
+buffers that it left out were not counted by group. The routed layout was not made with the
+rule, so its final hold at FF (9.4 ps with the padding) is unchecked. The tree stage could
+also keep clock gates off slow branches of its large nets, which was not tried.
+
+The figures above come from these runs, on each clone (CLONE) with PNR the layout tool as the
+flow's make rules name it. Each run takes one to two minutes at three threads.
+
+.. code-block:: text
+
+   # the global route stage's view, the repair stage's estimate and the routed layout
+   HOLD_DB=$CLONE/build/flow/10_repair.odb HOLD_VIEW=groute FLOW_SDC_DIR=$CLONE/constraints \
+   HOLD_OUT=$OUT/$NAME.groute $PNR -threads 3 -no_init -exit scripts/hold_groute_paths.tcl
+   ... HOLD_VIEW=placement HOLD_OUT=$OUT/$NAME.placement ...
+   HOLD_DB=$CLONE/build/flow/final.odb HOLD_VIEW=routed HOLD_SPEF=$CLONE/build/flow/final.spef ...
+
+   # hold buffers in front of each write register before and after the stage
+   HOLD_DB=$CLONE/build/flow/10_repair.odb HOLD_VIEW=buffers HOLD_OUT=$OUT/$NAME.10 ...
+   HOLD_DB=$CLONE/build/flow/11_groute.odb HOLD_VIEW=buffers HOLD_OUT=$OUT/$NAME.11 ...
+
+   python3 scripts/hold_groute_compare.py \
+       --view r13.placement=$OUT/r13.placement r13.groute=$OUT/r13.groute r13.routed=$OUT/r13.routed \
+              r14.placement=$OUT/r14.placement r14.groute=$OUT/r14.groute r14.routed=$OUT/r14.routed \
+       --padded r13.groute=$OUT/r13.10.buffers.tsv,$OUT/r13.11.buffers.tsv \
+                r14.groute=$OUT/r14.10.buffers.tsv,$OUT/r14.11.buffers.tsv
+
+The nets' resistance and Elmore delays were read from the parasitics that
+``estimate_parasitics -spef_file`` writes in each view, and from final.spef. The run with the
+tree nets held to M5 and M6, the stage copies with and without the changed padding rule and
+those readings were scratch scripts that were not kept.
 
 Scan hops
 ---------
@@ -355,15 +526,18 @@ buffers came with the tree, which the builder made anew and with another shape. 
 macros' clocks came 8.5 to 25.5 ps later at FF against their write registers' 3 ps or less,
 the beat queue's gates hang one level higher, and 30 more scan hops cross leaves. The setup repair after the tree also took another
 course (19,750 cells resized and 1,787 buffers added, against 11,908 and 1), but the data
-terms of these groups moved by 1.2 ps or less.
+terms of these groups moved by 1.2 ps or less. The write registers' chains came with the
+tree through the global route's view, which reads the clock of their gates about 4 ps late
+on the new tree's large nets (Ring lane write registers).
 
-Two levers follow, and neither was tried. The tree stage accepted a lead of 14.0 ps for
+Two levers follow, and only the second had a trial. The tree stage accepted a lead of 14.0 ps for
 lane 2 bank 0 where it aims at 30 ps, so it could widen its search, or fail, when no
 candidate comes within 5 ps of the aim. And the repair on the global route pads ends that
 already meet the margin, which gave the beat queue and the write registers about 950 chains
 whose ends keep 10 to 25 ps of bare slack in the final layout. Running that repair without
-padding, as the ECO stage's hold repair does, should take most of them out, and the final
-hold at FF (9.4 ps) would then need checking.
+padding, as the ECO stage's hold repair does, made 35 hold buffers against 1,562 in a scratch
+copy of the stage (Ring lane write registers), and the final hold at FF (9.4 ps) would then
+need checking.
 
 How it was traced
 -----------------
@@ -410,11 +584,14 @@ Not traced
 - Why the tree builder made a tree of another shape from sinks that moved by 1.35 um at
   most, and whether the spare stage's moves alone cause it. A tree stage on release 1.3's
   placement with the spares added would tell.
-- The cause of the write register group's 215 chains.
-- The global route stage's own parasitics. A global route made again by OpenROAD on
-  11_groute.def read the clock of beat queue entry 1 about 230 ps late (worst hold slack
-  -161 ps), so it was dropped, and the padded band of about 20 ps is read off the final
-  layouts instead.
+- The beat queue and the scan inputs in the global route stage's view. That view is now
+  built in the layout tool from 10_repair.odb (Ring lane write registers) and was timed for
+  the write registers only. A global route made again by OpenROAD on 11_groute.def had read
+  the clock of beat queue entry 1 about 230 ps late (worst hold slack -161 ps), so the beat
+  queue's padded band of about 20 ps is read off the final layouts.
+- Why the global routes give the branch to clkbuf_leaf_1__016888_ 105 ohm more than the
+  routed wire. The estimate's own construction from the routes was not followed.
+- The routed layout and its sign-off with the global route repair's padding left out.
 - The tree stage's estimate takes the platform's RC script with M5 for the clock wires, not
   the layout tool's extraction rules, so it is 0.2 and 2.8 ps off the flow's worst hold.
 - Scan inputs in shift, for the reason given above. func200 was not run. At SS only a first
