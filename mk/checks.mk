@@ -128,7 +128,7 @@ signoff:
 ECO_LAYOUT := $(BUILD)/eco/flow
 ECO_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(BUILD)/eco/src/design.json)
 ECO_MASKS := V1,M2,V2,M3
-.PHONY: eco-branch-bad eco-signoff eco-equivalence eco-masks eco-masks-bad eco-own-checks eco-rerouted eco-rerouted-bad eco-base-check eco-base-check-bad eco-base-digest
+.PHONY: eco-branch-verify eco-branch-bad eco-signoff eco-equivalence eco-masks eco-masks-bad eco-own-checks eco-rerouted eco-rerouted-bad eco-base-check eco-base-check-bad eco-base-digest
 
 eco-equivalence: eco-src
 	$(MAKE) eqcheck SYNTH_DIR=$(BUILD)/eco/synth SYNTH_RTL="$(ECO_RTL)" EQCHECK_DIR=$(BUILD)/eco/eqcheck
@@ -185,8 +185,17 @@ eco-own-checks:
 	$(MAKE) own-checks mux-timed mux-timed-bad LAYOUT_DIR=$(ECO_LAYOUT) TIMED_DIR=$(BUILD)/eco/mux_timed OWN_DIR=$(BUILD)/eco/own \
 	  CAPTURE_DESIGN=$(BUILD)/eco/src/design.json
 
+# Every touched net is its base wiring less the cuts plus its branch, and no other net changed
+eco-branch-verify: $(ECO_LAYOUT)/16_final.odb
+	python3 scripts/eco_branch.py verify --plan $(ECO_LAYOUT)/plan.json --routed $(ECO_LAYOUT)/3_route.def \
+	  --base $(BUILD)/flow/final.def --final $(ECO_LAYOUT)/final.def
+	python3 scripts/eco_branch.py report --plan $(ECO_LAYOUT)/plan.json --routed $(ECO_LAYOUT)/3_route.def \
+	  > $(BUILD)/eco/branches.rst
+	tail -1 $(BUILD)/eco/branches.rst
+
 # The cut and branch steps refuse a marker between nets, an unrouted branch, a lost pin
-# that no via reaches, branches on M1 and wiring that is not the base's
+# that no via reaches, branches on M1, wiring that is not the base's, a tie net laid again
+# and a change to a net that is not touched
 eco-branch-bad: $(ECO_LAYOUT)/16_final.odb
 	tests/eco_branch/run_bad.sh $(ECO_LAYOUT) $(BUILD)/flow/final.def $(ECO_TECH_LEF) $(BUILD)/eco/bad/branch
 
@@ -195,7 +204,7 @@ eco-signoff:
 	$(MAKE) eco-src
 	$(MAKE) eco-synth
 	$(MAKE) eco-layout
-	$(MAKE) eco-branch-bad
+	$(MAKE) eco-branch-verify eco-branch-bad
 	$(MAKE) eco-equivalence
 	$(MAKE) eco-rerouted eco-rerouted-bad
 	$(MAKE) eco-masks eco-masks-bad

@@ -749,6 +749,71 @@ def report(args):
           f"new nets {totals['new'] / units:.2f} um, stubs on {int(totals['stubs'])} nets ({totals['stub'] / units:.2f} um)")
 
 
+def canonical(statements):
+    """A net's wiring as merged runs per layer and track, vias and patches, whatever its order"""
+    runs, vias, rects = defaultdict(list), set(), set()
+    for statement in statements:
+        layer, points, via, rect = parse_statement(statement)
+        if rect:
+            rects.add((layer, points[0], tuple(int(v) for v in rect)))
+            continue
+        for (x1, y1), (x2, y2) in zip(points, points[1:]):
+            if y1 == y2:
+                runs[(layer, "H", y1)].append(tuple(sorted((x1, x2))))
+            else:
+                runs[(layer, "V", x1)].append(tuple(sorted((y1, y2))))
+        if via:
+            vias.add((via,) + points[-1])
+    merged = {}
+    for key, spans in runs.items():
+        spans.sort()
+        out = [list(spans[0])]
+        for low, high in spans[1:]:
+            if low <= out[-1][1]:
+                out[-1][1] = max(out[-1][1], high)
+            else:
+                out.append([low, high])
+        merged[key] = [tuple(span) for span in out]
+    return merged, vias, rects
+
+
+def verify(args):
+    """Each touched net's wiring in the finished layout is the base's less the cuts and trims,
+    plus its branch; each new net's is the router's; no other net changed"""
+    plan = json.load(open(args.plan))
+    _, _, routed = nets_of(read_lines(args.routed))
+    routed = {net.name: net.statements for net in routed}
+    _, _, base = nets_of(read_lines(args.base))
+    base = {net.name: net for net in base}
+    _, _, final = nets_of(read_lines(args.final))
+    final = {net.name: net for net in final}
+    bad = []
+    for name, net in final.items():
+        entry = plan["nets"].get(name)
+        if entry is None:
+            if name not in base:
+                bad.append(f"{name}: a net that the plan does not have")
+            elif base[name].statements != net.statements or base[name].pins != net.pins:
+                if canonical(base[name].statements) != canonical(net.statements) or base[name].pins != net.pins:
+                    bad.append(f"{name}: changed, and not a touched net")
+            continue
+        if entry["new"]:
+            expected = routed.get(name, [])
+        else:
+            expected = list(entry.get("after_cut", base[name].statements)) + \
+                (routed.get(name + BRANCH, []) if entry["taps"] else [])
+        if canonical(expected) != canonical(net.statements):
+            bad.append(f"{name}: wiring is not the base's less its cuts plus its branch")
+    missing = set(plan["nets"]) - set(final)
+    bad += [f"{name}: touched net missing from the layout" for name in sorted(missing)]
+    for line in bad[:10]:
+        print(f"  {line}")
+    if bad:
+        fail(f"{len(bad)} nets differ from the cut and branch plan")
+    print(f"PASS cut and branch: {len(plan['nets'])} touched nets are their base wiring less "
+          f"the cuts plus their branches, and the other {len(final) - len(plan['nets'])} nets are unchanged")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     sub = parser.add_subparsers(dest="command", required=True)
@@ -778,8 +843,13 @@ def main():
     third = sub.add_parser("report")
     third.add_argument("--plan", required=True)
     third.add_argument("--routed", required=True, help="the scratch route's DEF")
+    fourth = sub.add_parser("verify")
+    fourth.add_argument("--plan", required=True)
+    fourth.add_argument("--routed", required=True, help="the scratch route's DEF")
+    fourth.add_argument("--base", required=True, help="the base's routed DEF")
+    fourth.add_argument("--final", required=True, help="the finished ECO layout's DEF")
     args = parser.parse_args()
-    {"hold": hold, "splice": splice, "report": report}[args.command](args)
+    {"hold": hold, "splice": splice, "report": report, "verify": verify}[args.command](args)
 
 
 if __name__ == "__main__":

@@ -14,7 +14,7 @@ flow=$1
 base=$2
 lef=$3
 work=$4
-for file in 1_connect.def 2_held.def 3_route.def 3_route.drc.rpt plan.json touched.txt touched_pins.txt eco1_layers.txt; do
+for file in 1_connect.def 2_held.def 3_route.def 3_route.drc.rpt plan.json touched.txt touched_pins.txt eco1_layers.txt final.def; do
     if [ ! -f "$flow/$file" ]; then
         echo "run_bad: no $file in $flow" >&2
         exit 1
@@ -88,6 +88,38 @@ net=$(grep -m1 '^_0' "$flow/touched.txt")
 awk -v net="$net" 'found == 1 && /NEW M2 \(/ && !done { sub(/NEW M2 \( /, "NEW M2 ( 1"); done = 1 } $2 == net { found = 1 } { print }' \
     "$flow/1_connect.def" > "$work/connect_changed.def"
 refused wiring "$work/wiring.log" "wiring differs from the base" hold "$work/connect_changed.def" "$flow/touched.txt" "$flow/touched_pins.txt"
+
+verify() {
+    python3 "$branch" verify --plan "$flow/plan.json" --routed "$flow/3_route.def" --base "$base" --final "$1"
+}
+if ! verify "$flow/final.def" > "$work/verify_good.log" 2>&1; then
+    echo "FAIL verify: the finished layout is refused: $(tail -1 "$work/verify_good.log")"
+    failures=$((failures + 1))
+fi
+
+# a tie net laid again on M3 rather than cut: one of its M3 wires moved by a track
+tie=$(grep -m1 '^spare_' "$flow/touched.txt")
+shift_wire() {
+    awk -v net="$1" -v layer="$2" '
+        $1 == "-" { inside = ($2 == net) }
+        inside && !done && $0 ~ ("(ROUTED|NEW) " layer " \\( [0-9]+ [0-9]+ \\) \\( \\* [0-9]+ \\)") {
+            match($0, layer " \\( [0-9]+"); x = substr($0, RSTART + length(layer) + 3, RLENGTH - length(layer) - 3)
+            sub(layer " \\( " x " ", layer " ( " (x + 36) " "); done = 1 }
+        { print }
+        END { if (!done) exit 1 }' "$flow/final.def"
+}
+shift_wire "$tie" M3 > "$work/tie_moved.def" || shift_wire "$tie" M2 > "$work/tie_moved.def" \
+    || { echo "run_bad: no wire of $tie to move"; exit 1; }
+refused reroute "$work/reroute.log" "differ from the cut and branch plan" verify "$work/tie_moved.def"
+
+# a net that the ECO does not touch, with one wire moved
+other=$(awk -v list="$flow/touched.txt" '
+    BEGIN { while ((getline name < list) > 0) touched[name] = 1 }
+    /^END NETS/ { exit }
+    $1 == "-" { net = $2 }
+    net != "" && !(net in touched) && /ROUTED M3 \( [0-9]+ [0-9]+ \) \( \* [0-9]+ \)/ { print net; exit }' "$flow/final.def")
+shift_wire "$other" M3 > "$work/other_moved.def" || { echo "run_bad: no wire of $other to move"; exit 1; }
+refused untouched "$work/untouched.log" "changed, and not a touched net" verify "$work/other_moved.def"
 
 if [ $failures -ne 0 ]; then
     echo "run_bad: $failures cases not refused as they should be"
