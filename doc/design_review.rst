@@ -8,8 +8,10 @@ first review of the architecture. S1 to S5 come from a second reading of the pla
 P4 are faults that we found while writing the specification. G1 to G7 come from the
 review of the plan's clock gating for release 1.1, H1 to H9 from the review of
 release 1.2's outline change, J1 to J8 from the review of release 1.3's capture mode
-and ring row routing, and K1 to K10 from the review of release 1.4's spare cells and
-ECO 1, each by a reader who had only the requirements and the new plan. The result column is
+and ring row routing, K1 to K10 from the review of release 1.4's spare cells and
+ECO 1, and L1 to L10 from the review of release 1.5's ECO 1 wiring by cut and branch, each
+by a reader who had only the requirements and the new plan (for L1 to L10, its ECO 1
+section, as written after the first scratch routes and before the release runs). The result column is
 filled from the named run and names the commit it was measured at.
 
 .. list-table::
@@ -477,3 +479,63 @@ filled from the named run and names the commit it was measured at.
        fanout limit, so 24 pins is our choice.
      - Sign-off's electrical check on the base
      - pass: sign-off's electrical check 25 of 25 on the base and on ECO 1 (release 1.4 run on a fresh clone of 69d010e, recorded at 281c9c1, Release 1.4 runs)
+   * - L1
+     - A pin reached by a via stack from an upper wire: once V1 goes, the trim could strip the M2 and M3 pads and leave a frozen via with no metal under it.
+     - high
+     - The trim keeps the last piece under any via that touches a frozen layer (V3 and up once the branches keep to M2 and M3), and never trims above the branch layers. The 144 nm floor for a stub's last piece is four times what the minimum area of M2 and M3 (0.000666 um2) needs at minimum width (37 nm).
+     - Sign-off's frozen (layers V3 to M9), routing and DRC checks on ECO 1; make eco-branch-verify
+     - pending: release 1.5 runs
+   * - L2
+     - Markers within 40 nm of a tap are not counted, so a real spacing marker between a branch and a wire on the next track could pass the stage.
+     - high
+     - Not changed in the stage: at a tap the scratch layout has the tap pin's edges and the cut ends of its net's wire, where the finished layout has the wire unbroken, and those give markers against the next track. The stage lists every marker it does not count; sign-off's routing and DRC checks judge the finished layout.
+     - Stage log (router markers) and sign-off's routing and DRC checks on ECO 1
+     - pending: release 1.5 runs
+   * - L3
+     - Sign-off's DRC passes a class of marker that a stock block also has, so a new marker of such a class from the splice could pass.
+     - high
+     - The run record gives sign-off's routing and DRC figures for the base and for ECO 1 side by side. No own DRC comparison was written.
+     - Run record ECO 1 on the lower masks
+     - pending: release 1.5 runs
+   * - L4
+     - A branch and a stub on M2 and M3 join the driver only through upper layers, so a new gate can see an antenna ratio that the scratch route cannot judge, with no diode or jumper allowed.
+     - high
+     - Sign-off's antenna check runs on the finished layout; a failure there sends the tap nearer the driver or to another spare.
+     - Sign-off's routing group (antenna) on ECO 1
+     - pending: release 1.5 runs
+   * - L5
+     - A spare input joined to its tie on M1 cannot leave the tie net without an M1 change, and removing V1 would leave a short.
+     - medium
+     - The base has no signal wiring on M1 (0 M1 wires in its DEF), and the cut step fails on M1 wiring of a touched net. LVS judges the finished layout.
+     - scripts/eco_branch.py hold; sign-off's LVS on ECO 1
+     - pending: release 1.5 runs
+   * - L6
+     - A tie wire that runs on over a freed pin to a kept one leaves that pin fewer tracks, and the spare is chosen before this is known.
+     - medium
+     - The router fails the stage when a pin has no access point left (as it did on the first trial, before the trim of stubs over freed pins); the spare choice is unchanged.
+     - ECO route stage (no access point is an error)
+     - pending: release 1.5 runs
+   * - L7
+     - For a net that loses and gains a pin, a tap placed on wiring that the cut later removes would leave the branch dangling.
+     - medium
+     - The cut and trim come first and the tap is chosen on what stays; the check of the finished layout rebuilds each net from the base less the cuts plus its branch.
+     - make eco-branch-verify and its refused cases
+     - pending: release 1.5 runs
+   * - L8
+     - Special wiring ends flush, so a plain conversion would shorten the kept wires' ends and the router would judge other shapes than the splice's.
+     - medium
+     - The conversion writes each segment's rectangle with its end extensions (half the width, or the written one), and patches and vias as they are. Not checked by an XOR of the two layouts.
+     - scripts/eco_route_split.py (conversion), read, not tested by an XOR
+     - pending: release 1.5 runs
+   * - L9
+     - Nothing holds a touched net to the cut and branch method: a stage that routed a touched net anew on V1 to M3 would pass every check.
+     - medium
+     - A check of the finished layout: each touched net's wiring is its base wiring less the cuts and trims plus its branch, each new net's is the router's, and no other net changed.
+     - make eco-branch-verify; tests/eco_branch/run_bad.sh (a tie net moved by a track, an untouched net moved)
+     - pending: release 1.5 runs
+   * - L10
+     - The added loads and branches of up to 15 um have no timing budget, and holding M4 lengthens the branches.
+     - medium
+     - The run record gives each branch's length and the slack of the whole layout in every mode and corner for both layer sets, and sign-off's timing on the released one.
+     - Run record ECO 1 on the lower masks; sign-off's timing on ECO 1
+     - pending: release 1.5 runs
