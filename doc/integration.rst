@@ -20,8 +20,14 @@ base layout. Its product is ECO 1's layout, which changes the base's metal and v
 (M2 to M7, V1 to V6) and reads version 2 in INFO; ZERO_COUNT and LATE_COUNT stop at
 0xFFFF (interface specification, Layout revisions). ``make handoff`` writes the views of
 ECO 1's layout. A chip that took release 1.3's views must take release 1.4's again, since
-the cells were placed anew around the spares. The spares left unused stay tied and can
-serve a later metal-only change; their names start with spare\_, and the plan's Spare
+the cells were placed anew around the spares.
+
+Release 1.5 keeps release 1.4's base and ECO 1's function and lays ECO 1's wiring again
+so that it changes four masks of the base, V1, M2, V2 and M3, against release 1.4's
+twelve. Its product is that ECO 1 layout. Its cells, pins, ports, timing arcs and function
+are release 1.4's ECO 1, so a chip that took release 1.4's views can take release 1.5's
+in their place; only the block's wiring on M2 and M3 and its parasitics differ. The spares
+left unused stay tied and can serve a later metal-only change; their names start with spare\_, and the plan's Spare
 cells section gives their mix and grid.
 
 Pins

@@ -372,7 +372,9 @@ Layout revisions
 ----------------
 
 Release 1.4 has two layouts of one placement. The base layout is the frozen design, and
-ECO 1 changes its metal only. Software tells them apart by INFO's version field.
+ECO 1 changes its metal only. Release 1.5 keeps both behaviours; its ECO 1 layout changes
+fewer masks of the same base and reads as release 1.4's. Software tells the base and
+ECO 1 apart by INFO's version field.
 
 .. list-table::
    :header-rows: 1

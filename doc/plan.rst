@@ -1308,9 +1308,10 @@ touched net still needs and changes only V1 to M4:
   net's wires, on a track of the layer across it, at least 100 nm inside the wire's end and
   120 nm from the net's own vias on that layer; a tap on the top branch layer counts 1 um
   farther, since it can be reached from below only. The spares' places and the nets' wiring
-  put the taps 0.26 to 15.4 um from their new pins (median 5.5 um, 50 branches); the
-  stage prints each.
+  put the taps 0.26 to 15.4 um from their new pins on M2 and M3 (median 5.6 um, 50
+  branches); the stage prints each.
 * New nets are routed whole on the branch layers.
+* Order. The cut and its trim come first, and a tap is chosen only on wiring that stays.
 * Scratch route. The router works on a scratch DEF: every net it does not route, the
   touched nets' kept wiring included, stands as fixed special wiring. Each branch is a net
   of its own, from its new pins to a tap pin laid on the kept wire; the kept wire is cut out
@@ -1319,10 +1320,14 @@ touched net still needs and changes only V1 to M4:
   own, since both become one net; any other marker fails the stage. The branches' wiring
   is then added to their nets in the base's database, the cut wiring replaces the old, and
   the new nets get theirs. Sign-off's routing and DRC checks judge the spliced layout.
-* Layers. The branch layers are M2 to M4 (flow settings for ECO 1). Sign-off's frozen
-  table holds M1 and every layer from V4 up, and our layer-by-layer GDS comparison fails on
-  a change outside V1 to M4 or to a cell. Holding M4 and V3 as well (branches and new nets
-  on M2 and M3 only) is tried, and kept if it routes clean with timing met.
+* Layers. The branch layers are M2 and M3 (flow settings for ECO 1), after a first layout
+  with M2 to M4 changed six masks (run record ECO 1 on the lower masks). Sign-off's
+  frozen table holds V3 and every layer above it. It does not hold M1, since it counts
+  the landing of a V1 via as M1 and every pin that changes net gains or loses one; our
+  layer-by-layer GDS comparison holds the M1 mask and fails on a change outside V1 to M3
+  or to a cell.
+* Check. The finished layout's touched nets must each be the base's wiring less the cuts
+  plus the branch, and no other net may differ from the base.
 
 A check compares every net's wiring and pins in the base's and the ECO's DEF and fails on
 a change to a net that is not on the list. Timing, slew and hold must be met with the

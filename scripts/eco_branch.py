@@ -715,7 +715,7 @@ def report(args):
             fail(f"no wiring for {name} in {args.routed}")
         wires, vias = segments(net)
         length = sum(abs(x2 - x1) + abs(y2 - y1) for _, x1, y1, x2, y2 in wires)
-        layers = sorted({w[0] for w in wires} | {v[3] for v in vias} | {v[4] for v in vias} - {"M1"})
+        layers = sorted(({w[0] for w in wires} | {v[3] for v in vias} | {v[4] for v in vias}) - {"M1"})
         return length, len(vias), layers
 
     rows, totals = [], defaultdict(float)
