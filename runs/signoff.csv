@@ -21,11 +21,11 @@ replay_engine_eco1,core_area_um2,39973.8
 replay_engine_eco1,die_area_um2,41735.3
 replay_engine_eco1,excepted_endpoints,1208
 replay_engine_eco1,exceptions,24
-replay_engine_eco1,hold_slack_ns,0.009402
+replay_engine_eco1,hold_slack_ns,0.009378
 replay_engine_eco1,max_delays_ns,2.4
 replay_engine_eco1,period_ns,0.8
-replay_engine_eco1,power_mw,135.611
-replay_engine_eco1,setup_slack_ns,0.015042
+replay_engine_eco1,power_mw,135.61
+replay_engine_eco1,setup_slack_ns,0.012306
 replay_engine_eco1,synth_cells,48168
 replay_engine_eco1,timed_endpoints,133156
-replay_engine_eco1,wire_length_um,556393
+replay_engine_eco1,wire_length_um,556488
