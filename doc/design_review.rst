@@ -484,58 +484,58 @@ filled from the named run and names the commit it was measured at.
      - high
      - The trim keeps the last piece under any via that touches a frozen layer (V3 and up once the branches keep to M2 and M3), and never trims above the branch layers. The 144 nm floor for a stub's last piece is four times what the minimum area of M2 and M3 (0.000666 um2) needs at minimum width (37 nm).
      - Sign-off's frozen (layers V3 to M9), routing and DRC checks on ECO 1; make eco-branch-verify
-     - pending: release 1.5 runs
+     - pass: frozen 19 of 19 with layers V3 to M9 unchanged, routing 0 violations, DRC 0 beyond the stock classes (release 1.5 run on a fresh clone of 18a0055, recorded at 1247a36, Release 1.5 runs)
    * - L2
      - Markers within 40 nm of a tap are not counted, so a real spacing marker between a branch and a wire on the next track could pass the stage.
      - high
      - Not changed in the stage: at a tap the scratch layout has the tap pin's edges and the cut ends of its net's wire, where the finished layout has the wire unbroken, and those give markers against the next track. The stage lists every marker it does not count; sign-off's routing and DRC checks judge the finished layout.
      - Stage log (router markers) and sign-off's routing and DRC checks on ECO 1
-     - pending: release 1.5 runs
+     - open in part: 179 markers at the taps were not counted; on the finished layout sign-off's routing found 0 violations and its DRC the base's same 56,203 stock markers (release 1.5 run on a fresh clone of 18a0055, recorded at 1247a36, Release 1.5 runs)
    * - L3
      - Sign-off's DRC passes a class of marker that a stock block also has, so a new marker of such a class from the splice could pass.
      - high
      - The run record gives sign-off's routing and DRC figures for the base and for ECO 1 side by side. No own DRC comparison was written.
      - Run record ECO 1 on the lower masks
-     - pending: release 1.5 runs
+     - open: no own DRC comparison was written; sign-off's DRC lists the same 56,203 stock markers for the base and ECO 1 (sorted files equal), on the windows that it draws, and whether they take in ECO 1's changed areas was not checked (release 1.5 run on a fresh clone of 18a0055, recorded at 1247a36, Release 1.5 runs)
    * - L4
      - A branch and a stub on M2 and M3 join the driver only through upper layers, so a new gate can see an antenna ratio that the scratch route cannot judge, with no diode or jumper allowed.
      - high
      - Sign-off's antenna check runs on the finished layout; a failure there sends the tap nearer the driver or to another spare.
      - Sign-off's routing group (antenna) on ECO 1
-     - pending: release 1.5 runs
+     - open in part: sign-off's antenna check is not applicable on this kit; OpenROAD's check_antennas on both final DEFs gave 0 net and 0 pin violations (run by hand, Release 1.5 runs), and no fallback was needed
    * - L5
      - A spare input joined to its tie on M1 cannot leave the tie net without an M1 change, and removing V1 would leave a short.
      - medium
      - The base has no signal wiring on M1 (0 M1 wires in its DEF), and the cut step fails on M1 wiring of a touched net. LVS judges the finished layout.
      - scripts/eco_branch.py hold; sign-off's LVS on ECO 1
-     - pending: release 1.5 runs
+     - pass: no touched net had M1 wiring; LVS 7 of 7 (release 1.5 run on a fresh clone of 18a0055, recorded at 1247a36, Release 1.5 runs)
    * - L6
      - A tie wire that runs on over a freed pin to a kept one leaves that pin fewer tracks, and the spare is chosen before this is known.
      - medium
      - The router fails the stage when a pin has no access point left (as it did on the first trial, before the trim of stubs over freed pins); the spare choice is unchanged.
      - ECO route stage (no access point is an error)
-     - pending: release 1.5 runs
+     - pass: every freed pin was reached; the router found access on each after the trim (release 1.5 run on a fresh clone of 18a0055, recorded at 1247a36, Release 1.5 runs)
    * - L7
      - For a net that loses and gains a pin, a tap placed on wiring that the cut later removes would leave the branch dangling.
      - medium
      - The cut and trim come first and the tap is chosen on what stays; the check of the finished layout rebuilds each net from the base less the cuts plus its branch.
      - make eco-branch-verify and its refused cases
-     - pending: release 1.5 runs
+     - pass: make eco-branch-verify passed and its refused cases failed (release 1.5 run on a fresh clone of 18a0055, recorded at 1247a36, Release 1.5 runs)
    * - L8
      - Special wiring ends flush, so a plain conversion would shorten the kept wires' ends and the router would judge other shapes than the splice's.
      - medium
      - The conversion writes each segment's rectangle with its end extensions (half the width, or the written one), and patches and vias as they are. Not checked by an XOR of the two layouts.
      - scripts/eco_route_split.py (conversion), read, not tested by an XOR
-     - pending: release 1.5 runs
+     - open in part: the conversion was read, not tested by an XOR of the scratch and the spliced layouts
    * - L9
      - Nothing holds a touched net to the cut and branch method: a stage that routed a touched net anew on V1 to M3 would pass every check.
      - medium
      - A check of the finished layout: each touched net's wiring is its base wiring less the cuts and trims plus its branch, each new net's is the router's, and no other net changed.
      - make eco-branch-verify; tests/eco_branch/run_bad.sh (a tie net moved by a track, an untouched net moved)
-     - pending: release 1.5 runs
+     - pass: 91 touched nets are their base wiring less the cuts plus their branches and the other 63,138 nets unchanged; a tie net moved by a track and an untouched net moved were refused (release 1.5 run on a fresh clone of 18a0055, recorded at 1247a36, Release 1.5 runs)
    * - L10
      - The added loads and branches of up to 15 um have no timing budget, and holding M4 lengthens the branches.
      - medium
      - The run record gives each branch's length and the slack of the whole layout in every mode and corner for both layer sets, and sign-off's timing on the released one.
      - Run record ECO 1 on the lower masks; sign-off's timing on ECO 1
-     - pending: release 1.5 runs
+     - pass: setup at least 0 in every mode and corner, func400 SS +12.3 ps against +15.0 ps, with both layer sets' figures in ECO 1 on the lower masks (release 1.5 run on a fresh clone of 18a0055, recorded at 1247a36, Release 1.5 runs)

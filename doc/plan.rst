@@ -1410,3 +1410,8 @@ flow in this release. The functional change of the release is ECO 1 (Floorplan, 
 made on the base's routed layout with its own sign-off configuration. The run records
 Spare cells for release 1.4, ECO 1 and Release 1.4 runs hold the layouts and the
 release's sign-off.
+
+Release 1.5 keeps release 1.4's base and ECO 1's function and lays ECO 1's wiring again by
+cut and branch on M2 and M3 (Floorplan, ECO 1), so that it changes four masks of the base.
+The base flow does not change. The run records ECO 1 on the lower masks and Release 1.5
+runs hold the layouts and the release's sign-off.

@@ -183,3 +183,25 @@ this page.
      - the base's; 91 nets routed in a scratch layout
      - router 0, deck 0 beyond the stock classes
      - 10,619 um2, 56.43%
+   * - ECO 1 by cut and branch, M2 to M4 (ECO 1 on the lower masks, attempt 3)
+     - patched RTL (eco/eco1); release 1.4's base, 24 spares wired
+     - GDS; sign-off's logic checks only (frozen failed on M1, which it counts with each
+       V1 via's landing), then stopped
+     - +11.4 / not recorded (flow)
+     - 0
+     - +9.4 (flow)
+     - the base's; 50 branches and 24 new nets routed in a scratch layout, 0 markers but
+       199 at taps
+     - not run; masks changed 6 (V1 to M4)
+     - 10,619 um2, 56.43%
+   * - Release 1.5 ECO 1, cut and branch on M2 and M3, fresh clone of 18a0055 (ECO 1 on
+       the lower masks, Release 1.5 runs)
+     - patched RTL (eco/eco1); release 1.4's base, 24 spares wired
+     - GDS, whole sign-off in four modes, SIGNOFF PASS
+     - +7.9 / +356.7 (sign-off +12.3 / +353.7)
+     - 0
+     - +9.4 (sign-off +9.4)
+     - the base's; 50 branches and 24 new nets routed in a scratch layout, 0 markers but
+       179 at taps
+     - router 0, deck 0 beyond the stock classes; masks changed 4 (V1, M2, V2, M3)
+     - 10,619 um2, 56.43%
