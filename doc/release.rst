@@ -1,6 +1,74 @@
 Release notes
 =============
 
+Release 1.5
+-----------
+
+Release 1.5 keeps release 1.4's base (its final DEF has the released digest) and ECO 1's
+function, patches and spares, and lays ECO 1's wiring again by cut and branch (plan,
+Floorplan, ECO 1): a touched net keeps its wiring, loses only the V1 vias onto the pins
+that leave it, with stub pieces trimmed on M2 next to a freed pin, and each new pin
+branches to a tap on its net's nearest kept wire. Branches and new nets run on M2 and M3,
+so ECO 1 changes four masks of the base (V1, M2, V2, M3) against release 1.4's twelve, and
+sign-off's frozen table holds V3 and every layer above. ECO 1's layout is the product. It
+is built from commit 18a0055; the figures were recorded at 1247a36. The plan's new ECO 1
+wiring came at d05954a, the stage and its checks at 521010e and fa3f840, the make rules at
+6e521e0, and the design review L1 to L10 at 18a0055. The lock now also holds eco/eco1,
+which equals the project's copy, so nothing was copied. Run records: ECO 1 on the lower
+masks, Release 1.5 runs, and Hold buffers in release 1.4, which now gives the cause of
+the ring write registers' 217 chains. Release 1.4 stays buildable from 281c9c1, whose lock
+check passes with today's lock (``signoff lock`` on a worktree of 281c9c1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of 18a0055, empty build
+       folder and HOME
+     - Base: SIGNOFF PASS, 28 checks passed and six not applicable (record among them),
+       with the own checks, the capture simulation, the spare report and both mux
+       simulations passing before it. ECO 1: the base's digest matched the released one,
+       the patched copy synthesized, the stage wired 24 spares with 75 cuts, 50 branches
+       and 24 new nets on M2 and M3, the cut and branch check passed and refused its nine
+       bad inputs, both equivalence proofs ended EQUIVALENT, the rerouted-net and mask
+       checks passed (masks V1, M2, V2, M3) and failed their bad inputs, the own checks
+       and both mux simulations passed on its layout, and its sign-off ended SIGNOFF PASS,
+       29 passed (mutants 28 of 30 and 19 of 20). 2 hours 23 minutes. Commit 1247a36 adds
+       the figures that the run recorded
+   * - ``signoff run signoff/replay_engine_eco1.toml --release`` in the same folder, at
+       1247a36
+     - SIGNOFF PASS as a release, with nothing open: 30 checks passed (frozen 19 of 19 with
+       layers V3 to M9 unchanged, goals 8 of 8 with cells added, removed, moved and resized
+       0 and 91 nets rerouted) and four not applicable (antenna, rebuilt, levels, faults),
+       38 minutes
+   * - ``signoff run signoff/replay_engine.toml --release`` in the same folder, at
+       1247a36
+     - SIGNOFF PASS as a release, with nothing open: 29 checks passed and five not
+       applicable (frozen, antenna, rebuilt, levels, faults), 35 minutes
+   * - ``make handoff`` and ``make handoff-check-bad`` in the same folder
+     - Every view built from ECO 1's layout; 0 of 533,576 endpoint slacks differ between
+       the resolved and the project's constraints, the views alone give no negative slack
+       (hold +9.37 ps at FF, setup +7.91 ps at SS; capture +593.94 and +9.37 ps), and the
+       check fails all three of its bad inputs
+   * - CI (``.ci/run``, empty HOME)
+     - Exit 0 in 14 minutes on a clean clone of 939ff00, beside the release's make; the later
+       commits change the recorded figures, run records, documents and the layout picture
+
+What changed against release 1.4's ECO 1:
+
+- Masks changed from the base: 4 (V1, M2, V2, M3) against 12 (M2 to M7, V1 to V6).
+- func400 setup at SS +12.3 ps against +15.0 ps, on the same zero-length path through the
+  spare twin of the decode OR4, whose new net now runs on M2 and M3; every other mode and
+  corner within 1.2 ps, hold unchanged (+9.4 ps at FF, +35.1 ps at SS).
+- 75 V1 cuts, 37 trimmed stub pieces, 50 branches of 380.2 um, 24 new nets of 312.9 um,
+  and stubs on five nets (27.7 um), whose capacitance is in the extracted parasitics.
+- Sign-off's frozen table does not hold M1, since it counts each V1 via's landing as M1;
+  the GDS comparison holds the M1 mask.
+- In the record run the ECO's mutant check passed; the sign-off command's ``Text file
+  busy`` of release 1.4's record run did not come back, with nothing of the project's
+  make running beside the sign-off.
+
 Release 1.4
 -----------
 
@@ -114,11 +182,185 @@ What was not checked, beyond the lists below:
 - The capture simulation runs four random patterns with rst_n high; no fault list,
   pattern generator or coverage figure.
 
+Figures of release 1.3
+----------------------
+
+Each figure comes from release 1.3's ``make signoff`` (fresh clone of ba31f3f, recorded at
+d6166d6) unless it names another run. Until release 1.5 the README kept them beside
+release 1.4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Release 1.3
+     - Source
+   * - Throughput, 64-byte packets
+     - 1000 words per 1000 cycles
+     - 1000
+     - sign-off bench
+   * - Latency, last beat west to first byte east
+     - at most 14 cycles
+     - 13
+     - sign-off bench
+   * - Mutants caught
+     - 26 of 30, 14 of 20 in control; the base's from release 1.4
+     - 28 of 30, 19 of 20
+     - sign-off mutants (the ECO's on the patched RTL)
+   * - Coverage, lines and branches
+     - 90%
+     - 98.8%, 98.8%
+     - sign-off coverage
+   * - Cells
+     - about 50,000 placed, an estimate (limit 100,000)
+     - 48,408 synthesized, 59,078 placed
+     - sign-off size, placement
+   * - Spares
+     - none given
+     - none
+     - flow spare stage, scripts/spare_report.py
+   * - Cells' power on the workload, TT
+     - at most 40.0 mW
+     - 37.2 mW
+     - sign-off power
+   * - Power on the workload, TT
+     - at most 145.2 mW
+     - 135.6 mW
+     - sign-off power
+   * - Setup slack, func400 SS / TT / FF
+     - at least 0
+     - +12.7 / +122.2 / +177.5 ps
+     - sign-off slack
+   * - Setup slack, func200 SS, shift SS, capture SS
+     - at least 0
+     - +347.0, +599.6, +599.6 ps
+     - sign-off slack
+   * - Hold slack, worst FF and worst SS
+     - at least 0
+     - +9.8 ps (FF), +36.1 ps (SS)
+     - sign-off slack, every mode
+   * - Clock insertion and skew, SS, registers and macros
+     - 380 ps, 80 ps
+     - 305.9 ps, 58.5 ps (func400)
+     - own clock check
+   * - replay_clk against the port registers' mean
+     - 30 ps
+     - +2.0 ps SS, -1.7 ps FF
+     - own clock check
+   * - Port registers about their mean, clk400 SS
+     - 40 ps
+     - 11.7 ps
+     - sign-off clocks
+   * - Clock pin slew, TT
+     - 60 ps
+     - 37.0 ps
+     - sign-off clocks
+   * - Utilization after routing
+     - own band 55% to 57%
+     - 55.88%
+     - own utilization check
+   * - Hold buffers
+     - no more than 3,404 unless each added group's cause is given
+     - 3,404
+     - scripts/repair_census.py
+   * - SLVT share
+     - at most 28%
+     - 3.77%
+     - own SLVT check
+   * - Static IR drop
+     - 3% per rail
+     - 1.48%
+     - sign-off ir
+   * - Router violations, DRC, LVS
+     - none
+     - 0, 0 beyond stock classes, 0
+     - sign-off routing, drc, lvs
+   * - Global route, gcell edges over capacity after repair
+     - no worse than release 1.3
+     - 2
+     - flow groute log
+   * - Mux pulses, no delays
+     - none under 400 ps
+     - shortest 400 ps
+     - mux simulation
+   * - Mux pulses, routed clock path with SDF, steady low phase at SS / FF
+     - no shorter than release 1.0
+     - 395.5 / 398.8 ps at the mux output, 380.7 / 390.6 ps at replay_clk
+     - timed mux simulation
+   * - Scan shift, 16 chains
+     - every chain flushes
+     - 16 of 16
+     - own scan simulation
+   * - Capture simulation, 4 patterns, no delays and SDF at SS and FF
+     - no mismatch, every X explained
+     - 0 mismatches
+     - own capture simulation (the ECO's against the patched RTL)
+   * - Frozen: cells added, removed, moved, resized; nets rerouted
+     - 0, 0, 0, 0; at most 91
+     - not an ECO
+     - sign-off frozen and goals
+   * - Masks changed from the base
+     - as few metal and via masks as the router allows
+     - not an ECO
+     - scripts/gds_layer_diff.py
+   * - Equivalence with the patched RTL
+     - proved
+     - not an ECO
+     - sign-off equiv, make eco-equivalence
+   * - Hand-off views, resolved constraints and views alone
+     - within 0.1 ps, no negative slack
+     - 0 of 533,576 differ; hold +9.78, setup +14.44 ps
+     - hand-off check (make handoff)
+   * - Die, core
+     - die at most 42,480 um2, 1.3:1
+     - 232.79 x 179.28 um (41,735 um2), core 228.47 x 174.96 um
+     - sign-off goals, placement
+
+Power on the workload by group, in mW at TT (sign-off's per-instance power of each
+release's ``make signoff``, summed by scripts/power_groups.py). The spares' leakage is in
+release 1.4's figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Release 1.3
+     - Release 1.4 base
+     - Release 1.4 ECO 1
+   * - Registers (15,821 flops, and 67 spare flops from release 1.4)
+     - 19.5
+     - 19.3
+     - 19.3
+   * - Clock network (tree, clock gates, clock port buffers)
+     - 6.6
+     - 6.5
+     - 6.5
+   * - Repair and port buffers
+     - 5.8
+     - 6.1
+     - 6.1
+   * - Other logic
+     - 5.3
+     - 5.2
+     - 5.2
+   * - Cells
+     - 37.2
+     - 37.1
+     - 37.2
+   * - Macros (31.5 from their views, 67.0 stated by the specification)
+     - 98.5
+     - 98.5
+     - 98.5
+   * - Block
+     - 135.6
+     - 135.6
+     - 135.6
+
 Figures of releases 1.0 to 1.2
 -------------------------------
 
-Each figure comes from that release's ``make signoff`` unless it names another run. The
-README keeps release 1.3 beside release 1.4.
+Each figure comes from that release's ``make signoff`` unless it names another run.
 
 .. list-table::
    :header-rows: 1

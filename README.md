@@ -20,139 +20,74 @@ run records are in [runs/](runs/).
 
 ## Status
 
-**Release 1.4 at commit 281c9c1: the base layout with spare cells and ECO 1, a metal-only
-change on it, each signed off in all four modes.** Release 1.4 freezes release 1.3's RTL,
-which the specification's lock now holds, and adds 1,541 spare cells in 67 clusters to
-the base layout (plan, Floorplan, Spare cells). ECO 1 then makes ZERO_COUNT and
-LATE_COUNT stop at 0xFFFF and INFO's version read 2 (interface specification, Layout
-revisions) by wiring 24 of those spares on the base's routed database and rerouting the
-91 nets that the change touches (plan, Floorplan, ECO 1). Its RTL, reference model and
-bench changes are patches in eco/eco1 that make applies to a copy; its own configuration,
-signoff/replay_engine_eco1.toml, has a frozen table that starts from the base's final
-layout and goals of no cell added, removed, moved or resized. ECO 1's layout is the
-product of the release, and `make handoff` writes its views.
+**Release 1.5 at commit 1247a36: release 1.4's base and ECO 1 with its wiring laid again on
+four masks (V1, M2, V2 and M3, against twelve), both signed off in all four modes from one
+`make signoff`.** The base is release 1.4's, rebuilt by make with the released digest.
+ECO 1 keeps its function (ZERO_COUNT and LATE_COUNT stop at 0xFFFF, INFO reads version 2)
+and its 24 spares, and now cuts the vias onto the pins that leave a net and branches each
+new pin to its net's nearest kept wire on M2 or M3 (plan, Floorplan, ECO 1); sign-off's
+frozen table holds V3 and every layer above it. ECO 1's layout is the product, and
+`make handoff` writes its views. On a fresh clone of
+commit 18a0055 with an empty build folder and an empty HOME, `make signoff
+SIGNOFF_ARGS=--record` rebuilt the base and ended SIGNOFF PASS for it (28 checks passed),
+then built ECO 1 on it and ended SIGNOFF PASS for ECO 1 (29 passed, mutants among them);
+the own checks, the capture simulation, both mux simulations and the spare report passed
+on both layouts, and 1247a36 records the figures. At 1247a36 in the same folder, `signoff
+run --release` ended SIGNOFF PASS with release true and nothing open for ECO 1 (30
+passed) and for the base (29 passed), and `make handoff` built ECO 1's views and its
+check passed. CI passed on a clean clone of 939ff00 in 14 minutes, beside the release's make. The runs are in Release 1.5 runs and ECO 1 on the lower masks under
+[runs/](runs/).
 
-On a fresh clone of commit 69d010e with an empty build folder and an empty HOME, `make
-signoff SIGNOFF_ARGS=--record` built the base to GDS and ended SIGNOFF PASS for it (28
-checks passed, six not applicable), then built ECO 1 on it. ECO 1's sign-off there passed every check but mutants, which stopped before its first mutant on the sign-off command's own error (``Text file busy`` when starting a bench), and the run recorded its figures at 281c9c1. The own checks, the
-capture simulation, both mux simulations and the spare report passed on both layouts,
-both proofs of ECO 1's equivalence passed, the rerouted-net and mask checks passed and
-failed their bad inputs. At 281c9c1 in the same folder, `signoff run --release` ended SIGNOFF PASS with release true and nothing open for ECO 1 (30 checks passed, its mutants among them) and for the base (29 passed), and `make handoff` built ECO 1's views and its check passed. CI passed on a clean clone of 69d010e (21 minutes).
-The runs are in Release 1.4 runs, Spare cells for release 1.4, ECO 1, Hold buffers in
-release 1.4 and Clock skew of release 1.3 under [runs/](runs/).
-
-Release 1.3 stays at commit d6166d6, release 1.2 at 02ac121, release 1.1 at 895480c and
-release 1.0 at 9d0de62. `git checkout` of one of them and `make signoff` in an empty build
-folder rebuild that release's layout and run its sign-off, as the Release notes describe.
-Each keeps the limits file that was locked at its time. Release 1.3's lock check passes
-only while the lock holds nothing that it lacks, and today's lock also holds rtl/ and the
-ECO's limits, which release 1.3 does not have, so its lock check fails; its figures
-stand in its column below and in the Release notes. The figures of releases 1.0 to 1.2
-have moved to the Release notes.
+Earlier releases stay at their commits (1.4 at 281c9c1, 1.3 at d6166d6, 1.2 at 02ac121,
+1.1 at 895480c, 1.0 at 9d0de62); the Release notes say how to rebuild each and hold the
+figures of releases 1.0 to 1.3.
 
 Every figure below comes from the release's `make signoff` unless it names another run.
 
-| Target | Specification | Release 1.3 | Release 1.4 base | Release 1.4 ECO 1 | Source |
+| Target | Specification | Release 1.4 base (kept in 1.5) | Release 1.4 ECO 1 | Release 1.5 ECO 1 | Source |
 |---|---|---|---|---|---|
 | Throughput, 64-byte packets | 1000 words per 1000 cycles | 1000 | 1000 | 1000 | sign-off bench |
 | Latency, last beat west to first byte east | at most 14 cycles | 13 | 13 | 13 | sign-off bench |
-| Mutants caught | 26 of 30, 14 of 20 in control; the base's from release 1.4 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 (release run) | sign-off mutants (the ECO's on the patched RTL) |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 (release run) | 28 of 30, 19 of 20 | sign-off mutants (the ECO's on the patched RTL) |
 | Coverage, lines and branches | 90% | 98.8%, 98.8% | 98.8%, 98.8% | 98.8%, 98.8% | sign-off coverage |
-| Cells | about 50,000 placed, an estimate (limit 100,000) | 48,408 synthesized, 59,078 placed | 48,408 synthesized, 62,444 placed (1,541 spares) | 62,444 placed, the same cells; the patched RTL synthesizes to 48,168 | sign-off size, placement |
-| Spares | none given | none | 67 clusters, 1,541 cells, 153.4 um2 (1.44% of the cells' area) | the base's; 24 wired: eleven OR4, three OR2, two each of AND4, AND2, BUFx2 and INVx1, one NAND3 and one NOR2 | flow spare stage, scripts/spare_report.py |
-| Cells' power on the workload, TT | at most 40.0 mW | 37.2 mW | 37.1 mW | 37.2 mW | sign-off power |
+| Cells | about 50,000 placed, an estimate (limit 100,000) | 48,408 synthesized, 62,444 placed (1,541 spares) | 62,444 placed, 24 spares wired | 62,444 placed, the same 24 spares | sign-off size, placement |
+| Cells' power on the workload, TT | at most 40.0 mW | 37.1 mW | 37.2 mW | 37.1 mW | sign-off power |
 | Power on the workload, TT | at most 145.2 mW | 135.6 mW | 135.6 mW | 135.6 mW | sign-off power |
-| Setup slack, func400 SS / TT / FF | at least 0 | +12.7 / +122.2 / +177.5 ps | +20.3 / +123.8 / +174.6 ps | +15.0 / +123.8 / +174.0 ps | sign-off slack |
-| Setup slack, func200 SS, shift SS, capture SS | at least 0 | +347.0, +599.6, +599.6 ps | +354.6, +594.7, +594.7 ps | +354.8, +594.2, +594.2 ps | sign-off slack |
-| Hold slack, worst FF and worst SS | at least 0 | +9.8 ps (FF), +36.1 ps (SS) | +9.4 ps (FF), +35.1 ps (SS) | +9.4 ps (FF), +35.1 ps (SS) | sign-off slack, every mode |
-| Clock insertion and skew, SS, registers and macros | 380 ps, 80 ps | 305.9 ps, 58.5 ps (func400) | 303.9 ps, 44.0 ps (func400; func200 303.5, 44.0) | the same (clock tree unchanged) | own clock check |
-| replay_clk against the port registers' mean | 30 ps | +2.0 ps SS, -1.7 ps FF | +6.8 ps SS, +2.4 ps FF | the same | own clock check |
-| Port registers about their mean, clk400 SS | 40 ps | 11.7 ps | 8.2 ps | 8.2 ps | sign-off clocks |
-| Clock pin slew, TT | 60 ps | 37.0 ps | 36.1 ps | 36.1 ps | sign-off clocks |
-| Utilization after routing | own band 55% to 57% | 55.88% | 56.43% | 56.43% | own utilization check |
-| Hold buffers | no more than 3,404 unless each added group's cause is given | 3,404 | 4,518 (open: causes in Hold buffers in release 1.4, none found for the ring write registers' 213 new chains) | 4,518, none added | scripts/repair_census.py |
-| SLVT share | at most 28% | 3.77% | 3.45% | 3.45% | own SLVT check |
-| Static IR drop | 3% per rail | 1.48% | 1.59% | 1.59% | sign-off ir |
-| Router violations, DRC, LVS | none | 0, 0 beyond stock classes, 0 | 0, 0 beyond stock classes, 0 | 0, 0 beyond stock classes, 0 | sign-off routing, drc, lvs |
-| Global route, gcell edges over capacity after repair | no worse than release 1.3 | 2 | 1 | the base's; the ECO routes 91 nets in its own scratch route | flow groute log |
-| Mux pulses, no delays | none under 400 ps | shortest 400 ps | shortest 400 ps | the same RTL | mux simulation |
-| Mux pulses, routed clock path with SDF, steady low phase at SS / FF | no shorter than release 1.0 | 395.5 / 398.8 ps at the mux output, 380.7 / 390.6 ps at replay_clk | 395.5 / 398.9 ps at the mux output, 377.2 / 386.8 ps at replay_clk (open: 2.2 ps under release 1.0's 389.0 at FF) | the same | timed mux simulation |
-| Scan shift, 16 chains | every chain flushes | 16 of 16 | 16 of 16 | 16 of 16 | own scan simulation |
-| Capture simulation, 4 patterns, no delays and SDF at SS and FF | no mismatch, every X explained | 0 mismatches | 0 mismatches of 15,788 flops in each pattern, 67 spare flops left out | 0 mismatches against the patched RTL | own capture simulation (the ECO's against the patched RTL) |
-| Frozen: cells added, removed, moved, resized; nets rerouted | 0, 0, 0, 0; at most 91 | not an ECO | not an ECO | 0, 0, 0, 0; 91 | sign-off frozen and goals |
-| Masks changed from the base | as few metal and via masks as the router allows | not an ECO | not an ECO | M2 to M7 and V1 to V6 (above M4 only wiring removed) | scripts/gds_layer_diff.py |
-| Equivalence with the patched RTL | proved | not an ECO | not an ECO | sign-off equiv pass; eqcheck: patched synthesis against the patched RTL and the ECO's netlist against that synthesis, both EQUIVALENT | sign-off equiv, make eco-equivalence |
-| Hand-off views, resolved constraints and views alone | within 0.1 ps, no negative slack | 0 of 533,576 differ; hold +9.78, setup +14.44 ps | not the product | 0 of 533,576 differ; views alone no negative slack: hold +9.39 ps at FF, setup +10.55 ps at SS; capture +594.28 and +9.39 ps | hand-off check (make handoff) |
-| Die, core | die at most 42,480 um2, 1.3:1 | 232.79 x 179.28 um (41,735 um2), core 228.47 x 174.96 um | the same | the same | sign-off goals, placement |
-
-Power on the workload by group, in mW at TT (sign-off's per-instance power of each
-release's `make signoff`, summed by scripts/power_groups.py). The spares' leakage is in the
-base's and the ECO's figures.
-
-| Group | Release 1.3 | Release 1.4 base | Release 1.4 ECO 1 |
-|---|---|---|---|
-| Registers (15,821 flops, and 67 spare flops from release 1.4) | 19.5 | 19.3 | 19.3 |
-| Clock network (tree, clock gates, clock port buffers) | 6.6 | 6.5 | 6.5 |
-| Repair and port buffers | 5.8 | 6.1 | 6.1 |
-| Other logic | 5.3 | 5.2 | 5.2 |
-| Cells | 37.2 | 37.1 | 37.2 |
-| Macros (31.5 from their views, 67.0 stated by the specification) | 98.5 | 98.5 | 98.5 |
-| Block | 135.6 | 135.6 | 135.6 |
+| Setup slack, func400 SS / TT / FF | at least 0 | +20.3 / +123.8 / +174.6 ps | +15.0 / +123.8 / +174.0 ps | +12.3 / +125.0 / +175.1 ps | sign-off slack |
+| Setup slack, func200 SS, shift SS, capture SS | at least 0 | +354.6, +594.7, +594.7 ps | +354.8, +594.2, +594.2 ps | +353.7, +593.9, +593.9 ps | sign-off slack |
+| Hold slack, worst FF and worst SS | at least 0 | +9.4 ps (FF), +35.1 ps (SS) | +9.4 ps (FF), +35.1 ps (SS) | +9.4 ps (FF), +35.1 ps (SS) | sign-off slack, every mode |
+| Clock insertion and skew, SS; replay_clk against the port registers | 380 ps, 80 ps; 30 ps | 303.9 ps, 44.0 ps; +6.8 ps SS, +2.4 ps FF | the base's tree | the base's tree | own clock check |
+| Port registers about their mean, clk400 SS; clock pin slew, TT | 40 ps; 60 ps | 8.2 ps; 36.1 ps | 8.2 ps; 36.1 ps | 8.2 ps; 36.1 ps | sign-off clocks |
+| Utilization after routing | own band 55% to 57% | 56.43% | 56.43% | 56.43% | own utilization check |
+| Hold buffers | no more than 3,404 unless each added group's cause is given | 4,518, each added group's cause given (Hold buffers in release 1.4) | 4,518, none added | 4,518, none added | scripts/repair_census.py |
+| SLVT share; static IR drop | at most 28%; 3% per rail | 3.45%; 1.59% | 3.45%; 1.59% | 3.45%; 1.59% | own SLVT check, sign-off ir |
+| Router violations, DRC, LVS | none | 0, 0 beyond stock classes, 0 | 0, 0 beyond stock classes, 0 | 0, 0 beyond stock classes (56,203 stock markers, the base's same list), 0 | sign-off routing, drc, lvs |
+| Mux simulations: no delays; routed clock path with SDF, steady low phase at replay_clk SS / FF | none under 400 ps; no shorter than release 1.0 | 400 ps; 377.2 / 386.8 ps | the same | 400 ps; 377.2 / 386.8 ps | mux and timed mux simulations |
+| Scan shift; capture simulation, 4 patterns | every chain flushes; no mismatch | 16 of 16; 0 mismatches | 16 of 16; 0 against the patched RTL | 16 of 16; 0 against the patched RTL | own scan and capture simulations |
+| Frozen: cells added, removed, moved, resized; nets rerouted | 0, 0, 0, 0; at most 91 | not an ECO | 0, 0, 0, 0; 91 | 0, 0, 0, 0; 91; V3 to M9 unchanged | sign-off frozen and goals |
+| Masks changed from the base | nothing above M4 and V3 | not an ECO | 12: M2 to M7, V1 to V6 | 4: V1, M2, V2, M3 | scripts/gds_layer_diff.py, sign-off frozen layers |
+| Equivalence with the patched RTL | proved | not an ECO | sign-off equiv; eqcheck, both EQUIVALENT | sign-off equiv; eqcheck, both EQUIVALENT | sign-off equiv, make eco-equivalence |
+| Hand-off views: resolved constraints; views alone | within 0.1 ps; no negative slack | not the product | 0 of 533,576 differ; hold +9.39 ps FF, setup +10.55 ps SS | 0 of 533,576 differ; hold +9.37 ps FF, setup +7.91 ps SS | make handoff |
+| Die, core | die at most 42,480 um2, 1.3:1 | 232.79 x 179.28 um, core 228.47 x 174.96 um | the same | the same | sign-off goals, placement |
 
 Open items, each with its reason:
 
-- Hold buffers rose from 3,404 to 4,518 in the base. The spares moved 3,104 cells by at
-  most 1.35 um in the legal placement, and the tree came out with another shape. The
-  record Hold buffers in release 1.4 gives the causes found: the ring macros are clocked
-  8.5 to 25.5 ps later against their write registers (wd_in and macro inputs), the beat
-  queue's entry gates hang one level higher, so the global route's repair pads more hops,
-  and more scan hops cross leaf nets. The 213 new chains into the ring's write registers
-  (bank_word) have no cause found, so this target is open for that group. ECO 1 adds no
-  buffer.
-- In the timed mux simulation the steady low phase at replay_clk is 386.8 ps at FF,
-  2.2 ps under release 1.0's 389.0 ps (377.2 ps at SS, above release 1.0's 376.0). The
-  simulation's own rule, each node's steady width less 1 ps, passes, and the simulation
-  without delays holds 400 ps. The replay_clk buffer chain was rebuilt with the tree; the
-  cause of the 2 ps was not traced.
-- ECO 1 changes 12 masks, M2 to M7 and V1 to V6. Its new wiring lies on M2 to M4; M5 to M7
-  and V4 to V6 change only where touched nets lose their old wiring. Keeping them would
-  need the nets that only gain a pin to keep their wiring and get a branch, which the
-  router does not do alone; that was not tried.
-- ECO 1's func400 setup at SS is +15.0 ps against the base's +20.3 ps, on the zero-length
-  decode into ZERO_COUNT, which now passes a spare twin of its last OR4.
-- The spare flop has no scan input (design review K6): a change that uses it as a state
-  bit must relink a chain by metal or list the bit as unscanned. ECO 1 adds no state.
-- The global route ends with 1 gcell edge over capacity, one less than release 1.3; the
-  router leaves none.
-- ECO 1's record run failed its mutant check on the sign-off command's own error
-  (``Text file busy`` when starting a bench, before any mutant ran); the release run at 281c9c1 then ran them: 28 of 30 and 19 of 20 caught, the three survivors of the base. The error was not seen again, and its cause inside the command was not looked for.
-- The capture simulation compares four random patterns, with no fault list and no
-  coverage figure; no pattern generator was run on the block, and the macros and the
-  unscanned acknowledge and synchronizer flops are unknowns to one (plan, Test,
-  Stuck-at capture). It runs with rst_n high only. At-speed capture is not offered.
-- With the same SPEF, the hand-off views read the AXI inputs' worst hold at FF slightly
-  above sign-off (1.4 ps in release 1.2). The cause was not found.
-- Three mutants survive, with their reasons in the testbench notes (Mutants). The
-  pacer's entry 3 is never loaded, because at most three packets wait between the
-  pacing gate and the port. That bound was seen by a probe, not proved.
-- A source edge that meets a mux enable inside the gate latch's setup and hold window
-  while rst_n falls can leave a short pulse on replay_clk within 0.6 ns of the fall. The
-  specification allows it, because the same fall resets every replay flop (plan,
-  Clocking). The timed mux run of release 1.3 saw 6 timing checks of the rate mux fire
-  while rst_n was low, in 4 of its 10 runs, one of them at a clock gate; release 1.4's
-  runs were not counted.
-- CI took 21 minutes on 69d010e, over its 20-minute aim, since it now runs ECO 1's
-  function checks and early sign-off beside the base's.
+- M1 is not in sign-off's frozen layers, since that check counts each V1 via's landing as M1; our GDS comparison holds the M1 mask (run record ECO 1 on the lower masks).
+- ECO 1's func400 setup at SS is +12.3 ps (release 1.4's ECO 1 +15.0, the base +20.3), on the zero-length decode through the spare twin, whose new net now runs on M2 and M3 only.
+- The ECO route does not count its markers at the taps, where the scratch layout cuts its own net's wire (design review L2); sign-off's routing and DRC checks judge the finished layout, and no own DRC comparison was written.
+- Hold buffers stay 4,518 against 3,404 in the base, which release 1.5 does not change; every added group now has its cause, and the fix for the ring write registers is written down, not applied (Hold buffers in release 1.4).
+- The timed mux simulation's steady low phase at replay_clk is 386.8 ps at FF, 2.2 ps under release 1.0's 389.0; not traced.
+- The spare flop has no scan input (design review K6); ECO 1 adds no state.
+- The global route of the base ends with 1 gcell edge over capacity; the router leaves none.
+- The capture simulation runs four random patterns with rst_n high, with no fault list, pattern generator or coverage figure.
+- The hand-off views read the AXI inputs' worst hold at FF slightly above sign-off; the cause was not found.
+- Three mutants survive, with their reasons in the testbench notes (Mutants).
+- A source edge inside the mux gate latch's window while rst_n falls can leave a short replay_clk pulse within 0.6 ns of the fall, which the specification allows; release 1.4's and 1.5's timed runs were not counted for it.
 
-Known limits of these figures:
-
-- Figures that rest on the fakeram views are estimates, because the views are typical
-  only (derated 10%), and the macros' power is their views' own plus the
-  specification's stated figure.
-- The DRC deck ran on 87 of the die's 432 windows in the release 1.2, 1.3 and 1.4 runs (95 of 475 in release 1.1), as sign-off draws them.
-- The scan shift simulation checks connection and polarity, not timing.
-- The slot protocol's deep write queues are checked in an abstract queue model. The
-  cycle-accurate pipeline model's runs stay at one waiting write (Slot protocol models).
+Known limits of these figures: the fakeram views are typical only (derated 10%), so paths
+and power through the macros are estimates; the DRC deck runs on 87 of the die's 432
+windows, as sign-off draws them; the scan shift simulation checks connection and polarity,
+not timing; the slot protocol's deep write queues are checked in an abstract queue model.
 
 ## Building
 
@@ -171,7 +106,7 @@ Every product goes under `build/`.
 | `make own-checks` | Utilization, SLVT share, clock insertion and skew, scan shift, the capture simulation and the spare report on the layout |
 | `make mux-timed`, `make mux-timed-bad` | The mux simulation on the routed clock path with SDF at SS and FF, and its faults |
 | `make eco-src`, `make eco-sim`, `make eco-synth`, `make eco-layout` | ECO 1: the patched copy under build/eco/src, its bench, its synthesis, and its layout on the base's routed database |
-| `make eco-signoff` | ECO 1 after the base: digest of the base, both proofs of equivalence, rerouted nets, masks, own checks and timed mux on its layout, then its sign-off |
+| `make eco-signoff` | ECO 1 after the base: digest of the base, the cut and branch check and its refused inputs, both proofs of equivalence, rerouted nets, masks, own checks and timed mux on its layout, then its sign-off |
 | `make handoff` | GDS, LEF, DEF, database, netlist, one SPEF, Liberty for four modes at SS and FF, and resolved constraints by mode under build/handoff from ECO 1's layout, with the check that the constraints time as the project's own and that the views alone give no negative slack |
 | `make model` | The Murphi models of the slot protocol (outside CI, needs rumur) |
 | `make signoff` | The whole flow from a clean checkout, the own checks, both mux simulations, then the sign-off command, for the base and then for ECO 1 |
