@@ -31,8 +31,6 @@ One make signoff
    PASS cut and branch: 91 touched nets are their base wiring less the cuts plus their branches, and the other 63138 nets are unchanged
    75 cuts, 37 stub pieces trimmed next to them, 50 branches (380.24 um), new nets 312.86 um, stubs on 5 nets (27.66 um)
    run_bad: every altered case refused
-   Verdict: EQUIVALENT (exit 0) ... mode replace ...     (patched synthesis against the patched RTL)
-   Verdict: EQUIVALENT (exit 0) ... mode settled ...     (ECO 1's netlist against that synthesis)
    PASS rerouted: 91 nets rerouted, all of them listed
    changed masks: M2 M3 V1 V2
    SCAN PASS 16 chains
@@ -46,7 +44,8 @@ One make signoff
    PASS  goals        8 of 8 items passed, 0 s
    SIGNOFF PASS replay_engine_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-The ECO's mutant check, which stopped on the sign-off command's own ``Text file busy`` in
+Both steps of our own equivalence proof (the patched synthesis against the patched RTL,
+and ECO 1's netlist against that synthesis) ended equivalent. The ECO's mutant check, which stopped on the sign-off command's own ``Text file busy`` in
 release 1.4's record run, passed (28 of 30 and 19 of 20 caught). The project's make runs
 its steps one after another, so nothing of it ran beside either sign-off. Both DRC runs
 list the same 56,203 markers of the stock classes (sorted files equal) on the windows that

@@ -66,7 +66,7 @@ Every figure below comes from the release's `make signoff` unless it names anoth
 | Scan shift; capture simulation, 4 patterns | every chain flushes; no mismatch | 16 of 16; 0 mismatches | 16 of 16; 0 against the patched RTL | 16 of 16; 0 against the patched RTL | own scan and capture simulations |
 | Frozen: cells added, removed, moved, resized; nets rerouted | 0, 0, 0, 0; at most 91 | not an ECO | 0, 0, 0, 0; 91 | 0, 0, 0, 0; 91; V3 to M9 unchanged | sign-off frozen and goals |
 | Masks changed from the base | nothing above M4 and V3 | not an ECO | 12: M2 to M7, V1 to V6 | 4: V1, M2, V2, M3 | scripts/gds_layer_diff.py, sign-off frozen layers |
-| Equivalence with the patched RTL | proved | not an ECO | sign-off equiv; eqcheck, both EQUIVALENT | sign-off equiv; eqcheck, both EQUIVALENT | sign-off equiv, make eco-equivalence |
+| Equivalence with the patched RTL | proved | not an ECO | sign-off equiv; our two-step proof, both equivalent | sign-off equiv; our two-step proof, both equivalent | sign-off equiv, make eco-equivalence |
 | Hand-off views: resolved constraints; views alone | within 0.1 ps; no negative slack | not the product | 0 of 533,576 differ; hold +9.39 ps FF, setup +10.55 ps SS | 0 of 533,576 differ; hold +9.37 ps FF, setup +7.91 ps SS | make handoff |
 | Die, core | die at most 42,480 um2, 1.3:1 | 232.79 x 179.28 um, core 228.47 x 174.96 um | the same | the same | sign-off goals, placement |
 
