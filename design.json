@@ -94,7 +94,7 @@
       "+test=rates +seed=5",
       "+test=resets +seed=6",
       "+test=random_start +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=registers +seed=8",
+      "+test=registers +seed=8 +saturation",
       "+test=slots +seed=9",
       "+test=slack +seed=11"
     ]

@@ -253,7 +253,7 @@ module replay_ctrl (
   always_ff @(posedge clk) begin
     if (rst || start) begin
       zero_count <= 16'd0;
-    end else if (zero_skip) begin
+    end else if (zero_skip && !(&zero_count)) begin
       zero_count <= zero_count + 16'd1;
     end
   end
@@ -261,7 +261,7 @@ module replay_ctrl (
   always_ff @(posedge clk) begin
     if (rst || start) begin
       late_count <= 16'd0;
-    end else if (late_pkt) begin
+    end else if (late_pkt && !(&late_count)) begin
       late_count <= late_count + 16'd1;
     end
   end

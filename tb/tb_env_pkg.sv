@@ -122,6 +122,9 @@ package tb_env_pkg;
   bit next_ready = 0;
   int unsigned exact_checks = 0;
 
+  // Late departures as the bench sees them, with no 16-bit limit
+  int unsigned late_departures = 0;
+
   // Latency
   bit latency_mode = 0;
   int latency_worst = -1;
@@ -161,6 +164,7 @@ package tb_env_pkg;
     window_words = 0;
     startup_words = 0;
     words = 0;
+    late_departures = 0;
     pacing.start();
   endfunction
 

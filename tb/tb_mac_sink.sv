@@ -103,6 +103,8 @@ module tb_mac_sink (
                          packet.index, cycle, cycle - free_from, due));
       end
     end
+    if (next_late)
+      late_departures++;
     pacing.departed(cycle, next_release, packet.timestamp, next_late, pace_slack);
     next_ready = 0;
     next_late = 0;

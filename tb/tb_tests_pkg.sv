@@ -7,6 +7,12 @@ package tb_tests_pkg;
   import tb_stream_pkg::*;
   import tb_ahb_pkg::*;
 
+  // INFO version of the ECO 1 layout
+  localparam logic [7:0] INFO_VERSION = 8'd2;
+
+  // Events that take a 16-bit counter past 0xFFFF
+  localparam int unsigned COUNTER_PAST_FULL = 65_537;
+
   class tests_c;
     virtual tb_host_if host;
     ahb_master_c ahb;
@@ -204,8 +210,8 @@ package tb_tests_pkg;
         if (value != 0)
           fail($sformatf("LATE_COUNT %0d with pacing off", value));
       end else begin
-        if (value != pacing.late_count + pacing.last_late)
-          fail($sformatf("LATE_COUNT %0d, expected %0d", value, pacing.late_count + pacing.last_late));
+        if (value != late_count_expected())
+          fail($sformatf("LATE_COUNT %0d, expected %0d", value, late_count_expected()));
       end
       check(REG_IRQ_STATUS, events, 32'hFFFF_FFFF, "IRQ_STATUS");
       if (bus_irq !== ((events & irq_enable) != 0))
@@ -217,6 +223,14 @@ package tb_tests_pkg;
       check(REG_IRQ_STATUS, 0, 32'hFFFF_FFFF, "IRQ_STATUS after clear");
       irq_allowed = 0;
     endtask
+
+    // LATE_COUNT stops at 0xFFFF. The model counts the last packet apart from the others,
+    // so the sum is held here.
+    function int unsigned late_count_expected();
+      longint unsigned total;
+      total = longint'(pacing.late_count) + longint'(pacing.last_late);
+      return total > 64'hFFFF ? 32'hFFFF : int'(total);
+    endfunction
 
     task replay(stream_c stream, input bit rate = 0, input int unsigned scale = 0,
                 input int unsigned slack = 256, input int timeout_us = 200,
@@ -288,7 +302,7 @@ package tb_tests_pkg;
     endtask
 
     task check_reset_values();
-      check(REG_INFO, {16'd0, 8'd1, 8'(slots)}, 32'hFFFF_FFFF, "INFO");
+      check(REG_INFO, {16'd0, INFO_VERSION, 8'(slots)}, 32'hFFFF_FFFF, "INFO");
       check(REG_CTRL, 0, 32'hFFFF_FFFF, "CTRL reset");
       check(REG_STATUS, 0, 32'hFFFF_FFFF, "STATUS out of reset");
       check(REG_PACE_SCALE, 0, 32'hFFFF_FFFF, "PACE_SCALE reset");
@@ -1392,7 +1406,7 @@ package tb_tests_pkg;
       write(REG_ZERO_COUNT, 32'hFFFF_FFFF);
       write(REG_LATE_COUNT, 32'hFFFF_FFFF);
       hclk_cycles(20);
-      check(REG_INFO, {16'd0, 8'd1, 8'(slots)}, 32'hFFFF_FFFF, "INFO after a write");
+      check(REG_INFO, {16'd0, INFO_VERSION, 8'(slots)}, 32'hFFFF_FFFF, "INFO after a write");
       check(REG_STATUS, 0, 32'hFFFF_FFFF, "STATUS after a write");
       check(REG_EXT_FREE, 256, 32'hFFFF_FFFF, "EXT_FREE after a write");
       check(REG_ERR_CAUSE, 0);
@@ -1595,6 +1609,108 @@ package tb_tests_pkg;
 
       // End of a replay as the registers show it
       test_events();
+    endtask
+
+    // ZERO_COUNT and LATE_COUNT past 0xFFFF in one replay, then the next start. Packets
+    // carry the timestamp of the packet before and the slack is 0, so every packet after the
+    // first leaves late. Zero, one or two zero-length records precede each packet, never
+    // more, because a longer run would hold the next packet past the sink's pacing margin.
+    task test_saturation();
+      stream_c stream;
+      int unsigned zeros;
+      int unsigned packets;
+      int unsigned late_total;
+      logic [31:0] zero_value;
+      logic [31:0] late_value;
+      logic [31:0] zero_last;
+      logic [31:0] late_last;
+      int unsigned polls;
+      staging_defaults();
+      latency_min_ns = 100;
+      latency_max_ns = 300;
+
+      // Layout version and size
+      check(REG_INFO, {16'd0, INFO_VERSION, 8'(slots)}, 32'hFFFF_FFFF, "INFO version and RING_SLOTS");
+
+      // Stream
+      stream = new(rng, 64'(rng.next() >> 24));
+      zeros = 0;
+      packets = COUNTER_PAST_FULL + 63;
+      for (int unsigned p = 0; p < packets; p++) begin
+        int unsigned run;
+        run = rng.range(0, 2);
+        if (zeros + run > p + 8)
+          run = 0;
+        else if (zeros + 8 < p)
+          run = 2;
+        for (int unsigned z = 0; z < run; z++)
+          stream.add_record_at(stream.timestamp + rng.below(100_000), 0, rng.below(9600));
+        zeros += run;
+        stream.add_record(rng.range(1, SEGMENT_BYTES), 0);
+      end
+      stream.close();
+      stream.lay_out(300);
+      prepare(stream);
+      start(stream, 0, 16384, 0);
+
+      // While running the counters may only rise, so a wrap shows as a fall
+      zero_last = 0;
+      late_last = 0;
+      polls = 0;
+      while (!finished) begin
+        hclk_cycles(100);
+        read(REG_ZERO_COUNT, zero_value);
+        read(REG_LATE_COUNT, late_value);
+        polls++;
+        if (zero_value < zero_last || zero_value > 32'hFFFF)
+          fail($sformatf("ZERO_COUNT 0x%08h after 0x%08h while running", zero_value, zero_last));
+        if (late_value < late_last || late_value > 32'hFFFF)
+          fail($sformatf("LATE_COUNT 0x%08h after 0x%08h while running", late_value, late_last));
+        zero_last = zero_value;
+        late_last = late_value;
+      end
+      finish(100);
+      check_stopped();
+
+      // Both counters held at 0xFFFF, PKT_COUNT past it
+      late_total = late_departures + pacing.last_late;
+      $display("bench: %0d zero-length records, %0d packets, %0d late, counters polled %0d times",
+               zeros, expected.packets.size(), late_total, polls);
+      if (zeros < COUNTER_PAST_FULL || late_total < COUNTER_PAST_FULL)
+        fail($sformatf("%0d zero-length records and %0d late packets, %0d of each needed",
+                       zeros, late_total, COUNTER_PAST_FULL));
+      check(REG_ZERO_COUNT, 32'hFFFF, 32'hFFFF_FFFF, $sformatf("ZERO_COUNT after %0d zero-length records", zeros));
+      check(REG_LATE_COUNT, 32'hFFFF, 32'hFFFF_FFFF, $sformatf("LATE_COUNT after %0d late packets", late_total));
+      check(REG_PKT_COUNT, packets, 32'hFFFF_FFFF, "PKT_COUNT past 0xFFFF");
+      hclk_cycles(1000);
+      check(REG_ZERO_COUNT, 32'hFFFF, 32'hFFFF_FFFF, "ZERO_COUNT held in idle");
+      check(REG_LATE_COUNT, 32'hFFFF, 32'hFFFF_FFFF, "LATE_COUNT held in idle");
+
+      // The next start clears both counters. Every read is held back in the staging memory
+      // until they have been read, so that nothing can be counted before.
+      stream = new(rng, 64'(rng.next() >> 24));
+      stream.add_record_at(stream.timestamp, 0, 64);
+      for (int r = 0; r < 12; r++) begin
+        stream.add_record(rng.range(1, 2 * SEGMENT_BYTES), 0);
+        if (r % 3 == 0)
+          stream.add_record_at(stream.timestamp + 5000, 0, rng.below(9600));
+      end
+      stream.close();
+      stream.lay_out(2);
+      prepare(stream);
+      hold_block = 0;
+      start(stream, 0, 16384, 0);
+      hclk_cycles(40);
+      check(REG_ZERO_COUNT, 0, 32'hFFFF_FFFF, "ZERO_COUNT after the next start");
+      check(REG_LATE_COUNT, 0, 32'hFFFF_FFFF, "LATE_COUNT after the next start");
+      check(REG_PKT_COUNT, 0, 32'hFFFF_FFFF, "PKT_COUNT after the next start");
+      if (sop_count != 0 || blocks_returned != 0)
+        fail("a block returned before the counters were read after the start");
+      hold_block = -1;
+      finish(100);
+      check_stopped();
+      if (expected.zero_count == 0 || late_departures + pacing.last_late == 0)
+        fail("nothing counted after the clear");
     endtask
 
     // Slot protocol cases found by the Murphi models
@@ -1968,8 +2084,14 @@ package tb_tests_pkg;
         "registers": test_registers();
         "slots": test_slots();
         "slack": test_slack();
+        "saturation": test_saturation();
         default: fail($sformatf("unknown test %0s", test));
       endcase
+
+      // The sign-off list takes twelve runs at most, so the counter saturation can follow
+      // another run
+      if ($test$plusargs("saturation"))
+        test_saturation();
     endtask
   endclass
 endpackage
