@@ -107,8 +107,7 @@ signoff-flow: $(PNR_DIR)/final.gds
 # Hand-off views of the final layout, which make builds first where it is missing or its
 # stage keys have changed
 HANDOFF_DIR ?= $(BUILD)/handoff
-# Release 1.4's product is ECO 1's layout
-HANDOFF_SOURCE ?= $(BUILD)/eco/flow
+HANDOFF_SOURCE ?= $(PNR_DIR)
 HANDOFF_RUN = FLOW_NETLIST=$(abspath $(PNR_NETLIST)) FLOW_RESULTS=$(abspath $(HANDOFF_SOURCE)) \
 	$(PNR) -threads $(PNR_THREADS) -no_init -exit
 HANDOFF_WORK := $(HANDOFF_DIR)/work
