@@ -502,7 +502,7 @@ filled from the named run and names the commit it was measured at.
      - high
      - Sign-off's antenna check runs on the finished layout; a failure there sends the tap nearer the driver or to another spare.
      - Sign-off's routing group (antenna) on ECO 1
-     - open in part: sign-off's antenna check is not applicable on this kit; OpenROAD's check_antennas on both final DEFs gave 0 net and 0 pin violations (run by hand, Release 1.5 runs), and no fallback was needed
+     - open: sign-off's antenna check is not applicable on this kit, and OpenROAD's check_antennas, run by hand on both final DEFs (0 and 0), cannot report a violation because the kit's LEFs carry no antenna areas, so it counts as no check (Release 1.5 runs)
    * - L5
      - A spare input joined to its tie on M1 cannot leave the tie net without an M1 change, and removing V1 would leave a short.
      - medium

@@ -1,4 +1,6 @@
 # Antenna check and repair on the detailed routes
+# The kit's LEFs carry no antenna areas, so on this kit the check reports none whatever the
+# layout, and its count is no check. The stage stays for a library that has them.
 
 source [file join [file dirname [info script]] common.tcl]
 open_stage 12_route

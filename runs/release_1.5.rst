@@ -51,16 +51,11 @@ its steps one after another, so nothing of it ran beside either sign-off. Both D
 list the same 56,203 markers of the stock classes (sorted files equal) on the windows that
 sign-off draws; whether those windows take in ECO 1's changed areas was not checked.
 
-Sign-off's antenna check is not applicable on this kit. OpenROAD's check_antennas, run by
-hand on both final DEFs of the working build (the same digests) with the kit's LEFs, found
-0 net and 0 pin violations on each:
-
-.. code-block:: text
-
-   read_lef (technology, cells, macros); read_def build/flow/final.def or build/eco/flow/final.def
-   check_antennas -report_file ... -verbose
-   [INFO ANT-0002] Found 0 net violations.
-   [INFO ANT-0001] Found 0 pin violations.
+Sign-off's antenna check is not applicable on this kit. OpenROAD's check_antennas was run
+by hand on both final DEFs of the working build (the same digests) with the kit's LEFs and
+reported 0 net and 0 pin violations on each. The kit's LEFs carry no antenna areas, so
+that run cannot report a violation, and it counts as no check. No antenna check was made
+on release 1.5.
 
 Release runs
 ------------
