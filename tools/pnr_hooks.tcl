@@ -44,6 +44,11 @@ proc repair_hold_in_place {margin} {
     repair_timing -hold -hold_margin $margin -hold_missed_only -skip_cell_moves -skip_placing_again
 }
 
+# Hold repair that pads every end to the margin
+proc repair_hold_all {margin} {
+    repair_timing -hold -hold_margin $margin
+}
+
 # Hold repair on the global routes. Only ends under the margin get buffers, because that
 # view reads some clock nets a few ps late and would otherwise pad ends that meet it.
 proc repair_hold_missed {margin} {
