@@ -93,6 +93,21 @@ inside a packet cannot occur, so the engine has no underrun counter. The rule co
 throughput once the ring runs ahead of the walker, and it leaves the latency of the
 latency table unchanged for a packet that ends in the block that releases it.
 
+Pacer waiting packets
+~~~~~~~~~~~~~~~~~~~~~
+
+The pacer keeps a small table of the packets that its gate has passed and that have not
+yet left the port, oldest first, each with its release time, its deadline for the late
+count and whether it takes its base from the packet before. A packet counts from the
+cycle its gate fires to the cycle after its first word is taken. At any cycle that is
+the pacer's output word, the MAC stage's skid word when it is full, the word on the port
+and the word taken in the cycle before. The skid fills only after a cycle of mac_tx_ready
+low, in which no word was taken, and the gate stays shut while it is full, so the table
+never holds more than three packets. Releases 1.0 to 1.5 carried a fourth entry that was
+never loaded. From release 1.6 the table has three entries, and a formal proof on the
+pacer and the MAC stage (Verification) shows, for any mac_tx_ready and any word stream,
+that the count never exceeds three and that every write lands in entries 0 to 2.
+
 Latency
 -------
 
@@ -737,6 +752,28 @@ keeps 53%). No functional clock passes that input, so func400 and func200 are
 unchanged, and shift's 10 ns period leaves the setup slack of those paths far above the
 added delay.
 
+The repair runs three times: after the tree, on the global routes, and in the ECO stage on
+the routed layout. The first pads every end to the 10 ps margin, since the tree's timing has settled there. From release 1.6 the second pads only the ends
+that miss the margin in its view. Release 1.4's global-route view read the ring's write
+gates about 4 ps late on the tree's large nets, and the repair there padded 1,565 ends,
+most of which met the margin already and kept 13 ps or more once routed (run record Hold
+buffers in release 1.4). An end that misses the margin on the routed layout is padded by
+the ECO stage, to 2 ps, with no cell moved. Sign-off asks for hold of at least 0 at FF
+and SS, so the 10 ps of the first two repairs is the allowance for the estimates' errors,
+and the ECO's 2 ps what is left for our extraction against sign-off's.
+
+The kit's delay cells (HB1xp67 to HB4xp67) fall under the platform's bar on cells of
+drive below 1, which keeps weak cells off long nets and crowded pins. Hold repair is the
+exception. A hold buffer drives one nearby pin, and one delay cell gives the delay of two
+or three BUFx2 in 0.8 to 1.4 times the area, so every hold repair frees them for its own
+run and bars them again after it. On release 1.6's trial layout that took the buffers
+after the tree from about 3,400 to about 1,750.
+
+Cells with eight or nine inputs (OA332x1, AO332x1, OA333x1, AO333x1) are kept a site
+apart by the legalizer. Synthesis makes about 5,000 of them for the walker's and ingest's
+byte selects, and packed side by side they left single gcell edges one track over the
+global router's capacity.
+
 Test
 ----
 
@@ -1257,11 +1294,17 @@ only as a spare when its name starts with spare\_ and its clock is driven by a t
 ECO 1
 ~~~~~
 
-ECO 1 makes ZERO_COUNT and LATE_COUNT stop at 0xFFFF and INFO's version read 2 (interface
-specification, Layout revisions). The frozen design's RTL, scripts and base layout stay as
-they are. The change is a patch to the RTL, the reference model and the testbench in
-eco/, which make applies to a copy, and a stage on the base's routed database that wires
-it with spares. Its sign-off configuration has the block's limits, a frozen table that
+ECO 1 made ZERO_COUNT and LATE_COUNT stop at 0xFFFF and INFO's version read 2 (interface
+specification, Layout revisions) on release 1.4's frozen base, by metal alone. From
+release 1.6 the RTL, the reference model and the testbench carry that function, and the
+ECO's patches, stage, scratch route, splice, checks and configuration have left the main
+line. They stay buildable at release 1.5's commit 3e69c73, where ``make signoff`` rebuilds
+the base and the ECO and signs off both. The rest of this section describes ECO 1 as
+released.
+
+The frozen design's RTL, scripts and base layout stayed as they were. The change was a
+patch to the RTL, the reference model and the testbench, which make applied to a copy, and
+a stage on the base's routed database that wired it with spares. Its sign-off configuration has the block's limits, a frozen table that
 starts from the base's final layout and keeps the ports, placement, base layers, clock
 tree, pins, pin order and outline, and goals of no cell added, removed, moved or resized.
 The ECO stage runs no filler removal, placement or repair. Since make rebuilds the base
@@ -1339,6 +1382,22 @@ equiv check against a synthesis of the patched RTL and by a proof of our own in 
 The patched bench drives both counters past 0xFFFF, checks that they read 0xFFFF and that
 the next start clears them, and reads INFO.
 
+Later metal-only ECOs
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6's layout keeps the spare clusters of release 1.4's grid, and the spare report
+lists them. A later change that must keep the base masks is made the way release 1.5 made
+ECO 1 (commit 3e69c73): a patch to the RTL, the reference model and the testbench,
+applied by make to a copy; a stage on the released database that wires the spares and
+writes the touched nets and their pins; the cut and branch of the section above on M2 and
+M3, routed in a scratch DEF that holds every other shape as fixed wiring and spliced back;
+the check that every touched net is the base's wiring less the cuts plus its branch; a
+layer-by-layer GDS comparison that allows only V1 to M3 and the cells to change; a digest
+check that the rebuilt base is the released one; and a sign-off configuration with a
+frozen table from the base's final layout. Those scripts can be taken from that commit and
+pointed at release 1.6's final DEF. The spare flop has no scan input, so a change that
+uses it must relink a chain by metal or list the bit as unscanned.
+
 Power grid
 ~~~~~~~~~~
 
@@ -1415,3 +1474,9 @@ Release 1.5 keeps release 1.4's base and ECO 1's function and lays ECO 1's wirin
 cut and branch on M2 and M3 (Floorplan, ECO 1), so that it changes four masks of the base.
 The base flow does not change. The run records ECO 1 on the lower masks and Release 1.5
 runs hold the layouts and the release's sign-off.
+
+Release 1.6 is a new base on all layers. Its RTL carries ECO 1's function and a pacer with
+three waiting entries (How a replay runs, Pacer waiting packets), the repair on the global
+routes pads only ends under the margin (Power, Hold buffers), and ECO 1's stage has left
+the main line (Floorplan, ECO 1). The outline, the modes and the constraints are release
+1.5's. The run record Release 1.6 runs holds the layout and the release's sign-off.

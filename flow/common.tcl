@@ -20,9 +20,29 @@ proc load_libraries {{fast 0}} {
 }
 
 # Every stage starts from the database of the one before it
+proc dense_masters {} {
+    set names {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            foreach pattern $::dense_masters {
+                if {[string match $pattern [$master getName]]} { lappend names [$master getName] }
+            }
+        }
+    }
+    return $names
+}
+
+# Hold repair with the delay cells freed for it alone
+proc repair_hold_with_delay_cells {command margin} {
+    unset_dont_use $::hold_delay_cells
+    $command $margin
+    set_dont_use $::hold_delay_cells
+}
+
 proc open_stage {previous {timing 0} {fast 0}} {
     file mkdir $::results
     read_db $::results/$previous.odb
+    set_placement_padding -masters [dense_masters] -right 1
     if {$timing} {
         load_libraries $fast
         source $::rc_script

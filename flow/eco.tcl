@@ -76,7 +76,7 @@ free_scan_enable $modes
 repair_design
 hold_scan_enable $modes
 repair_setup_in_place $eco_setup_margin
-repair_hold_in_place $eco_hold_margin
+repair_hold_with_delay_cells repair_hold_in_place $eco_hold_margin
 
 # Cells added, resized and removed by the repair
 set places_after [cell_places $block]

@@ -26,7 +26,7 @@ repair_timing -setup -setup_margin $setup_margin
 # Hold only where the margin is missed. This view reads some clock nets of the tree a few
 # ps late, and padding every end that it reads near the margin cost about 1,500 buffers
 # in release 1.4 on ends that kept 13 ps or more once routed.
-repair_hold_missed $hold_margin
+repair_hold_with_delay_cells repair_hold_missed $hold_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $results/reports/11_groute.congestion_final.rpt

@@ -19,7 +19,7 @@ free_scan_enable $modes
 repair_design
 hold_scan_enable $modes
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_with_delay_cells repair_hold_all $hold_margin
 detailed_placement
 check_placement -verbose
 

@@ -42,6 +42,14 @@ set rc_rules $platform/rcx_patterns.rules
 # scan twin, and scan flops and clock gates come only from the netlist and the scan swap.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
+# The kit's delay cells fall under the *xp* bar, but hold repair takes them, since one
+# gives the delay of two or three buffers in about the area of one
+set hold_delay_cells {HB*_ASAP7*}
+
+# Cells with eight or nine inputs, which the legalizer keeps a site apart. Packed side by
+# side they gave single gcell edges one track over capacity in the global route.
+set dense_masters {OA332x1_ASAP7* AO332x1_ASAP7* OA333x1_ASAP7* AO333x1_ASAP7*}
+
 # Floorplan
 set site asap7sc7p5t
 set row_height 0.270
