@@ -95,7 +95,7 @@ ci-flow:
 	$(MAKE) equivalence-placed
 	$(MAKE) early
 
-test: sim sim64 xprop unit unit-gates-bad mux mux-bad
+test: sim sim64 xprop unit unit-gates-bad mux mux-bad pacer-proof pacer-proof-bad
 
 # Everything CI runs. The function checks and the flow share the machine.
 ci:

@@ -341,10 +341,14 @@ module pacer #(
   assign due_late   = late_ready && (ds_head[47:14] <= 34'd3);
 
   // Packets passed by the gate and not yet sent, oldest in entry 0
-  logic        pend_self     [4];
-  logic        pend_inherit  [4];
-  logic [61:0] pend_release  [4];
-  logic [47:0] pend_deadline [4];
+  // A packet waits in the output word, the MAC stage's skid word, the word on the port or
+  // the word taken in the cycle before. The skid word is owed only after a cycle with no
+  // transfer, and the gate is shut while it is, so three entries are enough. The proof is
+  // in tests/formal/pacer.
+  logic        pend_self     [3];
+  logic        pend_inherit  [3];
+  logic [61:0] pend_release  [3];
+  logic [47:0] pend_deadline [3];
   logic [2:0]  pend_count;
   logic [2:0]  pend_slot;
   logic        fired_normal;
@@ -421,7 +425,7 @@ module pacer #(
   assign normal_deadline = release_last[61:14] + {31'd0, slack_1};
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < 3; i++) begin
       if (gate_fire && (pend_slot == 3'(i))) begin
         pend_self[i]    <= self_base;
         pend_inherit[i] <= !self_base && (pend_count != 3'd0) && !direct && !handover;
@@ -429,11 +433,11 @@ module pacer #(
         if (!self_base && handover) begin
           pend_deadline[i] <= step ? step_deadline : pend_deadline[0];
         end
-      end else if (sop_sent && (i < 3)) begin
-        pend_self[i]     <= pend_self[(i + 1) % 4];
-        pend_inherit[i]  <= pend_inherit[(i + 1) % 4];
-        pend_release[i]  <= pend_release[(i + 1) % 4];
-        pend_deadline[i] <= pend_deadline[(i + 1) % 4];
+      end else if (sop_sent && (i < 2)) begin
+        pend_self[i]     <= pend_self[(i + 1) % 3];
+        pend_inherit[i]  <= pend_inherit[(i + 1) % 3];
+        pend_release[i]  <= pend_release[(i + 1) % 3];
+        pend_deadline[i] <= pend_deadline[(i + 1) % 3];
         if (resolve && (i == 0)) begin
           pend_inherit[i]  <= 1'b0;
           pend_release[i]  <= base_now;
@@ -646,14 +650,14 @@ module pacer #(
     !sop_sent || oldest_self || (deadline_passed == (clock_sent >= oldest_deadline)));
 
   // Behind the oldest entry every packet is self-based or still inherits its base.
-  logic [2:0] later_plain;
+  logic [1:0] later_plain;
   always_comb begin
-    for (int i = 1; i < 4; i++) begin
+    for (int i = 1; i < 3; i++) begin
       later_plain[i - 1] = (3'(i) < pend_count) && !pend_self[i] && !pend_inherit[i];
     end
   end
 
   a_later_inherit: assert property (@(posedge clk) disable iff (rst)
-    (later_plain == 3'b000));
+    (later_plain == 2'b00));
 
 endmodule
