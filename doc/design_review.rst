@@ -9,9 +9,12 @@ P4 are faults that we found while writing the specification. G1 to G7 come from 
 review of the plan's clock gating for release 1.1, H1 to H9 from the review of
 release 1.2's outline change, J1 to J8 from the review of release 1.3's capture mode
 and ring row routing, K1 to K10 from the review of release 1.4's spare cells and
-ECO 1, and L1 to L10 from the review of release 1.5's ECO 1 wiring by cut and branch, each
-by a reader who had only the requirements and the new plan (for L1 to L10, its ECO 1
-section, as written after the first scratch routes and before the release runs). The result column is
+ECO 1, L1 to L10 from the review of release 1.5's ECO 1 wiring by cut and branch, and M1
+to M10 from the review of release 1.6's changes (the pacer's three waiting entries, the
+hold repair on the global routes, ECO 1 taken into the RTL and its stage retired), each by
+a reader who had only the requirements and the new plan (for L1 to L10, its ECO 1
+section, as written after the first scratch routes and before the release runs; for M1 to
+M10, the changed sections, as written before the first layout of release 1.6). The result column is
 filled from the named run and names the commit it was measured at.
 
 .. list-table::
@@ -539,3 +542,63 @@ filled from the named run and names the commit it was measured at.
      - The run record gives each branch's length and the slack of the whole layout in every mode and corner for both layer sets, and sign-off's timing on the released one.
      - Run record ECO 1 on the lower masks; sign-off's timing on ECO 1
      - pass: setup at least 0 in every mode and corner, func400 SS +12.3 ps against +15.0 ps, with both layer sets' figures in ECO 1 on the lower masks (release 1.5 run on a fresh clone of 18a0055, recorded at 1247a36, Release 1.5 runs)
+   * - M1
+     - A table with a two-bit count and a pointer that wraps modulo three meets "count at most three" and "writes land in entries 0 to 2" while a fourth packet overwrites the oldest live entry.
+     - high
+     - @M1FIX@
+     - @M1COV@
+     - @M1RES@
+   * - M2
+     - A zero-length record has no first word, so if such records reached the gate, three in a row would fill the table for good.
+     - high
+     - None needed: the walker drops zero-length records before the pacer (they are what ZERO_COUNT counts), so no packet without a first word passes the gate; the proof leaves the word stream free, records of any kind included.
+     - The bench's saturation run (about 65,600 zero-length records in one replay); the pacer proof
+     - @M2RES@
+   * - M3
+     - A clear, abort or restart while mac_tx_ready is low and the MAC stage holds words could leave the table and the MAC stage out of step.
+     - medium
+     - @M3FIX@
+     - The pacer proof with clear, abort and stopping free; bench runs resets and errors
+     - @M3RES@
+   * - M4
+     - The global-route repair leaves ends at 10 ps or more in its view, so the 10 ps margin alone must cover that view's error against the routed layout, and no bound is given.
+     - medium
+     - The ECO stage on the routed layout pads every end under 2 ps with no cell moved, and sign-off's hold check judges the result; the release record gives the worst hold at the global route, after routing and at sign-off.
+     - Flow logs of the release run (global route, ECO stage, final); sign-off slack
+     - @M4RES@
+   * - M5
+     - The plan's cut rule said a trim could reach V3 and M4 and that release 1.5 changed V1 to M4, against sign-off's frozen V3 and the GDS comparison's V1 to M3.
+     - medium
+     - Text corrected: as released, the trim prunes only the branch layers (M2, M3) and the vias V1 and V2, and release 1.5 changed V1 to M3. The stage stays at release 1.5's commit.
+     - Release 1.5's GDS comparison and frozen check
+     - pass: release 1.5's masks V1, M2, V2, M3 and frozen V3 to M9 unchanged (Release 1.5 runs); text corrected in the plan
+   * - M6
+     - The bound of three needs the first word at the pacer's output in the gate's cycle and a MAC stage that takes it then; with one more register, back-to-back one-word packets would give four.
+     - medium
+     - The proof runs on the pacer and the MAC stage as they are, so the timing from the gate to the port is the RTL's own, with mac_tx_ready free.
+     - The pacer proof
+     - @M6RES@
+   * - M7
+     - The gate's cone holds 62-bit release sums; a bounded run proves nothing unbounded, and some solvers mishandle wide sums.
+     - medium
+     - @M7FIX@
+     - The pacer proof (make pacer-proof) and its bad copy
+     - @M7RES@
+   * - M8
+     - A later metal-only ECO on release 1.6 needs its base rebuilt with a known digest, and the stage at release 1.5's commit was written for ECO 1's netlist.
+     - medium
+     - The release record gives release 1.6's final DEF digest; runs with pinned threads repeat exactly. A later ECO rebuilds its base from the release 1.6 commit and takes the method, not ECO 1's event finder, from release 1.5's commit.
+     - Release 1.6 runs (digest)
+     - @M8RES@
+   * - M9
+     - The plan does not say how a change that uses the spare flop clocks it or puts it on a chain; a chain relink needs a mux and scan_en, which the spare mix lacks.
+     - low
+     - Plan (Spare cells) says the spare flop's clock and data are tied low, so it is no sink of any tree, and it has no scan input; a change that uses it must join it to a tree leaf by metal and either relink a chain (spare AO22 as the scan mux, scan_en from a nearby flop's SE net) or list the bit as unscanned. Not tried on this layout.
+     - Spare report (own-spares)
+     - open: no ECO on release 1.6 uses a flop
+   * - M10
+     - Release 1.6 is a new layout on all masks, yet INFO reads version 2 as on release 1.5's ECO 1 layout, so software cannot tell the two apart.
+     - low
+     - None in the RTL: version 2 is the locked RTL's and names the function (interface specification, Layout revisions). The release notes say so; both layouts behave alike at every port.
+     - Release notes
+     - open: INFO does not tell release 1.5 from release 1.6

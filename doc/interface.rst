@@ -373,15 +373,18 @@ Layout revisions
 
 Release 1.4 has two layouts of one placement. The base layout is the frozen design, and
 ECO 1 changes its metal only. Release 1.5 keeps both behaviours; its ECO 1 layout changes
-fewer masks of the same base and reads as release 1.4's. Software tells the base and
-ECO 1 apart by INFO's version field.
+fewer masks of the same base and reads as release 1.4's. Release 1.6 is a new layout on
+all masks whose RTL carries ECO 1's behaviour, so it reads as the ECO 1 layout in every
+row below. Software tells the behaviours apart by INFO's version field, which names the
+behaviour, not the layout: release 1.5's ECO 1 layout and release 1.6 both read version
+2 and act alike at every port.
 
 .. list-table::
    :header-rows: 1
 
    * - Behaviour
-     - Base layout (version 1)
-     - ECO 1 layout (version 2)
+     - Base layout of releases 1.4 and 1.5 (version 1)
+     - ECO 1 layout, and release 1.6 (version 2)
    * - INFO bits 15:8
      - 0x01
      - 0x02

@@ -1333,7 +1333,7 @@ read_phase, the decode inputs, the hrdata nets) and the tie nets of the spares u
 stage writes that list and each of their pins with its box. Release 1.4 routed all of them
 again; the router then also laid their unchanged parts anew on M2 to M4 and removed their
 old wiring up to M7, so that twelve masks changed. Release 1.5 keeps every shape that a
-touched net still needs and changes only V1 to M4:
+touched net still needs and changes only V1 to M3:
 
 * Cut. A net that loses a pin (a spare's input leaving its tie net, the decode OR4's output
   leaving the event inverter, an hrdata net leaving its output buffer) loses the V1 vias
@@ -1341,8 +1341,9 @@ touched net still needs and changes only V1 to M4:
   leads to no pin (a stub) and that stub's M2 lies within 45 nm of the pin, the stub is cut
   back on M2 from that point outward, so that the pin's tracks are free for its new
   connection; a stub may not end in a bare via or in an M2 to M4 piece shorter than 144 nm,
-  and such ends go too. A cut never touches a wire that still leads to a pin, nor anything
-  on M1 or from V4 up, and what stays is one piece from the driver. A stub's remaining via
+  and such ends go too, on the branch layers and the vias below and between them only. A
+  cut never touches a wire that still leads to a pin, nor anything on M1 or from V3 up,
+  and what stays is one piece from the driver. A stub's remaining via
   stack therefore ends at least 45 nm from the pin, and the new connection reaches the pin
   on another track of it, with the router keeping its spacing to the stub, which it sees as
   fixed wiring.
