@@ -99,14 +99,26 @@ Pacer waiting packets
 The pacer keeps a small table of the packets that its gate has passed and that have not
 yet left the port, oldest first, each with its release time, its deadline for the late
 count and whether it takes its base from the packet before. A packet counts from the
-cycle its gate fires to the cycle after its first word is taken. At any cycle that is
-the pacer's output word, the MAC stage's skid word when it is full, the word on the port
-and the word taken in the cycle before. The skid fills only after a cycle of mac_tx_ready
-low, in which no word was taken, and the gate stays shut while it is full, so the table
-never holds more than three packets. Releases 1.0 to 1.5 carried a fourth entry that was
-never loaded. From release 1.6 the table has three entries, and a formal proof on the
-pacer and the MAC stage (Verification) shows, for any mac_tx_ready and any word stream,
-that the count never exceeds three and that every write lands in entries 0 to 2.
+cycle its gate fires to the cycle after its first word is taken. At any cycle it is
+therefore in the pacer's output word, the MAC stage's skid word while that word is owed,
+the word on the port or the word taken in the cycle before. The skid word is owed only
+after a cycle of mac_tx_ready low, in which no word was taken, and out_ready keeps the
+gate shut while it is owed, so the four places never hold four first words at once and
+the table never holds more than three packets. For example, with mac_tx_ready low from
+reset, the gate passes a packet in the first cycle and another in the second, the skid
+word is owed from the third, and the gate then waits with two packets in the table until
+a word is taken.
+
+Releases 1.0 to 1.5 carried a fourth entry that was never loaded. From release 1.6 the
+table has three entries. An unbounded proof on the pacer and the MAC stage together
+(tests/formal/pacer, ``make pacer-proof``) shows that the count always equals the number
+of first words in those four places, that it never exceeds three and that every write
+lands in entries 0 to 2. It holds for any mac_tx_ready, settings and timestamps, given the
+walker's guarantees for its word stream (whole packets, each starting with its first
+segment, at most five words not yet taken, and word_valid only while walk_busy is high)
+and the replay control's rule that clear comes only in the cycle after one with
+packet_open low. The same proof fails on a MAC stage that leaves the gate open while the
+skid is full (``make pacer-proof-bad``).
 
 Latency
 -------
@@ -937,6 +949,11 @@ models are in model/murphi.
      - Utilization, macro orientation and keep-outs, pin sides, routing layers and scan
        chains, on the placed layout and the flow's settings
      - 56% utilization and the floorplan rules of this page
+   * - Pacer proof (``make pacer-proof``)
+     - Packets passed by the pacer's gate and not yet sent, proved for every reachable
+       state of the pacer and the MAC stage under the walker's and the replay control's
+       guarantees
+     - at most three, every write in entries 0 to 2
 
 The clock path's cells pass a rising edge a little faster than a falling one, so with the
 layout's delays the steady 400G low phase is 393.7 ps at the mux output and 376.0 ps at
