@@ -225,13 +225,65 @@ module tb_back;
     end
   end
 
+  // Deadline copied at a handover
+  // A zero-delta packet gated in the cycle that reports the departure of the only packet
+  // ahead copies that packet's deadline when it is neither self-based nor late.
+  logic copy_now;
+  assign copy_now = u_pacer.gate_fire && u_pacer.handover && !u_pacer.self_base && !u_pacer.step;
+
   // MAC ready model
+  // The pacecopy test holds mac_tx_ready low after each copy, every other time for longer
+  // than PACE_SLACK, so that the copied deadline decides whether the packet counts as late.
   int ready_pct;
+  int stall_left;
+  int copy_seen;
+
   always @(posedge clk) begin
     if (rst) begin
       mac_tx_ready <= 1'b0;
+      stall_left   <= 0;
+    end else if (stall_left > 0) begin
+      mac_tx_ready <= 1'b0;
+      stall_left   <= stall_left - 1;
+    end else if (copy_now && (test_name == "pacecopy")) begin
+      mac_tx_ready <= 1'b0;
+      if (copy_seen % 2 == 0) begin
+        stall_left <= int'(pace_slack) + $urandom_range(8, 40);
+      end else begin
+        stall_left <= $urandom_range(0, 3);
+      end
     end else begin
       mac_tx_ready <= ($urandom_range(99) < ready_pct);
+    end
+  end
+
+  // Copied packets and how they left
+  int copy_late;
+  int copy_on_time;
+  bit copy_waiting;
+  bit copy_leaving;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      copy_seen    <= 0;
+      copy_waiting <= 1'b0;
+      copy_leaving <= 1'b0;
+    end else begin
+      copy_leaving <= copy_waiting && pkt_sent;
+      if (copy_waiting && pkt_sent) begin
+        copy_waiting <= 1'b0;
+      end
+      if (copy_now) begin
+        copy_seen    <= copy_seen + 1;
+        copy_waiting <= 1'b1;
+      end
+      if (copy_leaving) begin
+        if (late_pkt) begin
+          copy_late++;
+        end else begin
+          copy_on_time++;
+        end
+      end
     end
   end
 
@@ -558,6 +610,11 @@ module tb_back;
         max_delta = 1;
         records = 200;
       end
+      "pacecopy": begin
+        pace_scale = 16'($urandom_range(8192, 32768));
+        pace_slack = 16'($urandom_range(8, 64));
+        records = 40;
+      end
       "paceslow": begin
         pace_scale = 16'd16384;
         pace_slack = 16'd256;
@@ -596,6 +653,18 @@ module tb_back;
           end
         end
         ts += 10;
+      end
+    end else if (test_name == "pacecopy") begin
+      // Groups of three: a one-word packet after a gap, a three-word packet and a one-word
+      // packet, both with a zero delta. The third reaches the gate as the second one's
+      // departure is reported.
+      longint ts;
+      ts = longint'($urandom);
+      for (int g = 0; g < records; g++) begin
+        ts += longint'($urandom_range(150, 400));
+        add_record(ts, 40, 40);
+        add_record(ts, 120, 120);
+        add_record(ts, 40, 40);
       end
     end else begin
       build_stream(mix, records, zero_pct, max_delta);
@@ -733,6 +802,15 @@ module tb_back;
     end
     if (pkt_sent_seen != pkt_index + (pkt_open_seen ? 1 : 0)) begin
       fail($sformatf("pkt_sent %0d, packets seen %0d", pkt_sent_seen, pkt_index));
+    end
+    if (test_name == "pacecopy") begin
+      $display("handover copies: %0d, %0d of them late, %0d on time", copy_seen, copy_late, copy_on_time);
+      if (copy_seen == 0) begin
+        fail("no zero-delta packet copied its deadline at a handover");
+      end
+      if (copy_late == 0) begin
+        fail("no packet with a copied deadline left late");
+      end
     end
     if (pace_scale != 0) begin
       check_pacing(late_model, exact_misses);
