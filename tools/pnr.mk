@@ -159,11 +159,31 @@ $(HANDOFF_WORK)/unloaded/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
+# The layout tool lumps each input's port net into its pin, which makes the chip's driver
+# slower into the view than into the routed net, so the view handed off takes the driver's
+# effective capacitance at the low end of each pin's range, the end that hold reads
 define HANDOFF_LIB
-$(HANDOFF_DIR)/replay_engine_$(1)_$(2).lib: $(HANDOFF_INPUTS) flow/views.tcl $(foreach sdc,$(PNR_SDC),$(HANDOFF_WORK)/unloaded/$(notdir $(sdc)))
+$(HANDOFF_WORK)/lumped/replay_engine_$(1)_$(2).lib: $(HANDOFF_INPUTS) flow/views.tcl $(foreach sdc,$(PNR_SDC),$(HANDOFF_WORK)/unloaded/$(notdir $(sdc)))
 	$$(call HANDOFF_SESSION,flow/views.tcl,FLOW_VIEW=liberty FLOW_MODE=$(1) FLOW_CORNER=$(2) FLOW_VIEW_FILE=$$(abspath $$@) FLOW_SDC_DIR=$$(abspath $(HANDOFF_WORK)/unloaded),lib.$(1).$(2))
+
+$(HANDOFF_WORK)/ceff/$(1).$(2).txt: $(HANDOFF_SOURCE)/final.v $(HANDOFF_SOURCE)/final.spef $(PNR_SDC) flow/settings.tcl scripts/views_effective_cap.tcl
+	@mkdir -p $$(@D) $(HANDOFF_WORK)/logs
+	@FLOW_RESULTS=$$(abspath $(HANDOFF_SOURCE)) FLOW_MODE=$(1) FLOW_CORNER=$(2) FLOW_VIEW_FILE=$$(abspath $$@) \
+	  sta -no_init -no_splash -threads 1 -exit scripts/views_effective_cap.tcl \
+	  > $(HANDOFF_WORK)/logs/ceff.$(1).$(2).log 2>&1 \
+	  || { grep -E 'FLOW-|Error' $(HANDOFF_WORK)/logs/ceff.$(1).$(2).log | tail -20; rm -f $$@; exit 1; }
+	@grep -E 'FLOW-' $(HANDOFF_WORK)/logs/ceff.$(1).$(2).log
+
+$(HANDOFF_DIR)/replay_engine_$(1)_$(2).lib: $(HANDOFF_WORK)/lumped/replay_engine_$(1)_$(2).lib $(HANDOFF_WORK)/ceff/$(1).$(2).txt scripts/views_effective_cap.py
+	python3 scripts/views_effective_cap.py rewrite --lumped $$< --timing $(HANDOFF_WORK)/ceff/$(1).$(2).txt \
+	  --out $$@ --table $(HANDOFF_WORK)/ceff/$(1).$(2).rows
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call HANDOFF_LIB,$(mode),$(corner)))))
+
+# Bad inputs of the effective capacitance, each of which must fail for its own reason
+handoff-views-bad: $(HANDOFF_WORK)/lumped/replay_engine_func400_ff.lib $(HANDOFF_DIR)/replay_engine_func400_ff.lib $(HANDOFF_WORK)/ceff/func400.ff.txt
+	tests/views_cap/run_bad.sh $^ $(HANDOFF_WORK)/ceff/bad
+.PHONY: handoff-views-bad
 
 # Constraints by mode, resolved on the final layout for a timer without our files
 $(HANDOFF_DIR)/sdc/replay_engine_%.sdc: $(HANDOFF_INPUTS) flow/write_sdc.tcl $(PNR_SDC)
