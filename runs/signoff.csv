@@ -1,19 +1,19 @@
 name,figure,value
 replay_engine,bench_latency_cycles,13
 replay_engine,bench_words_per_kcycle,1000
-replay_engine,cell_area_um2,10618.8
+replay_engine,cell_area_um2,10252.2
 replay_engine,core_area_um2,39973.8
 replay_engine,die_area_um2,41735.3
 replay_engine,excepted_endpoints,1208
 replay_engine,exceptions,24
-replay_engine,hold_slack_ns,0.009377
+replay_engine,hold_slack_ns,0.004091
 replay_engine,max_delays_ns,2.4
 replay_engine,period_ns,0.8
-replay_engine,power_mw,135.609
-replay_engine,setup_slack_ns,0.020284
-replay_engine,synth_cells,48408
-replay_engine,timed_endpoints,133156
-replay_engine,wire_length_um,555799
+replay_engine,power_mw,134.504
+replay_engine,setup_slack_ns,0.025384
+replay_engine,synth_cells,47765
+replay_engine,timed_endpoints,132260
+replay_engine,wire_length_um,546040
 replay_engine_eco1,bench_latency_cycles,13
 replay_engine_eco1,bench_words_per_kcycle,1000
 replay_engine_eco1,cell_area_um2,10618.8
