@@ -545,27 +545,27 @@ filled from the named run and names the commit it was measured at.
    * - M1
      - A table with a two-bit count and a pointer that wraps modulo three meets "count at most three" and "writes land in entries 0 to 2" while a fourth packet overwrites the oldest live entry.
      - high
-     - @M1FIX@
-     - @M1COV@
-     - @M1RES@
+     - The proof checks, besides the count at most three and no write beyond entry 2, that the count always equals the number of first words in the four places a waiting packet can be (a count kept in the harness), and its cover task reaches three waiting packets and a gate at three with a departure. It fails on a MAC stage that leaves the gate open while the skid is full.
+     - make pacer-proof (a_count_exact, a_count_bound, a_slot_bound, two covers), make pacer-proof-bad
+     - pass: proved unbounded by PDR in 41 to 68 s, both covers reached at step 4; the bad copy fails at step 6 (CI on 033f6c6, and make test)
    * - M2
      - A zero-length record has no first word, so if such records reached the gate, three in a row would fill the table for good.
      - high
      - None needed: the walker drops zero-length records before the pacer (they are what ZERO_COUNT counts), so no packet without a first word passes the gate; the proof leaves the word stream free, records of any kind included.
      - The bench's saturation run (about 65,600 zero-length records in one replay); the pacer proof
-     - @M2RES@
+     - pass: the registers run with the saturation replay (about 65,600 zero-length records) passed in the release's sign-off bench; the proof passed (release 1.6, runs at 884c254)
    * - M3
      - A clear, abort or restart while mac_tx_ready is low and the MAC stage holds words could leave the table and the MAC stage out of step.
      - medium
-     - @M3FIX@
+     - Clear is left free in the proof but for the replay control's rule (clear only in the cycle after one with packet_open low), and abort and stopping are free; the MAC stage's behaviour at a clear is that of releases 1.0 to 1.5, unchanged by this release. The interface specification was not changed.
      - The pacer proof with clear, abort and stopping free; bench runs resets and errors
-     - @M3RES@
+     - pass: proof passed with those inputs; bench runs resets and errors passed in the release's sign-off (884c254)
    * - M4
      - The global-route repair leaves ends at 10 ps or more in its view, so the 10 ps margin alone must cover that view's error against the routed layout, and no bound is given.
      - medium
      - The ECO stage on the routed layout pads every end under 2 ps with no cell moved, and sign-off's hold check judges the result; the release record gives the worst hold at the global route, after routing and at sign-off.
      - Flow logs of the release run (global route, ECO stage, final); sign-off slack
-     - @M4RES@
+     - pass: global-route view's worst hold at FF +10.0 ps, ECO stage before its repair +4.8 ps (no cell added), sign-off +4.1 ps at FF and +35.1 ps at SS (Release 1.6 runs, 884c254); a table of every end's routed less global-route slack was not made
    * - M5
      - The plan's cut rule said a trim could reach V3 and M4 and that release 1.5 changed V1 to M4, against sign-off's frozen V3 and the GDS comparison's V1 to M3.
      - medium
@@ -577,19 +577,19 @@ filled from the named run and names the commit it was measured at.
      - medium
      - The proof runs on the pacer and the MAC stage as they are, so the timing from the gate to the port is the RTL's own, with mac_tx_ready free.
      - The pacer proof
-     - @M6RES@
+     - pass: proved; the cover reached a gate firing at three waiting with a departure in the same cycle
    * - M7
      - The gate's cone holds 62-bit release sums; a bounded run proves nothing unbounded, and some solvers mishandle wide sums.
      - medium
-     - @M7FIX@
+     - Unbounded PDR (abc pdr) with aigsmt z3 on the release sums unabstracted; smtbmc z3 for the covers only; the make target fails on anything but PASS, an undecided run or a time-out included.
      - The pacer proof (make pacer-proof) and its bad copy
-     - @M7RES@
+     - pass: PDR PASS in 41 to 68 s
    * - M8
      - A later metal-only ECO on release 1.6 needs its base rebuilt with a known digest, and the stage at release 1.5's commit was written for ECO 1's netlist.
      - medium
      - The release record gives release 1.6's final DEF digest; runs with pinned threads repeat exactly. A later ECO rebuilds its base from the release 1.6 commit and takes the method, not ECO 1's event finder, from release 1.5's commit.
      - Release 1.6 runs (digest)
-     - @M8RES@
+     - open in part: release 1.6's final DEF digest 605f21d7... was the same in the release run and in the second trial build (runs/release_1.6.rst); no later ECO was tried on it
    * - M9
      - The plan does not say how a change that uses the spare flop clocks it or puts it on a chain; a chain relink needs a mux and scan_en, which the spare mix lacks.
      - low

@@ -322,8 +322,8 @@ left the chip 1.05%.
 Views
 -----
 
-``make handoff`` writes the hand-off views into build/handoff from the final layout (from
-release 1.4, ECO 1's), and builds that layout first where it is missing. Every view below describes the same routed
+``make handoff`` writes the hand-off views into build/handoff from the final layout (in
+releases 1.4 and 1.5, ECO 1's), and builds that layout first where it is missing. Every view below describes the same routed
 database, and the figures in this section come from ``make handoff`` and ``make
 handoff-check-bad`` on the release 1.2 layout, in the folder of the release 1.2 run
 (Release 1.2 runs). In the release 1.3 run the same check covered the capture mode as
@@ -412,6 +412,30 @@ own drivers count in its timing. The model is written with default conditions of
 and 25 C at either corner, so the nominal conditions and the supply in its header are
 taken over from the corner's cell libraries (0.63 V and 100 C at SS, 0.77 V and 0 C at FF).
 The macro views are typical only, so every arc through a macro is an estimate.
+
+The layout tool writes each input pin's capacitance as the whole port net, pin and wire
+together. A chip's driver then reaches that lumped load later than the routed net, whose
+wire resistance shields it, so on release 1.5's views the AXI inputs with 5 fF or more of
+port wire read hold at FF up to 8 ps above the block's own timing (14 ps at SS), which is
+optimistic. From release 1.6 the hand-off takes the driver's effective capacitance
+instead. OpenSTA times the routed net with the limits' driver (BUFx4_ASAP7_75t_R) at each
+input, and scripts/views_effective_cap.py finds the capacitance that gives that driver
+the same delay in its own table and writes it at the low end of the pin's capacitance
+range, which hold reads. The high end and the plain capacitance stay lumped, because at
+SS the view's arcs time the port wire from an ideal ramp at the pin, and the effective
+value there read setup up to 10 ps above the flat timing. A timer that reads only the
+plain capacitance sees the lumped load, and the view's hold is then optimistic by the
+figures above. The effective value holds for the limits' driver only.
+
+``make handoff`` then times every port through each view in a one-instance wrapper (input
+driven by BUFx4_ASAP7_75t_R, 5 fF on each output, the resolved constraints) against the
+same port on the routed netlist and SPEF, one corner in each session, in func400, func200
+and capture. A view may read a port's slack at most 1 ps above the flat slack. rst_n's
+setup reads 34 to 50 ps above it on release 1.6, because its ``set_max_delay
+-ignore_clock_latency`` drops the clock latency that the view's arc on rst_n has already
+taken off. It is waived in the check and listed as open, so a chip must time rst_n with
+the netlist and SPEF (its flat slack is 733 ps at SS). Shift is not compared, because
+OpenROAD's timer disables the kit's clock gates with scan_en at 1.
 
 Constraints
 ~~~~~~~~~~~
@@ -519,14 +543,13 @@ The worst hold slack is 30.23 ps at SS and 10.09 ps at FF in every mode and in a
 columns, on scan inputs in the pacer (SS) and in the ring (FF). Sign-off reads 30.22 ps
 and 10.09 ps on the same endpoints.
 
-The AXI inputs' hold at FF on the views is 18.20 ps in func400 and 17.59 ps in func200,
-at axi_rdata[428] into beat_data[428], and 20.41 ps in shift (the check's endpoint
-slacks). Sign-off gives that endpoint 16.84 ps and 16.22 ps. The two read the same
-parasitics, and the cause of the remaining 1.4 ps was not traced, so the chip should
-allow for it when it times the AXI inputs' hold with the views. On release 1.1 the
-block's SPEF read these paths about 6 ps under sign-off (-1.17 ps against +5.1 ps at
-axi_rdata[333] into beat_data[333] in func200, one corner a session), and the views gave
-no hold margin there.
+Release 1.5's views were read to find why the AXI inputs' hold there read above sign-off.
+The check's own columns time the netlist, SPEF and resolved constraints, not the Liberty,
+and on that layout they read the AXI inputs within 0.35 ps of sign-off in func400 and
+0.86 ps in func200; the 1.4 ps quoted earlier dates from release 1.2's layout. The Liberty
+views themselves read hold up to 8 ps above at 114 AXI inputs, for the lumped port wire
+(Timing models). On release 1.6's views with the effective capacitance, the port check
+gives @PORTCHECK@.
 
 ``make handoff-check-bad`` failed all three bad inputs made from the resolved func400
 file. A dropped hold exception moves no worst slack but gives eight endpoint slacks (four
@@ -554,8 +577,9 @@ What was not checked
 - The scan shift simulation checks each chain's connection and polarity, not its timing,
   which static timing covers in the shift mode.
 - Current density is not judged, because the kit gives no limits.
-- The views read the AXI inputs' hold at FF 1.4 ps above sign-off with the same SPEF,
-  and the cause was not traced.
+- The views read rst_n's setup 34 to 50 ps above the flat timing (waived in the port
+  check); time rst_n with the netlist and SPEF. The effective input capacitance helps only
+  a timer that reads the capacitance ranges, and only for the limits' driver.
 - The timing views were not compared with the block's timing in a chip context. The GDS
   holds the SRAM macros as empty cells, because the kit has no layout for them, and the
   database can be read only by the layout tool that wrote it.

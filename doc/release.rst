@@ -1,6 +1,66 @@
 Release notes
 =============
 
+Release 1.6
+-----------
+
+Release 1.6 is a new base on all layers. Its RTL is the lock's, which carries ECO 1's
+function (ZERO_COUNT and LATE_COUNT stop at 0xFFFF, INFO reads version 2), with the
+pacer's never-loaded entry 3 removed after a formal proof that three entries are enough
+(plan, How a replay runs, Pacer waiting packets). The flow pads hold on the global routes
+only where the margin is missed, every hold repair takes the kit's delay cells, and the
+legalizer keeps the eight- and nine-input cells a site apart (plan, Power, Hold buffers).
+ECO 1's patches, stage, scratch route, splice, checks and configuration have left the main
+line. The hand-off Liberty views take their data inputs' effective capacitance, and make
+handoff times them at the ports against the layout. The outline, the modes and the
+constraints are release 1.5's. It is built from commit 01ff11e; the figures were recorded
+at 884c254. Run records: Release 1.6 runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of 01ff11e, empty build
+       folder and HOME
+     - SIGNOFF PASS, 28 checks passed and six not applicable (frozen, antenna, rebuilt,
+       levels, faults, record), with the routed netlist's equivalence, the own checks, the
+       capture simulation, the spare report and both mux simulations passing before it.
+       @MAKE_TIME@. Commit 884c254 adds the figures that the run recorded
+   * - ``signoff run signoff/replay_engine.toml --release`` in the same folder, at 884c254
+     - @RELEASE_RUN@
+   * - ``make handoff``, ``make handoff-check-bad``, ``make handoff-liberty-bad`` and
+       ``make handoff-views-bad`` in the same folder
+     - @HANDOFF_RUN@
+   * - CI (``.ci/run``, empty HOME)
+     - @CI_RUN@
+
+What changed against release 1.5's product (release 1.4's base with ECO 1):
+
+- func400 setup at SS +25.4 ps against +12.3 (the base +20.3); hold at FF +4.1 ps against
+  +9.4, since the repair on the global routes no longer pads ends that meet its margin.
+- Hold buffers 1,774 (135.3 um2, 0.24 mW) against 4,518 (378.4 um2, 0.79 mW); cells'
+  power 36.0 mW against 37.1 mW, block 134.5 mW against 135.6 mW.
+- 47,765 cells synthesized and 58,614 placed against 48,408 and 62,444; utilization
+  55.51% against 56.43%, inside the band, so the outline stays.
+- Gcell edges over capacity after global routing 3 against 1, each one track over.
+- 1,472 spares in 64 clusters on release 1.4's grid, against 1,541 in 67, since the grid
+  follows the placement.
+- INFO reads version 2, as on release 1.5's ECO 1 layout.
+
+Rebuilding release 1.5 or an earlier release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each release builds from its own commit: clone the repository, check out the commit, and
+run ``make signoff`` with an empty build folder (release 1.5 at 3e69c73, which rebuilds
+the base with its released digest and then ECO 1; 1.4 at 281c9c1; 1.3 at d6166d6; 1.2 at
+02ac121; 1.1 at 895480c; 1.0 at 9d0de62). The sign-off command's lock check compares the
+project with the lock of today, not of the release. From release 1.6 the lock holds ECO
+1's RTL, model and bench, so at 3e69c73 ``signoff lock`` fails on the six files that
+release 1.6 took from ECO 1 (model/replay_model_pkg.sv, rtl/regs.sv, rtl/replay_ctrl.sv
+and three bench files; seen on a worktree of 3e69c73), and every other check runs as it
+did for the release.
+
 Release 1.5
 -----------
 

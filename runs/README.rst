@@ -205,3 +205,31 @@ this page.
        179 at taps
      - router 0, deck 0 beyond the stock classes; masks changed 4 (V1, M2, V2, M3)
      - 10,619 um2, 56.43%
+   * - Release 1.6 trial A, lock RTL with the global-route hold rule (Release 1.6 runs)
+     - lock RTL (ECO 1's function, four pacer entries), 48,177 cells synthesized
+     - GDS, flow only
+     - +14.5 / +351.2 (flow)
+     - 0
+     - +3.0 (flow)
+     - 5 gcell edges
+     - router 0, deck not run
+     - not recorded
+   * - Release 1.6 trial C, port buffers held at their pins (Release 1.6 runs)
+     - release 1.6 RTL, 47,774 cells
+     - detailed route; stopped in the ECO stage's Vt recovery
+     - +13.7 at the ECO stage (flow)
+     - 0
+     - +7.8 at the ECO stage (flow)
+     - 9 gcell edges
+     - router 0, deck not run
+     - not recorded
+   * - Release 1.6, fresh clone of 01ff11e (trial B's layout, the same final DEF; Release
+       1.6 runs)
+     - release 1.6 RTL (ECO 1's function, three pacer entries), 47,765 cells (sign-off)
+     - GDS, whole sign-off in four modes, SIGNOFF PASS
+     - +18.3 / +352.5 (sign-off +25.4 / +359.6)
+     - 0
+     - +4.1 (sign-off +4.1)
+     - 3 gcell edges
+     - router 0, deck 0 beyond the stock classes
+     - 10,252 um2, 55.51%
