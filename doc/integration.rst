@@ -330,7 +330,11 @@ handoff-check-bad`` on the release 1.2 layout, in the folder of the release 1.2 
 well: the resolved constraints gave every one of the 533,576 endpoint slacks of the four
 modes within 0.1 ps, the views alone gave no negative slack (hold +9.78 ps at FF, setup
 +14.44 ps at SS; capture +599.58 and +9.78 ps), and all three bad inputs failed (Release
-1.3 runs).
+1.3 runs). In the release 1.6 run the resolved constraints again gave all
+529,992 endpoint slacks of the four modes (132,768 in func400 and in func200,
+132,228 in shift and in capture) within 0.1 ps, the views alone gave no negative slack
+(hold +4.09 ps at FF, setup +15.36 ps at SS), and the port check of the Liberty views
+(Timing models) passed with rst_n's setup waived (Release 1.6 runs).
 
 .. list-table::
    :header-rows: 1
@@ -549,7 +553,9 @@ and on that layout they read the AXI inputs within 0.35 ps of sign-off in func40
 0.86 ps in func200; the 1.4 ps quoted earlier dates from release 1.2's layout. The Liberty
 views themselves read hold up to 8 ps above at 114 AXI inputs, for the lumped port wire
 (Timing models). On release 1.6's views with the effective capacitance, the port check
-gives @PORTCHECK@.
+gives every port within 0.51 ps of the flat slack in func400, func200 and capture at
+both corners, but rst_n's setup (waived, Timing models); the same views before the rewrite
+read the AXI inputs' hold at FF up to 7.5 ps above at 112 ports (Release 1.6 runs).
 
 ``make handoff-check-bad`` failed all three bad inputs made from the resolved func400
 file. A dropped hold exception moves no worst slack but gives eight endpoint slacks (four

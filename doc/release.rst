@@ -26,14 +26,14 @@ at 884c254. Run records: Release 1.6 runs.
      - SIGNOFF PASS, 28 checks passed and six not applicable (frozen, antenna, rebuilt,
        levels, faults, record), with the routed netlist's equivalence, the own checks, the
        capture simulation, the spare report and both mux simulations passing before it.
-       @MAKE_TIME@. Commit 884c254 adds the figures that the run recorded
+       1 hour 34 minutes. Commit 884c254 adds the figures that the run recorded
    * - ``signoff run signoff/replay_engine.toml --release`` in the same folder, at 884c254
-     - @RELEASE_RUN@
+     - SIGNOFF PASS as a release, with nothing open: 29 checks passed and five not applicable (frozen, antenna, rebuilt, levels, faults), 54 minutes
    * - ``make handoff``, ``make handoff-check-bad``, ``make handoff-liberty-bad`` and
        ``make handoff-views-bad`` in the same folder
-     - @HANDOFF_RUN@
+     - Every view built from the final layout; 0 of 529,992 endpoint slacks differ between the resolved and the project's constraints, the views alone give no negative slack (hold +4.09 ps at FF, setup +15.36 ps at SS), every port of each Liberty view reads within 0.51 ps of the flat timing but rst_n's setup (waived), and every bad input of the three checks fails
    * - CI (``.ci/run``, empty HOME)
-     - @CI_RUN@
+     - Exit 0 in 22 minutes (1,330 s) on a clean clone of e52bd56, beside the release run; the later commits change documents and run records only
 
 What changed against release 1.5's product (release 1.4's base with ECO 1):
 

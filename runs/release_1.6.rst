@@ -270,4 +270,24 @@ The timed mux's low phase at replay_clk at FF did not move (386.8 ps, 2.2 ps und
 1.0's 389.0), so it was not traced again. Shift and capture setup fell by 21.6 ps, which
 their 10 ns period leaves far above the limit.
 
-@RELEASE_RUNS@
+Release runs
+~~~~~~~~~~~~
+
+.. code-block:: text
+
+   signoff run signoff/replay_engine.toml --release      (at 884c254, 54 minutes)
+   SIGNOFF PASS replay_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   make handoff                                            (beside it, in the same folder)
+   source and resolved agree within 0.1 ps in every mode, corner and endpoint
+   the hand-off views alone give no negative slack in any mode or corner
+   every port reads within 1.0 ps of the flat slack through its view, in every mode and corner, but for 6 waived port checks
+
+   make handoff-check-bad handoff-liberty-bad handoff-views-bad
+   the check fails bad input exception / delay / hold
+   the check fails the bad view at axi_rdata[427]
+   the script fails bad input above / outside / slow / garbled / untimed / missing
+
+CI (.ci/run with an empty HOME) passed on a clean clone of e52bd56 in 1,330 s, beside the
+release run. The commits after e52bd56 change documents and this record only.
+

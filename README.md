@@ -23,10 +23,11 @@ run records are in [runs/](runs/).
 **Release 1.6 is signed off: a new layout on all masks, built from commit 01ff11e, its
 figures recorded at 884c254.** Its RTL carries ECO 1's function (ZERO_COUNT and
 LATE_COUNT stop at 0xFFFF, INFO reads version 2) and a pacer with three waiting entries,
-which a formal proof shows are enough. On a fresh clone with an empty build folder and an
+which a formal proof shows are enough, given the walker's and the replay control's
+guarantees. On a fresh clone with an empty build folder and an
 empty HOME, one `make signoff SIGNOFF_ARGS=--record` ended SIGNOFF PASS in func400,
 func200, shift and capture with every own check passing, and `signoff run --release`
-@RELEASE_RESULT@ The run records are Release 1.6 runs under [runs/](runs/).
+in the same folder at 884c254 ended SIGNOFF PASS with release true and nothing open (29 passed). `make handoff` built the views and its checks passed, and CI passed on a clean clone of e52bd56. The run records are Release 1.6 runs under [runs/](runs/).
 Release 1.5 (release 1.4's base with ECO 1 on four masks, commit 3e69c73) was the product
 until this release, and the Release notes say how to rebuild it and the earlier releases.
 
@@ -55,7 +56,7 @@ Every figure below comes from the release's `make signoff` unless it names anoth
 | Scan shift; capture simulation, 4 patterns | every chain flushes; no mismatch | 16 of 16; 0 mismatches | 16 of 16; 0 mismatches | own scan and capture simulations |
 | Equivalence of the routed netlist | proved | sign-off equiv; our two-step proof | sign-off equiv; our proof of the routed netlist against the synthesized one | sign-off equiv, make signoff |
 | Pacer: waiting packets | (no entry that is never loaded) | four entries, the fourth never loaded (argued, no proof) | three entries, proved (PDR, 41 to 68 s) | make pacer-proof, pacer-proof-bad |
-| Hand-off views: resolved constraints; views alone; Liberty views at the ports | within 0.1 ps; no negative slack; own bound 1 ps | 0 of 533,576 differ; hold +9.37 ps FF, setup +7.91 ps SS; not checked | @HANDOFF@ | make handoff |
+| Hand-off views: resolved constraints; views alone; Liberty views at the ports | within 0.1 ps; no negative slack; own bound 1 ps | 0 of 533,576 differ; hold +9.37 ps FF, setup +7.91 ps SS; not checked | 0 of 529,992 differ; hold +4.09 ps FF, setup +15.36 ps SS; every port within 0.51 ps but rst_n's setup (waived) | make handoff |
 | Die, core | die at most 42,480 um2, 1.3:1 | 232.79 x 179.28 um, core 228.47 x 174.96 um | the same | sign-off goals, placement |
 
 Open items, each with its reason:
@@ -96,6 +97,6 @@ Every product goes under `build/`.
 | `make own-checks` | Utilization, SLVT share, clock insertion and skew, scan shift, the capture simulation and the spare report on the layout |
 | `make mux-timed`, `make mux-timed-bad` | The mux simulation on the routed clock path with SDF at SS and FF, and its faults |
 | `make pacer-proof`, `make pacer-proof-bad` | The proof that the pacer holds at most three waiting packets, and the same proof failing on a bad copy of the MAC stage |
-| `make handoff` | GDS, LEF, DEF, database, netlist, one SPEF, Liberty for four modes at SS and FF, and resolved constraints by mode under build/handoff from the final layout, with the check that the constraints time as the project's own and that the views alone give no negative slack |
+| `make handoff` | GDS, LEF, DEF, database, netlist, one SPEF, Liberty for four modes at SS and FF, and resolved constraints by mode under build/handoff from the final layout, with the checks that the constraints time as the project's own, that the views alone give no negative slack, and that each Liberty view reads every port within 1 ps of the layout's own timing (rst_n's setup waived); `make handoff-check-bad`, `handoff-liberty-bad` and `handoff-views-bad` feed each check bad inputs |
 | `make model` | The Murphi models of the slot protocol (outside CI, needs rumur) |
 | `make signoff` | The whole flow from a clean checkout, the routed netlist's equivalence, the own checks, both mux simulations, then the sign-off command |
