@@ -14,7 +14,8 @@ to M10 from the review of release 1.6's changes (the pacer's three waiting entri
 hold repair on the global routes, ECO 1 taken into the RTL and its stage retired), each by
 a reader who had only the requirements and the new plan (for L1 to L10, its ECO 1
 section, as written after the first scratch routes and before the release runs; for M1 to
-M10, the changed sections, as written before the first layout of release 1.6). The result column is
+M10, the changed sections, as written at the start of the work and read while the first
+trial layout of release 1.6 ran, before any of its results). The result column is
 filled from the named run and names the commit it was measured at.
 
 .. list-table::
