@@ -192,13 +192,15 @@ Resets
    * - ahb_hreset_n
      - 1 hclk cycle, released synchronously to hclk
      - The hclk domain: the registers return to their reset values. A running replay,
-       its rate and its settings are unchanged.
+       its rate and its settings are unchanged, and a transfer in flight in a crossing
+       completes.
 
 Share rst_n with the AXI bridge and the MAC client interface, so that no transfer spans a
 replay reset. The 40 ns covers the last clk200 pulse, the mux handshake and three hclk
 cycles. replay_clk may give one more rising edge within 0.6 ns of the fall of rst_n, and
 then stays low until the replay domain leaves reset, within 40 ns after rst_n rises. Either
-reset can be used alone. What each crossing does while one side is in reset is in the
+reset can be used alone, but at power-up hold ahb_hreset_n low for at least three hclk
+cycles while rst_n is low. What each crossing does while one side is in reset is in the
 Replay engine interface (Resets).
 
 Hold test_mode and scan_en low in functional use. In shift both are high, scan_clk clocks
@@ -287,7 +289,10 @@ A replay is started as follows:
    IRQ_STATUS.
 
 Further extents can be pushed while the replay runs, as long as EXT_FREE allows. Clear
-ENABLE with APPLY to abort a replay.
+ENABLE with APPLY to abort a replay, or keep it set to change the settings of the running
+replay. A push or APPLY written while STATE reads running or stopping belongs to that
+replay. If the replay ends before it crosses, it has no effect (a push then sets
+PUSH_LOST), so a new replay is always started from step 1.
 
 The rate changes only while the engine is idle:
 

@@ -435,6 +435,10 @@ the EOS extent are discarded when the replay stops.
 A push is taken in the idle and running states. A push that finds the queue full, or
 that arrives while the engine is stopping, is dropped and sets IRQ_STATUS.PUSH_LOST. A
 write to EXT_HI while STATUS.PUSH_BUSY is high is also dropped and sets PUSH_LOST.
+A push belongs to the replay that the last status snapshot showed when EXT_HI was written,
+the running one if STATE was running or stopping and the next one if it was idle. A push
+that reaches the replay domain after its replay has returned to idle is dropped and sets
+PUSH_LOST, so it never reaches the next replay.
 PUSH_BUSY is high from the write to EXT_HI until the replay domain has taken the entry,
 which is at most 10 hclk cycles when the replay clock runs. The extent queue holds 256
 entries.
@@ -580,7 +584,13 @@ The replay domain is in one of three states.
      - No read is issued. Outstanding reads are accepted and their data discarded, and
        an open packet is ended as described above.
 
-A replay starts when an APPLY with ENABLE set reaches the replay domain in the idle state.
+A replay starts when an APPLY with ENABLE set reaches the replay domain in the idle state
+and was written after the last status snapshot had shown the previous replay back in
+idle. An APPLY belongs to a replay as a push does (Extents): one that was written while
+the snapshot showed a replay running or stopping, and that arrives after that replay has
+returned to idle, has no effect. It starts nothing, changes no setting, and sets
+RATE_REFUSED if it asks for another rate, so an APPLY that changes the settings of a
+running replay can never start the next one.
 It moves to stopping when the last word of the stream has been transferred (the done
 case), when a header check or a bad block stops it (the error case), or when an APPLY
 with ENABLE clear arrives (the abort case). In the done case IRQ_STATUS.DONE is set, and
@@ -632,7 +642,8 @@ Resets
      - The replay domain and the rate mux. The rate returns to 400G.
      - 40 ns low
    * - ahb_hreset_n
-     - The hclk domain. The running replay and its settings are unchanged.
+     - The hclk domain. The running replay and its settings are unchanged, and a
+       transfer in flight in a crossing completes.
      - 1 hclk cycle, released synchronously to hclk
 
 rst_n clears both mux enables asynchronously, and each clock gate finishes the pulse in
@@ -657,7 +668,9 @@ and the hclk domain's view of the reset (three hclk cycles).
 
 ahb_hreset_n is the hclk domain's synchronous reset. An AHB transfer in the first cycle
 after it ends is served as usual. While it is low ahb_hreadyout is high and no transfer
-is taken.
+is taken. Either reset can be used alone, but at power-up ahb_hreset_n must be low for at
+least three hclk cycles while rst_n is low, since only the two together clear the
+crossings' requests.
 
 Crossings while one side is in reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -669,15 +682,18 @@ Crossings while one side is in reset
      - hclk domain in reset
      - Replay domain in reset
    * - APPLY
-     - A transfer already seen by the replay domain is taken. One not yet seen may or
-       may not be taken (the order is free). The replay domain never takes a mix of old
-       and new settings.
-     - An APPLY in flight is taken after the reset ends. STATUS.APPLY_BUSY stays high.
+     - An APPLY in flight is taken, and STATUS.APPLY_BUSY reads high again after the
+       reset until it has been. The replay domain never takes a mix of old and new
+       settings.
+     - An APPLY in flight is taken after the reset ends as one written for the next
+       replay. STATUS.APPLY_BUSY stays high.
    * - Extent push
      - As for APPLY.
-     - A push in flight is taken after the reset ends.
+     - A push in flight is taken after the reset ends as one written for the next
+       replay.
    * - Status snapshot
      - The registers return to their reset values and the next snapshot refills them.
+       The handshake runs on, so every snapshot is loaded only after its acknowledge.
      - STATUS.REPLAY_RESET is set and no DONE or ERROR event is raised by the reset. The
        other snapshot fields keep their last values until the first snapshot after the
        reset, and APPLY_BUSY and PUSH_BUSY stay high while a transfer waits.
@@ -710,3 +726,6 @@ Where requests meet
      - The event's bit is set, whatever was written to it.
    * - APPLY and ahb_hreset_n in the same cycle
      - The APPLY is lost.
+   * - APPLY or push written for a replay that has returned to idle before it arrives
+     - It has no effect. A push is dropped and sets PUSH_LOST. An APPLY starts nothing
+       and changes no setting.

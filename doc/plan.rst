@@ -566,12 +566,23 @@ sending side while the request is high.
      - replay to hclk
      - the reset synchronizer's output, for STATUS.REPLAY_RESET
 
-The hclk-side holding registers of APPLY and push are not reset. An hclk reset in the
-middle of a transfer then drops the request without changing the data that the replay
-side may be capturing, and a new request waits until the acknowledge has fallen. Events
-cross as wrapping counts in the snapshot rather than as toggles, and the hclk side
-ignores them while it sees the replay domain in reset, so a replay reset raises no
-interrupt.
+ahb_hreset_n alone touches neither a request nor a holding register, so every handshake
+runs on through an hclk reset and each request still waits until the acknowledge of the
+one before has fallen. The requests are cleared only while both domains are in reset, as
+at power-up. A replay reset alone leaves a request in flight, and the replay side takes it
+once it leaves reset. Events cross as wrapping counts in the snapshot rather than as
+toggles, and the hclk side ignores them while it sees the replay domain in reset, so a
+replay reset raises no interrupt.
+
+Software cannot see exactly when a replay ends, so an APPLY or a push can be written for
+a replay that has ended by the time it crosses. The replay side therefore counts its
+returns to idle in a two-bit epoch, which the snapshot carries. Each APPLY and push takes
+the epoch of the last snapshot with it, and the replay side takes it only while its own
+epoch is the same. An APPLY or push that was written while the snapshot showed a replay
+running, and that crosses after that replay has returned to idle, then has no effect,
+and it can never start or feed the next replay. A replay reset clears the epoch on both
+sides. rst_n is low for longer than the hclk side takes to see it, so the epoch of a
+request still in flight is cleared there before the replay side leaves reset.
 
 Memories
 --------

@@ -4,9 +4,9 @@
 LAYOUT_DIR ?= $(FLOW_DIR)
 TIMED_DIR ?= $(BUILD)/mux_timed$(OUTLINE_SUFFIX)
 
-.PHONY: unit unit-front unit-back unit-gates unit-gates-bad mux mux-bad test ci ci-function ci-flow early equivalence-placed
+.PHONY: unit unit-front unit-back unit-gates unit-gates-bad unit-ctrl mux mux-bad test ci ci-function ci-flow early equivalence-placed
 
-unit: unit-front unit-back unit-gates
+unit: unit-front unit-back unit-gates unit-ctrl
 
 unit-front:
 	$(MAKE) -C tests/unit/front all BUILD_DIR=$(abspath $(BUILD))/unit_front THREADS=4
@@ -16,6 +16,10 @@ unit-back:
 
 unit-gates:
 	$(MAKE) -C tests/unit/gates run BUILD_DIR=$(abspath $(BUILD))/unit_gates THREADS=4
+
+# Status snapshot across one-cycle hclk resets in every phase, at both replay clock periods
+unit-ctrl:
+	$(MAKE) -C tests/unit/ctrl run BUILD_DIR=$(abspath $(BUILD))/unit_ctrl THREADS=4
 
 # The same bench must fail with the pacer's gates held open and with a gate that has no latch
 unit-gates-bad:

@@ -33,25 +33,32 @@ BENCH_RUNS_64 := \
   +test=reorder,+seed=9 \
   +test=slots,+seed=9
 
-VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP --top-module tb_top \
+# Runs outside the sign-off list, for the end-of-replay races of the replay control and the
+# status snapshot across a one-cycle ahb_hreset_n
+BENCH_RUNS_EXTRA2 := \
+  +test=push_at_stop,+seed=21 \
+  +test=apply_at_stop,+seed=22 \
+  +test=snapshot_reset,+seed=23,+verilator+seed+23
+
+VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP --top-module tb_top -Itb \
   --x-initial unique --x-assign unique \
   --build-jobs $(SIM_JOBS)
 
 .PHONY: sim sim64
 
-$(SIM_DIR)/vdefault/Vtb_top: $(BENCH_FILES) $(SIM_MODELS) $(DESIGN_JSON) $(RTL_FILES)
+$(SIM_DIR)/vdefault/Vtb_top: $(BENCH_FILES) $(wildcard tb/*.svh) $(SIM_MODELS) $(DESIGN_JSON) $(RTL_FILES)
 	mkdir -p $(@D)
 	verilator $(VERILATOR_FLAGS) -Mdir $(@D) $(BENCH_FILES) $(RTL_FILES) $(SIM_MODELS) $(SIM_CELLS) \
 	  > $(@D)/build.log 2>&1 || (tail -30 $(@D)/build.log; exit 1)
 
-$(SIM_DIR)/v64/Vtb_top: $(BENCH_FILES) $(SIM_MODELS) $(DESIGN_JSON) $(RTL_FILES)
+$(SIM_DIR)/v64/Vtb_top: $(BENCH_FILES) $(wildcard tb/*.svh) $(SIM_MODELS) $(DESIGN_JSON) $(RTL_FILES)
 	mkdir -p $(@D)
 	verilator $(VERILATOR_FLAGS) -DREPLAY_RING_SLOTS=64 -Mdir $(@D) $(BENCH_FILES) $(RTL_FILES) \
 	  $(SIM_MODELS) $(SIM_CELLS) > $(@D)/build.log 2>&1 || (tail -30 $(@D)/build.log; exit 1)
 
 # Each run passes when its last line is BENCH PASS and it printed no failure
 sim: $(SIM_DIR)/vdefault/Vtb_top
-	printf '%s\n' $(BENCH_RUNS) | xargs -P $(SIM_JOBS) -I{} sh -c \
+	printf '%s\n' $(BENCH_RUNS) $(BENCH_RUNS_EXTRA2) | xargs -P $(SIM_JOBS) -I{} sh -c \
 	  'log=$(SIM_DIR)/vdefault/$$(echo {} | tr "+=," "_-_").log; \
 	   $< $$(echo {} | tr "," " ") +period_ns=$(CLK400_NS) > $$log 2>&1; \
 	   if grep -v "^- " $$log | tail -1 | grep -qx "BENCH PASS" && ! grep -q "BENCH FAIL\|%Error" $$log; \

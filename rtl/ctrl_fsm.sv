@@ -1,9 +1,11 @@
 // hclk side of the crossings to the replay domain.
 // APPLY and extent pushes each run a four-phase handshake: the request rises with the
 // data already in a holding register and falls once the acknowledge is seen, and a new
-// request waits until the acknowledge has fallen. The holding registers have no reset,
-// so an hclk reset in mid-transfer never changes data that the replay side may be
-// capturing. A snapshot request runs all the time and loads the status copies.
+// request waits until the acknowledge has fallen. A snapshot request runs all the time
+// and loads the status copies. ahb_hreset_n alone never touches a handshake or a holding
+// register, so a reset in mid-transfer cannot start a request before the acknowledge of
+// the last one has come back. Each APPLY and push carries the replay epoch of the last
+// snapshot, which tells the replay side which replay software wrote it for.
 module ctrl_fsm (
   input  logic        clk,
   input  logic        reset_n,
@@ -44,12 +46,14 @@ module ctrl_fsm (
   output logic [13:0] hold_max_caplen,
   output logic [3:0]  hold_arcache,
   output logic [2:0]  hold_arprot,
+  output logic [1:0]  hold_apply_epoch,
   input  logic        apply_ack,
   input  logic        apply_refused,
 
   // push crossing
   output logic        push_req,
   output logic [63:0] hold_extent,
+  output logic [1:0]  hold_push_epoch,
   input  logic        push_ack,
   input  logic        push_ok,
 
@@ -65,6 +69,7 @@ module ctrl_fsm (
   input  logic [15:0] replay_late_count,
   input  logic [1:0]  replay_done_count,
   input  logic [1:0]  replay_error_count,
+  input  logic [1:0]  replay_epoch,
 
   // replay reset synchronizer output
   input  logic        replay_rst
@@ -78,6 +83,8 @@ module ctrl_fsm (
   logic       snap_load;
   logic [1:0] done_seen;
   logic [1:0] error_seen;
+  logic [1:0] snap_epoch;
+  logic       power_up;
 
   // acknowledge and reset synchronizers
   sync_cell u_sync_apply_ack (
@@ -104,12 +111,16 @@ module ctrl_fsm (
     .q   (replay_reset)
   );
 
+  // Requests are cleared only while both domains are in reset, as at power-up. A lone
+  // replay reset leaves a request in flight to be taken after it.
+  assign power_up = !reset_n && replay_reset;
+
   // APPLY
   assign apply_busy  = apply_req || apply_ack_seen;
-  assign apply_start = apply_write && !apply_busy;
+  assign apply_start = apply_write && !apply_busy && reset_n;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (power_up) begin
       apply_req <= 1'b0;
     end else if (apply_start) begin
       apply_req <= 1'b1;
@@ -130,6 +141,17 @@ module ctrl_fsm (
     end
   end
 
+  // A replay reset restarts the epoch at zero. rst_n lasts longer than our view of it
+  // takes to arrive, so the replay side is still in reset when the epoch of a request in
+  // flight is cleared here.
+  always_ff @(posedge clk) begin
+    if (replay_reset) begin
+      hold_apply_epoch <= 2'd0;
+    end else if (apply_start) begin
+      hold_apply_epoch <= snap_epoch;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       rate_refused <= 1'b0;
@@ -140,10 +162,10 @@ module ctrl_fsm (
 
   // extent push
   assign push_busy  = push_req || push_ack_seen;
-  assign push_start = push_write && !push_busy;
+  assign push_start = push_write && !push_busy && reset_n;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (power_up) begin
       push_req <= 1'b0;
     end else if (push_start) begin
       push_req <= 1'b1;
@@ -158,13 +180,21 @@ module ctrl_fsm (
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (replay_reset) begin
+      hold_push_epoch <= 2'd0;
+    end else if (push_start) begin
+      hold_push_epoch <= snap_epoch;
+    end
+  end
+
   assign push_lost_event = (push_write && push_busy) || (push_req && push_ack_seen && !push_ok);
 
   // status snapshot
   // The request simply follows the inverted acknowledge, so the handshake runs without
   // a break and the copies are renewed as often as it allows.
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (power_up) begin
       snap_req <= 1'b0;
     end else begin
       snap_req <= !snap_ack_seen;
@@ -206,6 +236,16 @@ module ctrl_fsm (
     end else if (snap_load) begin
       done_seen  <= replay_done_count;
       error_seen <= replay_error_count;
+    end
+  end
+
+  // The epoch survives ahb_hreset_n like the event counts, so a request written right
+  // after an hclk reset still names the replay that runs.
+  always_ff @(posedge clk) begin
+    if (replay_reset) begin
+      snap_epoch <= 2'd0;
+    end else if (snap_load) begin
+      snap_epoch <= replay_epoch;
     end
   end
 

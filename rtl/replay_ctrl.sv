@@ -3,6 +3,8 @@
 // domain's own copy of the settings and run the idle, running and stopping states. A rate
 // change is taken only in idle and refused otherwise. The packet, zero-length and late
 // counters and the done and error event counts are kept here for the status snapshot.
+// The epoch counts returns to idle. An APPLY or push carries the epoch that software saw,
+// and one written for a replay that has since ended has no effect.
 module replay_ctrl (
   input  logic        clk,
   input  logic        rst,
@@ -16,12 +18,14 @@ module replay_ctrl (
   input  logic [13:0] hold_max_caplen,
   input  logic [3:0]  hold_arcache,
   input  logic [2:0]  hold_arprot,
+  input  logic [1:0]  hold_apply_epoch,
   output logic        apply_ack,
   output logic        apply_refused,
 
   // push crossing
   input  logic        push_req,
   input  logic [63:0] hold_extent,
+  input  logic [1:0]  hold_push_epoch,
   output logic        push_ack,
   output logic        push_ok,
 
@@ -37,6 +41,7 @@ module replay_ctrl (
   output logic [15:0] replay_late_count,
   output logic [1:0]  replay_done_count,
   output logic [1:0]  replay_error_count,
+  output logic [1:0]  replay_epoch,
 
   // rate request to the mux
   output logic        rate_200g,
@@ -82,6 +87,10 @@ module replay_ctrl (
   logic        snap_take;
   logic        push_wait;
   logic        push_done;
+  logic        push_enter;
+  logic [1:0]  epoch;
+  logic        apply_current;
+  logic        push_current;
   logic [1:0]  state;
   logic        start;
   logic        error_stop;
@@ -120,11 +129,15 @@ module replay_ctrl (
   assign push_take  = push_seen && !push_ack && !push_wait && !clear;
   assign snap_take  = snap_seen && !snap_ack;
 
+  assign apply_current = hold_apply_epoch == epoch;
+  assign push_current  = hold_push_epoch == epoch;
+
   // run state
-  assign start      = apply_take && hold_enable && state == IDLE;
+  assign start      = apply_take && apply_current && hold_enable && state == IDLE;
   assign error_stop = state == RUNNING && walk_error;
   assign done_stop  = state == RUNNING && stream_done && !walk_error;
-  assign abort_stop = state == RUNNING && apply_take && !hold_enable && !walk_error && !stream_done;
+  assign abort_stop = state == RUNNING && apply_take && apply_current && !hold_enable && !walk_error &&
+                      !stream_done;
   assign finish     = state == STOPPING && reads_idle && !packet_open;
 
   always_ff @(posedge clk) begin
@@ -153,6 +166,14 @@ module replay_ctrl (
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      epoch <= 2'd0;
+    end else if (finish) begin
+      epoch <= epoch + 2'd1;
+    end
+  end
+
   assign run      = state == RUNNING;
   assign stopping = state == STOPPING;
 
@@ -171,7 +192,7 @@ module replay_ctrl (
 
   always_ff @(posedge clk) begin
     if (apply_take) begin
-      apply_refused <= state != IDLE && hold_rate != rate_200g;
+      apply_refused <= (state != IDLE || !apply_current) && hold_rate != rate_200g;
     end
   end
 
@@ -182,7 +203,7 @@ module replay_ctrl (
       max_caplen <= 14'd9600;
       arcache    <= 4'h3;
       arprot     <= 3'h0;
-    end else if (apply_take) begin
+    end else if (apply_take && apply_current) begin
       pace_scale <= hold_pace_scale;
       pace_slack <= hold_pace_slack;
       max_caplen <= hold_max_caplen;
@@ -197,19 +218,21 @@ module replay_ctrl (
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       rate_200g <= 1'b0;
-    end else if (apply_take && state == IDLE) begin
+    end else if (apply_take && apply_current && state == IDLE) begin
       rate_200g <= hold_rate;
     end
   end
 
   // extent push
+  assign push_enter = push_take && push_current && !stopping;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       push_valid <= 1'b0;
       push_wait  <= 1'b0;
     end else begin
-      push_valid <= push_take && !stopping;
-      if (push_take && !stopping) begin
+      push_valid <= push_enter;
+      if (push_enter) begin
         push_wait <= 1'b1;
       end else if (push_result_valid) begin
         push_wait <= 1'b0;
@@ -217,7 +240,7 @@ module replay_ctrl (
     end
   end
 
-  assign push_done = (push_take && stopping) || (push_wait && push_result_valid);
+  assign push_done = (push_take && !push_enter) || (push_wait && push_result_valid);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -311,6 +334,7 @@ module replay_ctrl (
       replay_late_count  <= late_count;
       replay_done_count  <= done_count;
       replay_error_count <= error_count;
+      replay_epoch       <= epoch;
     end
   end
 

@@ -195,10 +195,12 @@ module replay_engine #(
   logic [13:0] hold_max_caplen;
   logic [3:0]  hold_arcache;
   logic [2:0]  hold_arprot;
+  logic [1:0]  hold_apply_epoch;
   logic        apply_ack;
   logic        apply_refused;
   logic        push_req;
   logic [63:0] hold_extent;
+  logic [1:0]  hold_push_epoch;
   logic        push_ack;
   logic        push_ok;
   logic        snap_req;
@@ -212,6 +214,7 @@ module replay_engine #(
   logic [15:0] replay_late_count;
   logic [1:0]  replay_done_count;
   logic [1:0]  replay_error_count;
+  logic [1:0]  replay_epoch;
 
   ctrl_fsm u_ctrl_fsm (
     .clk                (bus_clock),
@@ -247,10 +250,12 @@ module replay_engine #(
     .hold_max_caplen    (hold_max_caplen),
     .hold_arcache       (hold_arcache),
     .hold_arprot        (hold_arprot),
+    .hold_apply_epoch   (hold_apply_epoch),
     .apply_ack          (apply_ack),
     .apply_refused      (apply_refused),
     .push_req           (push_req),
     .hold_extent        (hold_extent),
+    .hold_push_epoch    (hold_push_epoch),
     .push_ack           (push_ack),
     .push_ok            (push_ok),
     .snap_req           (snap_req),
@@ -264,6 +269,7 @@ module replay_engine #(
     .replay_late_count  (replay_late_count),
     .replay_done_count  (replay_done_count),
     .replay_error_count (replay_error_count),
+    .replay_epoch       (replay_epoch),
     .replay_rst         (rst)
   );
 
@@ -302,10 +308,12 @@ module replay_engine #(
     .hold_max_caplen    (hold_max_caplen),
     .hold_arcache       (hold_arcache),
     .hold_arprot        (hold_arprot),
+    .hold_apply_epoch   (hold_apply_epoch),
     .apply_ack          (apply_ack),
     .apply_refused      (apply_refused),
     .push_req           (push_req),
     .hold_extent        (hold_extent),
+    .hold_push_epoch    (hold_push_epoch),
     .push_ack           (push_ack),
     .push_ok            (push_ok),
     .snap_req           (snap_req),
@@ -319,6 +327,7 @@ module replay_engine #(
     .replay_late_count  (replay_late_count),
     .replay_done_count  (replay_done_count),
     .replay_error_count (replay_error_count),
+    .replay_epoch       (replay_epoch),
     .rate_200g          (rate_200g),
     .run                (run),
     .stopping           (stopping),

@@ -44,6 +44,10 @@ package tb_env_pkg;
     return bus_rst_n === 1'b1 && $realtime - rst_rise_time >= 40.0;
   endfunction
 
+  // hclk half period. A test may stretch one phase of hclk to move it against the replay
+  // clock, which is legal for asynchronous clocks as long as no phase gets shorter.
+  real hclk_half_ns = 2.5;
+
   // Replay clock cycles, counted at each rising edge of replay_clk
   longint unsigned cycle = 0;
 

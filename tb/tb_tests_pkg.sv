@@ -2069,6 +2069,8 @@ package tb_tests_pkg;
       report_pending_resets();
     endtask
 
+    `include "tb_tests_ctrl.svh"
+
     task run_test();
       power_up();
       case (test)
@@ -2085,6 +2087,9 @@ package tb_tests_pkg;
         "slots": test_slots();
         "slack": test_slack();
         "saturation": test_saturation();
+        "push_at_stop": test_push_at_stop();
+        "apply_at_stop": test_apply_at_stop();
+        "snapshot_reset": test_snapshot_reset();
         default: fail($sformatf("unknown test %0s", test));
       endcase
 

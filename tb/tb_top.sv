@@ -77,7 +77,7 @@ module tb_top;
   initial begin
     phase_hclk = real'($urandom_range(0, 4999)) / 1000.0;
     #(phase_hclk);
-    forever #2.5 hclk = ~hclk;
+    forever #(hclk_half_ns) hclk = ~hclk;
   end
 
   initial begin
