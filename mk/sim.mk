@@ -24,6 +24,21 @@ RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DE
 # The runs of the sign-off bench, from design.json, with the words of one run joined by commas
 BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(",".join(run.split()) for run in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))')
 
+# Runs outside the sign-off list: close pacing, line rate over packet sizes, a packet that
+# runs into a late block, requests that cross at the end of a replay and the status snapshot
+# across a one-cycle ahb_hreset_n
+BENCH_RUNS_EXTRA := \
+  +test=close_pacing,+seed=21 \
+  +test=line_rate,+seed=31,+sizes=64-127 \
+  +test=line_rate,+seed=32,+sizes=128-191 \
+  +test=line_rate,+seed=33,+sizes=192-255 \
+  +test=line_rate,+seed=34,+sizes=256-320 \
+  +test=line_rate,+seed=35,+sizes=large \
+  +test=late_block,+seed=22 \
+  +test=push_at_stop,+seed=21 \
+  +test=apply_at_stop,+seed=22 \
+  +test=snapshot_reset,+seed=23,+verilator+seed+23
+
 # Workload, latency, reorder and slot runs repeated at 64 slots
 BENCH_RUNS_64 := \
   +test=workload \
@@ -33,32 +48,29 @@ BENCH_RUNS_64 := \
   +test=reorder,+seed=9 \
   +test=slots,+seed=9
 
-# Runs outside the sign-off list, for the end-of-replay races of the replay control and the
-# status snapshot across a one-cycle ahb_hreset_n
-BENCH_RUNS_EXTRA2 := \
-  +test=push_at_stop,+seed=21 \
-  +test=apply_at_stop,+seed=22 \
-  +test=snapshot_reset,+seed=23,+verilator+seed+23
-
-VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP --top-module tb_top -Itb \
+VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP --top-module tb_top \
   --x-initial unique --x-assign unique \
   --build-jobs $(SIM_JOBS)
 
 .PHONY: sim sim64
 
-$(SIM_DIR)/vdefault/Vtb_top: $(BENCH_FILES) $(wildcard tb/*.svh) $(SIM_MODELS) $(DESIGN_JSON) $(RTL_FILES)
+# Test tasks included into the test package, and the folders searched for them
+BENCH_INCLUDES = $(wildcard tb/*.svh)
+BENCH_INC_FLAGS = $(shell python3 -c 'import json; print(" ".join("-I" + folder for folder in json.load(open("$(DESIGN_JSON)"))["bench"]["inc"]))')
+
+$(SIM_DIR)/vdefault/Vtb_top: $(BENCH_FILES) $(BENCH_INCLUDES) $(SIM_MODELS) $(DESIGN_JSON) $(RTL_FILES)
 	mkdir -p $(@D)
-	verilator $(VERILATOR_FLAGS) -Mdir $(@D) $(BENCH_FILES) $(RTL_FILES) $(SIM_MODELS) $(SIM_CELLS) \
+	verilator $(VERILATOR_FLAGS) $(BENCH_INC_FLAGS) -Mdir $(@D) $(BENCH_FILES) $(RTL_FILES) $(SIM_MODELS) $(SIM_CELLS) \
 	  > $(@D)/build.log 2>&1 || (tail -30 $(@D)/build.log; exit 1)
 
-$(SIM_DIR)/v64/Vtb_top: $(BENCH_FILES) $(wildcard tb/*.svh) $(SIM_MODELS) $(DESIGN_JSON) $(RTL_FILES)
+$(SIM_DIR)/v64/Vtb_top: $(BENCH_FILES) $(BENCH_INCLUDES) $(SIM_MODELS) $(DESIGN_JSON) $(RTL_FILES)
 	mkdir -p $(@D)
-	verilator $(VERILATOR_FLAGS) -DREPLAY_RING_SLOTS=64 -Mdir $(@D) $(BENCH_FILES) $(RTL_FILES) \
+	verilator $(VERILATOR_FLAGS) $(BENCH_INC_FLAGS) -DREPLAY_RING_SLOTS=64 -Mdir $(@D) $(BENCH_FILES) $(RTL_FILES) \
 	  $(SIM_MODELS) $(SIM_CELLS) > $(@D)/build.log 2>&1 || (tail -30 $(@D)/build.log; exit 1)
 
 # Each run passes when its last line is BENCH PASS and it printed no failure
 sim: $(SIM_DIR)/vdefault/Vtb_top
-	printf '%s\n' $(BENCH_RUNS) $(BENCH_RUNS_EXTRA2) | xargs -P $(SIM_JOBS) -I{} sh -c \
+	printf '%s\n' $(BENCH_RUNS) $(BENCH_RUNS_EXTRA) | xargs -P $(SIM_JOBS) -I{} sh -c \
 	  'log=$(SIM_DIR)/vdefault/$$(echo {} | tr "+=," "_-_").log; \
 	   $< $$(echo {} | tr "," " ") +period_ns=$(CLK400_NS) > $$log 2>&1; \
 	   if grep -v "^- " $$log | tail -1 | grep -qx "BENCH PASS" && ! grep -q "BENCH FAIL\|%Error" $$log; \

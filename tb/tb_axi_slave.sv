@@ -22,6 +22,7 @@ module tb_axi_slave #(
 );
   import replay_model_pkg::*;
   import tb_env_pkg::*;
+  import tb_stream_pkg::*;
 
   typedef struct {
     longint unsigned address;
@@ -82,8 +83,20 @@ module tb_axi_slave #(
     return 1;
   endfunction
 
+  function automatic bit beat_allowed(int unsigned block, int unsigned beat);
+    int key;
+    key = int'(8 * block + beat);
+    if (!beat_delay.exists(key))
+      return 1;
+    if (!beat_taken_cycle.exists(beat_anchor[block]))
+      return 0;
+    return cycle >= beat_taken_cycle[beat_anchor[block]] + beat_delay[key];
+  endfunction
+
   function automatic bit eligible(int index);
     if (!oldest_of_id(index) || reads[index].due > $realtime)
+      return 0;
+    if (reads[index].counted && !beat_allowed(reads[index].block, reads[index].beat))
       return 0;
     if (reads[index].counted && hold_block >= 0 && reads[index].block >= hold_block)
       return 0;
@@ -136,6 +149,8 @@ module tb_axi_slave #(
       if (!attr_ok)
         fail($sformatf("read %0d ARCACHE %0h ARPROT %0h not the applied AXI_ATTR", block, arcache, arprot));
       block_issue_cycle[block] = cycle;
+      if (block == 0)
+        beat_taken_cycle.delete();
     end
     read.due = $realtime + real'(rng.range(latency_min_ns, latency_max_ns))
                + (block_extra_ns.exists(block) ? real'(block_extra_ns[block]) : 0.0);
@@ -158,6 +173,8 @@ module tb_axi_slave #(
       stray_taken++;
       return;
     end
+    if (reads[current].counted && armed)
+      beat_taken_cycle[int'(8 * reads[current].block + reads[current].beat)] = cycle;
     reads[current].beat++;
     id = reads[current].id;
     if (reads[current].beat == 8) begin
@@ -201,9 +218,10 @@ module tb_axi_slave #(
     end
     stray_id = -1;
 
-    if (current >= 0 && !rng.chance(interleave_pct))
-      choice.push_back(current);
-    else
+    if (current >= 0 && !rng.chance(interleave_pct)) begin
+      if (!reads[current].counted || beat_allowed(reads[current].block, reads[current].beat))
+        choice.push_back(current);
+    end else
       for (int i = 0; i < reads.size(); i++)
         if (eligible(i))
           choice.push_back(i);

@@ -15,13 +15,19 @@ module tb_mac_sink (
 );
   import replay_model_pkg::*;
   import tb_env_pkg::*;
+  import tb_stream_pkg::*;
+
+  localparam int LOW_HISTORY = 16384;
 
   logic [336:0] word;
   logic [336:0] previous_word = '0;
   bit previous_valid = 0;
   bit previous_ready = 0;
   longint unsigned ready_low_total = 0;
-  longint unsigned low_total_at [4096];
+  longint unsigned low_total_at [LOW_HISTORY];
+  longint unsigned walker_ready = 0;
+  int unsigned blocks_in = 0;
+  longint unsigned blocks_in_arrival = 0;
 
   initial ready = 0;
 
@@ -45,6 +51,11 @@ module tb_mac_sink (
       fail("valid word without segment 0");
   endfunction
 
+  // Cycles of mac_tx_ready low from first to last, both included
+  function automatic longint unsigned lows_between(longint unsigned first, longint unsigned last);
+    return low_total_at[last % LOW_HISTORY] - low_total_at[(first - 1) % LOW_HISTORY];
+  endfunction
+
   // Pacing on the first segment of packet n
   function automatic void check_departure(packet_c packet);
     longint unsigned due;
@@ -52,12 +63,51 @@ module tb_mac_sink (
     longint unsigned arrival;
     longint unsigned free_from;
     longint unsigned lows;
-    arrival = 0;
-    for (int b = 0; b <= packet.last_block; b++)
+    longint unsigned latest;
+    longint unsigned step;
+    packet_c previous;
+
+    // Blocks up to the packet's last, scanned once per stream from where the packet before
+    // left off, because a scan from block 0 for every packet dominated long runs
+    if (packet.index == 0) begin
+      blocks_in = 0;
+      blocks_in_arrival = 0;
+    end
+    while (blocks_in <= packet.last_block && block_taken_cycle.exists(blocks_in)) begin
+      if (block_taken_cycle[blocks_in] > blocks_in_arrival)
+        blocks_in_arrival = block_taken_cycle[blocks_in];
+      blocks_in++;
+    end
+    arrival = blocks_in_arrival;
+    for (int b = blocks_in; b <= packet.last_block; b++)
       if (!block_taken_cycle.exists(b))
         fail($sformatf("packet %0d sent before block %0d was returned", packet.index, b));
       else if (block_taken_cycle[b] > arrival)
         arrival = block_taken_cycle[b];
+
+    // Cycle by which the walker must hold the packet at the pacing gate: 24 cycles after its
+    // last block, and after the packet before it by a word a cycle from 64 bytes up, by 4
+    // cycles below that and by 4 more per zero-length record. The walker may stall behind a
+    // pacing hold, so we count it as working on packet n only once packet n-3 has left.
+    if (packet.index == 0) begin
+      departure_cycle.delete();
+      departure_release.delete();
+      departure_judged.delete();
+      packet_end_cycle.delete();
+      walker_ready = arrival + 24;
+    end else begin
+      previous = expected.packets[packet.index - 1];
+      step = previous.segments() >= 4 ? (previous.segments() + 1) / 2 : 4;
+      step += 4 * (expected.zero_before[packet.index] - expected.zero_before[packet.index - 1]);
+      walker_ready += step;
+      if (arrival + 24 > walker_ready)
+        walker_ready = arrival + 24;
+      if (packet.index >= 3 && departure_cycle.size() == packet.index
+          && departure_cycle[packet.index - 3] + step > walker_ready)
+        walker_ready = departure_cycle[packet.index - 3] + step;
+    end
+    due = 0;
+    waiting = 0;
 
     // Latency from the block's last beat to its first byte
     if (latency_mode && packet.header_offset % BLOCK_BYTES == 0 && ready_low_cycle < arrival) begin
@@ -81,11 +131,26 @@ module tb_mac_sink (
       for (int b = packet.first_block; b <= packet.last_block; b++)
         if (!block_taken_cycle.exists(b) || block_taken_cycle[b] + 40 > due)
           waiting = 0;
+      latest = due;
+
+      // A packet that waits at the gate leaves in its release cycle, or up to two cycles later
+      // when the packet before it left fewer than three cycles before that. We hold it to
+      // this only when the port is free in time and mac_tx_ready was high from 8 cycles before.
+      if (!waiting && walker_ready <= due && due > 8 && cycle - due < LOW_HISTORY - 16) begin
+        if (pacing.last_departure + 3 > due)
+          latest = due + 2;
+        if (last_eop_cycle + 1 <= latest
+            && lows_between(due - 8, cycle < latest ? cycle : latest) == 0)
+          waiting = 1;
+        else
+          latest = due;
+      end
       if (waiting) begin
         exact_checks++;
-        if (cycle != due)
-          fail($sformatf("packet %0d waited in the ring but left in cycle %0d, release cycle %0d",
-                         packet.index, cycle, due));
+        if (cycle > latest)
+          fail($sformatf("packet %0d waited at the pacing gate but left in cycle %0d, %0d cycles after its release cycle %0d (at most %0d, packet %0d left in cycle %0d)",
+                         packet.index, cycle, cycle - due, due, latest - due, packet.index - 1,
+                         pacing.last_departure));
       end
 
       // Nor may it wait long past the release time once its bytes are in and the packet
@@ -97,12 +162,16 @@ module tb_mac_sink (
       if (arrival + 40 > free_from)
         free_from = arrival + 40;
       if (cycle > free_from && cycle - free_from < 4000) begin
-        lows = ready_low_total - low_total_at[(free_from - 1) % 4096];
+        lows = ready_low_total - low_total_at[(free_from - 1) % LOW_HISTORY];
         if (cycle > free_from + lows + 16)
           fail($sformatf("packet %0d left in cycle %0d, %0d cycles after its release cycle %0d with the port free",
                          packet.index, cycle, cycle - free_from, due));
       end
     end
+    departure_cycle.push_back(cycle);
+    departure_release.push_back(packet.index == 0 && pace_scale != 0 ? cycle : due);
+    departure_judged.push_back(waiting);
+    packet_end_cycle.push_back(0);
     if (next_late)
       late_departures++;
     pacing.departed(cycle, next_release, packet.timestamp, next_late, pace_slack);
@@ -147,6 +216,8 @@ module tb_mac_sink (
       aborted_count++;
       eop_count++;
       last_eop_cycle = cycle;
+      if (packet.index < packet_end_cycle.size())
+        packet_end_cycle[packet.index] = cycle;
       in_packet = 0;
       packet_index++;
       segment_index = 0;
@@ -171,6 +242,8 @@ module tb_mac_sink (
         fail($sformatf("packet %0d holds a bad block but ended without error", packet.index));
       eop_count++;
       last_eop_cycle = cycle;
+      if (packet.index < packet_end_cycle.size())
+        packet_end_cycle[packet.index] = cycle;
       in_packet = 0;
       packet_index++;
       segment_index = 0;
@@ -203,7 +276,7 @@ module tb_mac_sink (
         ready_low_cycle = cycle;
         ready_low_total++;
       end
-      low_total_at[cycle % 4096] = ready_low_total;
+      low_total_at[cycle % LOW_HISTORY] = ready_low_total;
       if (in_packet && ready && !valid)
         fail($sformatf("gap inside packet %0d", packet_index));
 

@@ -1,4 +1,4 @@
-// Capture streams for the bench, laid out as extents in the staging memory
+// Capture streams for the bench, the timing of their reads and the departures seen
 `timescale 1ns / 1ps
 
 package tb_stream_pkg;
@@ -115,5 +115,26 @@ package tb_stream_pkg;
         memory.mark_bad(block_address[block], bad_beat[block]);
     endfunction
   endclass
+
+  // Beat timing of chosen blocks. Beat k of stream block b is not sent before
+  // beat_delay[8 * b + k] cycles after the cycle in which the beat numbered beat_anchor[b]
+  // (8 * block + beat) was taken. The AXI slave records when every beat of the stream was
+  // taken, under the same numbering.
+  int unsigned beat_delay [int];
+  int unsigned beat_anchor [int];
+  longint unsigned beat_taken_cycle [int];
+
+  function automatic void clear_beat_timing();
+    beat_delay.delete();
+    beat_anchor.delete();
+  endfunction
+
+  // Packets as the MAC sink saw them, by packet index: the cycle of the first segment, the
+  // release cycle it was held to (0 with pacing off), whether the departure was held to the
+  // exact window, and the cycle of the last segment
+  longint unsigned departure_cycle [$];
+  longint unsigned departure_release [$];
+  bit departure_judged [$];
+  longint unsigned packet_end_cycle [$];
 
 endpackage

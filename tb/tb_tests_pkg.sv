@@ -2069,6 +2069,7 @@ package tb_tests_pkg;
       report_pending_resets();
     endtask
 
+    `include "tb_tests_line.svh"
     `include "tb_tests_ctrl.svh"
 
     task run_test();
@@ -2090,6 +2091,9 @@ package tb_tests_pkg;
         "push_at_stop": test_push_at_stop();
         "apply_at_stop": test_apply_at_stop();
         "snapshot_reset": test_snapshot_reset();
+        "close_pacing": test_close_pacing();
+        "line_rate": test_line_rate();
+        "late_block": test_late_block();
         default: fail($sformatf("unknown test %0s", test));
       endcase
 
