@@ -44,9 +44,11 @@ module walker #(
   logic [511:0] win0;
   logic [511:0] win1;
   logic [511:0] win2;
+  logic [511:0] win3;
   logic [2:0]   win_count;
   logic         win_shift;
   logic         beat_arriving;
+  logic         beat_following;
   logic [16:0]  rel_end;
   logic         eos_known;
   logic [16:0]  eos_end;
@@ -114,8 +116,10 @@ module walker #(
     .win0,
     .win1,
     .win2,
+    .win3,
     .win_count,
     .beat_arriving,
+    .beat_following,
     .rel_end,
     .eos_known,
     .eos_end,
@@ -132,6 +136,7 @@ module walker #(
     .win0,
     .win1,
     .win2,
+    .win3,
     .win_count,
     .win_shift,
     .rel_end,
@@ -172,6 +177,7 @@ module walker #(
     .abort       (abort_stop),
     .win_count,
     .beat_arriving,
+    .beat_following,
     .win_shift,
     .hdr_load,
     .hdr_rel,

@@ -1,8 +1,9 @@
 // Walker record loop and header checks.
 // The loop takes one header every two cycles. It copies the 16 header bytes out of the
-// byte window in the first cycle, then checks them and adds 16 + CAPLEN to find the next
-// header in the second. Checked records wait in a three-entry queue for the planner, and
-// every position kept relative to the window base drops by 64 when the window shifts.
+// first four beats of the queue in the first cycle, then checks them and adds 16 + CAPLEN
+// to find the next header in the second. Checked records wait in a three-entry queue for
+// the planner, and every position kept relative to the window base drops by 64 when the
+// window shifts.
 module walker_parse (
   input  logic          clk,
   input  logic          rst,
@@ -13,6 +14,7 @@ module walker_parse (
   input  logic [511:0]  win0,
   input  logic [511:0]  win1,
   input  logic [511:0]  win2,
+  input  logic [511:0]  win3,
   input  logic [2:0]    win_count,
   input  logic          win_shift,
 
@@ -84,13 +86,16 @@ module walker_parse (
   logic         queue_doom  [3];
 
   // Header copy
+  // The copy also sees the beat after the aligner's window. A header there would otherwise
+  // wait for the window to shift, and its record would reach the queue only after the word
+  // that ends the packet before it, which then leaves with segment 1 idle.
   logic [2175:0] window;
   logic [255:0]  coarse;
   logic [127:0]  header;
 
   // The 16-byte grid position is also kept one-hot, so that the wide select is a plain
   // AND-OR steered straight from flops.
-  assign window = {640'd0, win2, win1, win0};
+  assign window = {128'd0, win3, win2, win1, win0};
   assign header = coarse[hdr_off[3:0] * 8 +: 128];
 
   always_comb begin
@@ -110,7 +115,7 @@ module walker_parse (
   assign eos_gap   = eos_end - hdr_pos;
   assign at_end    = eos_known && (eos_gap == 17'd0);
   assign hdr_past  = eos_known && (eos_gap < 17'd16);
-  assign in_window = (hdr_off <= 16'd176) && ({7'd0, hdr_off[8:0]} + 16'd16 <= {7'd0, win_count, 6'd0});
+  assign in_window = (hdr_off <= 16'd240) && ({7'd0, hdr_off[8:0]} + 16'd16 <= {7'd0, win_count, 6'd0});
   assign fire      = (parse_state == SEEK) && run && !halt && !p1_valid && !at_end && (in_window || hdr_past);
   assign hdr_load  = fire && in_window;
   assign hdr_rel   = hdr_off[8:0];

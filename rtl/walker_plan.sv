@@ -16,6 +16,7 @@ module walker_plan #(
 
   input  logic [2:0]  win_count,
   input  logic        beat_arriving,
+  input  logic        beat_following,
   output logic        win_shift,
 
   input  logic        hdr_load,
@@ -86,9 +87,12 @@ module walker_plan #(
 
   // Bytes in hand, counting only the three beats that the aligner can reach
   logic [8:0] avail;
-  logic [8:0] avail_next;
-  assign avail      = (win_count >= 3'd3) ? 9'd192 : {win_count, 6'd0};
-  assign avail_next = (win_count >= 3'd2) ? 9'd192 : avail + (beat_arriving ? 9'd64 : 9'd0);
+  assign avail = (win_count >= 3'd3) ? 9'd192 : {win_count, 6'd0};
+
+  // Three beats in the window two cycles from now: the queue, the beat that lands in the
+  // next cycle and the one that lands in the cycle after
+  logic three_soon;
+  assign three_soon = ({1'b0, win_count} + {3'd0, beat_arriving} + {3'd0, beat_following}) >= 4'd3;
 
   assign head_ahead = head_start[7:0] + 8'd20;
 
@@ -127,10 +131,12 @@ module walker_plan #(
 
   assign start_ready = head_valid && !head_err && (head_start + word_bytes(head_len) <= avail);
 
-  // The early word needs the next 40 bytes in hand one cycle later, so that the packet
-  // never pauses after its first word.
+  // The early word leaves two cycles before a checked record could, and a block released
+  // in the cycle before lands its first beat only with the fourth word. The third beat
+  // must therefore be in flight already. Later beats keep pace, because the checks keep the
+  // word only if the whole packet was released before the copy.
   assign early_ready = hdr_load && !head_valid && (hdr_rel <= 9'd32)
-                    && (hdr_rel + 9'd56 <= avail) && (hdr_rel + 9'd96 <= avail_next)
+                    && (hdr_rel + 9'd56 <= avail) && three_soon
                     && (credit >= 4'd2);
 
   // Word choice

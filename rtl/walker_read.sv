@@ -1,7 +1,8 @@
 // Walker read side: release tracking, ring reads and the beat queue.
-// Released blocks are read beat by beat in stream order into a queue whose first three
-// entries form the byte window. Reads are throttled so that the queue and the reads in
-// flight never hold more than QUEUE_DEPTH beats.
+// Released blocks are read beat by beat in stream order into a queue. Its first three
+// entries form the aligner's byte window, and the header copy reads the first four. Reads
+// are throttled so that the queue and the reads in flight never hold more than
+// QUEUE_DEPTH beats.
 module walker_read #(
   parameter int QUEUE_DEPTH = 6
 ) (
@@ -26,8 +27,10 @@ module walker_read #(
   output logic [511:0] win0,
   output logic [511:0] win1,
   output logic [511:0] win2,
+  output logic [511:0] win3,
   output logic [2:0]   win_count,
   output logic         beat_arriving,
+  output logic         beat_following,
 
   output logic [16:0]  rel_end,
   output logic         eos_known,
@@ -113,6 +116,7 @@ module walker_read #(
   // reply still in flight across a clear is dropped.
   assign push = rd_data_valid && issued[2];
   assign beat_arriving = push;
+  assign beat_following = issued[1];
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
@@ -164,6 +168,7 @@ module walker_read #(
   assign win0 = queue[0];
   assign win1 = queue[1];
   assign win2 = queue[2];
+  assign win3 = queue[3];
   assign win_count = queue_count;
 
 endmodule
