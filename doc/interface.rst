@@ -282,7 +282,7 @@ All registers are 32 bits wide. Unlisted bits read zero and ignore writes.
      - INFO
      - RO
      - see fields
-     - 7:0 RING_SLOTS, 15:8 version (1 on the base layout, 2 after ECO 1)
+     - 7:0 RING_SLOTS, 15:8 version (Layout revisions)
    * - 0x004
      - CTRL
      - RW
@@ -375,25 +375,50 @@ Release 1.4 has two layouts of one placement. The base layout is the frozen desi
 ECO 1 changes its metal only. Release 1.5 keeps both behaviours; its ECO 1 layout changes
 fewer masks of the same base and reads as release 1.4's. Release 1.6 is a new layout on
 all masks whose RTL carries ECO 1's behaviour, so it reads as the ECO 1 layout in every
-row below. Software tells the behaviours apart by INFO's version field, which names the
-behaviour, not the layout: release 1.5's ECO 1 layout and release 1.6 both read version
-2 and act alike at every port.
+row below. Release 1.7 keeps release 1.6's RTL. Release 1.8 changes the RTL where it did
+not meet this specification, so it reads version 3. Software tells the behaviours apart by
+INFO's version field, which names the behaviour, not the layout: release 1.5's ECO 1
+layout, release 1.6 and release 1.7 all read version 2 and act alike at every port.
 
 .. list-table::
    :header-rows: 1
 
    * - Behaviour
      - Base layout of releases 1.4 and 1.5 (version 1)
-     - ECO 1 layout, and release 1.6 (version 2)
+     - ECO 1 layout, releases 1.6 and 1.7 (version 2)
+     - Release 1.8 (version 3)
    * - INFO bits 15:8
      - 0x01
      - 0x02
+     - 0x03
    * - ZERO_COUNT, LATE_COUNT
      - wrap from 0xFFFF to 0
      - stop at 0xFFFF until the next replay start clears them
+     - as version 2
    * - PKT_COUNT
      - wraps
      - wraps
+     - wraps
+   * - Paced packets closer than three cycles
+     - leave at least three cycles apart
+     - as version 1
+     - leave at their release cycle, or up to two cycles later (Pacing)
+   * - Packets of some sizes between 121 and 1481 bytes
+     - under line rate
+     - as version 1
+     - at line rate
+   * - A packet that starts while its next block's beats are still on their way
+     - can have a gap
+     - as version 1
+     - no gap
+   * - An APPLY or push written for a replay that ends before it crosses
+     - can start or feed the next replay
+     - as version 1
+     - has no effect, a push sets PUSH_LOST (Extents, Replay control)
+   * - A one-cycle ahb_hreset_n during a crossing
+     - can leave the snapshot loaded while its data changes
+     - as version 1
+     - leaves every handshake running
 
 At line rate with 64-byte packets (625 Mpps), LATE_COUNT can wrap in about 105 us, so on
 the base layout software that polls every millisecond cannot tell a clean replay from one

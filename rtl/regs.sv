@@ -57,7 +57,7 @@ module regs #(
   localparam logic [9:0] ZERO_COUNT = 10'h011;
   localparam logic [9:0] LATE_COUNT = 10'h012;
 
-  localparam logic [7:0] VERSION = 8'd2;
+  localparam logic [7:0] VERSION = 8'd3;
 
   logic        ctrl_enable;
   logic        ctrl_rate;
