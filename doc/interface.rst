@@ -583,8 +583,10 @@ with segment 1 idle, so that the pacing hold never delays the end of a packet.
 The walker computes D(n) x S when it parses packet n's header, which can be up to 16
 packets ahead of the port. A new PACE_SCALE that is applied while running therefore
 applies to the packets whose headers are parsed after the APPLY reaches the replay
-domain. A packet passes the pacing gate, and has its deadline for LATE_COUNT fixed, when
-it is due and its first word moves towards the port. A new PACE_SLACK applies to the
+domain. A packet passes the pacing gate when it is due and its first word moves towards
+the port, and it takes the PACE_SLACK then in force for LATE_COUNT. A packet close behind
+the one before can pass while that one still waits for the port. If that one then leaves
+late, the packet's release time follows from that departure as above. A new PACE_SLACK applies to the
 packets that pass the gate after the APPLY reaches the replay domain. At most three
 packets can be past the gate and not yet transferred at that time, and they keep the
 slack in force when they passed it, so from the fourth packet transferred after the APPLY

@@ -109,6 +109,19 @@ reset, the gate passes a packet in the first cycle and another in the second, th
 word is owed from the third, and the gate then waits with two packets in the table until
 a word is taken.
 
+To pace packets closer than three cycles, the gate does not wait for the departure of
+the packet ahead. A packet with a non-zero delta may pass while one packet still waits in
+the table, when it is due by the release time that the packet ahead gives it and its
+delta's whole cycles are no more than the words sent since that packet's first word.
+Words leave the port in order and at most one a cycle, so even if the packet ahead then
+leaves late, the packet cannot reach the port before the release time that the late
+departure gives it. It waits in entry 1 with its delta and the slack in force when it
+passed, and when the packet ahead leaves, its release time and deadline either stand or
+are formed again from that departure. The release sum of the newest packet changes only
+at a late departure, so a packet that becomes due in the cycle after a departure report
+passes at once. For example, at 400G with PACE_SCALE 0x4000, 64-byte packets 2 ns apart
+pass one every two cycles and leave at their release cycles, one word a cycle.
+
 Releases 1.0 to 1.5 carried a fourth entry that was never loaded. From release 1.6 the
 table has three entries. An unbounded proof on the pacer and the MAC stage together
 (tests/formal/pacer, ``make pacer-proof``) shows that the count always equals the number

@@ -311,40 +311,57 @@ module pacer #(
 
   // Release times
   // Times carry 14 fraction bits. A packet sent with pacing off, or the first of a
-  // replay, is its own base: its release time is taken as its departure. A packet is
-  // normally gated only once the departure of the one before it is known. Two cases pass
-  // earlier: a zero delta, whose release time is the base of the packet before and so
-  // never later than its own departure, and the cycle in which that departure is
-  // reported, where both candidate release times are ready in parallel.
+  // replay, is its own base: its release time is taken as its departure. release_last
+  // holds the release time of the newest packet passed by the gate, on the assumption
+  // that the packets still waiting ahead of it leave in time. A packet with a non-zero
+  // delta may pass while one packet is still waiting, because the words between their
+  // first words keep it off the port until the base it would get from a late departure.
   logic        ds_zero;
   logic [61:0] release_last;
   logic [61:0] release_next;
   logic        release_ready;
   logic        release_due;
   logic [61:0] late_next;
+  logic [61:0] late_prev;
   logic        late_ready;
+  logic        after_step;
   logic [47:0] step_deadline;
   logic        first;
   logic        self_base;
   logic        due_on;
   logic        due_late;
+  logic        due_after_step;
   logic        gate_due;
 
   // Both due tests are settled a cycle ahead. release_ready and late_ready mean that the
   // operands did not change since then, and a late base is the departure reported three
   // cycles behind clock_gate, so that case is due when the delta is at most three cycles.
+  // In the cycle after such a departure with no packet passed, the base is one cycle
+  // further back and late_prev holds the sum, so the limit is four cycles.
   logic [61:0] release_sum;
-  assign release_sum = release_last + {14'd0, ds_head};
-  assign ds_zero    = (ds_head == 48'd0);
-  assign self_base  = first || pacing_off || abort_now;
-  assign due_on     = release_ready && release_due;
-  assign due_late   = late_ready && (ds_head[47:14] <= 34'd3);
+  assign release_sum    = release_last + {14'd0, ds_head};
+  assign ds_zero        = (ds_head == 48'd0);
+  assign self_base      = first || pacing_off || abort_now;
+  assign due_on         = release_ready && release_due;
+  assign due_late       = late_ready && (ds_head[47:14] <= 34'd3);
+  assign due_after_step = after_step && (ds_head[47:14] <= 34'd4);
+
+  // Room behind the newest packet
+  // Words leave the port in order, at most one a cycle, so a packet passed now leaves at
+  // least words_since cycles after the newest one, whenever that one leaves.
+  logic [1:0] words_since;
+  logic       room_ahead;
+
+  assign room_ahead = (ds_head[47:16] == 32'd0) && (ds_head[15:14] <= words_since);
 
   // Packets passed by the gate and not yet sent, oldest in entry 0
   // A packet waits in the output word, the MAC stage's skid word, the word on the port or
   // the word taken in the cycle before. The skid word is owed only after a cycle with no
   // transfer, and the gate is shut while it is, so three entries are enough. The proof is
-  // in tests/formal/pacer.
+  // in tests/formal/pacer. A zero-delta packet passed behind a waiting one inherits its
+  // base. A packet passed early behind a single waiting one always lands in entry 1 and
+  // keeps both of its release times there: the one in pend_release for a departure in
+  // time ahead of it, and early_delta for a late one.
   logic        pend_self     [3];
   logic        pend_inherit  [3];
   logic [61:0] pend_release  [3];
@@ -358,6 +375,20 @@ module pacer #(
   logic        direct;
   logic        handover;
   logic        resolve;
+  logic        settle;
+  logic        early_window;
+  logic        early_fire;
+  logic        early_waiting;
+  logic        early_fresh;
+  logic [15:0] early_delta;
+  logic [16:0] early_offset;
+  logic [47:0] early_late;
+  logic [47:0] settled_deadline;
+  logic        settled_late;
+  logic [47:0] deadline_copy;
+  logic        inherit_fire;
+  logic        step_write;
+  logic [61:0] step_release;
   logic [61:0] fire_release;
   logic [47:0] normal_deadline;
 
@@ -368,11 +399,18 @@ module pacer #(
   assign base_now = step ? {clock_sent, 14'd0} : pend_release[0];
   assign direct   = sop_sent && (pend_count == 3'd1) && (step ? late_ready : release_ready);
   assign resolve  = sop_sent && (pend_count >= 3'd2) && pend_inherit[1];
+  assign settle   = sop_sent && early_waiting;
 
   // A zero delta gated in the cycle that reports the departure of the only packet ahead
   // takes that departure's base at once. It has no predecessor left to resolve it later,
   // and release_next may still hold the sum of the head before it was loaded.
   assign handover = sop_sent && (pend_count == 3'd1) && !direct;
+
+  // Early pass: exactly one packet stays waiting after this cycle, and its release time is
+  // final unless it leaves late.
+  assign early_window = (pend_slot == 3'd1) && !(sop_sent && step);
+  assign early_fire   = gate_fire && !self_base && early_window && !ds_zero;
+  assign inherit_fire = gate_fire && !self_base && (pend_count != 3'd0) && !direct && !handover && !early_fire;
 
   always_comb begin
     if (self_base) begin
@@ -380,9 +418,11 @@ module pacer #(
     end else if (!ds_head_valid) begin
       gate_due = 1'b0;
     end else if (pend_count == 3'd0) begin
-      gate_due = due_on;
+      gate_due = due_on || due_after_step;
     end else if (direct) begin
       gate_due = step ? due_late : due_on;
+    end else if (early_window) begin
+      gate_due = ds_zero || (due_on && room_ahead);
     end else begin
       gate_due = ds_zero;
     end
@@ -395,32 +435,73 @@ module pacer #(
       fire_release = late_next;
     end else if (handover) begin
       fire_release = base_now;
+    end else if (after_step) begin
+      fire_release = late_prev;
     end else begin
       fire_release = release_next;
     end
   end
 
+  // Late departure ahead of waiting packets
+  // The next packet's base becomes the departure plus its own delta (zero when it
+  // inherits). Both sums for an early packet are formed a cycle ahead: late_next holds it
+  // when the packet passed in the cycle before, and early_late otherwise. Its deadline
+  // follows from the departure, its delta's whole cycles and the slack in force when it
+  // passed (early_offset), and is written a cycle later from settled_deadline.
+  assign step_write    = sop_sent && step && ((pend_count == 3'd1) || pend_inherit[1] || early_waiting);
+  assign deadline_copy = settled_late ? settled_deadline : pend_deadline[0];
+
+  always_comb begin
+    if (!early_waiting) begin
+      step_release = {clock_sent, 14'd0};
+    end else if (early_fresh) begin
+      step_release = late_next;
+    end else begin
+      step_release = {early_late, early_delta[13:0]};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst || clear) begin
-      pend_count   <= '0;
-      fired_normal <= 1'b0;
-      late_pkt     <= 1'b0;
-      first        <= 1'b1;
+      pend_count    <= '0;
+      fired_normal  <= 1'b0;
+      late_pkt      <= 1'b0;
+      first         <= 1'b1;
+      early_waiting <= 1'b0;
+      early_fresh   <= 1'b0;
+      settled_late  <= 1'b0;
     end else begin
       pend_count <= pend_count + {2'd0, gate_fire} - {2'd0, sop_sent};
       if (gate_fire) begin
         first <= 1'b0;
       end
-      fired_normal <= gate_fire && !self_base && ((pend_count == 3'd0) || direct);
+      fired_normal <= gate_fire && !self_base && ((pend_count == 3'd0) || direct || early_fire);
       late_pkt     <= late;
+      if (early_fire) begin
+        early_waiting <= 1'b1;
+      end else if (sop_sent) begin
+        early_waiting <= 1'b0;
+      end
+      early_fresh  <= early_fire;
+      settled_late <= settle && step;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (early_fire) begin
+      early_delta  <= ds_head[15:0];
+      early_offset <= {1'b0, pace_slack} + {15'd0, ds_head[15:14]} + 17'd1;
+    end
+    early_late       <= clock_now + {46'd0, early_delta[15:14]};
+    settled_deadline <= clock_sent + {31'd0, early_offset};
   end
 
   // Entry updates
   // A departure moves every entry down by one. A packet passed in the same cycle goes
   // after the last entry that stays. The packet passed one cycle before with a known base
   // is the newest entry, and its release time still sits in release_last, so its deadline
-  // is formed from there.
+  // is formed from there. If a late departure ahead of it moves it in that cycle, the
+  // deadline from settled_deadline replaces this one a cycle later, before it can leave.
   assign pend_slot       = pend_count - {2'd0, sop_sent};
   assign normal_deadline = release_last[61:14] + {31'd0, slack_1};
 
@@ -428,10 +509,10 @@ module pacer #(
     for (int i = 0; i < 3; i++) begin
       if (gate_fire && (pend_slot == 3'(i))) begin
         pend_self[i]    <= self_base;
-        pend_inherit[i] <= !self_base && (pend_count != 3'd0) && !direct && !handover;
+        pend_inherit[i] <= inherit_fire;
         pend_release[i] <= fire_release;
         if (!self_base && handover) begin
-          pend_deadline[i] <= step ? step_deadline : pend_deadline[0];
+          pend_deadline[i] <= step ? step_deadline : deadline_copy;
         end
       end else if (sop_sent && (i < 2)) begin
         pend_self[i]     <= pend_self[(i + 1) % 3];
@@ -441,8 +522,13 @@ module pacer #(
         if (resolve && (i == 0)) begin
           pend_inherit[i]  <= 1'b0;
           pend_release[i]  <= base_now;
-          pend_deadline[i] <= step ? step_deadline : pend_deadline[0];
+          pend_deadline[i] <= step ? step_deadline : deadline_copy;
         end
+        if (settle && step && (i == 0)) begin
+          pend_release[i] <= step_release;
+        end
+      end else if (settled_late && (i == 0)) begin
+        pend_deadline[i] <= settled_deadline;
       end
       if (fired_normal && (pend_slot == 3'(i + 1))) begin
         pend_deadline[i] <= normal_deadline;
@@ -452,32 +538,51 @@ module pacer #(
 
   // Deadline test of entry 0, a cycle ahead
   // clock_now is the next cycle's clock_sent, so entry 0's next deadline is compared with
-  // it now and the departure meets a flop instead of a 48-bit compare. Only a resolve gives
-  // entry 0 a new deadline that can be needed in the next cycle. Every other new deadline
-  // there belongs to a self-based packet or to one gated too recently to leave, so the test
-  // catches up from passed_own in time.
+  // it now and the departure meets a flop instead of a 48-bit compare. A resolve or a
+  // settle gives entry 0 a new deadline that can be needed in the next cycle. After a
+  // late departure that deadline is the departure plus early_offset (or the slack plus
+  // one for a zero delta), so a departure one cycle later is late only when that offset
+  // is one, and one two cycles later only when it is at most two. The second form also
+  // serves a zero-delta packet that copies this deadline while it is still on its way to
+  // entry 0. Every other new deadline there belongs to a self-based packet or to one gated
+  // too recently to leave, so the test catches up from passed_own in time.
   logic passed_own;
   logic passed_step;
-  logic takes_step;
+  logic passed_second;
 
-  assign passed_own  = (clock_now >= pend_deadline[0]);
-  assign passed_step = (clock_now >= step_deadline);
-  assign takes_step  = step && resolve;
+  assign passed_own    = (clock_now >= pend_deadline[0]);
+  assign passed_step   = (clock_now >= step_deadline);
+  assign passed_second = (clock_now >= pend_deadline[1]);
 
   always_ff @(posedge clk) begin
-    deadline_passed <= takes_step ? passed_step : passed_own;
+    if (step && resolve) begin
+      deadline_passed <= passed_step;
+    end else if (step && settle) begin
+      deadline_passed <= (early_offset <= 17'd1);
+    end else if (settle) begin
+      deadline_passed <= passed_second;
+    end else if (settled_late) begin
+      deadline_passed <= (early_offset <= 17'd2);
+    end else begin
+      deadline_passed <= passed_own;
+    end
   end
 
+  // A departure in time leaves release_last as it is, and a late one moves it with the
+  // base. Where a self-based packet is the newest, the value moved is the one of the
+  // packet before it, which only matters to early passes that the room bound holds back
+  // anyway, and that packet's own departure sets it right.
   always_ff @(posedge clk) begin
-    if (gate_fire) begin
+    if (gate_fire && !inherit_fire) begin
       release_last <= fire_release;
-    end else if (sop_sent && ((pend_count == 3'd1) || (resolve && (pend_count == 3'd2)))) begin
-      release_last <= base_now;
+    end else if (step_write) begin
+      release_last <= step_release;
     end
 
     release_next  <= release_sum;
     release_due   <= (release_sum[61:14] <= clock_gate + 48'd1);
     late_next     <= {clock_now, 14'd0} + {14'd0, ds_head};
+    late_prev     <= late_next;
     step_deadline <= clock_sent + {31'd0, slack_2};
   end
 
@@ -485,9 +590,11 @@ module pacer #(
     if (rst || clear) begin
       release_ready <= 1'b0;
       late_ready    <= 1'b0;
+      after_step    <= 1'b0;
     end else begin
-      release_ready <= ds_head_valid && !ds_pop && !gate_fire && !(sop_sent && (pend_count <= 3'd2));
+      release_ready <= ds_head_valid && !ds_pop && !gate_fire && !step_write;
       late_ready    <= ds_head_valid && !ds_pop;
+      after_step    <= sop_sent && step && (pend_count == 3'd1) && !gate_fire && late_ready;
     end
   end
 
@@ -613,6 +720,19 @@ module pacer #(
     end
   end
 
+  // Words passed since the newest packet's first word, that word included
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      words_since <= '0;
+    end else if (p_load && p_valid_next) begin
+      if (gate_fire) begin
+        words_since <= 2'd1;
+      end else if (words_since != 2'd3) begin
+        words_since <= words_since + 2'd1;
+      end
+    end
+  end
+
   assign pace_done = walk_done && queue_empty && !phase && !pace_valid;
   assign pace_busy = walk_busy || !queue_empty || phase || pace_valid;
 
@@ -641,7 +761,7 @@ module pacer #(
   logic [47:0] oldest_deadline;
   assign oldest_inherits = pend_inherit[0];
   assign oldest_self     = pend_self[0];
-  assign oldest_deadline = pend_deadline[0];
+  assign oldest_deadline = deadline_copy;
 
   a_oldest_resolved: assert property (@(posedge clk) disable iff (rst)
     !((pend_count != 3'd0) && oldest_inherits));
@@ -649,15 +769,26 @@ module pacer #(
   a_deadline_ahead: assert property (@(posedge clk) disable iff (rst)
     !sop_sent || oldest_self || (deadline_passed == (clock_sent >= oldest_deadline)));
 
-  // Behind the oldest entry every packet is self-based or still inherits its base.
+  // Behind the oldest entry every packet is self-based or still waits for its base.
   logic [1:0] later_plain;
   always_comb begin
     for (int i = 1; i < 3; i++) begin
-      later_plain[i - 1] = (3'(i) < pend_count) && !pend_self[i] && !pend_inherit[i];
+      later_plain[i - 1] = (3'(i) < pend_count) && !pend_self[i] && !pend_inherit[i] && !((i == 1) && early_waiting);
     end
   end
 
   a_later_inherit: assert property (@(posedge clk) disable iff (rst)
     (later_plain == 2'b00));
+
+  a_early_second: assert property (@(posedge clk) disable iff (rst)
+    !(early_waiting && (pend_count < 3'd2)));
+
+  a_after_step: assert property (@(posedge clk) disable iff (rst)
+    !(after_step && (release_ready || (pend_count != 3'd0))));
+
+  // A departure in time leaves the newest release time where it was.
+  a_newest_kept: assert property (@(posedge clk) disable iff (rst)
+    !(sop_sent && !step && ((pend_count == 3'd1) || ((pend_count == 3'd2) && pend_inherit[1])))
+    || (release_last == pend_release[0]));
 
 endmodule

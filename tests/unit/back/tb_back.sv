@@ -232,11 +232,25 @@ module tb_back;
   assign copy_now = u_pacer.gate_fire && u_pacer.handover && !u_pacer.self_base && !u_pacer.step;
 
   // MAC ready model
-  // The pacecopy test holds mac_tx_ready low after each copy, every other time for longer
-  // than PACE_SLACK, so that the copied deadline decides whether the packet counts as late.
+  // The pacecopy test holds mac_tx_ready low for longer than PACE_SLACK once the first
+  // packet of a group has passed the gate, so that it leaves late and the second one's
+  // base moves. It holds it low again after each copy, every other time for longer than
+  // PACE_SLACK, so that the copied deadline decides whether the packet counts as late.
   int ready_pct;
   int stall_left;
   int copy_seen;
+  int gates_seen;
+  bit group_start;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      gates_seen <= 0;
+    end else if (u_pacer.gate_fire) begin
+      gates_seen <= gates_seen + 1;
+    end
+  end
+
+  assign group_start = u_pacer.gate_fire && (gates_seen % 3 == 0) && (gates_seen > 0);
 
   always @(posedge clk) begin
     if (rst) begin
@@ -245,6 +259,9 @@ module tb_back;
     end else if (stall_left > 0) begin
       mac_tx_ready <= 1'b0;
       stall_left   <= stall_left - 1;
+    end else if (group_start && (test_name == "pacecopy")) begin
+      mac_tx_ready <= 1'b0;
+      stall_left   <= int'(pace_slack) + $urandom_range(4, 20);
     end else if (copy_now && (test_name == "pacecopy")) begin
       mac_tx_ready <= 1'b0;
       if (copy_seen % 2 == 0) begin
@@ -283,6 +300,57 @@ module tb_back;
         end else begin
           copy_on_time++;
         end
+      end
+    end
+  end
+
+  // Pacing paths seen by the pacetight and pacestarve tests. A fresh head is a delta that
+  // reached the head in the cycle before a late departure with nothing else waiting.
+  int early_seen;
+  int settle_on_time;
+  int settle_late;
+  int after_step_seen;
+  int fresh_head_seen;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      early_seen      <= 0;
+      settle_on_time  <= 0;
+      settle_late     <= 0;
+      after_step_seen <= 0;
+      fresh_head_seen <= 0;
+    end else begin
+      if (u_pacer.early_fire) early_seen <= early_seen + 1;
+      if (u_pacer.settle && !u_pacer.step) settle_on_time <= settle_on_time + 1;
+      if (u_pacer.settle && u_pacer.step) settle_late <= settle_late + 1;
+      if (u_pacer.gate_fire && u_pacer.after_step && !u_pacer.self_base) after_step_seen <= after_step_seen + 1;
+      if (u_pacer.sop_sent && u_pacer.step && (u_pacer.pend_count == 3'd1) && !u_pacer.gate_fire
+          && u_pacer.ds_head_valid && !u_pacer.late_ready) fresh_head_seen <= fresh_head_seen + 1;
+    end
+  end
+
+  // Slack in force when each packet passed the gate
+  // The paceslack test switches PACE_SLACK between 0 and 4 at random, and a packet is
+  // judged with the value it met at the gate.
+  longint gate_slack [$];
+  int     slack_settles;
+  logic [15:0] early_slack;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      slack_settles <= 0;
+    end else begin
+      if (u_pacer.gate_fire) begin
+        gate_slack.push_back(longint'(pace_slack));
+      end
+      if (u_pacer.early_fire) begin
+        early_slack <= pace_slack;
+      end
+      if (u_pacer.settle && u_pacer.step && (pace_slack != early_slack)) begin
+        slack_settles <= slack_settles + 1;
+      end
+      if ((test_name == "paceslack") && ($urandom_range(99) < 4)) begin
+        pace_slack <= (pace_slack == 16'd0) ? 16'd4 : 16'd0;
       end
     end
   end
@@ -495,6 +563,13 @@ module tb_back;
     return delta * longint'(pace_scale);
   endfunction
 
+  function automatic longint judged_slack(int n);
+    if (test_name == "paceslack") begin
+      return gate_slack[n];
+    end
+    return longint'(pace_slack);
+  endfunction
+
   task automatic check_pacing(output int late_model, output int exact_misses);
     longint release_fx;
     late_model   = 0;
@@ -509,7 +584,7 @@ module tb_back;
         longint ds;
         t_prev = sop_cycles[n - 1];
         ds = scaled(rec_ts[n], rec_ts[n - 1]);
-        if (t_prev > (release_fx >>> 14) + longint'(pace_slack)) begin
+        if (t_prev > (release_fx >>> 14) + judged_slack(n - 1)) begin
           late_model++;
           release_fx = (t_prev <<< 14) + ds;
         end else begin
@@ -526,8 +601,53 @@ module tb_back;
         end
       end
     end
-    if (sop_cycles.size() > 1 && sop_cycles[sop_cycles.size() - 1] > (release_fx >>> 14) + longint'(pace_slack)) begin
+    if (sop_cycles.size() > 1 && sop_cycles[sop_cycles.size() - 1] > (release_fx >>> 14) + judged_slack(sop_cycles.size() - 1)) begin
       late_model++;
+    end
+  endtask
+
+  // Departure rule of the interface's Pacing section, for streams whose bytes wait and
+  // with mac_tx_ready high throughout. A packet leaves at its release cycle, or up to two
+  // cycles later when the packet before it left fewer than three cycles before that.
+  int rule_misses;
+  int rule_group_misses;
+  int rule_group_size;
+
+  task automatic check_rule();
+    longint release_fx;
+    int     group_bad;
+    rule_misses       = 0;
+    rule_group_misses = 0;
+    group_bad         = 0;
+    for (int n = 0; n < sop_cycles.size(); n++) begin
+      longint t_now;
+      t_now = sop_cycles[n];
+      if (n == 0) begin
+        release_fx = t_now <<< 14;
+      end else begin
+        longint t_prev;
+        longint due;
+        bit     miss;
+        t_prev = sop_cycles[n - 1];
+        if (t_prev > (release_fx >>> 14) + longint'(pace_slack)) begin
+          release_fx = (t_prev <<< 14) + scaled(rec_ts[n], rec_ts[n - 1]);
+        end else begin
+          release_fx = release_fx + scaled(rec_ts[n], rec_ts[n - 1]);
+        end
+        due  = release_fx >>> 14;
+        miss = (t_now < due) || (t_prev <= due - 3 && t_now != due) || (t_now > due + 2);
+        if (miss) begin
+          rule_misses++;
+          group_bad = 1;
+          if (rule_misses <= 8) begin
+            $display("RULE packet %0d left at %0d, release cycle %0d, packet before at %0d", n, t_now, due, t_prev);
+          end
+        end
+      end
+      if (rule_group_size > 0 && (n % rule_group_size == 0 || n == sop_cycles.size() - 1)) begin
+        rule_group_misses += group_bad;
+        group_bad = 0;
+      end
     end
   endtask
 
@@ -540,6 +660,7 @@ module tb_back;
     int late_model;
     int exact_misses;
     bit timed_out;
+    int spaced_two;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "random";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -570,6 +691,7 @@ module tb_back;
     window_words    = 0;
     window_cycles   = 0;
     window_start    = 0;
+    rule_group_size = 0;
 
     case (test_name)
       "tput": begin
@@ -615,12 +737,46 @@ module tb_back;
         pace_slack = 16'($urandom_range(8, 64));
         records = 40;
       end
+      "pacetight": begin
+        mix = "small";
+        pace_scale = 16'h4000;
+        pace_slack = 16'($urandom_range(0, 2));
+        ready_pct = 80;
+        max_delta = 8;
+        records = 400;
+      end
+      "paceslack": begin
+        pace_scale = 16'h4000;
+        pace_slack = 16'd0;
+        ready_pct = 75;
+        zero_pct = 0;
+      end
+      "pacestarve": begin
+        mix = "mixed";
+        pace_scale = 16'h4000;
+        pace_slack = 16'($urandom_range(0, 2));
+        ready_pct = 90;
+        rel_pct = 10;
+        max_delta = 4;
+        records = 2000;
+      end
       "paceslow": begin
         pace_scale = 16'd16384;
         pace_slack = 16'd256;
         ready_pct = 30;
         max_delta = 60;
         records = 200;
+      end
+      "paceline", "paceline5": begin
+        pace_scale = (test_name == "paceline") ? 16'h4000 : 16'h5000;
+        pace_slack = 16'd64;
+        zero_pct = 0;
+      end
+      "pacepairs": begin
+        pace_scale = 16'h4000;
+        pace_slack = 16'd1000;
+        zero_pct = 0;
+        rule_group_size = 3;
       end
       "corrupt": begin
         corrupt_block = 5;
@@ -653,6 +809,52 @@ module tb_back;
           end
         end
         ts += 10;
+      end
+    end else if (test_name == "paceline") begin
+      // One 64-byte packet, a second one 2000 ns later while the ring fills, then 300 more
+      // 2 ns apart.
+      longint ts;
+      ts = 1000;
+      add_record(ts, 64, 64);
+      ts += 2000;
+      add_record(ts, 64, 64);
+      for (int n = 0; n < 300; n++) begin
+        ts += 2;
+        add_record(ts, 64, 64);
+      end
+    end else if (test_name == "paceslack") begin
+      // 64-byte packets 2 ns apart, so that most pass the gate behind the one before
+      longint ts;
+      ts = 1000;
+      for (int n = 0; n < 1500; n++) begin
+        add_record(ts, 64, 64);
+        ts += 2;
+      end
+    end else if (test_name == "paceline5") begin
+      // As paceline at 1.25 cycles per ns, with 400 packets after the first one, 1.68 ns
+      // apart on average (the 400GbE line rate of 64-byte packets).
+      longint ts;
+      ts = 1000;
+      add_record(ts, 64, 64);
+      ts += 2000;
+      for (int n = 0; n < 400; n++) begin
+        add_record(ts + longint'(n * 168 / 100), 64, 64);
+      end
+    end else if (test_name == "pacepairs") begin
+      // A lead packet, then for every d1 and d2 from 0 to 6 ns a group of three 3-byte
+      // packets: a after a rest of 60 ns, b d1 after a and c d2 after b.
+      longint ts;
+      ts = 1000;
+      add_record(ts, 3, 3);
+      for (int d1 = 0; d1 <= 6; d1++) begin
+        for (int d2 = 0; d2 <= 6; d2++) begin
+          ts += 60;
+          add_record(ts, 3, 3);
+          ts += d1;
+          add_record(ts, 3, 3);
+          ts += d2;
+          add_record(ts, 3, 3);
+        end
       end
     end else if (test_name == "pacecopy") begin
       // Groups of three: a one-word packet after a gap, a three-word packet and a one-word
@@ -812,6 +1014,25 @@ module tb_back;
         fail("no packet with a copied deadline left late");
       end
     end
+    if (test_name == "pacestarve") begin
+      $display("late departures just after a fresh head %0d", fresh_head_seen);
+      if (fresh_head_seen == 0) begin
+        fail("no late departure came just after a fresh head");
+      end
+    end
+    if (test_name == "paceslack") begin
+      $display("late departures ahead of an early packet whose slack has since changed: %0d", slack_settles);
+      if (slack_settles == 0) begin
+        fail("no early packet met a late departure after a slack change");
+      end
+    end
+    if (test_name == "pacetight" || test_name == "pacestarve") begin
+      $display("early passes %0d, settled in time %0d, settled after a late departure %0d, passes after a late departure %0d",
+               early_seen, settle_on_time, settle_late, after_step_seen);
+      if (early_seen == 0 || settle_on_time == 0 || settle_late == 0 || after_step_seen == 0) begin
+        fail("a pacing path was not reached");
+      end
+    end
     if (pace_scale != 0) begin
       check_pacing(late_model, exact_misses);
       $display("pacing: %0d late by the reference, %0d late_pkt pulses, %0d packets off their release time",
@@ -821,6 +1042,36 @@ module tb_back;
       end
       if ((test_name == "paceexact" || test_name == "pacezero") && exact_misses != 0) begin
         fail("packets whose data waited left after their release time");
+      end
+    end
+
+    if (test_name == "paceline" || test_name == "paceline5" || test_name == "pacepairs") begin
+      check_rule();
+      $display("FIGURE rule_misses %0d (%s, packets off the departure rule)", rule_misses, test_name);
+      if (rule_misses != 0) begin
+        fail($sformatf("%0d packets broke the departure rule", rule_misses));
+      end
+      if (late_seen != 0) begin
+        fail($sformatf("%0d packets counted late", late_seen));
+      end
+    end
+    if (test_name == "paceline" || test_name == "paceline5") begin
+      $display("FIGURE paced_cycles_per_packet %0.3f (%s, from the second packet to the last)", real'(sop_cycles[sop_cycles.size() - 1] - sop_cycles[1]) / real'(sop_cycles.size() - 2), test_name);
+    end
+    if (test_name == "pacepairs") begin
+      $display("FIGURE rule_pairs %0d (groups of the 49 with a packet off the rule)", rule_group_misses);
+    end
+    if (test_name == "paceline") begin
+      // From the second packet on, one packet every two cycles
+      spaced_two = 0;
+      for (int n = 2; n < sop_cycles.size(); n++) begin
+        if (sop_cycles[n] - sop_cycles[n - 1] == 2) begin
+          spaced_two++;
+        end
+      end
+      $display("FIGURE paced_spacing %0d of %0d packets two cycles after the one before", spaced_two, sop_cycles.size() - 2);
+      if (spaced_two != sop_cycles.size() - 2) begin
+        fail("paced packets at line rate are not one word a cycle");
       end
     end
 
