@@ -99,8 +99,8 @@ Every product goes under `build/`.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: everything CI runs, with both outlines placed and held to their floorplan rules |
-| `make test` | Bench at both slot sizes, four-state check, unit benches, mux simulation and its faults, the pacer proof and its bad copy |
-| `make sim`, `make sim64` | The bench in the RTL simulator at 32 and 64 slots |
+| `make test` | Bench at both slot sizes with the runs outside the sign-off list, four-state check, unit benches (the snapshot crossing's among them), mux simulation and its faults, the pacer proof and its bad copy |
+| `make sim`, `make sim64` | The bench in the RTL simulator at 32 slots (the sign-off list, then close pacing, line rate over packet sizes, a late block, requests at the end of a replay and the snapshot across ahb_hreset_n) and at 64 |
 | `make synth` | Synthesis at the slow corner |
 | `make resize`, `make cts`, `make signoff-flow` | The layout through placement, through the tree, or to GDS; `OUTLINE=portrait` builds the portrait derivative into build/flow_portrait instead of the block into build/flow |
 | `make groute-check` | A fresh global route of the final placement, for its gcell edges over capacity |
