@@ -1511,13 +1511,13 @@ script.
 Core and die
 ~~~~~~~~~~~~
 
-Release 1.6's routed cells and macros cover 22,190 um2 (55.51% of its 39,974 um2 core,
-scripts/area_by_kind.py on the release's final DEF). At 56% they need 39,625 um2, which
-at 1:1.3 is 174.59 x 226.96 um. A multiple of eight rows gives 840 rows (226.80 um), and
-3,230 sites (174.42 um) then give 39,558 um2 at 1:1.3003, with a planned utilization of
-56.1%. With the 2.16 um pin margin the die is 178.74 x 231.12 um (41,310 um2), 1,170 um2
-under the specification's 42,480 um2. The floorplan stage prints the same derivation from
-the netlist at every run (174.98 x 227.47 um on release 1.6's netlist).
+The floorplan stage derives the core from the netlist at every run: the netlist's cells,
+their growth by the scan swap and the repairs, and the macros at 56% after routing. On
+release 1.8's netlist that is 40,366 um2, or 176.21 x 229.08 um at 1:1.3. A multiple of
+eight rows gives 848 rows (228.96 um), and 3,261 sites (176.09 um) then give 40,318 um2 at
+1:1.3002, with a planned utilization of 56.1%. With the 2.16 um pin margin the die is
+180.41 x 233.28 um (42,087 um2), 393 um2 under the specification's 42,480 um2. The block's
+core, sized in release 1.2, holds the same netlist at 56.5% by the same derivation.
 
 Ring
 ~~~~
@@ -1531,7 +1531,7 @@ bank multiplexer and read register. The south pairs are MY and R0 as in the bloc
 apart about the middle of the row, with the rows in that gap cut as in the block's ring
 row. The north pairs are R180 and MX, which turns them over, so that in both rows the
 address, enable and clock pins at the macros' top end face the band between the rows.
-They stand flush with the core's west and east edges, which leaves a column of 79.5 um
+They stand flush with the core's west and east edges, which leaves a column of 81.1 um
 with its rows between them, from the north edge down to the band.
 
 The macros' signal pins lie on a 0.288 um pitch from their edge. In the south row they
@@ -1551,21 +1551,21 @@ lane 3's pair, with its pins facing west into the column.
      - Portrait
    * - Core
      - 228.47 x 174.96 um, 648 rows of 4,231 sites
-     - 174.42 x 226.80 um, 840 rows of 3,230 sites
+     - 176.09 x 228.96 um, 848 rows of 3,261 sites
    * - Die
      - 232.79 x 179.28 um (41,735 um2)
-     - 178.74 x 231.12 um (41,310 um2)
+     - 180.41 x 233.28 um (42,087 um2)
    * - Ring
      - one south row of four pairs, 7.71 um apart and from the ends
      - south row of two pairs 7.56 um apart about its middle, north row of two pairs
        flush with the core's sides
    * - Logic
      - a band of 89.9 um above the ring row
-     - a band of 56.6 um between the rows, strips of 35.9 um beside the south pairs, and
-       a column of 79.5 um between the north pairs
+     - a band of 58.8 um between the rows, strips of 36.8 um beside the south pairs, and
+       a column of 81.1 um between the north pairs
    * - West and east pins
      - 89.4 to 175.0 um, above the ring row
-     - 4.3 to 139.5 um, beside the south row and the band
+     - 4.3 to 141.6 um, beside the south row and the band
    * - North pins
      - clocks within 12 um and AHB-Lite within 32 um of the centre
      - the same, above the column
