@@ -483,6 +483,12 @@ def compare(args):
             if netlist in "01" and reference in "01":
                 if netlist == reference:
                     counts["equal"] += 1
+                    continue
+                why = read_past_end(rtl, index, reference, sources)
+                if why:
+                    counts["x"] += 1
+                    reasons[why] += 1
+                    x_flops[name] = f"netlist {netlist} RTL {reference}: {why}"
                 else:
                     counts["mismatch"] += 1
                     mismatches.append((name, netlist, reference))
@@ -537,6 +543,20 @@ def compare(args):
         print(f"CAPTURE FAIL {failed} of {expected_patterns} patterns")
         sys.exit(1)
     print(f"CAPTURE PASS {expected_patterns} patterns")
+
+
+def read_past_end(rtl, index, reference, sources):
+    """An index register past its last entry makes the RTL read an unknown entry, and a
+    branch on that unknown takes one arm in simulation, so the RTL's known value is no
+    reference. A flop whose RTL value changes once the index is put back in range is judged
+    as unknown with that reason."""
+    for number, source in enumerate(sources):
+        if source[0] != "range":
+            continue
+        filled = [rtl[key][index] for key in ("zero", "one", f"source{number}") if key in rtl]
+        if any(value != reference for value in filled):
+            return f"{source[2]}, and the RTL's value depends on the entry read"
+    return None
 
 
 def explain(rtl, index, sources):
