@@ -642,6 +642,35 @@ package tb_tests_pkg;
       replay(stream, 0, 1, 256, 400);
       if (exact_checks == exact_before)
         fail("clamped delta: departures not checked to the cycle");
+
+      // Short packet far into the window behind zero-length records
+      // A held packet of 4 to 7 words uses up the walker's credits with packet a at the
+      // queue head, so the window stops with a's start in its first beat. Zero-length
+      // records put packet b's start at window byte 168 to 175. Once the credits return, a
+      // leaves as a start word and b follows in the next cycle, when the window shifts, so
+      // b's first segment is cut at bytes 104 to 111 of the shifted window.
+      staging_defaults();
+      latency_min_ns = 50;
+      latency_max_ns = 200;
+      stream = new(rng, 70);
+      for (int r = 0; r < 48; r++) begin
+        int unsigned start_a;
+        int unsigned start_b;
+        int unsigned zeros;
+        stream.add_record(rng.range(160, 300), rng.range(100, 200));
+        start_a = (stream.bytes.size() + HEADER_BYTES) % BEAT_BYTES;
+        start_b = 168 + rng.below(8);
+        zeros = 4;
+        while (start_b - start_a - HEADER_BYTES * (zeros + 1) > 2 * SEGMENT_BYTES)
+          zeros++;
+        stream.add_record(start_b - start_a - HEADER_BYTES * (zeros + 1), 0);
+        for (int z = 0; z < zeros; z++)
+          stream.add_record(0, 0);
+        stream.add_record(rng.range(1, 192 - start_b), rng.range(60, 100));
+      end
+      stream.close();
+      stream.lay_out(4);
+      replay(stream, 0, 20480, 256, 400);
     endtask
 
     // Pacing model across a PACE_SLACK change
