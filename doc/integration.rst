@@ -2,11 +2,11 @@ Integration notes
 =================
 
 The replay engine is one flat hard macro, ``replay_engine``, 232.79 x 179.28 um
-(41,735 um2) in releases 1.2 to 1.7, placed once for each 400GbE port of the replay ASIC. It takes
+(41,735 um2) in releases 1.2 to 1.8, placed once for each 400GbE port of the replay ASIC. It takes
 its data over an AXI4 read port on its west edge and sends packets on a 320-bit MAC client
 bus on its east edge, and software reaches it over an AHB-Lite slave on its north edge.
 From release 1.7 it comes in two outlines, this 1.3:1 block, which stays the main product,
-and a 1:1.3 portrait derivative of 178.74 x 231.12 um (Portrait derivative).
+and a 1:1.3 portrait derivative of 180.41 x 233.28 um (Portrait derivative).
 This note gives the chip team what it needs to place it, connect it and time it. The ports
 and registers themselves are in the Replay engine interface.
 
@@ -31,6 +31,14 @@ are release 1.4's ECO 1, so a chip that took release 1.4's views can take releas
 in their place; only the block's wiring on M2 and M3 and its parasitics differ. The spares
 left unused stay tied and can serve a later metal-only change; their names start with spare\_, and the plan's Spare
 cells section gives their mix and grid.
+
+Release 1.8 changes the RTL where it did not meet the interface, and INFO reads version 3
+(interface specification, Layout revisions). Both outlines are laid out again on release
+1.7's outlines, pins and straps, so the pin positions below still hold, but the cells,
+timing arcs and parasitics are new and a chip must take release 1.8's views of its outline.
+At power-up the chip must hold ahb_hreset_n low for three hclk cycles while rst_n is low
+(Resets), and a push or APPLY written for a replay that ends before it crosses has no
+effect (Starting a replay and changing the rate).
 
 Pins
 ----
@@ -96,13 +104,14 @@ as the engine's own port registers see it: its rising edge leaves within 30 ps o
 clock arrival at the engine's AXI and MAC port registers, at SS and FF and at both rates.
 On the release 1.3 layout it leaves 2.0 ps after that mean at SS and 1.7 ps before it at
 FF, at either rate, by the own clock check of the release 1.3 run (Release 1.3 runs). On
-release 1.2 it left 10.3 ps and 5.9 ps after it. The bridge's and the MAC's own
+release 1.2 it left 10.3 ps and 5.9 ps after it, and on release 1.8's block 9.0 ps after
+it at SS and 0.2 ps after it at FF. The bridge's and the MAC's own
 clock tree below replay_clk counts against the port budgets below, so a bridge whose
 registers see replay_clk 80 ps late has 80 ps less of each AXI budget. Treat replay_clk
 as a generated clock of the selected PLL output (divide by 1), as the block's constraints
 do.
 
-With the layout's delays (the timed mux simulation of the release 1.7 run, seeds 1 to 5
+With the layout's delays (the timed mux simulations of the release 1.8 runs, seeds 1 to 5
 at each corner), the clock path passes a rising edge faster than a falling one, so at 400G
 replay_clk is not quite symmetric:
 
@@ -112,12 +121,12 @@ replay_clk is not quite symmetric:
    * - Layout
      - High / low at SS
      - High / low at FF
-   * - Block (release 1.6's layout)
-     - 417.7 / 378.5 ps
-     - 411.0 / 386.8 ps
+   * - Block
+     - 415.6 / 380.6 ps
+     - 408.1 / 389.7 ps
    * - Portrait
-     - 414.8 / 381.3 ps
-     - 408.8 / 389.0 ps
+     - 417.1 / 379.1 ps
+     - 409.2 / 388.5 ps
 
 The flops and clock gates inside the block need a low pulse of at most 78.8 ps at SS and
 77.6 ps at FF at their pins' slew, and the plan's budget for the low phase is 80 ps (plan,
@@ -337,10 +346,10 @@ and M2 rails, and M5 straps cross the macros' M4 supply bars.
 
 The chip's grid must feed every M9 strap, from the chip's bumps or from straps that
 continue the block's along the same x positions beyond its north and south edges. The
-block's own static drop is 1.48% on VDD (10.4 mV) and 1.46% on VSS (10.2 mV) with every M9
-strap held at the supply, by sign-off's ir check in the release 1.3 run, so the chip's
-grid may drop at most 1.52% up to the straps for the total to stay within the
-specification's 3% per rail (release 1.2: 1.59% on VDD). Release 1.1's block dropped 1.95% (13.6 mV on VSS), which
+block's own static drop is 1.65% on VDD (11.6 mV) and 1.61% on VSS (11.2 mV) with every M9
+strap held at the supply, by sign-off's ir check in the release 1.8 run, so the chip's
+grid may drop at most 1.35% up to the straps for the total to stay within the
+specification's 3% per rail (release 1.3: 1.48% on VDD; release 1.2: 1.59%). Release 1.1's block dropped 1.95% (13.6 mV on VSS), which
 left the chip 1.05%.
 
 Portrait derivative
@@ -349,7 +358,7 @@ Portrait derivative
 From release 1.7 the same design is also built in a portrait outline, 1:1.3 with the
 height over the width, by the same scripts with ``OUTLINE=portrait``. The block,
 232.79 x 179.28 um, fits a space on the die that is wider than it is tall, and the
-portrait, 178.74 x 231.12 um, fits one that is taller than it is wide. Both have the same
+portrait, 180.41 x 233.28 um, fits one that is taller than it is wide. Both have the same
 RTL, function, ports, port timing budgets and modes. The pins, the macros and the supply
 straps move, and the figures that the sections above measured on a layout (replay_clk's
 offsets, scan_en's delay, the power, the drop and the views' slacks) are the block's.
@@ -358,18 +367,18 @@ block's in build/handoff and under the same file and cell names, so a chip takes
 of the outline that it places.
 
 The figures in this section were measured from the die's lower left corner on the routed
-portrait layout of release 1.7. The die is 178.74 x 231.12 um (41,310 um2). The core is
-840 rows of 3,230 sites, 174.42 x 226.80 um, with 2.16 um between it and the die edge on
+portrait layout of release 1.8. The die is 180.41 x 233.28 um (42,087 um2). The core is
+848 rows of 3,261 sites, 176.09 x 228.96 um, with 2.16 um between it and the die edge on
 every side, as in the block.
 
 One row of four ring pairs would be wider than this core, so the ring stands in two rows
-of two pairs. Lanes 0 and 1 stand along the south edge about its middle, 7.60 um apart,
-which leaves a strip of about 35.9 um without macros at each side. Lanes 2 and 3 stand
+of two pairs. Lanes 0 and 1 stand along the south edge about its middle, 7.55 um apart,
+which leaves a strip of about 36.8 um without macros at each side. Lanes 2 and 3 stand
 along the north edge in the north-west and north-east corners, flush with the core's
 sides, and the extent queue stands flush with the north edge in the column between them.
 Each pair is a lane's bank 0 and bank 1 macros on either side of a 14.04 um channel of
 cells. The macros block M1 to M4 over their outlines, and the layout keeps 1.08 um around
-each of them as its keep-out. A band from y = 87.24 to 143.86 um, between the rows'
+each of them as its keep-out. A band from y = 87.24 to 146.02 um, between the rows'
 keep-outs, crosses the whole core with no macro. The abstract (replay_engine.lef) is
 written as the block's is, with every layer that the block uses blocked over the whole
 outline.
@@ -381,20 +390,20 @@ outline.
      - x (um)
      - y (um)
    * - Ring, lane 0, banks 0 and 1
-     - 38.07 to 54.79 and 68.83 to 85.55
+     - 38.93 to 55.65 and 69.69 to 86.41
      - 2.16 to 86.16
    * - Ring, lane 1, banks 0 and 1
-     - 93.15 to 109.87 and 123.91 to 140.63
+     - 93.96 to 110.68 and 124.72 to 141.44
      - 2.16 to 86.16
    * - Ring, lane 2, banks 0 and 1
      - 2.16 to 18.88 and 32.92 to 49.64
-     - 144.94 to 228.94
+     - 147.10 to 231.10
    * - Ring, lane 3, banks 0 and 1
-     - 129.06 to 145.78 and 159.82 to 176.54
-     - 144.94 to 228.94
+     - 130.73 to 147.45 and 161.49 to 178.21
+     - 147.10 to 231.10
    * - Extent queue
-     - 110.16 to 126.88
-     - 186.96 to 228.96
+     - 111.83 to 128.55
+     - 189.12 to 231.12
 
 The pins keep the block's edges and layers, and every signal pin is 4.32 um or more from a
 corner.
@@ -409,23 +418,23 @@ corner.
    * - West
      - axi_* (AXI4 read master)
      - 584
-     - y = 4.33 to 139.54, on M4 and M6
+     - y = 4.33 to 141.61, on M4 and M6
    * - East
      - mac_* (MAC client transmit)
      - 340
-     - y = 84.50 to 139.50, on M4 and M6
-   * - North, centre (24 um span, x = 77.37 to 101.37)
+     - y = 84.24 to 141.61, on M4 and M6
+   * - North, centre (24 um span, x = 78.21 to 102.21)
      - clk400, clk200, hclk, scan_clk, replay_clk, rst_n, test_mode, scan_en
      - 8
-     - x = 87.95 to 92.30, and replay_clk at 85.45, on M5 and M7
-   * - North, centre (64 um span, x = 57.37 to 121.37, cut at the extent queue)
+     - x = 91.60 to 94.19, replay_clk at 86.60 and scan_en at 78.22, on M5 and M7
+   * - North, centre (64 um span, x = 58.21 to 122.21, cut at the extent queue)
      - ahb_* and irq
      - 88
-     - x = 57.42 to 109.07, on M5 and M7
+     - x = 58.26 to 110.74, on M5 and M7
    * - North, spread over the core
      - scan_in[15:0] and scan_out[15:0]
      - 32
-     - x = 7.12 to 171.61, on M5
+     - x = 7.16 to 173.24, on M5
 
 The side pins use the stretch of each edge that has no macro within 12 um of it, counting
 the keep-out, and stay 4.32 um from its ends. In the block the ring row runs along the
@@ -433,28 +442,28 @@ south edge to within 12 um of both sides, so that stretch starts above the row, 
 block's release 1.6 layout the AXI pins span y = 91.60 to 174.92 um and the MAC pins
 y = 91.60 to 143.12 um. In the portrait the south pairs stand well in from the sides, and
 the north pairs stand at the north corners, so the stretch runs from the south corner up
-to the north row's keep-out at y = 143.86 um. The AXI pins fill it, and the MAC pins take
-its upper 55 um.
+to the north row's keep-out at y = 146.02 um. The AXI pins fill it, and the MAC pins take
+its upper 57 um.
 
-The north edge's centre is at x = 89.37 um, and the north pins keep the block's rule,
+The north edge's centre is at x = 90.21 um, and the north pins keep the block's rule,
 clocks within 12 um and AHB-Lite within 32 um of it. The extent queue's keep-out starts at
-x = 109.08 um, inside the AHB-Lite span, and the pin placer keeps the north pins clear of
+x = 110.75 um, inside the AHB-Lite span, and the pin placer keeps the north pins clear of
 the queue, so the AHB-Lite pins end there. Each scan pair stands over its chain's stripe
-of the core, which is 10.90 um wide here against 14.28 um in the block, with scan_out[n]
-0.96 um east of scan_in[n]. scan_in[0] to scan_in[15] are at x = 7.12, 18.01, 28.96,
-39.85, 50.75, 61.64, 72.54, 83.44, 94.33, 105.23, 107.58, 128.46, 137.96, 148.86, 159.76
-and 170.65 um. Pairs 10 and 11 stand to the west and to the east of the extent queue.
+of the core, which is 11.01 um wide here against 14.28 um in the block, with scan_out[n]
+0.96 um east of scan_in[n]. scan_in[0] to scan_in[15] are at x = 7.16, 18.20, 29.20,
+40.19, 51.23, 62.22, 73.21, 84.20, 95.24, 106.24, 109.26, 130.14, 139.26, 150.25, 161.24
+and 172.28 um. Pairs 10 and 11 stand to the west and to the east of the extent queue.
 
 The supply pins are eight VDD and eight VSS straps on M9, vertical, 1.6 um wide and
-226.82 um long (y = 2.15 to 228.97 um), on a 21.6 um pitch. The VDD straps are centred at
+228.98 um long (y = 2.15 to 231.13 um), on a 21.6 um pitch. The VDD straps are centred at
 x = 9.36 + 21.6k um and the VSS straps at x = 6.16 + 21.6k um (k = 0 to 7), which are the
-block's first eight positions. The last VDD strap's centre lies 18.18 um from the east
+block's first eight positions. The last VDD strap's centre lies 19.85 um from the east
 edge. The layout's PINS and SPECIALNETS sections give the same straps. As for the block,
 the chip's grid must feed every M9 strap. The portrait's own static drop with every strap
-held at the supply is 2.65% on VDD (18.6 mV) and 2.76% on VSS (19.3 mV), both at lane 3's
-bank 1 macro in the north-east corner, which the last straps reach only at its west edge
-(sign-off's ir check in the release 1.7 run). The chip's grid may therefore drop at most
-0.24% up to the portrait's straps, against 1.52% for the block.
+held at the supply is 1.76% on VDD (12.3 mV) and 1.83% on VSS (12.8 mV), both at lane 3's
+bank 1 macro in the north-east corner, east of the last straps (sign-off's ir check in the
+release 1.8 run). The chip's grid may therefore drop at most 1.17% up to the portrait's
+straps, against 1.35% for the block.
 
 Views
 -----
@@ -471,7 +480,12 @@ modes within 0.1 ps, the views alone gave no negative slack (hold +9.78 ps at FF
 529,992 endpoint slacks of the four modes (132,768 in func400 and in func200,
 132,228 in shift and in capture) within 0.1 ps, the views alone gave no negative slack
 (hold +4.09 ps at FF, setup +15.36 ps at SS), and the port check of the Liberty views
-(Timing models) passed with rst_n's setup waived (Release 1.6 runs).
+(Timing models) passed with rst_n's setup waived (Release 1.6 runs). On release 1.8's
+layouts all 536,768 endpoint slacks of the four modes agree within 0.1 ps in both
+outlines. The views alone give hold +1.28 ps at FF and setup +27.21 ps at SS for the block,
+and hold +4.03 ps at FF and setup +15.67 ps at SS for the portrait, and the port check
+reads every port within 0.40 ps (block) and 0.62 ps (portrait) of the flat slack, but
+rst_n's setup (Release 1.8 runs).
 
 .. list-table::
    :header-rows: 1
@@ -720,8 +734,9 @@ What was not checked
 - The scan shift simulation checks each chain's connection and polarity, not its timing,
   which static timing covers in the shift mode.
 - Current density is not judged, because the kit gives no limits.
-- The views read rst_n's setup 34 to 50 ps above the flat timing (waived in the port
-  check); time rst_n with the netlist and SPEF. The effective input capacitance helps only
+- The views read rst_n's setup 33 to 52 ps (block) and 72 to 146 ps (portrait) above
+  the flat timing on release 1.8's layouts (waived in the port check); time rst_n with the
+  netlist and SPEF. The effective input capacitance helps only
   a timer that reads the capacitance ranges, and only for the limits' driver.
 - The timing views were not compared with the block's timing in a chip context. The GDS
   holds the SRAM macros as empty cells, because the kit has no layout for them, and the

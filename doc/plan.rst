@@ -1617,13 +1617,13 @@ between the M9 straps, which stays 21.6 um, and the current per unit area, which
 1% with the 1% smaller core. The 67 mW of the nine macros (8 mW a ring macro, 3 mW the
 extent queue, the specification's figures) lies in two rows at the south and north edges
 instead of one, so each row carries half of the ring's current. We expected the drop near
-release 1.6's 1.48%. The release run measured 2.65% on VDD and 2.76% on VSS, within the 3%
-budget but with little left for the chip. The worst point is lane 3's bank 1 macro, which
-stands flush with the east edge in the north row: with the block's offsets the last M9
-straps fall at x = 157.36 and 160.56 um, over the macro's west edge, and its 8 mW reach
-them through the macro grid and the M6 and M8 straps alone. An offset or pitch of the
-portrait's own that puts a strap pair over each corner pair is the fix; it was not tried
-in this release.
+release 1.6's 1.48%. Release 1.8's run measured 1.76% on VDD and 1.83% on VSS, at lane
+3's bank 1 macro, which stands flush with the east edge in the north row: with the block's
+offsets the last M9 straps fall at x = 157.36 and 160.56 um, west of the macro, and its
+8 mW reach them through the macro grid and the M6 and M8 straps alone. Release 1.7's
+narrower core, with the straps over the macro's west edge, measured 2.65% and 2.76% at the
+same macro; why the wider core drops less was not traced. An offset or pitch of the
+portrait's own that puts a strap pair over each corner pair was not tried.
 
 The clock ports stay at the north centre, above the column, so the rate mux and test muxes
 stand in rows a few um below them, as in the block, and the tree's root buffer drives a

@@ -1,6 +1,67 @@
 Release notes
 =============
 
+Release 1.8
+-----------
+
+Release 1.8 mends six faults of the RTL and lays both outlines out again. Paced packets
+closer than three cycles now leave at their release cycles, so line rate can be paced
+(plan, Pacer waiting packets). The header copy reads a fourth beat, so every packet size
+from 64 bytes up reaches line rate. An early packet start waits until its third beat is in
+flight, so a packet never has a gap before a block released one cycle late. Every APPLY
+and extent push carries the replay epoch of the last status snapshot, so one written for
+a replay that has ended has no effect and never starts or feeds the next (plan,
+Crossings). ahb_hreset_n alone no longer touches a crossing's handshake, so the snapshot
+is never loaded while its data changes; at power-up the two resets must overlap (interface,
+Resets). INFO reads version 3. The portrait's core is derived again from the larger
+netlist, 848 rows of 3,261 sites (die 180.41 x 233.28 um). The capture simulation judges a
+flop whose RTL value depends on an index loaded past its last entry as unknown. The pacing
+run of the bench also cuts words at the aligner's grid 13. Run record: Release 1.8 runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of 3ef8dae, empty build
+       folder and HOME
+     - Both layouts built side by side, every own check, the routed netlists' equivalence
+       and both mux simulations passing for each, then SIGNOFF PASS for the block (28
+       checks passed). The portrait's routed layout reached 56.99% utilization against the
+       57% band and CI's floorplan check failed its placed layout, so its sign-off was
+       stopped and the core derived again (d292ca3). The block's figures are recorded in
+       runs/signoff.csv by the commit that adds this release's record
+   * - The same steps for the portrait (synthesis, mux simulation, layout, its checks and
+       ``signoff run --record``) on a fresh clone of d292ca3, the checks and sign-off again
+       at 01144ba
+     - The capture simulation failed two of four patterns at d292ca3, in which the pacer's
+       queue index was loaded past its last entry (56 and 57 pacer flops differed from an
+       RTL that branches on an unknown entry). 01144ba judges such flops as unknown with
+       that reason, and the checks then passed. SIGNOFF PASS for the portrait (28 checks
+       passed), its sign-off 55 minutes
+   * - ``make handoff`` (each outline's views and checks) and the bad-input checks, in the
+       two folders
+     - Every view built. Block: 0 of 536,768 endpoint slacks differ, the views alone give
+       hold +1.28 ps at FF and setup +27.21 ps at SS, every port within 0.40 ps but rst_n's
+       setup (waived). Portrait: 0 of 536,768 differ, hold +4.03 ps at FF, setup +15.67 ps
+       at SS, every port within 0.62 ps but rst_n's setup (waived). handoff-check-bad,
+       handoff-liberty-bad and handoff-views-bad failed every bad input on each outline
+   * - CI (``.ci/run``, empty HOME)
+     - Exit 0 in 1,367 s on a clean clone of d292ca3 beside the portrait's layout checks
+       and both hand-offs. On 8e01f63 it failed on the portrait's placed utilization, as
+       above
+
+``signoff run --release`` was not run in this release. What changed against release 1.7
+at the ports is in the interface specification (Layout revisions). Against release 1.7's
+figures: the block's setup at SS +27.2 ps (+25.4), hold at FF +1.3 ps (+4.1), 1,484 hold
+buffers (1,774), 14 gcell edges over capacity in a fresh global route (2), power 135.5 mW
+(134.5), IR drop 1.65% (1.48%); the portrait's setup at SS +15.7 ps (+23.7), hold at FF +4.0 ps (+2.8), 1,940 hold buffers
+(2,060), no gcell edge over capacity (none), power 134.8 mW (134.1), IR drop 1.83% (2.76%),
+die 42,087 um2 (41,310 um2).
+
+To rebuild release 1.7, check out commit 8a9d387 and run ``make signoff``; its block's final
+DEF is release 1.6's.
+
 Release 1.7
 -----------
 

@@ -22,66 +22,73 @@ run records are in [runs/](runs/).
 
 ## Status
 
-**Release 1.7 is signed off in both outlines, built from commit aefad44, its figures
-recorded at 1b791b5.** The block keeps release 1.6's layout (the same final DEF,
-605f21d7...), and the portrait derivative is laid out from the same RTL, netlist,
-constraints and scripts with its own outline settings (plan, Portrait outline). On a fresh
-clone with an empty build folder and an empty HOME, one `make signoff SIGNOFF_ARGS=--record`
-built both layouts and ended SIGNOFF PASS for each in func400, func200, shift and capture,
-with every own check passing, and `signoff run --release` in the same folder ended SIGNOFF
-PASS with release true and nothing open for both configurations. `make handoff` built both layouts' views in the same folder with its checks passing, and the three bad-input checks failed every bad input on each. CI passed
-on a clean clone of e0fdd66 in 13 minutes with nothing else running. The run records are Portrait outline for release 1.7 and
-Clock findings on release 1.6 under [runs/](runs/). The Release notes say how to rebuild
-earlier releases.
+**Release 1.8 is signed off in both outlines.** It mends six faults of the RTL (paced
+packets closer than three cycles, line rate at some packet sizes, a gap before a block
+released one cycle late, an extent or an APPLY that crossed after its replay had ended,
+and the status snapshot after a one-cycle ahb_hreset_n), and INFO reads version 3. Both
+outlines are laid out again from the new netlist. The block's figures come from
+`make signoff SIGNOFF_ARGS=--record` on a fresh clone of 3ef8dae (empty build folder and
+HOME), which ended SIGNOFF PASS for the block in func400, func200, shift and capture with
+every own check passing. The portrait's core was then derived again from the larger
+netlist (d292ca3), and its figures come from the same steps of make signoff on a fresh
+clone of 01144ba, which also judges the capture simulation's out-of-range pacer index
+correctly; it ended SIGNOFF PASS for the portrait in the same four modes with every own check passing. Nothing that the block's stages read changed after
+3ef8dae. `make handoff` built both layouts' views with their checks passing, and the three
+bad-input checks failed every bad input on each. `signoff run --release` was not run in
+this release. CI passed on a clean clone of d292ca3 in 23 minutes beside the portrait's checks; the commits after it change the capture check, the bench's pacing run and documents. The run record is Release 1.8 runs under [runs/](runs/), and
+the Release notes say how to rebuild earlier releases.
 
-Every figure below comes from the release's `make signoff` unless it names another run.
-The block's figures equal release 1.6's, since its layout is the same, but for the global
-route's overflow, which is now taken from a fresh route of the final placement.
+Every figure below comes from the release's make signoff runs named above unless it names
+another run.
 
-| Target | Specification | Block (release 1.6's layout) | Portrait (release 1.7) | Source |
+| Target | Specification | Block (release 1.8) | Portrait (release 1.8) | Source |
 |---|---|---|---|---|
 | Throughput, 64-byte packets | 1000 words per 1000 cycles | 1000 | 1000 | sign-off bench |
+| Line rate over packet sizes | at least 400GbE line rate from 64 bytes up | every size from 64 to 320 bytes and 481 to 9000 bytes | the same RTL | make sim, line_rate runs |
+| Paced packets, close together | at R(n), or up to R(n)+2 when n-1 left fewer than 3 cycles before | one packet every 2.000 cycles at PACE_SCALE 0x4000, LATE_COUNT 0 | the same RTL | make sim, close_pacing |
 | Latency, last beat west to first byte east | at most 14 cycles | 13 | 13 | sign-off bench |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | sign-off mutants |
-| Coverage, lines and branches | 90% | 98.8%, 98.8% | 98.8%, 98.8% | sign-off coverage |
-| Cells | about 50,000 placed, an estimate (limit 100,000) | 47,765 synthesized, 58,614 placed (1,472 spares) | 47,765 synthesized, 59,214 placed (2,139 spares) | sign-off size, placement |
-| Cells' power on the workload, TT | at most 40.0 mW | 36.0 mW | 35.6 mW | sign-off power |
-| Power on the workload, TT | at most 145.2 mW | 134.5 mW | 134.1 mW | sign-off power |
-| Setup slack, func400 SS / TT / FF | at least 0 | +25.4 / +129.5 / +180.6 ps | +23.7 / +137.0 / +182.1 ps | sign-off slack |
-| Setup slack, func200 SS, shift SS, capture SS | at least 0 | +359.6, +572.3, +572.3 ps | +379.6, +598.4, +598.4 ps | sign-off slack |
-| Hold slack, worst FF and worst SS | at least 0 | +4.1 ps, +35.1 ps | +2.8 ps, +30.6 ps | sign-off slack, every mode |
-| Clock insertion and skew, SS; replay_clk against the port registers | 380 ps, 80 ps; 30 ps | 304.0 ps, 62.6 ps; +1.9 ps SS, -0.8 ps FF | 305.7 ps, 56.0 ps; +0.8 ps SS, -2.7 ps FF | own clock check |
-| Port registers about their mean, clk400 SS; clock pin slew, TT | 40 ps; 60 ps | 13.8 ps; 37.6 ps | 19.2 ps; 35.1 ps | sign-off clocks |
-| Utilization after routing | own band 55% to 57% | 55.51% | 56.24% | own utilization check |
-| Die, core | die at most 42,480 um2, 1.3:1 (portrait 1:1.3) | 232.79 x 179.28 um (41,735 um2), core 228.47 x 174.96 um | 178.74 x 231.12 um (41,310 um2), core 174.42 x 226.80 um | sign-off goals, floorplan check |
-| Hold buffers | at most 3,404 | 1,774 (135.3 um2) | 2,060 (149.4 um2); only the macro inputs grew by more than a tenth (540 to 844) | scripts/repair_census.py |
-| Gcell edges over capacity after global routing | none | 2 (fresh route; the stage's first route 3) | 0 (first route 2) | flow log, make groute-check |
-| SLVT share; static IR drop | at most 28%; 3% per rail | 3.64%; 1.48% VDD, 1.44% VSS | 3.64%; 2.65% VDD, 2.76% VSS | own SLVT check, sign-off ir |
-| Router violations, DRC, LVS | none | 0, 0 beyond stock classes (56,193 stock markers), 0 | 0, 0 beyond stock classes (52,103 stock markers), 0 | sign-off routing, drc, lvs |
-| Mux simulations: no delays; routed clock path with SDF, steady low phase at replay_clk SS / FF | none under 400 ps; low phase at least 80 ps (plan, Verification) | 400 ps; 378.5 / 386.8 ps (mux output 395.4 / 398.7 ps) | 400 ps; 381.3 / 389.0 ps (mux output 395.4 / 399.0 ps) | mux and timed mux simulations |
-| Scan shift; capture simulation, 4 patterns | every chain flushes; no mismatch | 16 of 16; 0 mismatches | 16 of 16; 0 mismatches | own scan and capture simulations |
+| Coverage, lines and branches | 90% | 98.8%, 98.9% | 98.8%, 98.9% | sign-off coverage |
+| Cells | about 50,000 placed, an estimate (limit 100,000) | 50,882 synthesized, 61,403 placed (1,449 spares) | 50,882 synthesized, 62,045 placed (2,093 spares) | sign-off size, placement |
+| Cells' power on the workload, TT | at most 40.0 mW | 37.0 mW | 36.3 mW | sign-off power |
+| Power on the workload, TT | at most 145.2 mW | 135.5 mW | 134.8 mW | sign-off power |
+| Setup slack, func400 SS / TT / FF | at least 0 | +27.2 / +130.5 / +177.1 ps | +15.7 / +129.7 / +174.0 ps | sign-off slack |
+| Setup slack, func200 SS, shift SS, capture SS | at least 0 | +361.8, +597.2, +597.2 ps | +359.2, +610.3, +610.3 ps | sign-off slack |
+| Hold slack, worst FF and worst SS | at least 0 | +1.3 ps, +21.8 ps | +4.0 ps, +19.9 ps | sign-off slack, every mode |
+| Clock insertion and skew, SS; replay_clk against the port registers | 380 ps, 80 ps; 30 ps | 310.7 ps, 55.2 ps; +9.0 ps SS, +0.2 ps FF | 311.0 ps, 46.4 ps; +9.6 ps SS, +5.1 ps FF | own clock check |
+| Port registers about their mean, clk400 SS; clock pin slew, TT | 40 ps; 60 ps | 10.7 ps; 39.8 ps | 9.3 ps; 34.8 ps | sign-off clocks |
+| Utilization after routing | own band 55% to 57% | 56.18% | 55.89% | own utilization check |
+| Die, core | die at most 42,480 um2, 1.3:1 (portrait 1:1.3) | 232.79 x 179.28 um (41,735 um2), core 228.47 x 174.96 um | 180.41 x 233.28 um (42,087 um2), core 176.09 x 228.96 um | sign-off goals, floorplan check |
+| Hold buffers | at most 3,404 | 1,484 (105.3 um2) | 1,940 (141.9 um2) | scripts/repair_census.py |
+| Gcell edges over capacity after global routing | none | 14 (fresh route; the stage's first route 26) | 0 (first route 0) | flow log, make groute-check |
+| SLVT share; static IR drop | at most 28%; 3% per rail | 3.75%; 1.65% VDD, 1.61% VSS | 2.99%; 1.76% VDD, 1.83% VSS | own SLVT check, sign-off ir |
+| Router violations, DRC, LVS | none | 0, 0 beyond stock classes (59,005 stock markers), 0 | 0, 0 beyond stock classes (56,075 stock markers), 0 | sign-off routing, drc, lvs |
+| Mux simulations: no delays; routed clock path with SDF, steady low phase at replay_clk SS / FF | none under 400 ps; low phase at least 80 ps (plan, Verification) | 400 ps; 380.6 / 389.7 ps (mux output 395.4 / 398.7 ps) | 400 ps; 379.1 / 388.5 ps (mux output 395.7 / 399.0 ps) | mux and timed mux simulations |
+| Scan shift; capture simulation, 4 patterns | every chain flushes; no mismatch | 16 of 16; 0 mismatches | 16 of 16; 0 mismatches (two patterns with the pacer's queue index loaded past its last entry, 56 and 57 flops judged unknown for it) | own scan and capture simulations |
 | Equivalence of the routed netlist | proved | sign-off equiv; our proof of the routed netlist against the synthesized one | the same | sign-off equiv, make signoff |
-| Spare cells | the block's grid rule | 64 clusters, 1,472 cells | 93 clusters (49 on the 20 um grid, 16 in the channels, 28 over the control units), 2,139 cells | own spare report |
+| Spare cells | the block's grid rule | 63 clusters, 1,449 cells | 91 clusters (54 on the 20 um grid, 16 in the channels, 21 over the control units), 2,093 cells | own spare report |
 | Pacer: waiting packets | (no entry that is never loaded) | three entries, proved (PDR) | the same RTL | make pacer-proof, pacer-proof-bad |
-| Hand-off views: resolved constraints; views alone; Liberty views at the ports | within 0.1 ps; no negative slack; own bound 1 ps | 0 of 529,992 differ; hold +4.09 ps FF, setup +15.36 ps SS; every port within 0.51 ps but rst_n's setup (waived) | 0 of 529,992 differ; hold +2.76 ps FF, setup +23.38 ps SS; every port within 0.60 ps but rst_n's setup (waived) | make handoff |
+| Hand-off views: resolved constraints; views alone; Liberty views at the ports | within 0.1 ps; no negative slack; own bound 1 ps | 0 of 536,768 differ; hold +1.28 ps FF, setup +27.21 ps SS; every port within 0.40 ps but rst_n's setup (waived) | 0 of 536,768 differ; hold +4.03 ps FF, setup +15.67 ps SS; every port within 0.62 ps but rst_n's setup (waived) | make handoff |
 
 Open items, each with its reason:
 
-- The block's global route ends with 2 gcell edges one track over the adjusted capacity in a fresh route of its final placement (target none); release 1.6's three attempts are in Release 1.6 runs, and the figure of 3 given there was its first route's.
-- The portrait's hold buffers at the macro inputs grew from 540 to 844: its write registers stand close to their macros and no tree net runs earlier within the 40 ps lead cap; a rule that took the lead against the writers (arrangement D) gave 924 and was dropped.
-- The block's three macros that took no lead in release 1.6 (368 chains) are traced (Clock findings on release 1.6) but the block's tree is unchanged, since the proposed rule did not help the portrait.
-- The portrait's static IR drop is 2.65% on VDD and 2.76% on VSS (limit 3%, the block 1.48%), at lane 3's bank 1 macro in the north-east corner, which the last M9 straps (x = 157.36 and 160.56 um) barely reach, so a chip's grid may drop only 0.24% up to the portrait's straps; a strap offset or pitch of the portrait's own was not tried in this release.
-- The portrait carries 2,139 spares against the block's 1,472 on the same rule, since its control units spread over a box twice the block's.
-- A new mutant survivor, a deadline bit the pacer copies at a handover, is not reached by the locked sign-off bench; the unit testbench's pacecopy run catches it (testbench notes, Mutants).
-- The pacer proof assumes the walker's framing, credits and busy flag and the replay control's clear rule; those are not proved.
-- The views read rst_n's setup 34 to 50 ps (block) and 60 to 120 ps (portrait) above the flat timing, waived in the port check; a chip must time rst_n with the netlist and SPEF.
+- The block's global route ends with 14 gcell edges one track over the adjusted capacity in a fresh route of its final placement (26 in the stage's first route; release 1.7 had 2 and 3), in four groups in the band above the ring row where the header copy's fourth-beat inputs and the pacer's new flops add wires. The router leaves no violation. Routability-driven placement and a lower placement density were tried at global route and not taken (Release 1.8 runs).
+- The block's hold slack at FF is +1.3 ps (func200), against release 1.7's +4.1 ps.
+- The pacer still lets groups of four short packets due within a few cycles of one another leave later than the Pacing rule allows (27 of 64 groups of 3-byte packets at PACE_SCALE 0x4000 with deltas of 0 to 3 ns, in a probe on the unit bench): in a third the port is busy whatever the design, so the rule cannot be met as written; a third needs a second early packet; a third would need a word held back after the gate.
+- The bench's departure check holds a packet to the pacing rule only where its own estimate says that the walker must already hold it; that estimate is the bench's, not the specification's. A probe outside the project with paced short packets behind runs of up to 8 zero-length records saw packets leave 17 cycles after their release cycle with the port free, which the bench's 16-cycle margin fails; whether the walker or the estimate is at fault was not traced.
+- At power-up ahb_hreset_n must be low for three hclk cycles while rst_n is low, since only the two resets together clear the crossings' requests (interface, Resets).
+- The top-level snapshot run judges the snapshot loop's rate only; the unit bench of the crossing times each load against the replay side's reload.
+- The runs at the end of a replay forgive an APPLY or push whose STATUS reads before and after the write disagree, since software could not tell which replay it was written for.
+- The aligner's grid-13 survivor of release 1.8's mutant draw is caught by a section added to the pacing run after the sign-off runs: the sign-off's function checks alone (`--only design,bench,coverage,mutants`) on 7cd8db1 caught 29 of 30 and 19 of 20, but the whole sign-offs above ran the bench before it. The pacer proof assumes the walker's framing, credits and busy flag and the replay control's clear rule; those are not proved.
+- The views read rst_n's setup 33 to 52 ps (block) and 72 to 146 ps (portrait) above the flat timing, waived in the port check; a chip must time rst_n with the netlist and SPEF.
 - The views' effective input capacitance serves only a timer that reads capacitance ranges, and only for the limits' driver.
-- INFO reads version 2 on release 1.5's ECO 1 layout and on both release 1.7 layouts, so software cannot tell them apart.
+- The portrait carries 2,093 spares against the block's 1,449 on the same rule, since its control units spread over a box twice the block's.
 - The spare flop has no scan input (design review K6, M9).
 - The capture simulation runs four random patterns with rst_n high, with no fault list, pattern generator or coverage figure.
 - Two other mutants survive, with their reasons in the testbench notes (Mutants).
 - A source edge inside the mux gate latch's window while rst_n falls can leave a short replay_clk pulse within 0.6 ns of the fall, which the specification allows; the timed runs were not counted for it.
 - The kit's LEFs carry no antenna areas, so no antenna check can report a violation on this kit; none was made.
+- No ECO scripts or patches of earlier metal changes are in the tree: ECO 1's left main in release 1.6 and run at commit 3e69c73 (Release notes).
 
 Known limits of these figures: the fakeram views are typical only (derated 10%), so paths
 and power through the macros are estimates; the DRC deck runs on a sample of the die's
