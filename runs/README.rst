@@ -273,3 +273,32 @@ this page.
      - 2 gcell edges on a fresh route (first route 3)
      - router 0, deck 0 beyond the stock classes
      - 10,252 um2, 55.51%
+   * - Release 1.8 block, fresh clone of 3ef8dae (Release 1.8 runs)
+     - release 1.8 RTL, 50,882 cells (sign-off)
+     - GDS, whole sign-off in four modes, SIGNOFF PASS
+     - +26.6 / +361.5 (flow; sign-off +27.2 / +361.8)
+     - 0
+     - +4.5 (sign-off +1.3)
+     - 14 gcell edges on a fresh route (first route 26)
+     - router 0, deck 0 beyond the stock classes
+     - 10,520 um2, 56.18%
+   * - Release 1.8 portrait, 848 rows of 3,261 sites, fresh clones of d292ca3 and 01144ba
+       (Release 1.8 runs)
+     - release 1.8 RTL, 50,882 cells (sign-off)
+     - GDS, whole sign-off in four modes, SIGNOFF PASS
+     - +14.0 / +363.6 (flow; sign-off +15.7 / +359.2)
+     - 0
+     - +4.0 (sign-off +4.0)
+     - 0 gcell edges on a fresh route (first route 0)
+     - router 0, deck 0 beyond the stock classes
+     - 10,594 um2, 55.89%
+   * - Release 1.8 trials: routability-driven placement (block, 8 threads, RTL before the
+       pacer's last change), placement density 0.60 (block, 4 threads) (Release 1.8 runs)
+     - release 1.8 RTL
+     - global route
+     - +19.7 and +9.5 (flow)
+     - 0
+     - +32.9 and +31.0 (flow, SS)
+     - 18 and 17 gcell edges (first route)
+     - not run
+     - not recorded
