@@ -49,7 +49,8 @@ run of the bench also cuts words at the aligner's grid 13. Run record: Release 1
    * - CI (``.ci/run``, empty HOME)
      - Exit 0 in 1,367 s on a clean clone of d292ca3 beside the portrait's layout checks
        and both hand-offs. On 8e01f63 it failed on the portrait's placed utilization, as
-       above
+       above. Exit 0 in about 1,250 s on a clean clone of fae73f8 with nothing else
+       running; the commits after it change documents only
 
 ``signoff run --release`` was not run in this release. What changed against release 1.7
 at the ports is in the interface specification (Layout revisions). Against release 1.7's

@@ -35,7 +35,7 @@ clone of 01144ba, which also judges the capture simulation's out-of-range pacer 
 correctly; it ended SIGNOFF PASS for the portrait in the same four modes with every own check passing. Nothing that the block's stages read changed after
 3ef8dae. `make handoff` built both layouts' views with their checks passing, and the three
 bad-input checks failed every bad input on each. `signoff run --release` was not run in
-this release. CI passed on a clean clone of d292ca3 in 23 minutes beside the portrait's checks; the commits after it change the capture check, the bench's pacing run and documents. The run record is Release 1.8 runs under [runs/](runs/), and
+this release. CI passed on a clean clone of fae73f8 (the recorded figures) in 21 minutes with nothing else running, and on d292ca3 in 23 minutes beside the portrait's checks; the commits after fae73f8 change documents only. The run record is Release 1.8 runs under [runs/](runs/), and
 the Release notes say how to rebuild earlier releases.
 
 Every figure below comes from the release's make signoff runs named above unless it names
