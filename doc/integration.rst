@@ -308,8 +308,9 @@ The rate changes only while the engine is idle:
 1. Wait for STATUS.STATE to read idle (abort a running replay first).
 2. Write CTRL with the new RATE and APPLY set, with ENABLE set to start a replay at once
    or clear to change the rate alone.
-3. Wait for STATUS.APPLY_BUSY to fall, then check that STATUS.RATE_REFUSED is clear and
-   STATUS.ACTIVE_RATE shows the new rate.
+3. Wait for STATUS.APPLY_BUSY to fall and check that STATUS.RATE_REFUSED is clear, then
+   read STATUS until ACTIVE_RATE shows the new rate. ACTIVE_RATE comes from the status
+   snapshot, so it can show the old rate for a few reads after APPLY_BUSY falls.
 
 During the switch replay_clk stops low for at most four cycles of the old clock and four
 of the new one, with no pulse shorter than the new clock's steady phases above (400 ps in

@@ -262,7 +262,8 @@ AHB-Lite slave and interrupt (north edge, hclk)
      - Level interrupt, high while IRQ_STATUS and IRQ_ENABLE share a set bit.
 
 A transfer is taken when ahb_hsel, ahb_hready and ahb_htrans[1] are high at a rising
-edge of hclk. Byte and halfword transfers are taken as word transfers. Reads of an
+edge of hclk. Byte and halfword transfers are taken as word transfers to the word that
+holds the address, and a write stores all 32 bits of ahb_hwdata. Reads of an
 address that is not in the register map return zero, and writes to it are ignored.
 
 Registers
@@ -362,9 +363,11 @@ All registers are 32 bits wide. Unlisted bits read zero and ignore writes.
      - 15:0 packets that left more than PACE_SLACK cycles after their release time
 
 CTRL, PACE_SCALE, PACE_SLACK, MAX_CAPLEN and AXI_ATTR are held in the hclk domain and have
-no effect until CTRL.APPLY is written. STATUS, EXT_FREE, ERR_CAUSE and the counters are a
-snapshot of the replay domain that is renewed continuously, about every 12 hclk cycles, so
-a value read can be that many cycles old. All three counters are cleared when a replay
+no effect until CTRL.APPLY is written. STATUS.STATE, STATUS.ACTIVE_RATE, EXT_FREE,
+ERR_CAUSE and the counters are a snapshot of the replay domain that is renewed
+continuously, about every 12 hclk cycles, so a value read can be that many cycles old.
+STATUS.APPLY_BUSY, PUSH_BUSY, RATE_REFUSED and REPLAY_RESET are current values of the hclk
+side. All three counters are cleared when a replay
 starts, and ERR_CAUSE is too. PKT_COUNT wraps. How ZERO_COUNT and LATE_COUNT end depends
 on the layout, as the next section says.
 
@@ -556,26 +559,35 @@ clears ENABLE while it is being sent. The walker then ends the packet on the nex
 that it sends, with eop and error set. For a bad block this is the segment that would
 hold the first byte of the bad block. The data and empty field of that segment are not
 specified. Every aborted packet counts in PKT_COUNT. Packets that the walker had already
-completed before the stop are sent in full, without pacing.
+completed before an error or abort stop are sent in full, without pacing.
 
 Pacing
 ------
 
 Pacing is off while PACE_SCALE is zero, and every packet is due as soon as it is ready.
-Otherwise each packet n has a release time R(n) in replay cycles, kept with 14 fraction
-bits. Let T(n) be the cycle in which its first segment is transferred and S the
-PACE_SCALE value divided by 2^14.
+Each packet n has a release time R(n) in replay cycles, kept with 14 fraction bits. Let
+T(n) be the cycle in which its first segment is transferred and S the PACE_SCALE value
+divided by 2^14.
 
-* The first packet of a replay is due at once: R(0) = T(0).
+* The first packet of a replay, and every packet sent while PACE_SCALE is zero, is due at
+  once: R(n) = T(n). A packet sent while pacing is off is therefore the base of the next
+  packet's release time when pacing is turned on.
 * The delta D(n) is TIMESTAMP(n) minus TIMESTAMP(n-1) over the records that are sent,
   taken as zero when it is negative and as 2^32 - 1 when it is larger.
 * If T(n-1) is more than PACE_SLACK cycles after the integer part of R(n-1), the
   packet left late. Then R(n) = T(n-1) + D(n) x S. Otherwise R(n) = R(n-1) + D(n) x S.
 * LATE_COUNT counts every packet that left late in this sense, the last packet of a
-  replay included. It stays zero while pacing is off.
+  replay included. It stays zero while pacing is off. A packet that passes the pacing
+  gate after an error or abort stop is not counted, while packets that passed it before
+  the stop keep their deadlines.
 * Packet n is not transferred before the cycle given by the integer part of R(n). When
   its bytes wait in the ring and mac_tx_ready is high, it is transferred in that cycle, or
-  up to two cycles later when packet n-1 left fewer than three cycles before it.
+  up to two cycles later when packet n-1 left fewer than three cycles before it. If
+  packet n-1 is still being transferred in the cycle R(n), or the packets before it hold
+  the port then, packet n is transferred within three cycles after the last word of
+  packet n-1.
+* The walker skips one zero-length record every two cycles, so either bound grows by two
+  cycles for each zero-length record between packet n-1 and packet n.
 
 When packet n is not due, a word that holds the end of packet n-1 in segment 0 is sent
 with segment 1 idle, so that the pacing hold never delays the end of a packet.
@@ -637,7 +649,7 @@ An APPLY moves CTRL.ENABLE, CTRL.RATE, PACE_SCALE, PACE_SLACK, MAX_CAPLEN and AX
 into the replay domain as one set. It takes the values that the registers hold in the
 cycle of the write to CTRL, with ENABLE and RATE from that write. STATUS.APPLY_BUSY is high until the replay domain has
 taken it, at most 10 hclk cycles when the replay clock runs. An APPLY written while
-APPLY_BUSY is high is ignored.
+APPLY_BUSY is high is ignored, but the write still sets CTRL.ENABLE and CTRL.RATE.
 
 The replay domain takes a rate change only in the idle state. An APPLY that asks for a
 new rate in any other state leaves the rate as it is, takes the other settings and sets
@@ -747,6 +759,9 @@ Where requests meet
    * - APPLY while running
      - MAX_CAPLEN and AXI_ATTR take effect at once, and the pacing settings as the
        Pacing section gives. A rate change is refused. ENABLE clear aborts the replay.
+   * - APPLY while stopping
+     - The settings are taken, a new rate is refused, and no replay starts, whatever
+       ENABLE holds.
    * - Write to EXT_HI while PUSH_BUSY, or a push to a full queue
      - The push is dropped and PUSH_LOST is set.
    * - Write to IRQ_STATUS in the cycle of a new event

@@ -181,8 +181,8 @@ Throughput
 The engine sends one 40-byte word a cycle. A 64-byte packet fills four segments (20, 20,
 20 and 4 bytes), so it takes two words, and its 80-byte record is consumed in two cycles.
 That is 625 Mpps at 1.25 GHz against the 595 Mpps of 400GbE with 20 bytes of preamble and
-gap. The walker then consumes 40 bytes of records a cycle, so a 512-byte slot lasts 12.8
-cycles and a slot must return to the issuer within 64 x 12.8 = 819 cycles, or 655 ns, of
+gap. The walker then consumes 40 bytes of packet records a cycle (a zero-length record
+takes two cycles), so a 512-byte slot lasts 12.8 cycles and a slot must return to the issuer within 64 x 12.8 = 819 cycles, or 655 ns, of
 its issue. At 600 ns of staging latency the round trip is about 624 ns (latency, eight
 beats, release, 12.8 cycles of consumption and the credit return), and about 641 ns with
 32 slots, so both sizes hold line rate with little to spare. The banks give two accesses a
