@@ -25,8 +25,8 @@ RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DE
 BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(",".join(run.split()) for run in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))')
 
 # Runs outside the sign-off list: close pacing, line rate over packet sizes, a packet that
-# runs into a late block, requests that cross at the end of a replay and the status snapshot
-# across a one-cycle ahb_hreset_n
+# runs into a late block, requests that cross at the end of a replay, the status snapshot
+# across a one-cycle ahb_hreset_n and short packets behind zero-length records
 BENCH_RUNS_EXTRA := \
   +test=close_pacing,+seed=21 \
   +test=line_rate,+seed=31,+sizes=64-127 \
@@ -37,16 +37,18 @@ BENCH_RUNS_EXTRA := \
   +test=late_block,+seed=22 \
   +test=push_at_stop,+seed=21 \
   +test=apply_at_stop,+seed=22 \
-  +test=snapshot_reset,+seed=23,+verilator+seed+23
+  +test=snapshot_reset,+seed=23,+verilator+seed+23 \
+  +test=zero_records,+seed=41
 
-# Workload, latency, reorder and slot runs repeated at 64 slots
+# Workload, latency, reorder, slot and zero-length record runs repeated at 64 slots
 BENCH_RUNS_64 := \
   +test=workload \
   +test=latency \
   +test=reorder,+seed=1 \
   +test=reorder,+seed=2 \
   +test=reorder,+seed=9 \
-  +test=slots,+seed=9
+  +test=slots,+seed=9 \
+  +test=zero_records,+seed=42
 
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP --top-module tb_top \
   --x-initial unique --x-assign unique \

@@ -2100,6 +2100,7 @@ package tb_tests_pkg;
 
     `include "tb_tests_line.svh"
     `include "tb_tests_ctrl.svh"
+    `include "tb_tests_zero.svh"
 
     task run_test();
       power_up();
@@ -2123,6 +2124,7 @@ package tb_tests_pkg;
         "close_pacing": test_close_pacing();
         "line_rate": test_line_rate();
         "late_block": test_late_block();
+        "zero_records": test_zero_records();
         default: fail($sformatf("unknown test %0s", test));
       endcase
 
