@@ -24,11 +24,13 @@ RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DE
 # The runs of the sign-off bench, from design.json, with the words of one run joined by commas
 BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(",".join(run.split()) for run in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))')
 
-# Runs outside the sign-off list: close pacing, line rate over packet sizes, a packet that
-# runs into a late block, requests that cross at the end of a replay, the status snapshot
-# across a one-cycle ahb_hreset_n and short packets behind zero-length records
+# Runs outside the sign-off list: close pacing, groups of four paced packets, line rate over
+# packet sizes, a packet that runs into a late block, requests that cross at the end of a
+# replay, the status snapshot across a one-cycle ahb_hreset_n and short packets behind
+# zero-length records
 BENCH_RUNS_EXTRA := \
   +test=close_pacing,+seed=21 \
+  +test=pacing_groups,+seed=24 \
   +test=line_rate,+seed=31,+sizes=64-127 \
   +test=line_rate,+seed=32,+sizes=128-191 \
   +test=line_rate,+seed=33,+sizes=192-255 \

@@ -93,6 +93,11 @@
       return stream;
     endfunction
 
+    // Sweep of the push: offsets in half hclk cycles and phases in whole ones
+    localparam int STOP_FIRST = -36;
+    localparam int STOP_LAST = 12;
+    localparam int STOP_PHASES = 8;
+
     int unsigned stop_pushed [3];
     int unsigned stop_lost [3];
     int unsigned stop_read [3];
@@ -118,11 +123,12 @@
     endtask
 
     // half_cycles gives the release of block 1 in half hclk cycles after the rising edge
-    // that takes the write to EXT_HI. STATUS is read just before the push and just after
-    // it. Only a push with STATE running or stopping in both reads is surely meant for the
-    // replay that ends. When the second read shows idle, the status copy may have turned
-    // idle by the write, and the push may then belong to the next replay.
-    task push_at_stop(input int kind, input int half_cycles);
+    // that takes the write to EXT_HI, and phase moves the whole sequence by whole hclk
+    // cycles against the status snapshot, so that the copy turns idle between the read and
+    // the write at some offsets. A push written after STATUS read running or stopping
+    // belongs to the replay that ends, whatever the copy shows by the write. STATUS is read
+    // once more after the push to count those offsets.
+    task push_at_stop(input int kind, input int half_cycles, input int phase);
       stream_c stream;
       stream_c next;
       logic [63:0] extent;
@@ -148,8 +154,8 @@
       foreach (expected.packets[p])
         if (expected.packets[p].last_block == 0)
           early++;
-      where = $sformatf("%s stop, block 1 released %0.1f hclk cycles after the write to EXT_HI",
-                        stop_name(kind), real'(half_cycles) / 2.0);
+      where = $sformatf("%s stop, phase %0d, block 1 released %0.1f hclk cycles after the write to EXT_HI",
+                        stop_name(kind), phase, real'(half_cycles) / 2.0);
 
       // Start with two extents and block 1 held back
       hold_block = 1;
@@ -172,8 +178,8 @@
       end
 
       // STATUS, EXT_LO, EXT_HI and STATUS back to back, no push if STATE read idle. EXT_HI's
-      // address phase is taken 32.5 ns after the first falling edge.
-      release_delay = 32.5 + 2.5 * real'(half_cycles);
+      // address phase is taken 97.5 ns after the first falling edge, plus the phase.
+      release_delay = 97.5 + 5.0 * real'(phase) + 2.5 * real'(half_cycles);
       pushed = 0;
       status_after = '0;
       next_cycle(data);
@@ -184,7 +190,7 @@
           hold_block = -1;
         end
         begin
-          idle_steps(3);
+          idle_steps(16 + phase);
           bus_step(STEP_READ, REG_STATUS, '0, data);
           next_cycle(status);
           pushed = status[1:0] == 1 || status[1:0] == 2;
@@ -226,15 +232,22 @@
       end
       read(REG_EXT_FREE, value);
       stale = value != 256;
-      if (stale && confirmed) begin
+      if (stale) begin
+        string state_read;
+        string state_after;
+        state_read = "stopping";
+        if (status[1:0] == 1)
+          state_read = "running";
+        state_after = "idle";
+        if (confirmed)
+          state_after = "running or stopping";
         stop_stale[kind]++;
-        fail($sformatf("%s: EXT_FREE %0d once idle, so the push outlived its replay", where, value));
+        fail($sformatf("%s: push written after STATUS read %s was kept for the next replay (EXT_FREE %0d once idle, PUSH_LOST %0d, STATE %s in the read after the push)",
+                       where, state_read, value, lost, state_after));
       end
-      if (stale && !confirmed && value != 255)
-        fail($sformatf("%s: EXT_FREE %0d once idle after one push", where, value));
       if (stale && lost)
         fail($sformatf("%s: PUSH_LOST set, but the push is still in the queue", where));
-      if (!stale || confirmed)
+      if (!stale)
         check_stopped(kind == STOP_ABORT);
       hold_block = -1;
       if (!pushed)
@@ -254,15 +267,13 @@
         replay(small_stream(3));
         return;
       end
-      if (confirmed) begin
-        next = small_stream(3);
-        prepare(next);
-        irq_allowed = IRQ_DONE | IRQ_ERROR | IRQ_PUSH_LOST;
-        start(next, 0);
-        for (int i = 0; i < 400 && ar_count == 0; i++)
-          #5;
-        #500;
-      end
+      next = small_stream(3);
+      prepare(next);
+      irq_allowed = IRQ_DONE | IRQ_ERROR | IRQ_PUSH_LOST;
+      start(next, 0);
+      for (int i = 0; i < 400 && ar_count == 0; i++)
+        #5;
+      #500;
       empty_queue();
     endtask
 
@@ -277,20 +288,28 @@
         stop_stale[kind] = 0;
         stop_skipped[kind] = 0;
         stop_unconfirmed[kind] = 0;
-        stop_outcomes = "";
-        for (int half_cycles = -12; half_cycles <= 12; half_cycles++)
-          push_at_stop(kind, half_cycles);
 
-        // One letter per offset from -6 to 6 hclk cycles: L lost, R read by the replay, T
-        // taken and discarded, N left for the next replay, A left for the next replay with
-        // STATE idle in the read after the push, - not written
-        $display("bench: push at the %s stop, outcome by offset: %s", stop_name(kind), stop_outcomes);
-        $display("bench: push at the %s stop, 25 offsets: %0d pushed (%0d with STATE idle in the read after), %0d skipped with STATE idle, %0d PUSH_LOST, %0d read by the replay, %0d left for the next replay",
-                 stop_name(kind), stop_pushed[kind], stop_unconfirmed[kind], stop_skipped[kind],
-                 stop_lost[kind], stop_read[kind], stop_stale[kind]);
-        if (stop_pushed[kind] < 20)
-          fail($sformatf("push at the %s stop: only %0d of 25 offsets pushed", stop_name(kind),
-                         stop_pushed[kind]));
+        // One line of letters per phase, one letter per offset from -18 to 6 hclk cycles: L
+        // lost, R read by the replay, T taken and discarded, N left for the next replay, A
+        // left for the next replay with STATE idle in the read after the push, - not written
+        for (int phase = 0; phase < STOP_PHASES; phase++) begin
+          stop_outcomes = "";
+          for (int half_cycles = STOP_FIRST; half_cycles <= STOP_LAST; half_cycles++)
+            push_at_stop(kind, half_cycles, phase);
+          $display("bench: push at the %s stop, phase %0d, outcome by offset: %s", stop_name(kind),
+                   phase, stop_outcomes);
+        end
+        $display("bench: push at the %s stop, %0d offsets: %0d pushed (%0d with STATE idle in the read after), %0d skipped with STATE idle, %0d PUSH_LOST, %0d read by the replay, %0d left for the next replay",
+                 stop_name(kind), (STOP_LAST - STOP_FIRST + 1) * STOP_PHASES, stop_pushed[kind],
+                 stop_unconfirmed[kind], stop_skipped[kind], stop_lost[kind], stop_read[kind],
+                 stop_stale[kind]);
+        if (stop_pushed[kind] < 20 * STOP_PHASES || stop_skipped[kind] == 0)
+          fail($sformatf("push at the %s stop: %0d pushed and %0d skipped of %0d offsets",
+                         stop_name(kind), stop_pushed[kind], stop_skipped[kind],
+                         (STOP_LAST - STOP_FIRST + 1) * STOP_PHASES));
+        if (stop_unconfirmed[kind] == 0)
+          fail($sformatf("push at the %s stop: the status copy never turned idle between the read and the read after the push",
+                         stop_name(kind)));
         // Every push after the abort meets stopping or idle, so only the other two stops
         // have pushes that their replay takes
         if (stop_lost[kind] == 0 || kind != STOP_ABORT && stop_lost[kind] == stop_pushed[kind])
@@ -304,8 +323,9 @@
     // reads STATUS and, if the replay is running or stopping, writes AXI_ATTR and then CTRL
     // with ENABLE, the same rate and APPLY, and reads STATUS again. The last block is
     // released so that the last word falls from eight hclk cycles before the write to CTRL
-    // to eight after it. As for the push, only an APPLY with STATE running or stopping in
-    // both reads is surely meant for the replay that ends.
+    // to eight after it, and the phase moves the sequence against the status snapshot as
+    // for the push. An APPLY written after STATUS read running or stopping belongs to the
+    // replay that ends and must never start another.
     function stream_c apply_stream();
       stream_c stream;
       stream = new(rng, 64'(rng.next() >> 24));
@@ -344,7 +364,7 @@
       check_stopped();
     endtask
 
-    task apply_at_stop(input int half_cycles, input real lead_ns);
+    task apply_at_stop(input int half_cycles, input int phase, input real lead_ns);
       stream_c stream;
       logic [31:0] data;
       logic [31:0] status;
@@ -362,6 +382,7 @@
       bit idle_seen;
       bit stayed;
       string state_read;
+      string read_after;
       string where;
 
       stream = apply_stream();
@@ -375,7 +396,7 @@
 
       // STATUS read after lead_cycles idle cycles, then AXI_ATTR and CTRL back to back. The
       // write to CTRL is taken at the rising edge 2.5 ns after the falling edge that drives it.
-      lead_cycles = int'(lead_ns / 5.0) + 10;
+      lead_cycles = int'(lead_ns / 5.0) + 10 + phase;
       written = 0;
       status_after = '0;
       next_cycle(data);
@@ -411,8 +432,8 @@
       state_read = "stopping";
       if (status[1:0] == 1)
         state_read = "running";
-      where = $sformatf("APPLY after STATUS read %s, last word %0.1f hclk cycles after the write to CTRL",
-                        state_read, last_offset);
+      where = $sformatf("APPLY after STATUS read %s, phase %0d, last word %0.1f hclk cycles after the write to CTRL",
+                        state_read, phase, last_offset);
 
       if (!written) begin
         apply_skipped++;
@@ -456,14 +477,15 @@
         return;
       end
 
-      // A new replay with an empty queue never ends, so it is aborted to go on. With STATE
-      // idle in the read after the write the APPLY may have been taken as the next replay's.
-      if (confirmed) begin
-        apply_started++;
-        fail($sformatf("%s: STATE %0d after the stream ended, so the APPLY started a new replay",
-                       where, state_after));
-      end else
+      // A new replay with an empty queue never ends, so it is aborted to go on
+      apply_started++;
+      read_after = "running or stopping";
+      if (!confirmed) begin
         apply_unconfirmed_started++;
+        read_after = "idle";
+      end
+      fail($sformatf("%s: STATE %0d after the stream ended, so the APPLY started a new replay (STATE %s in the read after the write)",
+                     where, state_after, read_after));
       write(REG_CTRL, CTRL_APPLY);
       wait_not_busy(STATUS_APPLY_BUSY, "APPLY_BUSY");
       wait_state(0, "STATE after aborting the replay that the APPLY started");
@@ -488,16 +510,19 @@
       apply_unconfirmed_started = 0;
       apply_earliest = 1000.0;
       apply_latest = -1000.0;
-      for (int half_cycles = -16; half_cycles <= 16; half_cycles++)
-        apply_at_stop(half_cycles, lead_ns);
-      $display("bench: APPLY at the stop, 33 offsets: %0d written (%0d after STATUS read stopping, %0d with STATE idle in the read after, %0d of those started a replay), %0d skipped with STATE idle, %0d started a replay",
-               apply_written, apply_stopping_reads, apply_unconfirmed, apply_unconfirmed_started,
-               apply_skipped, apply_started);
+      for (int phase = 0; phase < STOP_PHASES; phase++)
+        for (int half_cycles = -16; half_cycles <= 16; half_cycles++)
+          apply_at_stop(half_cycles, phase, lead_ns);
+      $display("bench: APPLY at the stop, %0d offsets: %0d written (%0d after STATUS read stopping, %0d with STATE idle in the read after), %0d skipped with STATE idle, %0d started a replay (%0d with STATE idle in the read after)",
+               33 * STOP_PHASES, apply_written, apply_stopping_reads, apply_unconfirmed,
+               apply_skipped, apply_started, apply_unconfirmed_started);
       $display("bench: last words from %0.1f to %0.1f hclk cycles after the write, with STATE running or stopping in both reads",
                apply_earliest, apply_latest);
-      if (apply_written - apply_unconfirmed < 10 || apply_earliest > -2.0 || apply_latest < 2.0)
+      if (apply_written - apply_unconfirmed < 10 * STOP_PHASES || apply_earliest > -2.0 || apply_latest < 2.0)
         fail($sformatf("APPLY sweep did not span the last word (%0d written, %0d with STATE idle after, %0.1f to %0.1f hclk cycles)",
                        apply_written, apply_unconfirmed, apply_earliest, apply_latest));
+      if (apply_unconfirmed == 0)
+        fail("APPLY sweep: the status copy never turned idle between the read and the read after the write");
 
       // An ordinary replay afterwards
       replay(small_stream());

@@ -93,6 +93,129 @@
       check(REG_LATE_COUNT, 0, 32'hFFFF_FFFF, "LATE_COUNT of 3-byte packets");
     endtask
 
+    // Groups of four one-word packets a, b, c and d after a rest of 60 ns at one cycle per
+    // ns, b, c and d coming d1, d2 and d3 ns after the packet before, each from 0 to 3.
+    // Release cycles are worked out here from the timestamps and must match the model's.
+    // Besides the window of the pacing rule, a packet whose release cycle finds the port busy
+    // with the packets before it may leave up to three cycles after the last word of the
+    // packet before, because four packets due in one cycle cannot all leave within two.
+    task test_pacing_groups();
+      int unsigned sizes [3];
+      int unsigned groups;
+      int unsigned checked;
+      int unsigned bad_total;
+      sizes = '{14, 3, 40};
+      staging_defaults();
+      latency_min_ns = 8;
+      latency_max_ns = 24;
+      groups = 0;
+      checked = 0;
+      bad_total = 0;
+
+      foreach (sizes[i]) begin
+        stream_c stream;
+        string what;
+        string bad_groups;
+        int unsigned bad_count;
+        int unsigned first_rule_count;
+        int unsigned reported;
+        longint unsigned release_fixed;
+        what = $sformatf("%0d-byte packet groups", sizes[i]);
+        stream = new(rng, 1000);
+        stream.add_record(sizes[i], 0);
+        for (int d1 = 0; d1 <= 3; d1++)
+          for (int d2 = 0; d2 <= 3; d2++)
+            for (int d3 = 0; d3 <= 3; d3++) begin
+              stream.add_record(sizes[i], d1 == 0 && d2 == 0 && d3 == 0 ? 2000 : 60);
+              stream.add_record(sizes[i], d1);
+              stream.add_record(sizes[i], d2);
+              stream.add_record(sizes[i], d3);
+            end
+        stream.close();
+        stream.lay_out(4);
+        replay(stream, 0, 32'h4000, 1000, 100);
+        if (departure_cycle.size() != 257) begin
+          fail($sformatf("%s: %0d of 257 packets left", what, departure_cycle.size()));
+          continue;
+        end
+
+        // Release times with 14 fraction bits, rebased on a late departure
+        bad_groups = "";
+        bad_count = 0;
+        first_rule_count = 0;
+        reported = 0;
+        release_fixed = longint'(departure_cycle[0]) << 14;
+        for (int g = 0; g < 64; g++) begin
+          bit group_bad;
+          bit first_rule_bad;
+          group_bad = 0;
+          first_rule_bad = 0;
+          for (int k = 0; k < 4; k++) begin
+            int n;
+            int m;
+            longint unsigned delta;
+            longint unsigned due;
+            longint unsigned latest;
+            bit busy;
+            string note;
+            n = 1 + 4 * g + k;
+            delta = expected.packets[n].timestamp > expected.packets[n - 1].timestamp
+                    ? expected.packets[n].timestamp - expected.packets[n - 1].timestamp : 0;
+            if (delta > 64'hFFFF_FFFF)
+              delta = 64'hFFFF_FFFF;
+            if (departure_cycle[n - 1] > (release_fixed >> 14) + 1000)
+              release_fixed = longint'(departure_cycle[n - 1]) << 14;
+            release_fixed += delta * 32'h4000;
+            due = release_fixed >> 14;
+            if (due != departure_release[n])
+              fail($sformatf("%s: release cycle of packet %0d is %0d from the timestamps, %0d in the model",
+                             what, n, due, departure_release[n]));
+
+            // Allowance from the packets before. The port is busy in the release cycle when the
+            // packet before started earlier and has not ended, or an older packet is sent then.
+            latest = departure_cycle[n - 1] + 3 > due ? due + 2 : due;
+            busy = departure_cycle[n - 1] < due && packet_end_cycle[n - 1] >= due;
+            m = n - 2;
+            while (m >= 0 && departure_cycle[m] > due)
+              m--;
+            if (m >= 0 && packet_end_cycle[m] >= due)
+              busy = 1;
+            if (departure_cycle[n] < due || departure_cycle[n] > latest)
+              first_rule_bad = 1;
+            if (busy && packet_end_cycle[n - 1] + 3 > latest)
+              latest = packet_end_cycle[n - 1] + 3;
+            checked++;
+            if (departure_cycle[n] < due || departure_cycle[n] > latest) begin
+              group_bad = 1;
+              reported++;
+              note = busy ? ", port busy in the release cycle" : ", port free in the release cycle";
+              if (reported <= 3)
+                fail($sformatf("%s: packet %0d (%s of group %0d %0d %0d) left in cycle %0d, release cycle %0d, at most %0d later (packet %0d left in cycle %0d and ended in cycle %0d%s)",
+                               what, n, k == 0 ? "a" : k == 1 ? "b" : k == 2 ? "c" : "d",
+                               g / 16, g / 4 % 4, g % 4, departure_cycle[n], due,
+                               latest - due, n - 1, departure_cycle[n - 1],
+                               packet_end_cycle[n - 1], note));
+            end
+          end
+          if (first_rule_bad)
+            first_rule_count++;
+          if (group_bad) begin
+            bad_count++;
+            bad_groups = {bad_groups, $sformatf(" %0d%0d%0d", g / 16, g / 4 % 4, g % 4)};
+          end
+        end
+        groups += 64;
+        bad_total += bad_count;
+        if (bad_count != 0)
+          fail($sformatf("%s: %0d of 64 groups left outside the pacing rule (%0d departures), groups d1 d2 d3:%s",
+                         what, bad_count, reported, bad_groups));
+        $display("bench: %s: 64 groups, 256 departures checked, %0d groups outside the pacing rule, %0d outside it without the busy port allowance",
+                 what, bad_count, first_rule_count);
+      end
+      $display("bench: pacing groups: %0d groups, %0d departures checked, %0d groups outside the pacing rule",
+               groups, checked, bad_total);
+    endtask
+
     // Equal packets three rings long for each size, pacing off, and every read answered
     // 320 ns after its address as a whole burst. Over the second half of each stream the
     // packets must leave at 400GbE line rate, (size + 20) / 40 cycles a packet, or faster.

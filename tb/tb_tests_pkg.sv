@@ -2122,6 +2122,7 @@ package tb_tests_pkg;
         "apply_at_stop": test_apply_at_stop();
         "snapshot_reset": test_snapshot_reset();
         "close_pacing": test_close_pacing();
+        "pacing_groups": test_pacing_groups();
         "line_rate": test_line_rate();
         "late_block": test_late_block();
         "zero_records": test_zero_records();
