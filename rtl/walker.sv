@@ -49,6 +49,7 @@ module walker #(
   logic         win_shift;
   logic         beat_arriving;
   logic         beat_following;
+  logic         beat_later;
   logic [16:0]  rel_end;
   logic         eos_known;
   logic [16:0]  eos_end;
@@ -120,6 +121,7 @@ module walker #(
     .win_count,
     .beat_arriving,
     .beat_following,
+    .beat_later,
     .rel_end,
     .eos_known,
     .eos_end,
@@ -178,6 +180,7 @@ module walker #(
     .win_count,
     .beat_arriving,
     .beat_following,
+    .beat_later,
     .win_shift,
     .hdr_load,
     .hdr_rel,

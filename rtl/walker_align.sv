@@ -48,13 +48,15 @@ module walker_align (
   logic         cut_early;
   logic [1:0]   cut_use;
   logic [2:0]   cut_fine [2];
-  logic [21:0]  cut_grid [2];
+  logic [23:0]  cut_grid [2];
   logic [4:0]   cut_len [2];
   logic [1:0]   cut_sop;
   logic [1:0]   cut_eop;
   logic [1:0]   cut_err;
 
-  // The byte grid is kept one-hot, so that the select stage is a plain AND-OR.
+  // The byte grid is kept one-hot, so that the select stage is a plain AND-OR. It has a
+  // position for every start in the three beats, up to byte 191, because a segment shorter
+  // than 20 bytes can start past the last place where a full one fits.
   logic [7:0] cut_next [2];
   assign cut_next[0] = plan_off0 - (win_shift ? 8'd64 : 8'd0);
   assign cut_next[1] = plan_off1 - (win_shift ? 8'd64 : 8'd0);
@@ -72,7 +74,7 @@ module walker_align (
     cut_use    <= {plan_use1, 1'b1};
     for (int s = 0; s < 2; s++) begin
       cut_fine[s] <= cut_next[s][2:0];
-      for (int g = 0; g < 22; g++) begin
+      for (int g = 0; g < 24; g++) begin
         cut_grid[s][g] <= (cut_next[s][7:3] == 5'(g));
       end
     end
@@ -106,8 +108,8 @@ module walker_align (
   end
 
   // Select stage
-  logic [2207:0] window;
-  assign window = {672'd0, win2, win1, win0};
+  logic [1695:0] window;
+  assign window = {160'd0, win2, win1, win0};
 
   logic         sel_valid;
   logic [1:0]   sel_use;
@@ -132,7 +134,7 @@ module walker_align (
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       picked[s] = '0;
-      for (int g = 0; g < 22; g++) begin
+      for (int g = 0; g < 24; g++) begin
         picked[s] = picked[s] | (window[g * 64 +: 224] & {224{cut_grid[s][g]}});
       end
     end

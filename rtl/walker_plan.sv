@@ -17,6 +17,7 @@ module walker_plan #(
   input  logic [2:0]  win_count,
   input  logic        beat_arriving,
   input  logic        beat_following,
+  input  logic        beat_later,
   output logic        win_shift,
 
   input  logic        hdr_load,
@@ -76,6 +77,7 @@ module walker_plan #(
   logic [7:0]  head_ahead;
   logic        stopped;
   logic [3:0]  credit;
+  logic        permit_plan;
 
   function automatic logic [4:0] seg_bytes(input logic [14:0] left);
     seg_bytes = (left >= 15'd20) ? 5'd20 : left[4:0];
@@ -83,6 +85,12 @@ module walker_plan #(
 
   function automatic logic [8:0] word_bytes(input logic [14:0] left);
     word_bytes = (left >= 15'd40) ? 9'd40 : {3'd0, left[5:0]};
+  endfunction
+
+  // Bytes from start to start + span, or to the packet's end, lie within the beats
+  function automatic logic covered(input logic [8:0] start, input logic [14:0] len,
+                                   input logic [8:0] span, input logic [3:0] beats);
+    covered = ({1'b0, start} + ((len >= {6'd0, span}) ? {1'b0, span} : len[9:0])) <= {beats, 6'd0};
   endfunction
 
   // Bytes in hand, counting only the three beats that the aligner can reach
@@ -95,6 +103,30 @@ module walker_plan #(
   assign three_soon = ({1'b0, win_count} + {3'd0, beat_arriving} + {3'd0, beat_following}) >= 4'd3;
 
   assign head_ahead = head_start[7:0] + 8'd20;
+
+  // Beats in the queue one, two and three cycles from now, from the reads already issued
+  logic [3:0] beats_next;
+  logic [3:0] beats_second;
+  logic [3:0] beats_third;
+  assign beats_next   = {1'b0, win_count} + {3'd0, beat_arriving};
+  assign beats_second = beats_next + {3'd0, beat_following};
+  assign beats_third  = beats_second + {3'd0, beat_later};
+
+  // Following words
+  // A packet starts only when the bytes of its next three words will be in the queue one
+  // cycle after another, counting the reads already issued, because zero-length records can
+  // put the head far into the window while the queue is still refilling. Reads issued from
+  // then on keep pace with later words. The packet that ends in a pair word may still hold
+  // the oldest beat, and the next word must then fit in the three beats.
+  logic follow_start;
+  logic follow_pair;
+  assign follow_start = covered(head_start, head_len, 9'd80, beats_next)
+                     && covered(head_start, head_len, 9'd120, beats_second)
+                     && covered(head_start, head_len, 9'd160, beats_third);
+  assign follow_pair  = covered(head_start, head_len, 9'd60, beats_next)
+                     && covered(head_start, head_len, 9'd100, beats_second)
+                     && covered(head_start, head_len, 9'd140, beats_third)
+                     && (permit_plan || covered(head_start, head_len, 9'd60, 4'd3));
 
   // Packet in hand, with an early start resolved by the checks in this cycle
   logic        take;
@@ -127,9 +159,10 @@ module walker_plan #(
   assign more_ready = (cur_pos + word_bytes(cur_left) <= avail);
 
   assign pair_ready = !more_two && !cur_doom && head_valid && !head_err
-                   && (head_start + {4'd0, seg_bytes(head_len)} <= avail);
+                   && (head_start + {4'd0, seg_bytes(head_len)} <= avail) && follow_pair;
 
-  assign start_ready = head_valid && !head_err && (head_start + word_bytes(head_len) <= avail);
+  assign start_ready = head_valid && !head_err && (head_start + word_bytes(head_len) <= avail)
+                    && follow_start;
 
   // The early word leaves two cycles before a checked record could, and a block released
   // in the cycle before lands its first beat only with the fourth word. The third beat
@@ -296,7 +329,6 @@ module walker_plan #(
   // Window shift
   // The window drops its oldest beat one cycle after every holder has moved past it. The
   // decision uses registered positions only, because it steers the whole beat queue.
-  logic permit_plan;
   assign permit_plan = early ? (early_pos >= 9'd64) : (!pkt_active || (pkt_pos >= 9'd64));
   assign win_shift = (win_count != 3'd0) && permit_plan && permit_rest && permit_head && permit_check;
 

@@ -31,6 +31,7 @@ module walker_read #(
   output logic [2:0]   win_count,
   output logic         beat_arriving,
   output logic         beat_following,
+  output logic         beat_later,
 
   output logic [16:0]  rel_end,
   output logic         eos_known,
@@ -117,6 +118,7 @@ module walker_read #(
   assign push = rd_data_valid && issued[2];
   assign beat_arriving = push;
   assign beat_following = issued[1];
+  assign beat_later = issued[0];
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
