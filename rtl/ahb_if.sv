@@ -12,6 +12,7 @@ module ahb_if (
   output logic        hresp,
   output logic [31:0] hrdata,
   output logic        reg_write,
+  output logic        reg_read,
   output logic [9:0]  reg_index,
   output logic [31:0] reg_wdata,
   input  logic [31:0] reg_rdata
@@ -43,6 +44,7 @@ module ahb_if (
 
   // data phase
   assign reg_write = write_phase;
+  assign reg_read  = read_phase;
   assign reg_index = phase_index;
   assign reg_wdata = hwdata;
 

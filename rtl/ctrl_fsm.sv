@@ -4,8 +4,8 @@
 // request waits until the acknowledge has fallen. A snapshot request runs all the time
 // and loads the status copies. ahb_hreset_n alone never touches a handshake or a holding
 // register, so a reset in mid-transfer cannot start a request before the acknowledge of
-// the last one has come back. Each APPLY and push carries the replay epoch of the last
-// snapshot, which tells the replay side which replay software wrote it for.
+// the last one has come back. Each APPLY and push carries the replay epoch that the last
+// read of STATUS returned, which tells the replay side which replay software wrote it for.
 module ctrl_fsm (
   input  logic        clk,
   input  logic        reset_n,
@@ -13,6 +13,7 @@ module ctrl_fsm (
   // from the registers
   input  logic        apply_write,
   input  logic        push_write,
+  input  logic        status_read,
   input  logic [31:0] reg_wdata,
   input  logic [15:0] pace_scale,
   input  logic [15:0] pace_slack,
@@ -84,6 +85,7 @@ module ctrl_fsm (
   logic [1:0] done_seen;
   logic [1:0] error_seen;
   logic [1:0] snap_epoch;
+  logic [1:0] read_epoch;
   logic       power_up;
 
   // acknowledge and reset synchronizers
@@ -148,7 +150,7 @@ module ctrl_fsm (
     if (replay_reset) begin
       hold_apply_epoch <= 2'd0;
     end else if (apply_start) begin
-      hold_apply_epoch <= snap_epoch;
+      hold_apply_epoch <= read_epoch;
     end
   end
 
@@ -184,7 +186,7 @@ module ctrl_fsm (
     if (replay_reset) begin
       hold_push_epoch <= 2'd0;
     end else if (push_start) begin
-      hold_push_epoch <= snap_epoch;
+      hold_push_epoch <= read_epoch;
     end
   end
 
@@ -239,13 +241,24 @@ module ctrl_fsm (
     end
   end
 
-  // The epoch survives ahb_hreset_n like the event counts, so a request written right
-  // after an hclk reset still names the replay that runs.
+  // The epochs survive ahb_hreset_n like the event counts, so a request written right
+  // after an hclk reset still names the replay that software last saw.
   always_ff @(posedge clk) begin
     if (replay_reset) begin
       snap_epoch <= 2'd0;
     end else if (snap_load) begin
       snap_epoch <= replay_epoch;
+    end
+  end
+
+  // Requests take the epoch of the last STATUS read and not the newest snapshot's. The
+  // snapshot can turn idle between a read that showed a replay running and the write
+  // that follows it, and the request would then name the next replay.
+  always_ff @(posedge clk) begin
+    if (replay_reset) begin
+      read_epoch <= 2'd0;
+    end else if (status_read) begin
+      read_epoch <= snap_epoch;
     end
   end
 

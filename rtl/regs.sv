@@ -7,6 +7,7 @@ module regs #(
 
   // bus side
   input  logic        reg_write,
+  input  logic        reg_read,
   input  logic [9:0]  reg_index,
   input  logic [31:0] reg_wdata,
   output logic [31:0] reg_rdata,
@@ -14,6 +15,7 @@ module regs #(
   // settings and requests to the control FSM
   output logic        apply_write,
   output logic        push_write,
+  output logic        status_read,
   output logic [15:0] pace_scale,
   output logic [15:0] pace_slack,
   output logic [13:0] max_caplen,
@@ -57,7 +59,7 @@ module regs #(
   localparam logic [9:0] ZERO_COUNT = 10'h011;
   localparam logic [9:0] LATE_COUNT = 10'h012;
 
-  localparam logic [7:0] VERSION = 8'd3;
+  localparam logic [7:0] VERSION = 8'd4;
 
   logic        ctrl_enable;
   logic        ctrl_rate;
@@ -67,9 +69,10 @@ module regs #(
   logic [2:0]  irq_events;
   logic [2:0]  irq_clear;
 
-  // write strobes
+  // write and read strobes
   assign apply_write = reg_write && reg_index == CTRL && reg_wdata[31];
   assign push_write  = reg_write && reg_index == EXT_HI;
+  assign status_read = reg_read && reg_index == STATUS;
 
   // settings
   always_ff @(posedge clk) begin

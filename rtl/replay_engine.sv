@@ -108,11 +108,13 @@ module replay_engine #(
 
   // AHB slave, registers and the hclk side of the crossings
   logic        reg_write;
+  logic        reg_read;
   logic [9:0]  reg_index;
   logic [31:0] reg_wdata;
   logic [31:0] reg_rdata;
   logic        apply_write;
   logic        push_write;
+  logic        status_read;
   logic [15:0] reg_pace_scale;
   logic [15:0] reg_pace_slack;
   logic [13:0] reg_max_caplen;
@@ -147,6 +149,7 @@ module replay_engine #(
     .hresp     (ahb_hresp),
     .hrdata    (ahb_hrdata),
     .reg_write (reg_write),
+    .reg_read  (reg_read),
     .reg_index (reg_index),
     .reg_wdata (reg_wdata),
     .reg_rdata (reg_rdata)
@@ -158,11 +161,13 @@ module replay_engine #(
     .clk             (bus_clock),
     .reset_n         (ahb_hreset_n),
     .reg_write       (reg_write),
+    .reg_read        (reg_read),
     .reg_index       (reg_index),
     .reg_wdata       (reg_wdata),
     .reg_rdata       (reg_rdata),
     .apply_write     (apply_write),
     .push_write      (push_write),
+    .status_read     (status_read),
     .pace_scale      (reg_pace_scale),
     .pace_slack      (reg_pace_slack),
     .max_caplen      (reg_max_caplen),
@@ -221,6 +226,7 @@ module replay_engine #(
     .reset_n            (ahb_hreset_n),
     .apply_write        (apply_write),
     .push_write         (push_write),
+    .status_read        (status_read),
     .reg_wdata          (reg_wdata),
     .pace_scale         (reg_pace_scale),
     .pace_slack         (reg_pace_slack),

@@ -7,8 +7,8 @@ package tb_tests_pkg;
   import tb_stream_pkg::*;
   import tb_ahb_pkg::*;
 
-  // INFO version of release 1.8's behaviour
-  localparam logic [7:0] INFO_VERSION = 8'd3;
+  // INFO version of release 1.9's behaviour
+  localparam logic [7:0] INFO_VERSION = 8'd4;
 
   // Events that take a 16-bit counter past 0xFFFF
   localparam int unsigned COUNTER_PAST_FULL = 65_537;

@@ -108,6 +108,7 @@ module tb_ctrl;
     .reset_n            (reset_n),
     .apply_write        (1'b0),
     .push_write         (1'b0),
+    .status_read        (1'b0),
     .reg_wdata          (32'd0),
     .pace_scale         (16'd0),
     .pace_slack         (16'd256),
