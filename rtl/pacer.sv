@@ -4,10 +4,11 @@
 // leads the next word, so the stream runs one segment out of phase until a word with an
 // idle second segment brings it back. Each timestamp delta is scaled as its header
 // passes the checks, and release times come from those and from the departures that the
-// MAC stage reports.
+// MAC stage reports. A first word that must wait for such a report waits in the output
+// word, not yet valid, so that it can follow the report one cycle sooner.
 module pacer #(
   parameter int QUEUE_DEPTH = 5,
-  parameter int DELTA_DEPTH = 9
+  parameter int DELTA_DEPTH = 10
 ) (
   input  logic         clk,
   input  logic         test_enable,
@@ -47,7 +48,7 @@ module pacer #(
 
   localparam int SEG = 169;
   localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
-  localparam int BODY_DEPTH = DELTA_DEPTH - 1;
+  localparam int BODY_DEPTH = DELTA_DEPTH - 2;
   localparam int BODY_BITS  = $clog2(BODY_DEPTH);
 
   // Segment layout: data 159:0, valid 160, sop 161, eop 162, empty 167:163, error 168
@@ -231,10 +232,12 @@ module pacer #(
   assign ts_count = {1'b0, delta_valid} + {1'b0, part_valid};
 
   // Delta queue
-  // The head sits in its own register, so the release sums start from a flop. A gate that
-  // finds no delta waiting drops the one leaving the last stage, or else leaves a debt
-  // paid by dropping the next one, so each packet keeps its own.
+  // The head and the delta behind it sit in their own registers, so the release sums
+  // start from flops. A gate that finds no delta waiting drops the one leaving the last
+  // stage, or else leaves a debt paid by dropping the next one, so each packet keeps its
+  // own.
   logic [47:0]          ds_head;
+  logic [47:0]          ds_second;
   logic [47:0]          ds_body [BODY_DEPTH];
   logic [3:0]           ds_count;
   logic [BODY_BITS-1:0] ds_rd;
@@ -247,7 +250,11 @@ module pacer #(
   logic                 ds_short;
   logic                 ds_direct;
   logic                 ds_to_head;
+  logic                 ds_to_second;
+  logic                 ds_to_body;
+  logic                 ds_from_second;
   logic                 ds_from_body;
+  logic                 ds_one_left;
   logic                 gate_fire;
   logic                 abort_now;
 
@@ -257,13 +264,17 @@ module pacer #(
 
   assign abort_now     = abort && stopping;
   assign ds_head_valid = (ds_count != 4'd0);
-  assign ds_body_empty = (ds_count[3:1] == 3'd0);
-  assign ds_pop        = gate_fire && ds_head_valid;
-  assign ds_short      = gate_fire && !ds_head_valid;
-  assign ds_direct     = ds_short && part_valid && (ds_owed == 4'd0);
-  assign ds_push       = part_valid && (ds_owed == 4'd0) && !ds_direct;
-  assign ds_to_head    = ds_push && ds_body_empty && (!ds_head_valid || ds_pop);
-  assign ds_from_body  = ds_pop && !ds_body_empty;
+  assign ds_body_empty  = (ds_count <= 4'd2);
+  assign ds_one_left    = ds_pop ? (ds_count == 4'd2) : (ds_count == 4'd1);
+  assign ds_pop         = gate_fire && ds_head_valid;
+  assign ds_short       = gate_fire && !ds_head_valid;
+  assign ds_direct      = ds_short && part_valid && (ds_owed == 4'd0);
+  assign ds_push        = part_valid && (ds_owed == 4'd0) && !ds_direct;
+  assign ds_to_head     = ds_push && (!ds_head_valid || (ds_pop && (ds_count == 4'd1)));
+  assign ds_to_second   = ds_push && ds_one_left;
+  assign ds_to_body     = ds_push && !ds_to_head && !ds_to_second;
+  assign ds_from_second = ds_pop && (ds_count >= 4'd2);
+  assign ds_from_body   = ds_pop && !ds_body_empty;
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
@@ -273,7 +284,7 @@ module pacer #(
       ds_owed  <= '0;
     end else begin
       ds_count <= ds_count + {3'd0, ds_push} - {3'd0, ds_pop};
-      if (ds_push && !ds_to_head) begin
+      if (ds_to_body) begin
         ds_wr <= body_next(ds_wr);
       end
       if (ds_from_body) begin
@@ -286,8 +297,13 @@ module pacer #(
   always_ff @(posedge clk) begin
     if (ds_to_head) begin
       ds_head <= scaled;
+    end else if (ds_from_second) begin
+      ds_head <= ds_second;
+    end
+    if (ds_to_second) begin
+      ds_second <= scaled;
     end else if (ds_from_body) begin
-      ds_head <= ds_body[ds_rd];
+      ds_second <= ds_body[ds_rd];
     end
   end
 
@@ -297,7 +313,7 @@ module pacer #(
 
     clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (ds_push && !ds_to_head && ds_wr == BODY_BITS'(entry)),
+      .enable      (ds_to_body && ds_wr == BODY_BITS'(entry)),
       .test_enable (test_enable),
       .gated_clk   (entry_clock)
     );
@@ -332,19 +348,27 @@ module pacer #(
   logic        due_late;
   logic        due_after_step;
   logic        gate_due;
+  logic        release_due_parked;
+  logic        parked;
+  logic [61:0] second_sum;
+  logic        second_due;
+  logic        second_due_parked;
+  logic        second_ready;
 
   // Both due tests are settled a cycle ahead. release_ready and late_ready mean that the
   // operands did not change since then, and a late base is the departure reported three
   // cycles behind clock_gate, so that case is due when the delta is at most three cycles.
   // In the cycle after such a departure with no packet passed, the base is one cycle
-  // further back and late_prev holds the sum, so the limit is four cycles.
+  // further back and late_prev holds the sum, so the limit is four cycles. A parked word
+  // reaches the port one cycle before clock_gate, so each of its limits is one less.
   logic [61:0] release_sum;
   assign release_sum    = release_last + {14'd0, ds_head};
   assign ds_zero        = (ds_head == 48'd0);
   assign self_base      = first || pacing_off || abort_now;
-  assign due_on         = release_ready && release_due;
-  assign due_late       = late_ready && (ds_head[47:14] <= 34'd3);
-  assign due_after_step = after_step && (ds_head[47:14] <= 34'd4);
+  assign due_on         = (release_ready && (parked ? release_due_parked : release_due))
+                        || (second_ready && (parked ? second_due_parked : second_due));
+  assign due_late       = late_ready && (ds_head[47:14] <= (parked ? 34'd2 : 34'd3));
+  assign due_after_step = after_step && (ds_head[47:14] <= (parked ? 34'd3 : 34'd4));
 
   // Room behind the newest packet
   // Words leave the port in order, at most one a cycle, so a packet passed now leaves at
@@ -369,6 +393,7 @@ module pacer #(
   logic [2:0]  pend_count;
   logic [2:0]  pend_slot;
   logic        fired_normal;
+  logic        fired_parked;
   logic        late;
   logic        step;
   logic [61:0] base_now;
@@ -465,6 +490,7 @@ module pacer #(
     if (rst || clear) begin
       pend_count    <= '0;
       fired_normal  <= 1'b0;
+      fired_parked  <= 1'b0;
       late_pkt      <= 1'b0;
       first         <= 1'b1;
       early_waiting <= 1'b0;
@@ -476,6 +502,7 @@ module pacer #(
         first <= 1'b0;
       end
       fired_normal <= gate_fire && !self_base && ((pend_count == 3'd0) || direct || early_fire);
+      fired_parked <= gate_fire && !self_base && ((pend_count == 3'd0) || direct || early_fire) && parked;
       late_pkt     <= late;
       if (early_fire) begin
         early_waiting <= 1'b1;
@@ -545,20 +572,26 @@ module pacer #(
   // is one, and one two cycles later only when it is at most two. The second form also
   // serves a zero-delta packet that copies this deadline while it is still on its way to
   // entry 0. Every other new deadline there belongs to a self-based packet or to one gated
-  // too recently to leave, so the test catches up from passed_own in time.
+  // too recently to leave, so the test catches up from passed_own in time. A parked word
+  // can leave in the cycle after its gate, while its deadline is still being written, so
+  // in that cycle the test takes the deadline as it is formed.
   logic passed_own;
   logic passed_step;
   logic passed_second;
+  logic passed_fresh;
 
   assign passed_own    = (clock_now >= pend_deadline[0]);
   assign passed_step   = (clock_now >= step_deadline);
   assign passed_second = (clock_now >= pend_deadline[1]);
+  assign passed_fresh  = (clock_now >= normal_deadline);
 
   always_ff @(posedge clk) begin
     if (step && resolve) begin
       deadline_passed <= passed_step;
     end else if (step && settle) begin
       deadline_passed <= (early_offset <= 17'd1);
+    end else if (fired_parked && (settle || (pend_count == 3'd1))) begin
+      deadline_passed <= passed_fresh;
     end else if (settle) begin
       deadline_passed <= passed_second;
     end else if (settled_late) begin
@@ -579,11 +612,34 @@ module pacer #(
       release_last <= step_release;
     end
 
-    release_next  <= release_sum;
-    release_due   <= (release_sum[61:14] <= clock_gate + 48'd1);
-    late_next     <= {clock_now, 14'd0} + {14'd0, ds_head};
-    late_prev     <= late_next;
-    step_deadline <= clock_sent + {31'd0, slack_2};
+    release_next       <= gate_fire ? second_sum : release_sum;
+    release_due        <= (release_sum[61:14] <= clock_gate + 48'd1);
+    release_due_parked <= (release_sum[61:14] <= clock_gate);
+    late_next          <= {clock_now, 14'd0} + {14'd0, ds_head};
+    late_prev          <= late_next;
+    step_deadline      <= clock_sent + {31'd0, slack_2};
+  end
+
+  // Release sum behind the head
+  // The packet behind one just passed finds release_ready low, so its sum and due tests
+  // are formed a cycle ahead from release_next and ds_second, and release_next takes that
+  // sum when the gate passes the head. They hold when the head passes with release_next
+  // as its release time, or inherits it, and ds_second holds the next delta. A run of
+  // packets passed in consecutive cycles keeps them going.
+  assign second_sum = release_next + {14'd0, ds_second};
+
+  always_ff @(posedge clk) begin
+    second_due        <= (second_sum[61:14] <= clock_gate + 48'd1);
+    second_due_parked <= (second_sum[61:14] <= clock_gate);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      second_ready <= 1'b0;
+    end else begin
+      second_ready <= gate_fire && (release_ready || second_ready) && ds_from_second && !self_base
+                   && !(direct && step) && !handover && !after_step && !(inherit_fire && step_write);
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -599,6 +655,11 @@ module pacer #(
   end
 
   // Gate and segment phase
+  // A first word that is not due while packets wait for their departure reports is
+  // parked in the output word with its valid low. The gate then tests it against the port
+  // cycle one ahead of clock_gate, and passing it only raises pace_valid. In the cycle a
+  // parked word passes, the next word may only be parked, because the gate takes one
+  // packet a cycle. A parked word that does not pass is loaded again as it stands.
   logic           phase;
   logic [SEG-1:0] held;
   logic           p_load;
@@ -607,6 +668,16 @@ module pacer #(
   logic [SEG-1:0] p_seg1;
   logic [SEG-1:0] held_next;
   logic           phase_next;
+  logic           out_valid;
+  logic           park_next;
+  logic           hold_parked;
+  logic           pass;
+  logic           park;
+  logic [SEG-1:0] out_seg0;
+  logic [SEG-1:0] out_seg1;
+
+  assign out_seg0 = pack_seg(pace_data[159:0], pace_seg_valid[0], pace_sop[0], pace_eop[0], pace_empty[4:0], pace_error[0]);
+  assign out_seg1 = pack_seg(pace_data[319:160], pace_seg_valid[1], pace_sop[1], pace_eop[1], pace_empty[9:5], pace_error[1]);
 
   logic in_sop0;
   logic in_sop1;
@@ -625,54 +696,70 @@ module pacer #(
     p_seg1       = '0;
     held_next    = held;
     phase_next   = phase;
+    park_next    = 1'b0;
+    hold_parked  = 1'b0;
+    pass         = gate_due && !parked;
+    park         = parked || (!gate_due && (pend_count != 3'd0));
 
-    if (!out_ready) begin
-      phase_next = phase;
-    end else if (!phase) begin
-      if (in_valid) begin
-        if (in_sop0) begin
-          if (gate_due) begin
+    if (out_ready) begin
+      if (parked) begin
+        gate_fire   = gate_due;
+        hold_parked = !gate_due;
+      end
+
+      if (hold_parked) begin
+        park_next = 1'b1;
+        p_seg0    = out_seg0;
+        p_seg1    = out_seg1;
+      end else if (!phase) begin
+        if (in_valid) begin
+          if (in_sop0) begin
+            if (pass || park) begin
+              consume      = 1'b1;
+              gate_fire    = gate_fire || pass;
+              p_valid_next = pass;
+              park_next    = !pass;
+              p_seg0       = in_seg0;
+              p_seg1       = in_seg1;
+            end
+          end else if (in_sop1) begin
             consume      = 1'b1;
-            gate_fire    = 1'b1;
+            p_valid_next = 1'b1;
+            p_seg0       = in_seg0;
+            if (pass) begin
+              gate_fire = 1'b1;
+              p_seg1    = in_seg1;
+            end else begin
+              held_next  = in_seg1;
+              phase_next = 1'b1;
+            end
+          end else begin
+            consume      = 1'b1;
             p_valid_next = 1'b1;
             p_seg0       = in_seg0;
             p_seg1       = in_seg1;
           end
-        end else if (in_sop1) begin
-          consume      = 1'b1;
-          p_valid_next = 1'b1;
-          p_seg0       = in_seg0;
-          if (gate_due) begin
-            gate_fire = 1'b1;
-            p_seg1    = in_seg1;
-          end else begin
-            held_next  = in_seg1;
-            phase_next = 1'b1;
-          end
-        end else begin
-          consume      = 1'b1;
-          p_valid_next = 1'b1;
-          p_seg0       = in_seg0;
-          p_seg1       = in_seg1;
         end
-      end
-    end else begin
-      if (!held_sop || gate_due) begin
-        if (held_eop) begin
-          gate_fire    = held_sop;
-          p_valid_next = 1'b1;
-          p_seg0       = held;
-          phase_next   = 1'b0;
-        end else if (in_valid) begin
-          gate_fire    = held_sop;
-          consume      = 1'b1;
-          p_valid_next = 1'b1;
-          p_seg0       = held;
-          p_seg1       = in_seg0;
-          if (in_seg1[160]) begin
-            held_next  = in_seg1;
-          end else begin
-            phase_next = 1'b0;
+      end else begin
+        if (!held_sop || pass || park) begin
+          if (held_eop) begin
+            gate_fire    = gate_fire || (held_sop && pass);
+            p_valid_next = !held_sop || pass;
+            park_next    = held_sop && !pass;
+            p_seg0       = held;
+            phase_next   = 1'b0;
+          end else if (in_valid) begin
+            gate_fire    = gate_fire || (held_sop && pass);
+            consume      = 1'b1;
+            p_valid_next = !held_sop || pass;
+            park_next    = held_sop && !pass;
+            p_seg0       = held;
+            p_seg1       = in_seg0;
+            if (in_seg1[160]) begin
+              held_next  = in_seg1;
+            end else begin
+              phase_next = 1'b0;
+            end
           end
         end
       end
@@ -692,13 +779,16 @@ module pacer #(
   end
 
   // Output word
-  assign p_load = out_ready;
+  assign p_load     = out_ready;
+  assign pace_valid = out_valid || (parked && gate_fire);
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
-      pace_valid <= 1'b0;
+      out_valid <= 1'b0;
+      parked    <= 1'b0;
     end else if (p_load) begin
-      pace_valid <= p_valid_next;
+      out_valid <= p_valid_next;
+      parked    <= park_next;
     end
   end
 
@@ -724,17 +814,15 @@ module pacer #(
   always_ff @(posedge clk) begin
     if (rst || clear) begin
       words_since <= '0;
-    end else if (p_load && p_valid_next) begin
-      if (gate_fire) begin
-        words_since <= 2'd1;
-      end else if (words_since != 2'd3) begin
-        words_since <= words_since + 2'd1;
-      end
+    end else if (gate_fire) begin
+      words_since <= (parked && p_valid_next) ? 2'd2 : 2'd1;
+    end else if (p_load && p_valid_next && (words_since != 2'd3)) begin
+      words_since <= words_since + 2'd1;
     end
   end
 
-  assign pace_done = walk_done && queue_empty && !phase && !pace_valid;
-  assign pace_busy = walk_busy || !queue_empty || phase || pace_valid;
+  assign pace_done = walk_done && queue_empty && !phase && !out_valid && !parked;
+  assign pace_busy = walk_busy || !queue_empty || phase || out_valid || parked;
 
   // The walker's credits bound the words in flight, and the records between the header
   // checks and the gate bound the deltas.
@@ -747,7 +835,7 @@ module pacer #(
   a_delta_bound: assert property (@(posedge clk) disable iff (rst)
     ({1'b0, ds_count} + {3'd0, ts_count} <= 5'(DELTA_DEPTH) + {1'b0, ds_owed}));
 
-  // A packet reaches the port at least two cycles after its gate, so the newest entry
+  // A packet is reported sent at least two cycles after its gate, so the newest entry
   // never leaves in the cycle that sets its deadline.
   a_newest_stays: assert property (@(posedge clk) disable iff (rst)
     !(fired_normal && sop_sent && (pend_count == 3'd1)));

@@ -129,10 +129,11 @@ module pacer_bound (
   // Waiting packets
   // A packet waits from its gate to the cycle after its first word is taken. It is then in
   // the pacer's output word, the skid word while that is owed, the word on the port or
-  // the word taken in the cycle before.
+  // the word taken in the cycle before. A parked output word has not passed the gate, so
+  // only the registered valid counts.
   logic [2:0] first_words;
 
-  assign first_words = 3'(pace_valid && (pace_sop != 2'b00))
+  assign first_words = 3'(u_pacer.out_valid && (pace_sop != 2'b00))
                      + 3'(u_mac_out.skid_full && (u_mac_out.skid_word[323:322] != 2'b00))
                      + 3'(mac_tx_valid && (mac_tx_sop != 2'b00))
                      + 3'(sop_sent);
@@ -142,6 +143,7 @@ module pacer_bound (
       a_count_exact: assert (u_pacer.pend_count == first_words);
       a_count_bound: assert (u_pacer.pend_count <= 3'd3);
       a_slot_bound: assert (!(u_pacer.gate_fire && (u_pacer.pend_slot >= 3'd3)));
+      a_parked_first: assert (!u_pacer.parked || (pace_seg_valid[0] && pace_sop[0]));
     end
   end
 
@@ -150,6 +152,7 @@ module pacer_bound (
     if (reset_done) begin
       c_three_waiting: cover (u_pacer.pend_count == 3'd3);
       c_gate_at_three: cover (u_pacer.gate_fire && u_pacer.sop_sent && (u_pacer.pend_count == 3'd3));
+      c_parked_pass: cover (u_pacer.parked && u_pacer.gate_fire && (u_pacer.pend_count == 3'd2));
     end
   end
 

@@ -49,7 +49,7 @@ if [ "$mode" = proof ]; then
   verdict=pass
   grep -q 'DONE (PASS, rc=0)' "$prove_log" || verdict=fail
   grep -q 'DONE (PASS, rc=0)' "$reach_log" || verdict=fail
-  for cover in c_three_waiting c_gate_at_three; do
+  for cover in c_three_waiting c_gate_at_three c_parked_pass; do
     grep -q "reached cover statement pacer_bound.$cover " "$reach_log" || verdict=fail
   done
   [ "$status" -eq 0 ] || verdict=fail

@@ -14,7 +14,7 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP \
 
 passed=0
 failed=0
-for test in latency tput random small large pace paceslow paceexact pacezero pacecopy pacetight pacestarve paceslack paceline paceline5 pacepairs abort \
+for test in latency tput random small large pace paceslow paceexact pacezero pacecopy pacetight pacefine pacestarve paceslack paceline paceline5 pacepairs pacequads abort \
             err_length err_max err_trunc err_trunc_hdr err_bad corrupt; do
   for seed in $seeds; do
     log="$out/$test.$seed.log"

@@ -305,12 +305,16 @@ module tb_back;
   end
 
   // Pacing paths seen by the pacetight and pacestarve tests. A fresh head is a delta that
-  // reached the head in the cycle before a late departure with nothing else waiting.
+  // reached the head in the cycle before a late departure with nothing else waiting. A
+  // fresh deadline is that of a parked packet passed in the cycle before, which could
+  // leave late in this cycle.
   int early_seen;
   int settle_on_time;
   int settle_late;
   int after_step_seen;
   int fresh_head_seen;
+  int parked_seen;
+  int fresh_late_seen;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -319,6 +323,8 @@ module tb_back;
       settle_late     <= 0;
       after_step_seen <= 0;
       fresh_head_seen <= 0;
+      parked_seen     <= 0;
+      fresh_late_seen <= 0;
     end else begin
       if (u_pacer.early_fire) early_seen <= early_seen + 1;
       if (u_pacer.settle && !u_pacer.step) settle_on_time <= settle_on_time + 1;
@@ -326,6 +332,11 @@ module tb_back;
       if (u_pacer.gate_fire && u_pacer.after_step && !u_pacer.self_base) after_step_seen <= after_step_seen + 1;
       if (u_pacer.sop_sent && u_pacer.step && (u_pacer.pend_count == 3'd1) && !u_pacer.gate_fire
           && u_pacer.ds_head_valid && !u_pacer.late_ready) fresh_head_seen <= fresh_head_seen + 1;
+      if (u_pacer.gate_fire && u_pacer.parked) parked_seen <= parked_seen + 1;
+      if (u_pacer.fired_parked && (u_pacer.settle || (u_pacer.pend_count == 3'd1))
+          && !(u_pacer.step && (u_pacer.resolve || u_pacer.settle)) && u_pacer.passed_fresh) begin
+        fresh_late_seen <= fresh_late_seen + 1;
+      end
     end
   end
 
@@ -362,6 +373,7 @@ module tb_back;
   int           words_taken;
   longint       first_sop_cycle;
   longint       sop_cycles [$];
+  longint       eop_cycles [$];
   int           error_packets;
   logic [338:0] last_port;
   logic         last_stall;
@@ -484,6 +496,7 @@ module tb_back;
             end
           end
           if (mac_tx_eop[s]) begin
+            eop_cycles.push_back(cycle);
             finish_packet(mac_tx_error[s]);
             pkt_open_seen = 1'b0;
           end
@@ -609,21 +622,33 @@ module tb_back;
   // Departure rule of the interface's Pacing section, for streams whose bytes wait and
   // with mac_tx_ready high throughout. A packet leaves at its release cycle, or up to two
   // cycles later when the packet before it left fewer than three cycles before that.
-  int rule_misses;
-  int rule_group_misses;
-  int rule_group_size;
+  // With port_busy_rule set, a packet that misses this is excused only where the port
+  // would be busy at its release cycle even if every packet left at its release cycle or
+  // right behind the one before. It must then leave within three cycles after the last
+  // word of the packet before.
+  int     rule_misses;
+  int     rule_group_misses;
+  int     rule_group_size;
+  bit     port_busy_rule;
+  int     rule_block_size;
+  int     rule_block_misses [$];
 
   task automatic check_rule();
     longint release_fx;
+    longint earliest;
     int     group_bad;
+    int     groups;
     rule_misses       = 0;
     rule_group_misses = 0;
     group_bad         = 0;
+    groups            = 0;
+    rule_block_misses.delete();
     for (int n = 0; n < sop_cycles.size(); n++) begin
       longint t_now;
       t_now = sop_cycles[n];
       if (n == 0) begin
         release_fx = t_now <<< 14;
+        earliest   = t_now;
       end else begin
         longint t_prev;
         longint due;
@@ -636,6 +661,18 @@ module tb_back;
         end
         due  = release_fx >>> 14;
         miss = (t_now < due) || (t_prev <= due - 3 && t_now != due) || (t_now > due + 2);
+        if (port_busy_rule) begin
+          longint earliest_prev;
+          longint words_prev;
+          bit     busy;
+          earliest_prev = earliest;
+          words_prev    = longint'(((rec_len[n - 1] + 19) / 20 + 1) / 2);
+          earliest      = (earliest_prev + words_prev > due) ? earliest_prev + words_prev : due;
+          busy          = (earliest_prev <= due - 3 && earliest != due) || (earliest > due + 2);
+          if (miss && busy && t_now >= due && t_now <= eop_cycles[n - 1] + 3) begin
+            miss = 0;
+          end
+        end
         if (miss) begin
           rule_misses++;
           group_bad = 1;
@@ -646,6 +683,13 @@ module tb_back;
       end
       if (rule_group_size > 0 && (n % rule_group_size == 0 || n == sop_cycles.size() - 1)) begin
         rule_group_misses += group_bad;
+        if (rule_block_size > 0 && n > 0) begin
+          if (groups % rule_block_size == 0) begin
+            rule_block_misses.push_back(0);
+          end
+          rule_block_misses[rule_block_misses.size() - 1] += group_bad;
+          groups++;
+        end
         group_bad = 0;
       end
     end
@@ -692,6 +736,8 @@ module tb_back;
     window_cycles   = 0;
     window_start    = 0;
     rule_group_size = 0;
+    rule_block_size = 0;
+    port_busy_rule  = 1'b0;
 
     case (test_name)
       "tput": begin
@@ -745,6 +791,14 @@ module tb_back;
         max_delta = 8;
         records = 400;
       end
+      "pacefine": begin
+        mix = "small";
+        pace_scale = 16'($urandom_range(16'h4001, 16'h7fff));
+        pace_slack = 16'($urandom_range(0, 2));
+        ready_pct = 80;
+        max_delta = 6;
+        records = 400;
+      end
       "paceslack": begin
         pace_scale = 16'h4000;
         pace_slack = 16'd0;
@@ -771,6 +825,14 @@ module tb_back;
         pace_scale = (test_name == "paceline") ? 16'h4000 : 16'h5000;
         pace_slack = 16'd64;
         zero_pct = 0;
+      end
+      "pacequads": begin
+        pace_scale = 16'h4000;
+        pace_slack = 16'd1000;
+        zero_pct = 0;
+        rule_group_size = 4;
+        rule_block_size = 64;
+        port_busy_rule = 1'b1;
       end
       "pacepairs": begin
         pace_scale = 16'h4000;
@@ -839,6 +901,26 @@ module tb_back;
       ts += 2000;
       for (int n = 0; n < 400; n++) begin
         add_record(ts + longint'(n * 168 / 100), 64, 64);
+      end
+    end else if (test_name == "pacequads") begin
+      // For 3, 14 and 40-byte packets (one word) and 64-byte packets (two words), and for
+      // every d1, d2 and d3 from 0 to 3 ns, a group of four: a after a rest of 60 ns, then
+      // b, c and d each that far behind the one before.
+      int     sizes [4] = '{3, 14, 40, 64};
+      longint ts;
+      ts = 1000;
+      add_record(ts, 3, 3);
+      foreach (sizes[k]) begin
+        for (int group = 0; group < 64; group++) begin
+          ts += 60;
+          add_record(ts, sizes[k], sizes[k]);
+          ts += group / 16;
+          add_record(ts, sizes[k], sizes[k]);
+          ts += (group / 4) % 4;
+          add_record(ts, sizes[k], sizes[k]);
+          ts += group % 4;
+          add_record(ts, sizes[k], sizes[k]);
+        end
       end
     end else if (test_name == "pacepairs") begin
       // A lead packet, then for every d1 and d2 from 0 to 6 ns a group of three 3-byte
@@ -1015,9 +1097,13 @@ module tb_back;
       end
     end
     if (test_name == "pacestarve") begin
-      $display("late departures just after a fresh head %0d", fresh_head_seen);
+      $display("late departures just after a fresh head %0d, fresh deadlines already passed %0d",
+               fresh_head_seen, fresh_late_seen);
       if (fresh_head_seen == 0) begin
         fail("no late departure came just after a fresh head");
+      end
+      if (fresh_late_seen == 0) begin
+        fail("no parked packet met its deadline in the cycle after its gate");
       end
     end
     if (test_name == "paceslack") begin
@@ -1027,9 +1113,9 @@ module tb_back;
       end
     end
     if (test_name == "pacetight" || test_name == "pacestarve") begin
-      $display("early passes %0d, settled in time %0d, settled after a late departure %0d, passes after a late departure %0d",
-               early_seen, settle_on_time, settle_late, after_step_seen);
-      if (early_seen == 0 || settle_on_time == 0 || settle_late == 0 || after_step_seen == 0) begin
+      $display("early passes %0d, settled in time %0d, settled after a late departure %0d, passes after a late departure %0d, parked passes %0d",
+               early_seen, settle_on_time, settle_late, after_step_seen, parked_seen);
+      if (early_seen == 0 || settle_on_time == 0 || settle_late == 0 || after_step_seen == 0 || parked_seen == 0) begin
         fail("a pacing path was not reached");
       end
     end
@@ -1045,7 +1131,7 @@ module tb_back;
       end
     end
 
-    if (test_name == "paceline" || test_name == "paceline5" || test_name == "pacepairs") begin
+    if (test_name == "paceline" || test_name == "paceline5" || test_name == "pacepairs" || test_name == "pacequads") begin
       check_rule();
       $display("FIGURE rule_misses %0d (%s, packets off the departure rule)", rule_misses, test_name);
       if (rule_misses != 0) begin
@@ -1060,6 +1146,14 @@ module tb_back;
     end
     if (test_name == "pacepairs") begin
       $display("FIGURE rule_pairs %0d (groups of the 49 with a packet off the rule)", rule_group_misses);
+    end
+    if (test_name == "pacequads") begin
+      if (rule_block_misses.size() != 4) begin
+        fail($sformatf("%0d blocks of groups judged, expected 4", rule_block_misses.size()));
+      end else begin
+        $display("FIGURE rule_quads %0d %0d %0d %0d (groups of 64 off the rule, 3, 14, 40 and 64 bytes)",
+                 rule_block_misses[0], rule_block_misses[1], rule_block_misses[2], rule_block_misses[3]);
+      end
     end
     if (test_name == "paceline") begin
       // From the second packet on, one packet every two cycles
