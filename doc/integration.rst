@@ -1,8 +1,9 @@
 Integration notes
 =================
 
-The replay engine is one flat hard macro, ``replay_engine``, 232.79 x 179.28 um
-(41,735 um2) in releases 1.2 to 1.8, placed once for each 400GbE port of the replay ASIC. It takes
+The replay engine is one flat hard macro, ``replay_engine``, 234.09 x 181.44 um
+(42,474 um2) from release 1.9 (232.79 x 179.28 um in releases 1.2 to 1.8), placed once
+for each 400GbE port of the replay ASIC. It takes
 its data over an AXI4 read port on its west edge and sends packets on a 320-bit MAC client
 bus on its east edge, and software reaches it over an AHB-Lite slave on its north edge.
 From release 1.7 it comes in two outlines, this 1.3:1 block, which stays the main product,
@@ -39,6 +40,13 @@ timing arcs and parasitics are new and a chip must take release 1.8's views of i
 At power-up the chip must hold ahb_hreset_n low for three hclk cycles while rst_n is low
 (Resets), and a push or APPLY written for a replay that ends before it crosses has no
 effect (Starting a replay and changing the rate).
+
+Release 1.9 changes the RTL again where it did not meet the interface, and INFO reads
+version 4. A push or APPLY now belongs to the replay that the last read of STATUS showed
+(Starting a replay and changing the rate). The block's core is derived again from the
+larger netlist, so its die grows to 234.09 x 181.44 um and its pins move: the west and
+east pins span 87.24 to 181.44 um. The portrait keeps its outline. A chip must take release
+1.9's views of either outline.
 
 Pins
 ----
@@ -299,9 +307,12 @@ A replay is started as follows:
 
 Further extents can be pushed while the replay runs, as long as EXT_FREE allows. Clear
 ENABLE with APPLY to abort a replay, or keep it set to change the settings of the running
-replay. A push or APPLY written while STATE reads running or stopping belongs to that
-replay. If the replay ends before it crosses, it has no effect (a push then sets
-PUSH_LOST), so a new replay is always started from step 1.
+replay. A push or APPLY belongs to the replay that the last read of STATUS showed, the
+running one if STATE read running or stopping. If that replay ends before the push or
+APPLY crosses, it has no effect (a push then sets PUSH_LOST), so a new replay is always
+started from step 1, whose read of STATUS gives the steps after it to the new replay.
+Reads of EXT_FREE do not count, so a refill loop that reads only EXT_FREE feeds the
+running replay and never the next one.
 
 The rate changes only while the engine is idle:
 
@@ -358,7 +369,7 @@ Portrait derivative
 
 From release 1.7 the same design is also built in a portrait outline, 1:1.3 with the
 height over the width, by the same scripts with ``OUTLINE=portrait``. The block,
-232.79 x 179.28 um, fits a space on the die that is wider than it is tall, and the
+234.09 x 181.44 um, fits a space on the die that is wider than it is tall, and the
 portrait, 180.41 x 233.28 um, fits one that is taller than it is wide. Both have the same
 RTL, function, ports, port timing budgets and modes. The pins, the macros and the supply
 straps move, and the figures that the sections above measured on a layout (replay_clk's

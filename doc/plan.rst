@@ -101,7 +101,8 @@ yet left the port, oldest first, each with its release time, its deadline for th
 count and whether it takes its base from the packet before. A packet counts from the
 cycle its gate fires to the cycle after its first word is taken. At any cycle it is
 therefore in the pacer's output word, the MAC stage's skid word while that word is owed,
-the word on the port or the word taken in the cycle before. The skid word is owed only
+the word on the port or the word taken in the cycle before. A parked output word (below)
+has not passed the gate and is not counted. The skid word is owed only
 after a cycle of mac_tx_ready low, in which no word was taken, and out_ready keeps the
 gate shut while it is owed, so the four places never hold four first words at once and
 the table never holds more than three packets. For example, with mac_tx_ready low from
@@ -122,10 +123,19 @@ at a late departure, so a packet that becomes due in the cycle after a departure
 passes at once. For example, at 400G with PACE_SCALE 0x4000, 64-byte packets 2 ns apart
 pass one every two cycles and leave at their release cycles, one word a cycle.
 
+A first word that is not due while packets wait for their departure reports is loaded
+into the output word with its valid low (parked). The gate tests it against the port
+cycle one earlier, so a packet that waits for a report reaches the port two cycles after
+that departure. The release sum of the packet behind one just passed is formed a cycle
+ahead from a second delta register, so the gate can pass one packet a cycle. A parked
+packet has returned its word credit but not popped its delta, so the delta queue holds
+ten entries. For example, 14-byte packets 1 ns apart leave at R+1, R+2 and R+3, and 2 ns
+apart at R+2, R+4 and R+6.
+
 Releases 1.0 to 1.5 carried a fourth entry that was never loaded. From release 1.6 the
 table has three entries. An unbounded proof on the pacer and the MAC stage together
 (tests/formal/pacer, ``make pacer-proof``) shows that the count always equals the number
-of first words in those four places, that it never exceeds three and that every write
+of first words in those four places, a parked output word not counted, that it never exceeds three and that every write
 lands in entries 0 to 2. It holds for any mac_tx_ready, settings and timestamps, given the
 walker's guarantees for its word stream (whole packets, each starting with its first
 segment, at most five words not yet taken, and word_valid only while walk_busy is high)
@@ -573,8 +583,8 @@ sending side while the request is high.
      - 64-bit extent; the acknowledge returns taken or dropped
    * - Status snapshot
      - replay to hclk, requested by hclk
-     - state, active rate, EXT_FREE, ERR_CAUSE, the counters and the DONE and ERROR event
-       counts
+     - state, active rate, EXT_FREE, ERR_CAUSE, the counters, the DONE and ERROR event
+       counts and the epoch
    * - Replay reset
      - replay to hclk
      - the reset synchronizer's output, for STATUS.REPLAY_RESET
@@ -589,12 +599,15 @@ replay reset raises no interrupt.
 
 Software cannot see exactly when a replay ends, so an APPLY or a push can be written for
 a replay that has ended by the time it crosses. The replay side therefore counts its
-returns to idle in a two-bit epoch, which the snapshot carries. Each APPLY and push takes
-the epoch of the last snapshot with it, and the replay side takes it only while its own
-epoch is the same. An APPLY or push that was written while the snapshot showed a replay
-running, and that crosses after that replay has returned to idle, then has no effect,
-and it can never start or feed the next replay. A replay reset clears the epoch on both
-sides. rst_n is low for longer than the hclk side takes to see it, so the epoch of a
+returns to idle in a two-bit epoch, which the snapshot carries. The hclk side keeps the
+epoch that the last read of STATUS returned, and each APPLY and push takes that one with
+it. The replay side takes it only while its own epoch is the same. The newest snapshot's
+epoch would not do, because the snapshot can turn idle between a read that showed a
+replay running and the write that follows. An APPLY or push written after a read that
+showed a replay running or stopping, and that crosses after that replay has returned to
+idle, then has no effect, and it can never start or feed the next replay. Without a new
+read at most one replay can start, so two bits never wrap. A replay reset clears the
+epochs on both sides. rst_n is low for longer than the hclk side takes to see it, so the epoch of a
 request still in flight is cleared there before the replay side leaves reset.
 
 Memories
@@ -1516,8 +1529,16 @@ their growth by the scan swap and the repairs, and the macros at 56% after routi
 release 1.8's netlist that is 40,366 um2, or 176.21 x 229.08 um at 1:1.3. A multiple of
 eight rows gives 848 rows (228.96 um), and 3,261 sites (176.09 um) then give 40,318 um2 at
 1:1.3002, with a planned utilization of 56.1%. With the 2.16 um pin margin the die is
-180.41 x 233.28 um (42,087 um2), 393 um2 under the specification's 42,480 um2. The block's
-core, sized in release 1.2, holds the same netlist at 56.5% by the same derivation.
+180.41 x 233.28 um (42,087 um2), 393 um2 under the specification's 42,480 um2. Release
+1.9's netlist asks for 40,651 um2, which this core holds at a planned 56.5%.
+
+The block's core of release 1.2 held release 1.9's netlist at a planned 56.9%, and its
+placed layout at 56.3%, over the 56% that a placed layout may reach (Layout checks of our
+own). Its core is therefore derived again in release 1.9. The 40,651 um2 are 229.88 x
+176.83 um at 1.3:1, and a multiple of eight rows gives 656 rows (177.12 um). At 1.3:1
+these would need 4,264 sites, a die of 42,561 um2, so the width is held to the die goal:
+4,255 sites (229.77 um) give 40,697 um2 at 1.297:1, a planned utilization of 55.9%, and
+with the pin margin a die of 234.09 x 181.44 um (42,474 um2).
 
 Ring
 ~~~~
@@ -1550,13 +1571,13 @@ lane 3's pair, with its pins facing west into the column.
      - Block
      - Portrait
    * - Core
-     - 228.47 x 174.96 um, 648 rows of 4,231 sites
+     - 229.77 x 177.12 um, 656 rows of 4,255 sites
      - 176.09 x 228.96 um, 848 rows of 3,261 sites
    * - Die
-     - 232.79 x 179.28 um (41,735 um2)
+     - 234.09 x 181.44 um (42,474 um2)
      - 180.41 x 233.28 um (42,087 um2)
    * - Ring
-     - one south row of four pairs, 7.71 um apart and from the ends
+     - one south row of four pairs, 7.98 um apart and from the ends
      - south row of two pairs 7.56 um apart about its middle, north row of two pairs
        flush with the core's sides
    * - Logic

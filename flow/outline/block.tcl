@@ -1,11 +1,11 @@
 # The block in the specification's 1.3:1 outline, wider west to east
 
-# Outline of release 1.2, derived in the plan from release 1.1's routed cells, so that a
-# new netlist or an ECO cannot move it. The derivation from the netlist is printed beside
-# it at every floorplan.
+# Core derived in the plan from release 1.9's netlist and macros, within the
+# specification's die area. The derivation from the netlist is printed beside it at every
+# floorplan.
 set aspect_ratio 1.3
-set core_rows 648
-set core_sites 4231
+set core_rows 656
+set core_sites 4255
 
 # Ring rows as edge, lanes from west to east, the orientations of banks 0 and 1, and the
 # spread of the pairs along the row
