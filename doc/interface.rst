@@ -378,10 +378,11 @@ Release 1.4 has two layouts of one placement. The base layout is the frozen desi
 ECO 1 changes its metal only. Release 1.5 keeps both behaviours; its ECO 1 layout changes
 fewer masks of the same base and reads as release 1.4's. Release 1.6 is a new layout on
 all masks whose RTL carries ECO 1's behaviour, so it reads as the ECO 1 layout in every
-row below. Release 1.7 keeps release 1.6's RTL. Release 1.8 changes the RTL where it did
-not meet this specification, so it reads version 3. Software tells the behaviours apart by
-INFO's version field, which names the behaviour, not the layout: release 1.5's ECO 1
-layout, release 1.6 and release 1.7 all read version 2 and act alike at every port.
+row below. Release 1.7 keeps release 1.6's RTL. Releases 1.8 and 1.9 change the RTL
+where it did not meet this specification, so they read versions 3 and 4. Software tells
+the behaviours apart by INFO's version field, which names the behaviour, not the layout:
+release 1.5's ECO 1 layout, release 1.6 and release 1.7 all read version 2 and act alike
+at every port.
 
 .. list-table::
    :header-rows: 1
@@ -390,15 +391,19 @@ layout, release 1.6 and release 1.7 all read version 2 and act alike at every po
      - Base layout of releases 1.4 and 1.5 (version 1)
      - ECO 1 layout, releases 1.6 and 1.7 (version 2)
      - Release 1.8 (version 3)
+     - Release 1.9 (version 4)
    * - INFO bits 15:8
      - 0x01
      - 0x02
      - 0x03
+     - 0x04
    * - ZERO_COUNT, LATE_COUNT
      - wrap from 0xFFFF to 0
      - stop at 0xFFFF until the next replay start clears them
      - as version 2
+     - as version 2
    * - PKT_COUNT
+     - wraps
      - wraps
      - wraps
      - wraps
@@ -406,22 +411,49 @@ layout, release 1.6 and release 1.7 all read version 2 and act alike at every po
      - leave at least three cycles apart
      - as version 1
      - leave at their release cycle, or up to two cycles later (Pacing)
+     - as version 3
    * - Packets of some sizes between 121 and 1481 bytes
      - under line rate
      - as version 1
+     - at line rate
      - at line rate
    * - A packet that starts while its next block's beats are still on their way
      - can have a gap
      - as version 1
      - no gap
+     - no gap
    * - An APPLY or push written for a replay that ends before it crosses
      - can start or feed the next replay
      - as version 1
      - has no effect, a push sets PUSH_LOST (Extents, Replay control)
+     - as version 3
    * - A one-cycle ahb_hreset_n during a crossing
      - can leave the snapshot loaded while its data changes
      - as version 1
      - leaves every handshake running
+     - as version 3
+   * - Groups of one-word paced packets due within a few cycles
+     - leave at least three cycles apart
+     - as version 1
+     - can leave one cycle later per packet than the Pacing rule allows
+     - within the Pacing rule
+   * - A packet of up to 16 bytes whose bytes start 176 to 191 bytes into the walker's
+       window, behind zero-length records
+     - sent as zero bytes
+     - as version 1
+     - as version 1
+     - sent with its bytes
+   * - A packet behind three or more zero-length records, its bytes in the ring
+     - can have a gap after its first word
+     - as version 1
+     - as version 1
+     - no gap
+   * - A push or APPLY written after a read of STATUS that showed a replay running, when
+       the snapshot turns idle before the write
+     - can start or feed the next replay
+     - as version 1
+     - as version 1
+     - belongs to the replay that the read showed (Extents)
 
 At line rate with 64-byte packets (625 Mpps), LATE_COUNT can wrap in about 105 us, so on
 the base layout software that polls every millisecond cannot tell a clean replay from one
@@ -463,10 +495,12 @@ the EOS extent are discarded when the replay stops.
 A push is taken in the idle and running states. A push that finds the queue full, or
 that arrives while the engine is stopping, is dropped and sets IRQ_STATUS.PUSH_LOST. A
 write to EXT_HI while STATUS.PUSH_BUSY is high is also dropped and sets PUSH_LOST.
-A push belongs to the replay that the last status snapshot showed when EXT_HI was written,
-the running one if STATE was running or stopping and the next one if it was idle. A push
-that reaches the replay domain after its replay has returned to idle is dropped and sets
-PUSH_LOST, so it never reaches the next replay.
+A push belongs to the replay that the last read of STATUS before the write to EXT_HI
+showed, the running one if STATE read running or stopping and the next one if it read
+idle. Reads of other registers, EXT_FREE among them, do not count. Until STATUS is read
+after power-up or a replay reset, a push belongs to the next replay. A push that reaches
+the replay domain after its replay has returned to idle is dropped and sets PUSH_LOST, so
+it never reaches the next replay.
 PUSH_BUSY is high from the write to EXT_HI until the replay domain has taken the entry,
 which is at most 10 hclk cycles when the replay clock runs. The extent queue holds 256
 entries.
@@ -624,10 +658,9 @@ The replay domain is in one of three states.
        an open packet is ended as described above.
 
 A replay starts when an APPLY with ENABLE set reaches the replay domain in the idle state
-and was written after the last status snapshot had shown the previous replay back in
-idle. An APPLY belongs to a replay as a push does (Extents): one that was written while
-the snapshot showed a replay running or stopping, and that arrives after that replay has
-returned to idle, has no effect. It starts nothing, changes no setting, and sets
+and belongs to the next replay. An APPLY belongs to a replay as a push does (Extents), by
+the last read of STATUS before the write to CTRL. One written after STATUS read running or
+stopping, and that arrives after that replay has returned to idle, has no effect. It starts nothing, changes no setting, and sets
 RATE_REFUSED if it asks for another rate, so an APPLY that changes the settings of a
 running replay can never start the next one.
 It moves to stopping when the last word of the stream has been transferred (the done
@@ -732,7 +765,9 @@ Crossings while one side is in reset
        replay.
    * - Status snapshot
      - The registers return to their reset values and the next snapshot refills them.
-       The handshake runs on, so every snapshot is loaded only after its acknowledge.
+       The handshake runs on, so every snapshot is loaded only after its acknowledge. A
+       push or APPLY written after a read of STATUS in that time belongs to the replay
+       that the last snapshot before the reset showed.
      - STATUS.REPLAY_RESET is set and no DONE or ERROR event is raised by the reset. The
        other snapshot fields keep their last values until the first snapshot after the
        reset, and APPLY_BUSY and PUSH_BUSY stay high while a transfer waits.
@@ -768,6 +803,9 @@ Where requests meet
      - The event's bit is set, whatever was written to it.
    * - APPLY and ahb_hreset_n in the same cycle
      - The APPLY is lost.
+   * - Snapshot turning idle between a read of STATUS that showed running or stopping
+       and a push or APPLY written after it
+     - The push or APPLY belongs to the replay that the read showed.
    * - APPLY or push written for a replay that has returned to idle before it arrives
      - It has no effect. A push is dropped and sets PUSH_LOST. An APPLY starts nothing
        and changes no setting.
