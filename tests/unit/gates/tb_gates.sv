@@ -8,6 +8,7 @@ module tb_gates;
   localparam int BEAT_QUEUE   = 6;
   localparam int WORD_QUEUE   = 5;
   localparam int BODY_DEPTH   = 8;
+  localparam int DELTA_DEPTH  = BODY_DEPTH + 2;
   localparam int SEG          = 169;
 
   // Gate numbering, one kind after another
@@ -231,6 +232,9 @@ module tb_gates;
   logic [511:0]      walker_entry_q [BEAT_QUEUE];
   logic [2*SEG-1:0]  pacer_word_q [WORD_QUEUE];
   logic [47:0]       pacer_body_q [BODY_DEPTH];
+  logic [47:0]       pacer_head_q;
+  logic [47:0]       pacer_second_q;
+  logic              pacer_parked;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_ring_lane
     for (genvar bank = 0; bank < 2; bank++) begin : g_ring_bank
@@ -259,6 +263,10 @@ module tb_gates;
     assign gated[PACER_BODY + entry] = u_pacer.g_body[entry].u_entry_gate.gated_clk;
     assign pacer_body_q[entry] = u_pacer.ds_body[entry];
   end
+
+  assign pacer_head_q   = u_pacer.ds_head;
+  assign pacer_second_q = u_pacer.ds_second;
+  assign pacer_parked   = u_pacer.parked;
 
   // Rising edges of each gated clock since the last falling edge of clk
   int rises [GATES];
@@ -505,7 +513,11 @@ module tb_gates;
   end
 
   // Segments at the MAC port, in order
-  int mac_segments;
+  // With test_enable high the word queue entries reload every cycle and no longer hold
+  // the words given, so in the scan run the port is checked against the segments that the
+  // reference model sees the pacer read back.
+  int       mac_segments;
+  segment_t read_expected [$];
 
   always @(posedge clk) begin
     if (!rst && mac_tx_valid && mac_tx_ready) begin
@@ -519,11 +531,11 @@ module tb_gates;
           seen.eop   = mac_tx_eop[k];
           seen.empty = mac_tx_empty[5*k +: 5];
           seen.error = mac_tx_error[k];
-          if (pacer_expected.size() == 0) begin
+          if ((scan ? read_expected.size() : pacer_expected.size()) == 0) begin
             fail("segment at the MAC port with none expected");
           end else begin
-            want = pacer_expected.pop_front();
-            if (!scan && seen !== want) begin
+            want = scan ? read_expected.pop_front() : pacer_expected.pop_front();
+            if (seen !== want) begin
               fail($sformatf("MAC segment %0d differs from the one sent", mac_segments));
             end
           end
@@ -572,10 +584,16 @@ module tb_gates;
   bit               pacer_word_known [WORD_QUEUE];
   int               delta_count;
   int               delta_owed;
+  logic [47:0]      head_ref;
+  logic [47:0]      second_ref;
+  int               body_rd;
   int               body_wr;
+  int               second_pushes;
   int               body_pushes;
   logic [47:0]      body_ref [BODY_DEPTH];
   bit               body_known [BODY_DEPTH];
+  bit               parked_pass;
+  int               parked_passes;
   bit               delta_pipe [3];
   logic [47:0]      scaled_pipe [3];
   logic [63:0]      ts_last;
@@ -593,6 +611,7 @@ module tb_gates;
   logic [511:0]     p_win [3];
   logic             p_word_valid;
   logic [2*SEG-1:0] p_arriving;
+  logic [2*SEG-1:0] pp_arriving;
   logic             p_out_ready;
 
   // Edge counts
@@ -608,6 +627,17 @@ module tb_gates;
   function automatic logic [SEG-1:0] pack_segment(logic [159:0] data, logic valid, logic sop,
                                                   logic eop, logic [4:0] empty, logic error);
     return {error, empty, eop, sop, valid, data};
+  endfunction
+
+  function automatic segment_t unpack_segment(logic [SEG-1:0] bits);
+    segment_t value;
+    value.data  = bits[159:0];
+    value.valid = bits[160];
+    value.sop   = bits[161];
+    value.eop   = bits[162];
+    value.empty = bits[167:163];
+    value.error = bits[168];
+    return value;
   endfunction
 
   // Saturated timestamp delta times the scale
@@ -743,6 +773,19 @@ module tb_gates;
         bit empty;
         consume = word_taken;
         empty = pacer_arrived == pacer_consumed;
+
+        // With every gate open each entry reloads every cycle, so a word that has waited is
+        // read back as the one the walker port showed in the cycle before.
+        if (scan && consume) begin
+          logic [2*SEG-1:0] read_word;
+          read_word = empty ? p_arriving : pp_arriving;
+          for (int k = 0; k < 2; k++) begin
+            if (read_word[SEG*k + 160]) begin
+              read_expected.push_back(unpack_segment(read_word[SEG*k +: SEG]));
+            end
+          end
+        end
+
         if (p_word_valid) begin
           enable[PACER_WORD + pacer_wr] = 1'b1;
           pacer_word_ref[pacer_wr] = p_arriving;
@@ -758,33 +801,61 @@ module tb_gates;
         end
       end
 
-      // Pacer delta queue: a head register ahead of a ring of body entries
+      // Pacer delta queue
+      // The oldest delta sits in the head register, the next one in the second register
+      // and the rest in the body ring. A packet passed by the gate pops the head, and the
+      // scaled delta lands in the first place left free after that pop.
       begin
         bit arrive;
         bit fire;
         bit pop;
         bit direct;
         bit push;
-        bit to_head;
+        int place;
+
+        // A parked word passes by raising pace_valid in its own cycle, and any other packet
+        // shows its first word one cycle after its gate. The port alone cannot tell the two
+        // apart, so the pacer's parked flag is read as well.
         arrive = delta_pipe[2];
-        fire = p_out_ready && pace_valid && |(pace_sop & pace_seg_valid);
+        fire = parked_pass || (p_out_ready && pace_valid && !pacer_parked && |(pace_sop & pace_seg_valid));
         pop = fire && delta_count != 0;
         direct = fire && delta_count == 0 && arrive && delta_owed == 0;
         push = arrive && delta_owed == 0 && !direct;
-        to_head = push && delta_count <= 1 && (delta_count == 0 || pop);
-        if (push && !to_head) begin
-          enable[PACER_BODY + body_wr] = 1'b1;
-          body_ref[body_wr] = scaled_pipe[2];
-          body_known[body_wr] = 1'b1;
-          body_wr = (body_wr + 1) % BODY_DEPTH;
-          body_pushes++;
+
+        if (pop) begin
+          head_ref = second_ref;
+          if (delta_count > 2) begin
+            second_ref = body_ref[body_rd];
+            body_rd = (body_rd + 1) % BODY_DEPTH;
+          end
         end
-        if (arrive && delta_owed != 0) begin
-          delta_owed--;
-        end else if (fire && delta_count == 0 && !direct) begin
-          delta_owed++;
+
+        place = delta_count - int'(pop);
+        if (push) begin
+          if (place == 0) begin
+            head_ref = scaled_pipe[2];
+          end else if (place == 1) begin
+            second_ref = scaled_pipe[2];
+            second_pushes++;
+          end else begin
+            enable[PACER_BODY + body_wr] = 1'b1;
+            body_ref[body_wr] = scaled_pipe[2];
+            body_known[body_wr] = 1'b1;
+            body_wr = (body_wr + 1) % BODY_DEPTH;
+            body_pushes++;
+          end
         end
-        delta_count += int'(push) - int'(pop);
+        delta_count = place + int'(push);
+        if (delta_count > DELTA_DEPTH) begin
+          fail($sformatf("%0d deltas waiting, more than the queue holds", delta_count));
+        end
+
+        // A gate that finds no delta waiting takes the one arriving, or else leaves a debt
+        // that the next arrival pays by being dropped
+        delta_owed += int'(fire && !pop && !direct) - int'(arrive && delta_owed != 0);
+
+        parked_pass = pacer_parked && pace_valid;
+        parked_passes += int'(parked_pass);
       end
     end
 
@@ -842,6 +913,12 @@ module tb_gates;
           fail($sformatf("pacer delta body entry %0d", entry));
         end
       end
+      if (delta_count > 0 && pacer_head_q !== head_ref) begin
+        fail("pacer delta head");
+      end
+      if (delta_count > 1 && pacer_second_q !== second_ref) begin
+        fail("pacer second delta");
+      end
     end
 
     // Ring read data, three cycles after the request
@@ -881,6 +958,7 @@ module tb_gates;
     p_win[1]        = win1;
     p_win[2]        = win2;
     p_word_valid    = word_valid;
+    pp_arriving     = p_arriving;
     p_arriving      = {pack_segment(word_data[319:160], word_seg_valid[1], word_sop[1], word_eop[1], word_empty[9:5], word_error[1]),
                        pack_segment(word_data[159:0], word_seg_valid[0], word_sop[0], word_eop[0], word_empty[4:0], word_error[0])};
     p_out_ready     = out_ready;
@@ -912,8 +990,10 @@ module tb_gates;
     end
     $display("quiet spell edges %0d, waiting entry edges with no write waiting %0d, write register edges then %0d",
              quiet_edges, straight_entry_edges, straight_word_edges);
-    $display("writes that waited %0d, ring reads checked %0d, window moves %0d, body pushes %0d, MAC segments checked %0d",
-             ring_waits, ring_reads_checked, walker_shifts, body_pushes, mac_segments);
+    $display("writes that waited %0d, ring reads checked %0d, window moves %0d, MAC segments checked %0d",
+             ring_waits, ring_reads_checked, walker_shifts, mac_segments);
+    $display("deltas into the second register %0d, into the body %0d, parked packets passed %0d",
+             second_pushes, body_pushes, parked_passes);
     if (fail_count == 0) begin
       $display("GATES PASS");
     end else begin
@@ -959,7 +1039,7 @@ module tb_gates;
         fail($sformatf("%0d waiting entry edges while no write waited", straight_entry_edges));
       end
       if (straight_word_edges == 0 || ring_waits == 0 || walker_shifts == 0 || body_pushes == 0
-          || ring_reads_checked == 0 || mac_segments == 0) begin
+          || second_pushes == 0 || parked_passes == 0 || ring_reads_checked == 0 || mac_segments == 0) begin
         fail("the traffic did not exercise every queue");
       end
     end
