@@ -44,8 +44,8 @@ effect (Starting a replay and changing the rate).
 Release 1.9 changes the RTL again where it did not meet the interface, and INFO reads
 version 4. A push or APPLY now belongs to the replay that the last read of STATUS showed
 (Starting a replay and changing the rate). The block's core is derived again from the
-larger netlist, so its die grows to 234.09 x 181.44 um and its pins move: the west and
-east pins span 87.24 to 181.44 um. The portrait keeps its outline. A chip must take release
+larger netlist, so its die grows to 234.09 x 181.44 um and its pins move (Pins). The
+portrait keeps its outline. A chip must take release
 1.9's views of either outline.
 
 Pins
@@ -53,8 +53,8 @@ Pins
 
 Every signal pin sits on the die edge on M4 to M7, 4.32 um or more from a corner. The
 west and east pins start above the ring macros' keep-out. The positions below are measured
-from the die's lower left corner in the final DEF of the release 1.2 run (Release 1.2
-runs), and the LEF of the same layout gives every pin exactly.
+from the die's lower left corner in the block's final DEF of the release 1.9 run (Release
+1.9 runs), and the LEF of the same layout gives every pin exactly.
 
 .. list-table::
    :header-rows: 1
@@ -66,35 +66,34 @@ runs), and the LEF of the same layout gives every pin exactly.
    * - West
      - axi_* (AXI4 read master)
      - 584
-     - y = 91.60 to 173.29, on M4 and M6
+     - y = 91.60 to 177.04, on M4 and M6
    * - East
      - mac_* (MAC client transmit)
      - 340
-     - y = 91.60 to 134.32, on M4 and M6
-   * - North, centre (24 um span, x = 104.40 to 128.40)
+     - y = 91.60 to 150.54, on M4 and M6
+   * - North, centre (24 um span, x = 105.05 to 129.05)
      - clk400, clk200, hclk, scan_clk, replay_clk, rst_n, test_mode, scan_en
      - 8
-     - x = 104.46 to 105.13, and replay_clk at 118.16, on M5 and M7
-   * - North, centre (64 um span, x = 84.40 to 148.40)
+     - x = 105.10 to 105.42, and replay_clk at 124.33, on M5 and M7
+   * - North, centre (64 um span, x = 85.05 to 149.05)
      - ahb_* and irq
      - 88
-     - x = 84.49 to 148.37, on M5 and M7
+     - x = 85.07 to 149.01, on M5 and M7
    * - North, spread over the core
      - scan_in[15:0] and scan_out[15:0]
      - 32
-     - x = 8.84 to 223.98, on M5
+     - x = 8.84 to 225.23, on M5
 
-The north edge's centre is at x = 116.40 um. Each scan pair stands over its chain's stripe
+The north edge's centre is at x = 117.05 um. Each scan pair stands over its chain's stripe
 of the core, with scan_out[n] 0.96 um east of scan_in[n]. scan_in[0] to scan_in[15] are at
-x = 8.84, 23.10, 31.98, 52.86, 65.92, 80.22, 94.48, 108.78, 123.04, 137.34, 151.60,
-165.90, 180.16, 194.46, 208.72 and 223.02 um. The pairs follow the stripes' pitch of
-14.28 um, except pairs 2 and 3, which stand to the west and to the east of the extent
-queue macro at the north edge.
+x = 8.84, 23.24, 31.98, 52.86, 66.30, 80.65, 95.00, 109.40, 123.76, 138.11, 152.46,
+166.81, 181.21, 195.56, 209.92 and 224.27 um. The pairs follow their stripes, except pairs
+2 and 3, which stand to the west and to the east of the extent queue macro at the north
+edge.
 
-The pin sides, spans and layers are those of release 1.1, but the die is 8.48 um narrower
-and 6.48 um lower, so every pin has moved. The north edge's centre was at x = 120.64 um,
-the side pins' region reached y = 181.44 um and now ends at 174.96 um, and the scan pairs
-followed stripes 14.81 um wide.
+The pin sides, spans and layers are those of release 1.2, but release 1.9's die is 1.30 um
+wider and 2.16 um taller, so every pin has moved. Up to release 1.8 the north edge's centre
+was at x = 116.40 um and the side pins' region ended at y = 174.96 um.
 
 The supply pins are the vertical M9 straps described under Power grid.
 
@@ -112,14 +111,15 @@ as the engine's own port registers see it: its rising edge leaves within 30 ps o
 clock arrival at the engine's AXI and MAC port registers, at SS and FF and at both rates.
 On the release 1.3 layout it leaves 2.0 ps after that mean at SS and 1.7 ps before it at
 FF, at either rate, by the own clock check of the release 1.3 run (Release 1.3 runs). On
-release 1.2 it left 10.3 ps and 5.9 ps after it, and on release 1.8's block 9.0 ps after
-it at SS and 0.2 ps after it at FF. The bridge's and the MAC's own
+release 1.2 it left 10.3 ps and 5.9 ps after it, on release 1.8's block 9.0 ps after
+it at SS and 0.2 ps after it at FF, and on release 1.9's block 6.5 ps and 3.0 ps after it
+(own clock check of the release 1.9 run). The bridge's and the MAC's own
 clock tree below replay_clk counts against the port budgets below, so a bridge whose
 registers see replay_clk 80 ps late has 80 ps less of each AXI budget. Treat replay_clk
 as a generated clock of the selected PLL output (divide by 1), as the block's constraints
 do.
 
-With the layout's delays (the timed mux simulations of the release 1.8 runs, seeds 1 to 5
+With the layout's delays (the timed mux simulations of the release 1.9 runs, seeds 1 to 5
 at each corner), the clock path passes a rising edge faster than a falling one, so at 400G
 replay_clk is not quite symmetric:
 
@@ -130,11 +130,11 @@ replay_clk is not quite symmetric:
      - High / low at SS
      - High / low at FF
    * - Block
-     - 415.6 / 380.6 ps
-     - 408.1 / 389.7 ps
+     - 418.2 / 378.0 ps
+     - 410.5 / 387.3 ps
    * - Portrait
-     - 417.1 / 379.1 ps
-     - 409.2 / 388.5 ps
+     - 416.5 / 379.6 ps
+     - 408.5 / 389.3 ps
 
 The flops and clock gates inside the block need a low pulse of at most 78.8 ps at SS and
 77.6 ps at FF at their pins' slew, and the plan's budget for the low phase is 80 ps (plan,
@@ -348,20 +348,20 @@ Power grid
 ----------
 
 The supply pins are eleven VDD and eleven VSS straps on M9, vertical, 1.6 um wide and
-174.98 um long (y = 2.15 to 177.13 um), on a 21.6 um pitch. The VDD straps are centred at
+177.14 um long (y = 2.15 to 179.29 um), on a 21.6 um pitch. The VDD straps are centred at
 x = 9.36 + 21.6k um and the VSS straps 3.2 um to their left, at x = 6.16 + 21.6k um (k = 0
-to 10, from the die's lower left corner), in the final DEFs of the release 1.2 and 1.3 runs. These
-are release 1.1's x positions. The straps are 6.52 um shorter than release 1.1's
-181.5 um, and the last VDD strap's centre now lies 7.43 um from the east edge instead of
-15.91 um. Below them the grid runs on M8 (horizontal), M7, M6 and M5 straps down to the M1
+to 10, from the die's lower left corner), in the block's final DEF of the release 1.9 run.
+These are the x positions of releases 1.1 to 1.8. The straps are 2.16 um longer than
+those of releases 1.2 to 1.8, and the last VDD strap's centre lies 8.73 um from the east
+edge. Below them the grid runs on M8 (horizontal), M7, M6 and M5 straps down to the M1
 and M2 rails, and M5 straps cross the macros' M4 supply bars.
 
 The chip's grid must feed every M9 strap, from the chip's bumps or from straps that
 continue the block's along the same x positions beyond its north and south edges. The
-block's own static drop is 1.65% on VDD (11.6 mV) and 1.61% on VSS (11.2 mV) with every M9
-strap held at the supply, by sign-off's ir check in the release 1.8 run, so the chip's
-grid may drop at most 1.35% up to the straps for the total to stay within the
-specification's 3% per rail (release 1.3: 1.48% on VDD; release 1.2: 1.59%). Release 1.1's block dropped 1.95% (13.6 mV on VSS), which
+block's own static drop is 1.51% on VDD (10.5 mV) and 1.35% on VSS (9.4 mV) with every M9
+strap held at the supply, by sign-off's ir check in the release 1.9 run, so the chip's
+grid may drop at most 1.49% up to the straps for the total to stay within the
+specification's 3% per rail (release 1.8: 1.65% on VDD; release 1.3: 1.48%; release 1.2: 1.59%). Release 1.1's block dropped 1.95% (13.6 mV on VSS), which
 left the chip 1.05%.
 
 Portrait derivative
@@ -472,10 +472,10 @@ x = 9.36 + 21.6k um and the VSS straps at x = 6.16 + 21.6k um (k = 0 to 7), whic
 block's first eight positions. The last VDD strap's centre lies 19.85 um from the east
 edge. The layout's PINS and SPECIALNETS sections give the same straps. As for the block,
 the chip's grid must feed every M9 strap. The portrait's own static drop with every strap
-held at the supply is 1.76% on VDD (12.3 mV) and 1.83% on VSS (12.8 mV), both at lane 3's
+held at the supply is 1.77% on VDD (12.4 mV) and 1.83% on VSS (12.8 mV), both at lane 3's
 bank 1 macro in the north-east corner, east of the last straps (sign-off's ir check in the
-release 1.8 run). The chip's grid may therefore drop at most 1.17% up to the portrait's
-straps, against 1.35% for the block.
+release 1.9 run). The chip's grid may therefore drop at most 1.17% up to the portrait's
+straps, against 1.49% for the block.
 
 Views
 -----
@@ -497,7 +497,11 @@ layouts all 536,768 endpoint slacks of the four modes agree within 0.1 ps in bot
 outlines. The views alone give hold +1.28 ps at FF and setup +27.21 ps at SS for the block,
 and hold +4.03 ps at FF and setup +15.67 ps at SS for the portrait, and the port check
 reads every port within 0.40 ps (block) and 0.62 ps (portrait) of the flat slack, but
-rst_n's setup (Release 1.8 runs).
+rst_n's setup (Release 1.8 runs). On release 1.9's layouts all 538,688 endpoint slacks
+agree within 0.1 ps in both outlines, the views alone give hold +5.01 ps at FF and setup
++22.59 ps at SS for the block and +7.68 ps and +14.27 ps for the portrait, and the port
+check reads every port within 0.67 ps (block) and 0.55 ps (portrait) of the flat slack,
+but rst_n's setup (Release 1.9 runs).
 
 .. list-table::
    :header-rows: 1
@@ -746,8 +750,8 @@ What was not checked
 - The scan shift simulation checks each chain's connection and polarity, not its timing,
   which static timing covers in the shift mode.
 - Current density is not judged, because the kit gives no limits.
-- The views read rst_n's setup 33 to 52 ps (block) and 72 to 146 ps (portrait) above
-  the flat timing on release 1.8's layouts (waived in the port check); time rst_n with the
+- The views read rst_n's setup 35 to 54 ps (block) and 70 to 142 ps (portrait) above
+  the flat timing on release 1.9's layouts (waived in the port check); time rst_n with the
   netlist and SPEF. The effective input capacitance helps only
   a timer that reads the capacitance ranges, and only for the limits' driver.
 - The timing views were not compared with the block's timing in a chip context. The GDS

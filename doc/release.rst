@@ -1,6 +1,54 @@
 Release notes
 =============
 
+Release 1.9
+-----------
+
+Release 1.9 mends four faults of the RTL and lays both outlines out again. The walker's
+aligner has a grid position for every segment start in its three beats, so a short
+segment that starts 176 to 191 bytes into the window carries its bytes. A packet starts
+only when its next three words can follow one a cycle, so a packet behind zero-length
+records has no gap after its first word. A push or APPLY carries the epoch of the replay
+that the last read of STATUS showed, so one written after a read that showed a replay
+running or stopping never reaches the next replay (interface, Extents). The pacer parks a
+first word that is not yet due and can pass one packet a cycle, so short paced packets
+close together leave within the Pacing rule (plan, Pacer waiting packets). INFO reads
+version 4. The block's core is derived again from the larger netlist, 656 rows of 4,255
+sites (die 234.09 x 181.44 um), so its pins move. The interface also states the outcome of
+an APPLY while stopping, which STATUS fields come from the snapshot, the pacing base while
+pacing is off, the walker's rate over zero-length records and the bound for a port held
+by earlier packets. Run record: Release 1.9 runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of e8babb7, empty build
+       folder and HOME
+     - Both layouts built side by side, every own check, the routed netlists'
+       equivalence and both mux simulations passing for each, then SIGNOFF PASS for the
+       block and for the portrait (28 checks passed each), in 2 hours 0 minutes
+   * - ``make handoff`` and the three bad-input checks in the same clone
+     - Every view built. Block: 0 of 538,688 endpoint slacks differ, the views alone give
+       hold +5.01 ps at FF and setup +22.59 ps at SS, every port within 0.67 ps but rst_n's
+       setup (waived). Portrait: 0 of 538,688 differ, hold +7.68 ps at FF, setup +14.27 ps
+       at SS, every port within 0.55 ps but rst_n's setup (waived). handoff-check-bad,
+       handoff-liberty-bad and handoff-views-bad failed every bad input on each outline
+   * - CI (``.ci/run``, empty HOME)
+     - Exit 0 in 1,047 s on a clean clone of 29773eb beside the hand-off; the commits
+       after it change documents and run records only
+
+``signoff run --release`` was not run in this release. What changed at the ports is in
+the interface specification (Layout revisions). Against release 1.8's figures: the
+block's setup at SS +23.5 ps (+27.2), hold at FF +4.9 ps (+1.3), 1,663 hold buffers
+(1,484), 6 gcell edges over capacity in a fresh global route (14), power 135.8 mW (135.5),
+IR drop 1.51% (1.65%), die 42,473 um2 (41,735 um2); the portrait's setup at SS +14.5 ps
+(+15.7), hold at FF +7.7 ps (+4.0), 1,529 hold buffers (1,940), 2 gcell edges (none),
+power 135.2 mW (134.8), IR drop 1.83% (1.83%).
+
+To rebuild release 1.8, check out commit 7d2724b and run ``make signoff``.
+
 Release 1.8
 -----------
 

@@ -302,3 +302,32 @@ this page.
      - 18 and 17 gcell edges (first route)
      - not run
      - not recorded
+   * - Release 1.9 placement trials: the block on release 1.2's core and on the core
+       derived again, the portrait (4 threads each) (Release 1.9 runs)
+     - release 1.9 RTL, 51,283 cells (trial synthesis)
+     - placement
+     - block -95.4 and -36.4, portrait -9.7 (func400, flow)
+     - -1,457.2, -189.0 and -9.7
+     - +4.7, +4.6 and +5.0 (flow)
+     - not routed
+     - not run
+     - 56.27% (over the 56% of a placed layout), 55.27% and 55.87% placed
+   * - Release 1.9 block, 656 rows of 4,255 sites, fresh clone of e8babb7 (Release 1.9
+       runs)
+     - release 1.9 RTL, 51,274 cells (sign-off)
+     - GDS, whole sign-off in four modes, SIGNOFF PASS
+     - +23.6 / +357.9 (flow; sign-off +23.5 / +357.8)
+     - 0
+     - +5.0 (sign-off +4.9)
+     - 6 gcell edges on a fresh route (first route 15)
+     - router 0, deck 0 beyond the stock classes
+     - 10,750 um2, 55.75%
+   * - Release 1.9 portrait, fresh clone of e8babb7 (Release 1.9 runs)
+     - release 1.9 RTL, 51,274 cells (sign-off)
+     - GDS, whole sign-off in four modes, SIGNOFF PASS
+     - +14.3 / +366.4 (flow; sign-off +14.5 / +363.5)
+     - 0
+     - +4.3 (sign-off +7.7)
+     - 2 gcell edges on a fresh route (first route 0)
+     - router 0, deck 0 beyond the stock classes
+     - 10,735 um2, 56.23%
