@@ -36,8 +36,9 @@ by earlier packets. Run record: Release 1.9 runs.
        at SS, every port within 0.55 ps but rst_n's setup (waived). handoff-check-bad,
        handoff-liberty-bad and handoff-views-bad failed every bad input on each outline
    * - CI (``.ci/run``, empty HOME)
-     - Exit 0 in 1,047 s on a clean clone of 29773eb beside the hand-off; the commits
-       after it change documents and run records only
+     - Exit 0 in 1,047 s on a clean clone of 29773eb beside the hand-off, and in 1,252 s
+       on a clean clone of 84953cf with nothing else running; the commits after it change
+       documents only
 
 ``signoff run --release`` was not run in this release. What changed at the ports is in
 the interface specification (Layout revisions). Against release 1.8's figures: the

@@ -34,7 +34,8 @@ func200, shift and capture with every own check passing. `make handoff` built bo
 layouts' views in that clone with their checks passing, and the three bad-input checks
 failed every bad input on each. `signoff run --release` was not run in this release. CI
 passed on a clean clone of 29773eb (the same RTL, scripts and settings) in 1,047 s beside
-the hand-off; the commits after it change documents and run records only. The run record
+the hand-off, and on a clean clone of 84953cf (the recorded figures) in 1,252 s with
+nothing else running; the commits after it change documents only. The run record
 is Release 1.9 runs under [runs/](runs/), and the Release notes say how to rebuild
 earlier releases.
 
