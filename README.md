@@ -46,7 +46,7 @@ whose source is make sim, which come from the bench runs of that CI run.
 |---|---|---|---|---|
 | Throughput, 64-byte packets | 1000 words per 1000 cycles | 1000 | 1000 | sign-off bench |
 | Line rate over packet sizes | at least 400GbE line rate from 64 bytes up | every size from 64 to 320 bytes and 481 to 9000 bytes | the same RTL | make sim, line_rate runs |
-| Paced packets, close together | at R(n), or up to R(n)+2 when n-1 left fewer than 3 cycles before (Pacing, with the bound for a busy port) | 64-byte packets one every 2.000 cycles at PACE_SCALE 0x4000, LATE_COUNT 0; groups of four one-word packets, 0 of 64 outside the rule at 3, 14 and 40 bytes | the same RTL | make sim, close_pacing and pacing_groups |
+| Paced packets, close together | at R(n), or up to R(n)+2 when n-1 left fewer than 3 cycles before (Pacing, with its bounds for a busy port, for zero-length records and for packets that come faster than the walker) | 64-byte packets one every 2.000 cycles at PACE_SCALE 0x4000, LATE_COUNT 0; groups of four one-word packets, 0 of 64 outside the rule at 3, 14 and 40 bytes | the same RTL | make sim, close_pacing and pacing_groups |
 | Recorded bytes and no gap behind zero-length records | every segment holds the packet's bytes; no gap inside a packet | 455 of 455 cases (32 slots), 455 of 455 (64 slots) | the same RTL | make sim, sim64, zero_records |
 | Requests after a STATUS read that showed running or stopping | never taken by the next replay | 0 pushes kept and 0 replays started over the sweeps | the same RTL | make sim, push_at_stop and apply_at_stop |
 | Latency, last beat west to first byte east | at most 14 cycles | 13 | 13 | sign-off bench |
@@ -76,7 +76,7 @@ whose source is make sim, which come from the bench runs of that CI run.
 Open items, each with its reason:
 
 - The block's global route ends with 6 gcell edges one track over the adjusted capacity in a fresh route of its final placement (15 in the stage's first route), and the portrait's with 2 (none in its first route). The router leaves no violation in either. Where they lie was not traced in this release.
-- The bench's departure check holds a packet to the pacing rule only where its own estimate says that the walker must already hold it; that estimate is the bench's, not the specification's. The Pacing rule now allows two cycles for each zero-length record between two packets; no run holds paced packets behind zero-length records to that bound, and a probe outside the project that saw packets leave 17 cycles after their release cycle behind up to 8 such records was not repeated.
+- The bench's departure check holds a packet to the pacing rule only where its own estimate says that the walker must already hold it; that estimate is the bench's, not the specification's. No run in the project holds paced packets to the Pacing rule's allowance for zero-length records or to its bound for packets that come faster than the walker (two cycles a record, or a cycle a word, plus three). Probes outside the project were not repeated: one saw packets leave 17 cycles after their release cycle behind up to 8 zero-length records, and three cases of short packets broke the rule's earlier wording by one to two cycles.
 - A packet starts only when its next three words can follow one a cycle; that words after the fourth keep pace, and that the early start's fourth word does, rests on the read throttle's argument and on sweeps (zero_records and probes outside the project), not on a proof.
 - The pacer's delta queue of ten entries is checked by the unit bench's assertion only, and the parked word's timing only in simulation. The pacer proof assumes the walker's framing, credits and busy flag and the replay control's clear rule; those are not proved.
 - A read of STATUS within one snapshot period after ahb_hreset_n returns idle, the reset value, and a push or APPLY written after it belongs to the replay that the last snapshot before the reset showed (interface, Crossings while one side is in reset); an APPLY meant to start a replay then starts none until STATUS has been read again.
