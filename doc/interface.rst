@@ -624,9 +624,10 @@ divided by 2^14.
   cycles for each zero-length record between packet n-1 and packet n.
 * When packets come faster than the walker, packet n may instead be transferred up to
   three cycles after the later of T(m) + 2 and E(m) + 1, plus the walker's cycles for the
-  records between packets m and n: two for each zero-length record or packet of up to two
-  words, and its words for a longer packet. E(m) is the cycle of packet m's last word, and
-  m is the last packet before n that was transferred within the other bounds.
+  records between packets m and n: for each, the most of two cycles, its packet's words
+  and 1.5 cycles for every 64 bytes of the record (header included), and two cycles for a
+  zero-length record. E(m) is the cycle of packet m's last word, and m is the last packet
+  before n that was transferred within the other bounds.
 
 When packet n is not due, a word that holds the end of packet n-1 in segment 0 is sent
 with segment 1 idle, so that the pacing hold never delays the end of a packet.

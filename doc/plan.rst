@@ -191,15 +191,19 @@ Throughput
 The engine sends one 40-byte word a cycle. A 64-byte packet fills four segments (20, 20,
 20 and 4 bytes), so it takes two words, and its 80-byte record is consumed in two cycles.
 That is 625 Mpps at 1.25 GHz against the 595 Mpps of 400GbE with 20 bytes of preamble and
-gap. The walker takes two cycles for every record, zero-length or not, and one cycle a
-word for a packet of more than two words: one short packet every two cycles, and line rate
-from 64-byte packets up, which needs at most 40 bytes of records a cycle. So at line rate
-a 512-byte slot lasts at least 12.8 cycles and a slot must return to the issuer within 64
-x 12.8 = 819 cycles, or 655 ns, of its issue. At 600 ns of staging latency the round trip
-is about 624 ns (latency, eight beats, release, 12.8 cycles of consumption and the credit
-return), and about 641 ns with 32 slots, so both sizes hold line rate with little to
-spare. The banks give two accesses a cycle against 1.25 needed on average (one write and
-0.625 reads of 64 bytes).
+gap. The walker takes at most, for each record, the most of two cycles, its packet's words
+and 1.5 cycles for every 64 bytes of the record (header included), and two cycles for a
+zero-length record. That count holds over a run of records: between two packets the walker
+may take up to three cycles more than its sum for the records between them. Packets of up
+to 74 bytes take two cycles, so 64-byte packets keep line rate, and longer ones keep it as
+well, since a word can end one packet and start the next (the bench's line_rate runs, 64
+to 320 bytes and seven larger sizes). Line rate needs at most 40 bytes of records a cycle.
+So at line rate a 512-byte slot lasts at least 12.8 cycles and a slot must return to the
+issuer within 64 x 12.8 = 819 cycles, or 655 ns, of its issue. At 600 ns of staging
+latency the round trip is about 624 ns (latency, eight beats, release, 12.8 cycles of
+consumption and the credit return), and about 641 ns with 32 slots, so both sizes hold
+line rate with little to spare. The banks give two accesses a cycle against 1.25 needed on
+average (one write and 0.625 reads of 64 bytes).
 
 The specification's throughput goal asks for 1000 words per 1000 cycles in the workload
 run, so there must be no bubble at all in steady state with 64-byte packets.

@@ -18,9 +18,10 @@ sites (die 234.09 x 181.44 um), so its pins move. The interface also states the 
 an APPLY while stopping, which STATUS fields come from the snapshot, the pacing base while
 pacing is off, the walker's rate over zero-length records and the bound for a port held
 by earlier packets. Run record: Release 1.9 runs. After the release, and with the same
-RTL, the plan's Throughput gives the walker's rate for every record (two cycles a record,
-zero-length or not) and the interface's Pacing a bound for packets that come faster than
-the walker.
+RTL, the plan's Throughput gives the walker's rate for every record (the most of two
+cycles, its packet's words and 1.5 cycles for every 64 bytes of the record, and two cycles
+for a zero-length record) and the interface's Pacing a bound for packets that come faster
+than the walker, counted with the same figure.
 
 .. list-table::
    :header-rows: 1

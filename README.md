@@ -76,7 +76,7 @@ whose source is make sim, which come from the bench runs of that CI run.
 Open items, each with its reason:
 
 - The block's global route ends with 6 gcell edges one track over the adjusted capacity in a fresh route of its final placement (15 in the stage's first route), and the portrait's with 2 (none in its first route). The router leaves no violation in either. Where they lie was not traced in this release.
-- The bench's departure check holds a packet to the pacing rule only where its own estimate says that the walker must already hold it; that estimate is the bench's, not the specification's. No run in the project holds paced packets to the Pacing rule's allowance for zero-length records or to its bound for packets that come faster than the walker (two cycles a record, or a cycle a word, plus three). Probes outside the project were not repeated: one saw packets leave 17 cycles after their release cycle behind up to 8 zero-length records, and three cases of short packets broke the rule's earlier wording by one to two cycles.
+- The bench's departure check holds a packet to the pacing rule only where its own estimate says that the walker must already hold it; that estimate is the bench's, not the specification's. No run in the project holds paced packets to the Pacing rule's allowance for zero-length records or to its bound for packets that come faster than the walker (the walker's count of the plan's Throughput for the records between, plus three), and no run in the project measures the walker's rate against that count: it rests on probes outside the project, with packets of 1 to 400 bytes and up to three zero-length records after each. Other probes outside the project were not repeated: one saw packets leave 17 cycles after their release cycle behind up to 8 zero-length records, and three cases of short packets broke the rule's earlier wording by one to two cycles.
 - A packet starts only when its next three words can follow one a cycle; that words after the fourth keep pace, and that the early start's fourth word does, rests on the read throttle's argument and on sweeps (zero_records and probes outside the project), not on a proof.
 - The pacer's delta queue of ten entries is checked by the unit bench's assertion only, and the parked word's timing only in simulation. The pacer proof assumes the walker's framing, credits and busy flag and the replay control's clear rule; those are not proved.
 - A read of STATUS within one snapshot period after ahb_hreset_n returns idle, the reset value, and a push or APPLY written after it belongs to the replay that the last snapshot before the reset showed (interface, Crossings while one side is in reset); an APPLY meant to start a replay then starts none until STATUS has been read again.
