@@ -776,7 +776,9 @@ Crossings while one side is in reset
        that the last snapshot before the reset showed.
      - STATUS.REPLAY_RESET is set and no DONE or ERROR event is raised by the reset. The
        other snapshot fields keep their last values until the first snapshot after the
-       reset, and APPLY_BUSY and PUSH_BUSY stay high while a transfer waits.
+       reset, and APPLY_BUSY and PUSH_BUSY stay high while a transfer waits. A push or
+       APPLY written after the reset is for the next replay, whichever read of STATUS
+       came before it, one ahead of that first snapshot included.
 
 No AHB transfer waits for the replay domain, in reset or not.
 

@@ -21,7 +21,10 @@ by earlier packets. Run record: Release 1.9 runs. After the release, and with th
 RTL, the plan's Throughput gives the walker's rate for every record (the most of two
 cycles, its packet's words and 1.5 cycles for every 64 bytes of the record, and two cycles
 for a zero-length record) and the interface's Pacing a bound for packets that come faster
-than the walker, counted with the same figure.
+than the walker, counted with the same figure. The resets run also writes a push or APPLY
+right after the first read of STATUS that shows a replay reset over, and the interface
+states that such a request is for the next replay (interface, Crossings while one side is
+in reset).
 
 .. list-table::
    :header-rows: 1

@@ -1223,6 +1223,39 @@ package tb_tests_pkg;
       check(REG_PKT_COUNT, 0, 32'hFFFF_FFFF, "PKT_COUNT after rst_n");
     endtask
 
+    // rst_n released at offset_ns after a falling edge of hclk. Software then polls STATUS
+    // until REPLAY_RESET reads 0 and at once pushes and APPLYs, so the first request carries
+    // the epoch of the read that first showed the reset over. A replay reset clears the
+    // epochs on both sides, so that request is for the next replay and must be taken.
+    // apply_first writes the APPLY before the pushes.
+    task reset_then_start(input real offset_ns, input bit apply_first);
+      stream_c stream;
+      logic [31:0] status;
+      clock_stop_allowed = 1;
+      disarm();
+      hclk_cycles(1);
+      bus_rst_n = 0;
+      ->bus_update;
+      #(40.0 + offset_ns);
+      bus_rst_n = 1;
+      ->bus_update;
+      rate_200 = 0;
+      run_rate = 0;
+      expect_refused = 0;
+      for (int i = 0; i < 40; i++) begin
+        read(REG_STATUS, status);
+        if (!status[6])
+          break;
+        if (i == 39)
+          fail("REPLAY_RESET still set 80 hclk cycles after rst_n rose");
+      end
+      stream = small_stream(3);
+      prepare(stream);
+      start(stream, 0, 0, 256, apply_first ? 0 : -1);
+      finish(50);
+      check_stopped();
+    endtask
+
     task test_resets();
       stream_c stream;
       logic [31:0] value;
@@ -1242,6 +1275,16 @@ package tb_tests_pkg;
         #(real'(rng.range(0, 1000)) / 100.0);
         replay_reset(40.0);
         replay(small_stream());
+      end
+
+      // rst_n after one to three replays since the last reset, which leave the replay epoch
+      // at one to three, released at 32 points across two hclk periods; a push or APPLY
+      // written right after the first read of STATUS that shows the reset over is taken.
+      // The replay above and the one in each trial count as the first.
+      for (int step = 0; step < 32; step++) begin
+        for (int r = 0; r < step % 3; r++)
+          replay(small_stream(3), step[0]);
+        reset_then_start(real'(step % 16) * 0.625, step[4]);
       end
 
       // ahb_hreset_n alone at 400G in mid-traffic
