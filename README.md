@@ -37,7 +37,7 @@ passed on a clean clone of 29773eb (the same RTL, scripts and settings) in 1,047
 the hand-off, and on a clean clone of 84953cf (the recorded figures) in 1,252 s with
 nothing else running. After the release the bench's resets run gained a push or APPLY
 written right after the first read of STATUS that shows rst_n over (testbench notes,
-Cases from the specification that need a particular timing), with no change of RTL, and
+Coverage of the design review), with no change of RTL, and
 CI passed on a clean clone of d301e80 in 1,217 s; the commits after it change documents
 only. The run record
 is Release 1.9 runs under [runs/](runs/), and the Release notes say how to rebuild
